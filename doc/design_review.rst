@@ -1,0 +1,172 @@
+===========================
+Tenterden-AME design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked from the requirements and the plan alone. Each of them worked
+concrete cases through one kind of failure (ordinary operation, limits with
+errors and mode changes, and the budgets) and reported only faults that could
+be shown. Their findings are R1 to R12, and each was fixed in the plan. A second
+set of cases, S1 to S4, came later from reading the plan, and each of them
+was fixed in the interface or the design. The last column
+names the testbench run (``test=NAME``), the layout report or the sign-off
+check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A job that ends early (round 1 and round 3 won by the centre)
+       reaches its final decision at cycle 13, and a one-entry job store only
+       then loads the next job, whose first read comes about 24 cycles after
+       the last read. Even without that delay each phase of such a job pays
+       a gap, so its ceiling is 128/144 (88.9%), not the 90.9% assumed.
+     - serious
+     - Two-entry job store. The next job's start parameters, first vectors and
+       tile lists are prepared during the current job, and its first read
+       follows the final decision within three cycles, or the last read of
+       round 4 at once. The throughput budget is stated per phase.
+     - ``test=workload`` with early-ending jobs (``sustained_rate_pct`` at
+       least 85)
+   * - R2
+     - With two footprint registers a four-tile footprint uses all four cycles
+       of a subblock, so any refused read stalls all lanes. Two translational
+       start candidates offset by (-16, +4) samples move two tiles left and
+       one down, which maps each tile to the same bank in the same order.
+       With a fixed tile order that costs 8 stall cycles per 64-cycle batch,
+       and with fill traffic an early-ending job falls to 83 to 85%.
+     - serious
+     - Three footprints per lane (computing, complete, assembling). Fetchers
+       ask for any outstanding tile, and a rotating-priority allocator grants
+       each bank once and each lane once per cycle.
+     - ``test=workload`` (conflict stall count), ``test=turnaround`` (the
+       (-16, +4) pair)
+   * - R3
+     - A job's fill traffic has 8 tiles for each bank. Sent back to back to
+       the bank that a round's first tile needs, they push that read to cycle
+       24, past the 20-cycle bound.
+     - serious
+     - Two-entry fill buffer with ready straight from a register. Lane reads beat
+       fills, and a fill refused once wins its bank in the next cycle. With
+       any-order fetch the first read of a round always finds a free bank.
+     - ``test=turnaround`` (bank-ordered fill bursts at each turnaround),
+       ``round_turnaround_cycles`` at most 20 in all runs
+   * - R4
+     - About 1,300 wires cross each bank column's face, against about 44
+       usable vertical tracks per um. A 5 um halo carries about 220, and each
+       bank pin needs a separate M4 escape.
+     - serious
+     - A channel of about 30 um at each face, made of a 5 um hard halo and a
+       placement density cap. The selects and the west port registers sit at
+       its inner edge. The channel is proven at global route first.
+     - global-route overflow report of the first placed run, floorplan check
+       script
+   * - R5
+     - ``fill_ready`` fell one edge after the reset acted, while the logic
+       behind it reset on that same edge. A tile accepted on that edge was
+       dropped, and the window kept stale data without any sign.
+     - serious
+     - Both edges of ``rst_n`` are synchronized. The ready flip-flops clear
+       before the logic behind them resets, so the last accepted beat
+       completes.
+     - ``test=core_reset`` (reset aligned to an edge in mid-fill, transfer in
+       the first cycle after reset)
+   * - R6
+     - A core reset after candidate 1 of an eight-candidate job made the
+       engine read candidate 2 as a header, and seven leftover original beats
+       misframed all later units.
+     - serious
+     - Every job beat carries its type, and ``orig_first`` and ``orig_last``
+       frame units. After a reset, beats are dropped until a header or
+       ``orig_first``. A count or length mismatch returns a malformed result
+       and discards the unit.
+     - ``test=core_reset``, ``test=framing``
+   * - R7
+     - Two ring updates 1.6 us apart during a 2.3 us job either cancelled
+       each other (level compare) or gave the core a mix of two shadows.
+     - serious
+     - Four-phase update request and acknowledge. The core copies into a
+       staging register soon after the request, the ring stays busy until the
+       acknowledge has fallen, and the staging register applies at the next
+       job start.
+     - ``test=ring`` (back-to-back updates during a job, readback of the
+       applied limit)
+   * - R8
+     - With a toggle handshake, a core reset after two updates left the core
+       on defaults while the ring read back the second shadow, and a ring
+       reset alone made the core copy defaults.
+     - serious
+     - Level handshake. A ring reset withdraws a request and never starts
+       one, and a core reset reloads the ring's shadow before the first new
+       job.
+     - ``test=ring`` (ring reset alone and during an update),
+       ``test=core_reset`` (reload)
+   * - R9
+     - With the lane clock gates closed during reset, stage valid bits and
+       reject flags kept their power-up values and corrupted the first job.
+       Four-state simulation showed X on ``result_valid``.
+     - serious
+     - Every clock-gate enable includes its domain's reset.
+     - four-state simulation after reset, all testbench runs from a random
+       initial state
+   * - R10
+     - Six-parameter rounds rotating (v0, v1), (v0, v2) could end the
+       quarter-sample rounds after a centre win in round 1 before v2 was
+       tried, leaving v2x 3/16 sample off.
+     - minor
+     - Six-parameter rounds 1 and 3 step v0 and v1, rounds 2 and 4 step v0
+       and v2, and all four rounds run.
+     - ``test=sizes`` (six-parameter case with v2 a quarter sample off)
+   * - R11
+     - A synchronizer on ``ring_rst_n`` swallowed the first two shifts after
+       its release.
+     - minor
+     - ``ring_rst_n`` is synchronous to ``ring_clk`` and acts without a
+       synchronizer.
+     - ``test=ring`` (shift in the first cycle after a ring reset)
+   * - R12
+     - The 60 ps SRAM clock advance at SS shrinks to about 35 ps at FF, which
+       leaves a flop wired straight to an SRAM input with no hold margin.
+     - minor
+     - A hold buffer is budgeted on each SRAM input.
+     - sign-off hold at the fast corner
+   * - S1
+     - After a core reset, jobs and units could pair out of step, and each
+       later job was then scored against another unit's samples with no way
+       to recover.
+     - serious
+     - A tag in the header and on ``orig_tag``. The head job and head unit
+       pair on equal tags, and otherwise the older of the two is returned
+       unpaired (a job) or dropped (a unit).
+     - ``test=core_reset``, ``test=framing``
+   * - S2
+     - A core reset could lose fill tiles that the port had already accepted,
+       leaving stale tiles in the window.
+     - serious
+     - The reset closes the ports first, then drains the fill buffer for four
+       cycles with lane reads blocked, and only then resets the core.
+     - ``test=core_reset``
+   * - S3
+     - A ring reset during an update could stage the default configuration or
+       a mix of the old and default shadows in the core.
+     - serious
+     - The ring reset clears the request at once and the shadow one
+       ``ring_clk`` cycle later, and the core copies only while the
+       synchronized request is high.
+     - ``test=ring``. The mixed-word case cannot be shown in RTL simulation
+       and rests on that ordering.
+   * - S4
+     - The fill rule protected only the running job's rectangle, but the
+       encoder cannot see when a stored job starts, so a fill could change
+       tiles under a stored job.
+     - serious
+     - Fixed in the interface. Every fill into a job's rectangle must be
+       accepted before the job's header, and the rectangle stays protected
+       until that job's result has transferred.
+     - ``test=fills`` and the interface specification

@@ -1,0 +1,11 @@
+=======================
+Tenterden-AME documents
+=======================
+
+* `Specification <specification.rst>`_: function, arithmetic, clocking,
+  floorplan and timing budgets
+* `Interface <interface.rst>`_: ports, beat formats, ring, resets and the
+  outcome of requests that meet
+* `Verification <verification.rst>`_: testbench runs and what each covers
+* `Design review <design_review.rst>`_: failing cases found in the plan and
+  their fixes

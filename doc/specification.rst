@@ -1,0 +1,718 @@
+===========================
+Tenterden-AME specification
+===========================
+
+Tenterden-AME is the affine motion estimation engine of a VVC encoder core.
+For each coding unit the encoder sends up to eight candidate sets of
+control-point vectors and the unit's original samples. The engine scores each
+candidate against a reference window that it keeps in SRAM, refines the best
+one in up to four diamond rounds, and returns the winner with its cost. The
+block is one flat hard macro, level and top module ``ame``, in ASAP7 at a
+core clock of 889 ps (1.125 GHz).
+
+The ports, beat formats and host rules are given in the
+`interface specification <interface.rst>`_. This document covers the
+function, the arithmetic, the clocking and the floorplan.
+
+Data flow
+=========
+
+Three input streams feed the engine. The fill port keeps the 128 x 128
+reference window up to date, independently of jobs. The job port delivers a
+job (header, predictor and candidates) and the original port delivers the
+unit's 4x4 subblocks. The search controller pairs the job at the head of its
+store with the unit at the head of the unit store, turns each candidate into
+subblock vectors, and hands four candidates at a time to the four lanes. The
+lanes fetch reference tiles from the window banks, predict each subblock and
+sum its SATD. The cost unit adds the rate term, compares the four lanes with
+the incumbent, and the controller decides the next round. The result port
+returns one result per job, in job order.
+
+::
+
+      fill port ---> ame_fill ---> ame_window (8 banks)
+                                        |  tile reads
+                                        v
+   original port ---> ame_cu_store ---> ame_lane x4 (via ame_shuffle)
+                                        |  SATD per candidate
+                                        v
+        job port ---> ame_job -------> ame_search (ame_affine, ame_cost) ---> result port
+
+=================  ===========================================================  ==========================
+Unit               Function                                                     Main state
+=================  ===========================================================  ==========================
+``ame_fill``       fill port buffer, tile write to the owning bank              two tiles
+``ame_window``     eight ``fakeram7_64x256`` banks                              128 x 128 samples
+``ame_alloc``      bank allocation for lane reads and fill writes, broadcast    rotating priority
+``ame_shuffle``    4:1 select beside each bank column, 2:1 select in the lane   lane tile registers
+``ame_lane`` (x4)  footprint assembly, bilinear prediction, 4x4 Hadamard SATD   three 5x5 footprints
+``ame_array``      holds the fill, window, shuffle, allocator and lanes         none
+``ame_cu_store``   two ``fakeram7_128x64`` unit buffers, original port          two units
+``ame_job``        job port, framing, two-entry job store                       two jobs
+``ame_affine``     affine parameters, bandwidth fallback, subblock vectors      per-lane parameters
+``ame_cost``       rate term, cost, five-way comparison                         incumbent
+``ame_search``     pairing, phase and round control, neighbours, result port    round state
+``ame_ring``       configuration ring on ``ring_clk``, counters, crossings      shadow, staging register
+``ame_reset``      reset synchronizer and port/drain/core sequence              sequence counter
+=================  ===========================================================  ==========================
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+``ame_sram_bank``, ``ame_sram_cu``, ``ame_clock_gate`` and ``ame_sync``. The
+lane count is the parameter ``LANES``, and the design is built and verified at
+4. A round always holds eight neighbours, so four lanes fill both batches of
+a round with no idle slot, and three or five lanes would leave slots empty in
+each round.
+
+Window store
+============
+
+The window is a ring of 16 x 32 tiles. A tile holds 8 columns by 4 rows of
+8-bit samples (the upper 8 bits of the 10-bit reference) in one 256-bit word,
+and one fill beat writes one tile. Absolute picture sample (X, Y) lives in
+tile ``tx = (X mod 128) >> 3``, ``ty = (Y mod 128) >> 2``, at column
+``X mod 8`` and row ``Y mod 4`` of that tile. The fill address is
+``{ty, tx}``.
+
+Tile (tx, ty) is stored in bank ``(tx + 2*ty) mod 8`` at word address
+``2*ty + (tx >> 3)``. For a given ty and half of the ring (``tx >> 3``) the
+eight values of tx cover the eight banks once, so each bank holds 64 tiles
+at 64 distinct addresses.
+
+Example
+-------
+
+A footprint with its top-left sample at (1005, 302) covers columns 1005 to
+1009 and rows 302 to 306. Columns 1005 to 1007 fall in tile column 13 and
+1008 to 1009 in tile column 14. Rows 302 and 303 fall in tile row 11 and rows
+304 to 306 in tile row 12.
+
+========  ============  ====  =======
+Tile      fill_addr     Bank  Address
+========  ============  ====  =======
+(13, 11)  189           3     23
+(14, 11)  190           4     23
+(13, 12)  205           5     25
+(14, 12)  206           6     25
+========  ============  ====  =======
+
+The same holds across the ring's wrap. A footprint at (126, 124) reads tiles
+(15, 31), (0, 31), (15, 0) and (0, 0), which sit in banks 5, 6, 7 and 0.
+
+Any two-by-two group of tiles starting at (tx, ty) lands in banks b, b+1,
+b+2 and b+3 (mod 8), where b is the bank of (tx, ty), so the four banks are
+always different. The wrap keeps this property because 16 mod 8 = 0 and
+2 x 32 mod 8 = 0, so stepping from tx = 15 to 0 still moves the bank by one
+and stepping from ty = 31 to 0 still moves it by two.
+
+A 4x4 subblock at a 1/16-sample vector needs a 5x5 footprint of integer
+samples. Five rows always span two tile rows, and five columns span one tile
+column, or two when ``X0 mod 8`` is 4 or more. A footprint therefore costs two
+or four tile reads, three on average, and reads its tiles from different banks.
+
+Lanes
+=====
+
+Pipeline
+--------
+
+A lane spends four cycles on a subblock, so a 16x16 candidate (16 subblocks)
+takes 64 cycles and a 32x32 candidate 256 cycles. The four lanes work in lock
+step on the same subblock index of their candidates. The search sends each
+lane one descriptor per subblock (footprint position ``X0 mod 128`` and
+``Y0 mod 128``, the fractions fx and fy, the subblock index, the unit buffer
+and a last flag). A lane with no candidate in a batch receives idle
+descriptors, which pass through its pipeline and give a SATD of 0.
+
+A tile read takes one cycle at the SRAM. The read data is selected into the
+lane's tile register, shifted into the 5x5 footprint, and then the four
+prediction rows pass through the bilinear filter, the difference with the
+original samples and the row transform, followed by the column transform and
+the absolute sum. The original samples are read once from the unit buffer and
+broadcast to all lanes, since the lanes work on the same subblock in the same
+cycle. A unit buffer word holds two rows of four samples, so a subblock needs
+two reads in its four cycles.
+
+Fetch and allocation
+--------------------
+
+Each lane holds three footprints: the one being computed, a complete one, and
+one being assembled. Its fetcher therefore runs a full subblock ahead and the
+spare read cycles of two-tile footprints absorb conflicts. The fetcher asks for
+all outstanding tiles of the footprint it assembles, in any order.
+
+Every cycle the allocator grants each bank to at most one tile and each lane
+at most one read. Lanes that compete for one bank are served in an order that
+rotates from cycle to cycle. Two lanes that want the same tile get one read,
+which is broadcast to both.
+
+Fill writes go through a two-entry buffer whose ready comes straight from a
+register. The head entry asks for its bank. Lane reads win that bank, but a
+fill write that was refused once wins its bank in the next cycle, and the
+lanes are refused that bank for that cycle. The head entry therefore waits at
+most one cycle for its bank, and fills cannot refuse a lane in two cycles in
+a row. Fills are written in arrival order.
+
+The allocator reports each cycle in which a lane is refused by another lane
+(a conflict stall) or by a fill write (a fill stall), and the ring counts
+them.
+
+Search
+======
+
+A job names its unit size (W and H, each 16 or 32), its model (four or six
+parameters), lambda, a predictor, one to eight start candidates and the
+rectangle of window tiles that it may read. A candidate holds six signed
+18-bit components in 1/16-sample units (v0x, v0y, v1x, v1y, v2x, v2y).
+
+Start phase
+-----------
+
+The start candidates are scored in batches of four, lane l taking candidate
+``4b + l`` of batch b, and lanes past the count are idle. The incumbent is the
+first non-rejected candidate with the lowest cost, so a tie goes to the lower
+index. If all start candidates are rejected the job returns an all-rejected
+result and no round runs.
+
+Rounds
+------
+
+Rounds 1 and 2 step by 4 (a quarter sample) and rounds 3 and 4 by 1. A round
+builds eight neighbours from the incumbent. Neighbour n changes component
+``n >> 1`` of the round's list by +s for even n and by -s for odd n.
+
+=============================  ============================================
+Model and round                Components stepped (list order)
+=============================  ============================================
+four-parameter, every round    v0x, v0y, v1x, v1y
+six-parameter, rounds 1 and 3  v0x, v0y, v1x, v1y
+six-parameter, rounds 2 and 4  v0x, v0y, v2x, v2y
+=============================  ============================================
+
+For example, neighbour 5 of a six-parameter round 2 is the incumbent with v2x
+decreased by 4. Neighbours 0 to 3 form the first batch and 4 to 7 the second,
+lane l taking neighbour ``4b + l``. A neighbour whose stepped component leaves
+[-2^17, 2^17 - 1] is rejected rather than clipped.
+
+The best neighbour is the one with the lowest cost, and on a tie the lowest
+index. It replaces the incumbent only if its cost is strictly lower, which
+counts as an improvement. Which rounds run depends on the model.
+
+* Four-parameter model. Rounds 1 and 3 always run. Round 2 runs only if round
+  1 improved the incumbent, and round 4 only if round 3 did.
+* Six-parameter model. All four rounds run, so each component is tried at
+  both step sizes.
+
+A round numbered above the ring's ``round_limit`` (default 4) is not run, so a
+limit of 0 leaves the start phase alone. The result reports the number of
+rounds executed.
+
+====================  ====================  =============================
+Round 1 improved      Round 3 improved      Rounds run (four-parameter)
+====================  ====================  =============================
+no                    no                    2 (rounds 1 and 3)
+yes                   no                    3 (rounds 1, 2 and 3)
+no                    yes                   3 (rounds 1, 3 and 4)
+yes                   yes                   4
+====================  ====================  =============================
+
+The rate term is taken against the job's predictor for each candidate and
+neighbour. For the four-parameter model v2 is carried unchanged from the start
+candidate into the result. The result also reports whether the winner used the
+bandwidth fallback and the index of the start candidate it descends from.
+
+Arithmetic
+==========
+
+The Python reference model is bit-exact and is the reference wherever this
+section leaves a doubt.
+
+Subblock vectors
+----------------
+
+Subblock vectors follow ITU-T H.266 "Versatile video coding", clause 8.5.5.9
+(derivation of motion vector arrays from affine control point motion vectors),
+with the bandwidth fallback in its uni-prediction form, and the rounding of
+clause 8.5.2.14 (rounding process for motion vectors). With
+``log2W`` and ``log2H`` the logarithms of the unit size::
+
+   mvScaleHor = v0x << 7
+   mvScaleVer = v0y << 7
+   dHorX = (v1x - v0x) << (7 - log2W)
+   dVerX = (v1y - v0y) << (7 - log2W)
+   six-parameter:   dHorY = (v2x - v0x) << (7 - log2H)
+                    dVerY = (v2y - v0y) << (7 - log2H)
+   four-parameter:  dHorY = -dVerX
+                    dVerY = dHorX
+
+The bandwidth test uses four spans, each of the form
+``((max(0, a) - min(0, a)) >> 11) + 9``::
+
+   bxWXh from a = 4*(2048 + dHorX)      bxHXh from a = 4*dVerX
+   bxWXv from a = 4*dHorY               bxHXv from a = 4*(2048 + dVerY)
+   fallback = not (bxWXh*bxHXh <= 165 and bxWXv*bxHXv <= 165)
+
+Without the fallback subblock (xs, ys) is evaluated at
+``(2 + 4*xs, 2 + 4*ys)``. With it, all subblocks use the unit centre
+``(W >> 1, H >> 1)``. The vector is::
+
+   mx = mvScaleHor + dHorX*xPos + dHorY*yPos
+   my = mvScaleVer + dVerX*xPos + dVerY*yPos
+   m  = (m + 64 - (m >= 0)) >> 7        (arithmetic shift, both components)
+   m  = clip(m, -2^17, 2^17 - 1)
+
+Where the clause bounds the fallback vector to the picture area, the engine
+applies no such bound. A footprint outside the job's rectangle rejects the
+candidate instead.
+
+Footprint and rejection
+-----------------------
+
+The footprint origin is ``X0 = x0 + 4*xs + (mx >> 4)`` and
+``Y0 = y0 + 4*ys + (my >> 4)`` with arithmetic shifts, and the fractions are
+``fx = mx & 15`` and ``fy = my & 15``. The footprint is
+``P[r][c] = window(X0 + c, Y0 + r)`` for r and c from 0 to 4.
+
+A candidate is rejected if any of its subblocks has ``X0 < 0``, ``Y0 < 0``, or
+a footprint that reaches outside the rectangle in tile units, that is
+``X0 >> 3 < rect_x``, ``(X0 + 4) >> 3 > rect_x + rect_w - 1``,
+``Y0 >> 2 < rect_y`` or ``(Y0 + 4) >> 2 > rect_y + rect_h - 1``. A rejected
+candidate never wins. For example, with ``rect_x = 125`` and ``rect_w = 2``
+the readable columns are 1000 to 1015, so ``X0 = 1011`` is accepted and
+``X0 = 1012`` is rejected.
+
+Prediction and SATD
+-------------------
+
+The prediction is bilinear with one rounding::
+
+   pred[r][c] = ((16-fx)(16-fy)*P[r][c]   + fx(16-fy)*P[r][c+1]
+               + (16-fx)fy*P[r+1][c]      + fx*fy*P[r+1][c+1] + 128) >> 8
+
+This equals the separable form ``h = (16-fx)*P[c] + fx*P[c+1]`` followed by
+``((16-fy)*h[r] + fy*h[r+1] + 128) >> 8``, which is what the lane computes.
+With ``D = orig - pred``, ``T = H4 * D * H4^T`` and
+``H4 = [[1,1,1,1],[1,-1,1,-1],[1,1,-1,-1],[1,-1,-1,1]]``, the subblock SATD is
+``satd4 = (sum |T| + 1) >> 1``. The candidate SATD is the sum of satd4 over
+its subblocks.
+
+Cost
+----
+
+The rate term counts the signed Exp-Golomb order-0 length of each stepped
+component's difference ``d`` from the predictor, over v0x, v0y, v1x and v1y for
+the four-parameter model and over all six for the six-parameter model. With
+``k = 2d - 1`` for ``d > 0`` and ``k = -2d`` otherwise, the length is
+``2*floor(log2(k + 1)) + 1``. For example d = 0 costs 1 bit, d = 1 and d = -1
+cost 3, and d = 5 costs 7. The cost is ``SATD + ((lambda * bits) >> 8)`` with
+lambda unsigned 8.8. The rate term is worked out while the lanes score the
+candidate, so the cost needs one addition once the SATD is final.
+
+Bit widths
+----------
+
+The SATD bound comes from the transform. Since ``H4 * H4^T = 4I``, the sum of
+``T^2`` is 16 times the sum of ``D^2``, so ``sum |T|`` is at most
+``4 * 4 * sqrt(16 * 255^2) = 16,320``. A sign pattern of plus and minus 255
+reaches it, so satd4 is at most 8,160. The SATD path carries 21 bits, which
+also holds the simple bound ``64 * ((16 * 4,080 + 1) >> 1) = 2,088,960`` and
+so needs no argument about the transform.
+
+The rate term is largest when a component and its predictor sit at opposite
+ends of the 18-bit range. Then ``|d| = 2^18 - 1``, ``k = 2^19 - 2`` and the
+length is 37 bits, so six components cost at most 222 bits.
+
+===============================  ==================================  ============
+Quantity                         Range                               Width
+===============================  ==================================  ============
+control-point component          -131,072 to 131,071                 18 signed
+mvScaleHor, mvScaleVer           v0 << 7                             25 signed
+dHorX, dVerX, dHorY, dVerY       19-bit difference << 3 at most      22 signed
+mx, my before rounding           +-46,137,232                        27 signed
+subblock vector                  20 bits after rounding, then clip   18 signed
+footprint origin X0, Y0          -8,192 to 16,410                    16 signed
+fx, fy                           0 to 15                             4
+prediction sample                0 to 255                            8
+difference D                     -255 to 255                         9 signed
+after the row transform          +-1,020                             11 signed
+coefficient T                    +-4,080                             13 signed
+sum of ``|T|``                   0 to 16,320                         14
+satd4                            0 to 8,160                          13
+candidate SATD, 16x16            0 to 130,560                        17
+candidate SATD, 32x32            0 to 522,240                        19, kept 21
+code length of one component     1 to 37                             6
+bits                             at most 222                         8
+lambda * bits                    at most 14,548,770                  24
+rate term                        at most 56,831                      16
+cost                             at most 579,071                     20, kept 24
+===============================  ==================================  ============
+
+The result carries the cost in 24 bits, and even the simple SATD bound gives a
+cost of at most 2,145,791, so the value 24'hFFFFFF cannot occur as a real cost
+and marks results without a winner.
+
+Round turnaround
+================
+
+The round turnaround is the number of cycles from the last tile read of one
+phase of a job to the first tile read of its next phase. It must be at most 20
+cycles. Deeper pipelining does not help here, so each step owns a fixed cycle.
+Neighbour parameters are formed by adding a per-component step to the winner's
+stored parameters rather than by deriving them again.
+
+=====  =========================================================================
+Cycle  Step
+=====  =========================================================================
+0      last tile read of the phase (SRAM clock edge)
+1      bank select into the lane tile register
+2      shift into the 5x5 footprint
+3-10   four rows through bilinear, difference and row transform, then columns
+11     absolute sum and accumulate, the cost is final
+12     five-way comparison of four lanes and the incumbent
+13     round decision, neighbour control points and parameters
+14     bandwidth fallback test and first subblock vector
+15     footprint to tile list, bank request register
+16     first tile read of the next phase
+=====  =========================================================================
+
+This leaves four cycles of margin. A fetcher that ran ahead would add its head start
+to the figure, so the last footprint of a phase is fetched no earlier than it
+is needed. Every footprint spans at least two banks and a fill blocks one bank
+a cycle, so fills cannot hold back the first read of a phase.
+
+The job store holds two jobs. While a job runs, the next job's start
+parameters, first subblock vectors and tile lists are prepared in shadow
+registers. Its first read follows the current job's final decision within
+three cycles (by cycle 16 of the table). When the current job's last phase is
+round 4 no decision is needed, and the next job's first read follows the last
+read at once.
+
+Throughput
+==========
+
+The sustained rate is the lane work done over the lane cycles available, in
+percent::
+
+   rate = 100 * sum over jobs (scored slots * subblocks per candidate) / elapsed cycles
+
+A job's scored slots are 4 per start batch plus 8 per round run, rejected
+candidates included, and the elapsed cycles run from the first job beat
+accepted to the last result transferred. On the workload (16x16
+units, eight unrelated start candidates, early-ending and four-round searches,
+64 fill beats a job) the rate must reach 85%.
+
+For a 16x16 unit each phase is two batches of 64 cycles, 128 read cycles,
+followed by a 16-cycle turnaround.
+
+==========================================  ==========  ===============  ========
+Job                                         Read        Gaps             Ceiling
+==========================================  ==========  ===============  ========
+ends after round 3 (three or four phases)   128 each    16 after each    88.9%
+ends after round 4, five phases             640         4 x 16           90.9%
+ends after round 4, round 2 skipped         512         3 x 16           91.4%
+==========================================  ==========  ===============  ========
+
+A job that ends after round 3 pays the turnaround after each phase, including
+its last one, because the next job waits for its final decision (128/144). A
+job that ends with round 4 pays no gap after it, so five phases share four gaps
+(640/704, or 12.8 cycles a phase, about 128/141). What lies between the
+ceiling and 85% remains for bank conflicts, fill refusals and pipeline fill at
+job start. That is 3.9 points on a three-phase early-ending job (about 20
+cycles per job, 7 a phase) and 5.9 points on a five-phase job (about 49
+cycles). The third footprint and the any-order fetch
+exist to keep conflicts inside this. A 32x32 unit spends 512 read cycles per
+phase, so its ceiling is 512/528 (97%).
+
+The rate on the workload is to be measured by the testbench and estimated by
+the reference model's throughput script. For 4Kp30 the engine must finish one
+16x16 search per 1,157 cycles (3840 x 2160 / 256 units x 30 frames a second at
+1.125 GHz). The longest 16x16 search (eight candidates and four rounds) takes
+704 cycles at the ceiling, 61% of that budget, or 828 cycles (72%) at 85%.
+
+Clocks and modes
+================
+
+============  ==========  =========  ===============================================
+Clock         func        shift      Domain
+============  ==========  =========  ===============================================
+``clk``       889 ps      5 ns       everything except the ring
+``ring_clk``  10 ns       5 ns       ring chain, shadow, ring side of the handshakes
+============  ==========  =========  ===============================================
+
+The two clocks are asynchronous. Setup is checked at SS (0.63 V, 100 C) and
+hold at FF, with 27 ps setup and 8 ps hold uncertainty in both modes, 5% OCV on
+cells and nets, and a 10% derate on the SRAMs, which have a typical view only.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
+both clocks run at 5 ns.
+
+Every signal that crosses between the domains goes through a two-flop
+synchronizer (``ame_sync``), and multi-bit values cross only while a
+handshake holds them still.
+
+=============================  ===============  =====================================
+Crossing                       Direction        Multi-bit data it qualifies
+=============================  ===============  =====================================
+``rst_n``                      pin to clk       none
+update request                 ring to core     shadow (4 bits), held until acknowledged
+update acknowledge             core to ring     none
+capture request                ring to core     none
+capture acknowledge            core to ring     hold register (124 bits)
+reload request                 core to ring     none
+=============================  ===============  =====================================
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` is asynchronous and passes through a two-flop synchronizer on both
+edges, so the core enters and leaves reset on ``clk`` edges. The synchronized
+reset ``rst_sync`` drives a short sequence in ``ame_reset``.
+
+1. When ``rst_sync`` rises, ``port_rst`` asserts at once. It clears
+   ``job_ready``, ``orig_ready``, ``fill_ready`` and ``result_valid``, so no
+   port accepts a transfer from then on.
+2. ``drain`` asserts at the same time. It blocks lane reads while the fill
+   buffer keeps writing, so each fill beat accepted before the reset reaches
+   its bank.
+3. Four cycles later ``core_rst`` resets all other core logic.
+4. When ``rst_sync`` falls, ``core_rst`` deasserts first and ``port_rst`` one
+   cycle later, so the logic behind each port is out of reset before the port
+   accepts again.
+
+The beat accepted on the last edge before the ports close therefore completes.
+A core reset aborts the running job, empties the job store and the unit store,
+clears the counters, returns the staging register to its default, and keeps
+the window. It then asks the ring to reload the configuration. The ring starts an update cycle
+with its current shadow, and no job starts until the acknowledge of that
+reload has been seen.
+
+All registers except the synchronizer input reset synchronously, because the
+kit's scan flip-flops (SDFH, SDFL) have no reset pin.
+With ``test_mode`` at 1 the synchronizer is bypassed (``rst_sync = !rst_n``),
+so scan capture controls the reset directly.
+
+Ring reset
+----------
+
+``ring_rst_n`` is synchronous to ``ring_clk`` and acts without a synchronizer,
+so the first shift after its release is not lost. It returns the chain, the
+shadow and both handshakes to their defaults. It clears the update and capture
+requests at once and the shadow one ``ring_clk`` cycle later, through a
+delayed reset flag. The core copies the shadow only in a cycle in which the
+synchronized request is still high. The synchronized request falls at most
+three ``clk`` cycles (2.7 ns) after the request, well before the shadow
+changes 10 ns later, so a ring reset during an update can leave the core with
+its old configuration or the new one, never the default or a mix. A ring reset
+alone leaves the core running with its configuration.
+
+Every clock-gate enable includes its domain's reset, so gated registers are
+reset like the others.
+
+Configuration ring
+==================
+
+The ring carries the search limit into the core and the counters out. It is a
+132-bit chain on ``ring_clk``, shifted least significant bit first. Its map,
+the handshakes and the host's procedures are given in the interface
+specification. Here we describe how it works inside.
+
+The configuration passes through three registers: the chain's configuration
+bits, the shadow on the ring side and the staging register in the core.
+``ring_update`` copies the chain's bits into the shadow and raises a
+request. The core sees the synchronized request, copies the shadow into its
+staging register in that cycle, and acknowledges. The ring drops its request
+when it sees the acknowledge, and stays busy until the acknowledge has fallen
+again, so the shadow cannot change while the core may copy it. The search
+applies the staging register at the start of each job, so a job runs with one
+configuration from start to end.
+
+``ring_capture`` uses the same four-phase handshake on a separate request
+and acknowledge. On the synchronized request the core copies all its counters into a
+hold register in one cycle, so the snapshot is consistent. The ring loads the
+hold register into the chain when it sees the acknowledge. The counters reset
+with the core and wrap at their width, except the largest round turnaround,
+which saturates at 255.
+
+Scan and clock gating
+=====================
+
+Scan uses the kit's mux-D scan flip-flops in nine chains. Chains 0 to 7
+(``scan_in[7:0]``) hold the ``clk`` registers and are balanced in length, and
+chain 8 holds the ``ring_clk`` registers. The chains are stitched by location
+after placement, so the RTL ties ``scan_out`` to 0. The SRAM contents are not
+defined after a scan test, and the encoder must fill the window again.
+
+Clock gates use the kit's ``ICGx1_ASAP7_75t_R`` behind ``ame_clock_gate``, with
+the test enable tied to ``scan_en``. The lanes, the lane tile registers, the
+fill buffer and the job store are gated.
+
+Floorplan
+=========
+
+Main sizes
+----------
+
+==================================  ===============  =======================================
+Item                                Size (um)        Source
+==================================  ===============  =======================================
+bank, ``fakeram7_64x256``           33.25 x 46.8     macro abstract
+unit buffer, ``fakeram7_128x64``    16.72 x 21.6     macro abstract
+bank column                         33.25 x 187.2    four banks
+channel at each bank face           30 wide          wires crossing the face, below
+core                                about 245 x 190  height from the column, width from area
+==================================  ===============  =======================================
+
+The bank columns set the height. Four banks stack to 187.2 um, and we take
+190 um (704 rows of 0.27 um) to leave room for the placement grid.
+
+The width follows from the area. Utilization counts cells, taps and macros
+over the core, and it starts at 46%. The macros take
+``8 x 1,556.1 + 2 x 361.2 = 13,171 um^2``. The cells are the plan's estimate of
+50,000 cells at about 0.165 um^2 each, 8,250 um^2, which the first synthesis
+replaces with its count and area. Together that is 21,420 um^2, so the
+core is 46,570 um^2, and at 190 um high it is 245 um wide (1.29:1). Each
+further 1,000 um^2 of cells widens the core by 11.4 um. If synthesis gives
+less cell area, the 1.3:1 outline would come out shorter than the column, so
+we keep the height and move the aspect ratio toward 1.25:1, which holds 46%
+down to about 7,600 um^2 of cells.
+
+Placement
+---------
+
+The eight banks stand in two columns of four, flush with the west and east
+core edges. Banks 0 to 3 form the west column from north to south and banks 4
+to 7 the east column. A bank has all its pins on one face. The banks are not
+rotated, and the west column is mirrored (FN) while the east column is N, so
+both pin faces point at the centre.
+
+The four lanes are horizontal bands about 47 um high, stacked north to south
+between the bank columns, so each lane reaches both columns at about the same
+distance. The column's 4:1 selects sit on the inner edge of its channel, and
+on the west side the job, original and result port registers sit there too.
+The fill buffer sits under the north pins in the middle of the north edge and
+drives the write bus to both columns. The two unit buffers sit on the south
+edge near the middle, beside the search controller, the cost unit and the job
+store. The ring and the reset synchronizer sit in the south-west corner.
+Between the two channels 118.5 um of width remains
+(``245 - 2 x 33.25 - 2 x 30``).
+
+Bank face channel
+-----------------
+
+About 1,300 vertical wires cross each column's face at mid-height. The outputs
+of the two northern banks run south to the selects of the southern lanes and
+the other way round, which is 4 x 256 = 1,024 wires. The fill write bus adds
+about 270 (256 data, the address and the write controls), and the lane read
+addresses and enables add about 30.
+
+The vertical layers give 64 tracks per um (M3 at 36 nm, M5 at 48 nm and M7 at
+64 nm). After the power straps and the router's detours we count on about 70%
+of them, 44 tracks per um, so the wires need about 30 um of channel. The bank
+pins (521 signal pins on M4 at 48 nm pitch) each need a separate escape track
+on M4 before they turn up. A 5 um hard halo at the face keeps cells off the
+escapes and carries about 220 vertical tracks. The rest of the 30 um channel
+takes a placement density cap, so the selects and port registers can sit at
+its inner edge without filling it. The channel must show no overflow at the
+first global route before anything else is tuned.
+
+Pins
+----
+
+=====  ==================================================  ====  =====
+Edge   Ports                                               Pins  Layer
+=====  ==================================================  ====  =====
+north  ``fill_*``, in the middle of the edge               267   M5
+west   ``job_*``, ``orig_*``, ``result_*``                 433   M6
+south  ``clk``, ``rst_n``, ``ring_*``, ``scan_*``,         29    M5
+       ``test_mode``
+=====  ==================================================  ====  =====
+
+The west pins sit over the west bank column, whose abstract blocks M1 to M4,
+so they use M6. Buses are kept contiguous. Signals are routed on M7 and below.
+
+Power grid
+----------
+
+======  ==========  ==============================================================
+Layer   Direction   Use
+======  ==========  ==============================================================
+M1, M2  horizontal  rails along each cell row
+M5      vertical    straps, connected to the banks' M4 supply stripes
+M6      horizontal  straps
+M7      vertical    straps, and the block's supply pins
+M8, M9              left to the chip's grid
+======  ==========  ==============================================================
+
+The chip's M8 straps are assumed at a 20 um pitch. The block's VDD and VSS
+pins are placed on M7 where its straps cross them, so no point of an M7 strap
+is more than 10 um from a feed. Sign-off feeds each net at those pins.
+
+The static drop must stay within 3% of the 0.7 V supply on each net, 21 mV,
+which is the block's share (the chip's grid drop adds to it). The macros draw
+1.6 mW per bank and 0.7 mW per unit buffer, 14.2 mW in all, or 20 mA (2.3 mA a
+bank). Like the other SRAM figures they rest on the typical-only abstract
+model and are estimates. The cells' power is to be measured on the workload
+run at sign-off.
+
+Timing budgets
+==============
+
+The SRAM clock pins are clocked about 60 ps ahead of the register tree at SS.
+This gives more time to the bank read, which is the tightest path in the
+block. The advance shrinks to about 35 ps at FF. All SRAM figures come from the macros'
+typical-only abstract model and are estimates until a characterized view is
+available.
+
+Bank read
+---------
+
+==========================================================  ======
+Item                                                        ps
+==========================================================  ======
+period                                                      889
+SRAM clock advance at SS                                    +60
+setup uncertainty                                           -27
+SRAM access, 218 typical with 10% derate (estimate)         -240
+left for the selects, wire, flop setup and OCV              682
+==========================================================  ======
+
+The longest read runs from a bank at one end of a column down the channel
+(about 140 um) and across to the lane's 2:1 select (about 90 um), so about
+230 um of buffered wire shares the 682 ps with the 4:1 and 2:1 selects.
+
+SRAM inputs
+-----------
+
+The address, enable and write data must meet the SRAM's 50 ps setup with the
+SRAM clock 60 ps early, which leaves 889 - 60 - 27 - 50 = 752 ps. The longest
+such path is the fill write bus, about 250 um from the fill buffer to the
+south-west bank. For hold, the data must not change within 50 ps plus 8 ps of
+uncertainty after the SRAM clock. At FF the advance is only 35 ps, so the
+launching flop's clock-to-output and the wire must add at least 23 ps. A flop
+wired straight to an SRAM pin has no margin there, so a hold buffer is
+budgeted on each SRAM input (estimate).
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the registers. Outside the
+block the fill port takes 65% of the period, the job and original ports 45%
+and the result port 50%, and the inside share is the rest.
+
+=============  =========  ==========  =============================================
+Port group     Outside    Inside      Path inside
+=============  =========  ==========  =============================================
+fill           578 ps     311 ps      pin to the fill register and ``fill_ready``
+                                      to the pin, both within 50 um of the pins
+job, original  400 ps     489 ps      pin over the west bank column to the port
+                                      register at the channel's inner edge (63 um)
+result         445 ps     444 ps      result register through one buffer to the pin
+ring           5 ns       5 ns        ``ring_clk`` ports
+all, shift     2.5 ns     2.5 ns      all ports in the shift mode
+=============  =========  ==========  =============================================
+
+Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF outside.
+The flip-flops and the clock tree use LVT as the base flavour, and SLVT is
+used only where slack needs it, at most 28% of cells.
