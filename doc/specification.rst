@@ -137,13 +137,23 @@ Fetch and allocation
 
 Each lane holds three footprints: the one being computed, a complete one, and
 one being assembled. Its fetcher therefore runs a full subblock ahead and the
-spare read cycles of two-tile footprints absorb conflicts. The fetcher asks for
-all outstanding tiles of the footprint it assembles, in any order.
+spare read cycles of two-tile footprints absorb conflicts. Any outstanding
+tile of the footprint being assembled may be fetched next, so the order of
+reads is free.
 
-Every cycle the allocator grants each bank to at most one tile and each lane
-at most one read. Lanes that compete for one bank are served in an order that
-rotates from cycle to cycle. Two lanes that want the same tile get one read,
-which is broadcast to both.
+Each cycle a lane names two of its outstanding tiles, a first and a second
+choice, taken in turn from the tiles it still needs. The allocator gives each
+bank to the first lane that asks for it in a priority order that rotates every
+cycle, and it serves each bank and each lane at most once. Second choices may
+only use banks that no first choice asked for, so both passes are evaluated
+side by side. A lane that asks for a word that another
+lane has already been granted in that cycle shares the read, which is broadcast
+to both. A grant-everything allocator over all outstanding tiles was tried
+first and left its path to the SRAM address pins about 150 ps over the period
+in synthesis, which is why each lane offers only two choices. The price is an
+occasional wasted read when a lane wins its second choice while also receiving
+its first through a shared read, and about 1.7 points of rate in start phases
+of unrelated candidates.
 
 Fill writes go through a two-entry buffer whose ready comes straight from a
 register. The head entry asks for its bank. Lane reads win that bank, but a

@@ -1,0 +1,556 @@
+`default_nettype none
+
+// Candidate slots and subblock descriptors of one lane.
+// The generating slot is loaded from a start candidate, from the search winner plus this
+// lane's step, or from itself by moving the step to the batch-1 component. Its subblock
+// vectors are walked in raster order by adding the gradients, and each descriptor is checked
+// against the job's rectangle one cycle later. A finished candidate waits in the held slot
+// until its cost has been compared.
+module ame_affine #(
+  parameter LANE = 0
+) (
+  input  wire         clk,
+  input  wire         rst,
+
+  // Generating job
+  input  wire         w32,
+  input  wire         h32,
+  input  wire         six,
+  input  wire [9:0]   rect_x,
+  input  wire [10:0]  rect_y,
+  input  wire [3:0]   rect_w,
+  input  wire [4:0]   rect_h,
+
+  // Job being scored, for the step of the next round
+  input  wire         cur_w32,
+  input  wire         cur_h32,
+  input  wire         cur_six,
+
+  // Slot loads
+  input  wire         load_start,
+  input  wire [107:0] start_comps,
+  input  wire         start_idle,
+  input  wire         load_step,
+  input  wire         step_large,
+  input  wire [107:0] base_comps,
+  input  wire [21:0]  base_d_hor_x,
+  input  wire [21:0]  base_d_ver_x,
+  input  wire [21:0]  base_d_hor_y,
+  input  wire [21:0]  base_d_ver_y,
+  input  wire [27:0]  base_first_x,
+  input  wire [27:0]  base_first_y,
+  input  wire [27:0]  base_centre_x,
+  input  wire [27:0]  base_centre_y,
+  input  wire         load_swap,
+  input  wire         swap_large,
+  input  wire         swap_v2,
+
+  // Subblock walk
+  input  wire         walk_load,
+  input  wire         walk_row_end,
+  input  wire [13:0]  walk_x,
+  input  wire [13:0]  walk_y,
+  output reg  [6:0]   fp_x,
+  output reg  [3:0]   fp_fx,
+  output reg  [6:0]   fp_y,
+  output reg  [3:0]   fp_fy,
+
+  output wire [107:0] gen_comps,
+  output wire         gen_idle,
+
+  // Held slot
+  input  wire         move,
+  output reg  [107:0] held_comps,
+  output reg  [21:0]  held_d_hor_x,
+  output reg  [21:0]  held_d_ver_x,
+  output reg  [21:0]  held_d_hor_y,
+  output reg  [21:0]  held_d_ver_y,
+  output reg  [27:0]  held_first_x,
+  output reg  [27:0]  held_first_y,
+  output reg  [27:0]  held_centre_x,
+  output reg  [27:0]  held_centre_y,
+  output reg          held_fallback,
+  output reg          held_reject,
+  output reg          held_idle
+);
+
+  localparam STEP_COMP = LANE >> 1;
+  localparam STEP_DOWN = (LANE & 1) != 0;
+
+  function [17:0] comp_of;
+    input [107:0] comps;
+    input [2:0]   index;
+    begin
+      comp_of = comps[18*index +: 18];
+    end
+  endfunction
+
+  // Whether |gradient + offset| >> 9 reaches k, compared against constants
+  function reaches;
+    input signed [21:0] gradient;
+    input integer       offset;
+    input integer       k;
+    begin
+      reaches = ($signed(gradient) >= 512 * k - offset) || ($signed(gradient) <= -512 * k - offset);
+    end
+  endfunction
+
+  // Bandwidth test on one pair of span terms. Each term is 9 plus the shifted magnitude, and
+  // their product exceeds 165 exactly when one of these pairs of magnitudes is reached.
+  function fails;
+    input signed [21:0] first;
+    input integer       first_offset;
+    input signed [21:0] second;
+    input integer       second_offset;
+    begin
+      fails = reaches(first, first_offset, 10) | reaches(second, second_offset, 10)
+            | (reaches(first, first_offset, 1) & reaches(second, second_offset, 8))
+            | (reaches(first, first_offset, 2) & reaches(second, second_offset, 7))
+            | (reaches(first, first_offset, 3) & reaches(second, second_offset, 5))
+            | (reaches(first, first_offset, 4) & reaches(second, second_offset, 4))
+            | (reaches(first, first_offset, 5) & reaches(second, second_offset, 3))
+            | (reaches(first, first_offset, 7) & reaches(second, second_offset, 2))
+            | (reaches(first, first_offset, 8) & reaches(second, second_offset, 1));
+    end
+  endfunction
+
+  // Halves round toward zero, then the vector is clipped to 18 bits
+  function [17:0] round_clip;
+    input signed [27:0] sum;
+    reg signed [27:0] biased;
+    begin
+      biased = sum + 28'sd63 + {27'd0, sum[27]};
+      if (biased[27:24] == {4{biased[24]}})
+        round_clip = biased[24:7];
+      else
+        round_clip = biased[27] ? 18'h20000 : 18'h1FFFF;
+    end
+  endfunction
+
+  // Generating slot
+  reg [107:0]        gen_comps_q;
+  reg                gen_idle_q;
+  reg                gen_reject;
+  reg                derive_gradients;
+  reg                derive_sums;
+  reg                walk_first;
+  reg signed [21:0]  gen_d_hor_x;
+  reg signed [21:0]  gen_d_ver_x;
+  reg signed [21:0]  gen_d_hor_y;
+  reg signed [21:0]  gen_d_ver_y;
+  reg signed [27:0]  gen_first_x;
+  reg signed [27:0]  gen_first_y;
+  reg signed [27:0]  gen_centre_x;
+  reg signed [27:0]  gen_centre_y;
+  reg signed [27:0]  walk_sum_x;
+  reg signed [27:0]  walk_sum_y;
+  reg signed [27:0]  row_sum_x;
+  reg signed [27:0]  row_sum_y;
+
+  assign gen_comps = gen_comps_q;
+  assign gen_idle  = gen_idle_q;
+
+  // Gradients of a start candidate
+  wire signed [21:0] map_d_hor_x;
+  wire signed [21:0] map_d_ver_x;
+  wire signed [21:0] map_d_hor_y;
+  wire signed [21:0] map_d_ver_y;
+
+  ame_affine_map #(.WIDTH(18)) u_start_map (
+    .v0x      (gen_comps_q[17:0]),
+    .v0y      (gen_comps_q[35:18]),
+    .v1x      (gen_comps_q[53:36]),
+    .v1y      (gen_comps_q[71:54]),
+    .v2x      (gen_comps_q[89:72]),
+    .v2y      (gen_comps_q[107:90]),
+    .w32      (w32),
+    .h32      (h32),
+    .six      (six),
+    .d_hor_x  (map_d_hor_x),
+    .d_ver_x  (map_d_ver_x),
+    .d_hor_y  (map_d_hor_y),
+    .d_ver_y  (map_d_ver_y),
+    .first_x  (),
+    .first_y  (),
+    .centre_x (),
+    .centre_y ()
+  );
+
+  // Unit step of this lane's batch-0 component, for the job being scored
+  wire signed [4:0] unit = STEP_DOWN ? -5'sd1 : 5'sd1;
+
+  wire signed [21:0] unit_map_d_hor_x;
+  wire signed [21:0] unit_map_d_ver_x;
+  wire signed [21:0] unit_map_d_hor_y;
+  wire signed [21:0] unit_map_d_ver_y;
+  wire signed [27:0] unit_map_first_x;
+  wire signed [27:0] unit_map_first_y;
+  wire signed [27:0] unit_map_centre_x;
+  wire signed [27:0] unit_map_centre_y;
+
+  ame_affine_map #(.WIDTH(5)) u_unit_map (
+    .v0x      (STEP_COMP == 0 ? unit : 5'sd0),
+    .v0y      (STEP_COMP == 1 ? unit : 5'sd0),
+    .v1x      (5'sd0),
+    .v1y      (5'sd0),
+    .v2x      (5'sd0),
+    .v2y      (5'sd0),
+    .w32      (cur_w32),
+    .h32      (cur_h32),
+    .six      (cur_six),
+    .d_hor_x  (unit_map_d_hor_x),
+    .d_ver_x  (unit_map_d_ver_x),
+    .d_hor_y  (unit_map_d_hor_y),
+    .d_ver_y  (unit_map_d_ver_y),
+    .first_x  (unit_map_first_x),
+    .first_y  (unit_map_first_y),
+    .centre_x (unit_map_centre_x),
+    .centre_y (unit_map_centre_y)
+  );
+
+  // Batch-1 swap: the step leaves the v0 component and goes to v1 or v2
+  wire signed [4:0] swap_step = STEP_DOWN ? (swap_large ? -5'sd4 : -5'sd1)
+                                          : (swap_large ? 5'sd4 : 5'sd1);
+  wire [2:0] swap_comp = (swap_v2 ? 3'd4 : 3'd2) + STEP_COMP[2:0];
+
+  wire signed [21:0] swap_map_d_hor_x;
+  wire signed [21:0] swap_map_d_ver_x;
+  wire signed [21:0] swap_map_d_hor_y;
+  wire signed [21:0] swap_map_d_ver_y;
+  wire signed [27:0] swap_map_first_x;
+  wire signed [27:0] swap_map_first_y;
+  wire signed [27:0] swap_map_centre_x;
+  wire signed [27:0] swap_map_centre_y;
+
+  ame_affine_map #(.WIDTH(5)) u_swap_map (
+    .v0x      (STEP_COMP == 0 ? -swap_step : 5'sd0),
+    .v0y      (STEP_COMP == 1 ? -swap_step : 5'sd0),
+    .v1x      (swap_comp == 3'd2 ? swap_step : 5'sd0),
+    .v1y      (swap_comp == 3'd3 ? swap_step : 5'sd0),
+    .v2x      (swap_comp == 3'd4 ? swap_step : 5'sd0),
+    .v2y      (swap_comp == 3'd5 ? swap_step : 5'sd0),
+    .w32      (w32),
+    .h32      (h32),
+    .six      (six),
+    .d_hor_x  (swap_map_d_hor_x),
+    .d_ver_x  (swap_map_d_ver_x),
+    .d_hor_y  (swap_map_d_hor_y),
+    .d_ver_y  (swap_map_d_ver_y),
+    .first_x  (swap_map_first_x),
+    .first_y  (swap_map_first_y),
+    .centre_x (swap_map_centre_x),
+    .centre_y (swap_map_centre_y)
+  );
+
+  // Both deltas depend on a few job bits only, so they reduce to small logic
+  wire signed [13:0] unit_d_hor_x  = unit_map_d_hor_x[13:0];
+  wire signed [13:0] unit_d_ver_x  = unit_map_d_ver_x[13:0];
+  wire signed [13:0] unit_d_hor_y  = unit_map_d_hor_y[13:0];
+  wire signed [13:0] unit_d_ver_y  = unit_map_d_ver_y[13:0];
+  wire signed [13:0] unit_first_x  = unit_map_first_x[13:0];
+  wire signed [13:0] unit_first_y  = unit_map_first_y[13:0];
+  wire signed [13:0] unit_centre_x = unit_map_centre_x[13:0];
+  wire signed [13:0] unit_centre_y = unit_map_centre_y[13:0];
+  wire signed [13:0] swap_d_hor_x  = swap_map_d_hor_x[13:0];
+  wire signed [13:0] swap_d_ver_x  = swap_map_d_ver_x[13:0];
+  wire signed [13:0] swap_d_hor_y  = swap_map_d_hor_y[13:0];
+  wire signed [13:0] swap_d_ver_y  = swap_map_d_ver_y[13:0];
+  wire signed [13:0] swap_first_x  = swap_map_first_x[13:0];
+  wire signed [13:0] swap_first_y  = swap_map_first_y[13:0];
+  wire signed [13:0] swap_centre_x = swap_map_centre_x[13:0];
+  wire signed [13:0] swap_centre_y = swap_map_centre_y[13:0];
+
+  // Step of the next round
+  wire signed [15:0] step_d_hor_x  = step_large ? unit_d_hor_x  <<< 2 : unit_d_hor_x;
+  wire signed [15:0] step_d_ver_x  = step_large ? unit_d_ver_x  <<< 2 : unit_d_ver_x;
+  wire signed [15:0] step_d_hor_y  = step_large ? unit_d_hor_y  <<< 2 : unit_d_hor_y;
+  wire signed [15:0] step_d_ver_y  = step_large ? unit_d_ver_y  <<< 2 : unit_d_ver_y;
+  wire signed [15:0] step_first_x  = step_large ? unit_first_x  <<< 2 : unit_first_x;
+  wire signed [15:0] step_first_y  = step_large ? unit_first_y  <<< 2 : unit_first_y;
+  wire signed [15:0] step_centre_x = step_large ? unit_centre_x <<< 2 : unit_centre_x;
+  wire signed [15:0] step_centre_y = step_large ? unit_centre_y <<< 2 : unit_centre_y;
+
+  wire signed [18:0] step_amount = STEP_DOWN ? (step_large ? -19'sd4 : -19'sd1)
+                                             : (step_large ? 19'sd4 : 19'sd1);
+  wire signed [18:0] step_base   = $signed(comp_of(base_comps, STEP_COMP));
+  wire signed [18:0] step_value  = step_base + step_amount;
+  wire               step_range  = step_value[18] == step_value[17];
+
+  reg [107:0] step_comps;
+
+  always @(*) begin
+    step_comps = base_comps;
+    step_comps[18*STEP_COMP +: 18] = step_value[17:0];
+  end
+
+  // Swap of the stepped component, formed ahead from the stable slot
+  wire signed [18:0] swap_amount = {{14{swap_step[4]}}, swap_step};
+  wire signed [18:0] swap_from   = $signed(comp_of(gen_comps_q, STEP_COMP));
+  wire signed [18:0] swap_base   = $signed(swap_v2 ? comp_of(gen_comps_q, 4 + STEP_COMP)
+                                                   : comp_of(gen_comps_q, 2 + STEP_COMP));
+  wire signed [18:0] swap_back   = swap_from - swap_amount;
+  wire signed [18:0] swap_value  = swap_base + swap_amount;
+
+  reg [17:0] swap_back_q;
+  reg [17:0] swap_value_q;
+  reg        swap_range_q;
+  reg        swap_v2_q;
+
+  always @(posedge clk) begin
+    swap_back_q  <= swap_back[17:0];
+    swap_value_q <= swap_value[17:0];
+    swap_range_q <= swap_value[18] == swap_value[17];
+    swap_v2_q    <= swap_v2;
+  end
+
+  reg [107:0] swap_comps;
+
+  always @(*) begin
+    swap_comps = gen_comps_q;
+    swap_comps[18*STEP_COMP +: 18] = swap_back_q;
+    if (swap_v2_q)
+      swap_comps[18*(4+STEP_COMP) +: 18] = swap_value_q;
+    else
+      swap_comps[18*(2+STEP_COMP) +: 18] = swap_value_q;
+  end
+
+  // Start candidates: gradients in the first cycle, the two sums in the second
+  wire signed [27:0] scale_x       = $signed(gen_comps_q[17:0]) <<< 7;
+  wire signed [27:0] scale_y       = $signed(gen_comps_q[35:18]) <<< 7;
+  wire signed [27:0] derive_first_x  = scale_x + (gen_d_hor_x <<< 1) + (gen_d_hor_y <<< 1);
+  wire signed [27:0] derive_first_y  = scale_y + (gen_d_ver_x <<< 1) + (gen_d_ver_y <<< 1);
+  wire signed [27:0] derive_centre_x = scale_x + (w32 ? gen_d_hor_x <<< 4 : gen_d_hor_x <<< 3)
+                                               + (h32 ? gen_d_hor_y <<< 4 : gen_d_hor_y <<< 3);
+  wire signed [27:0] derive_centre_y = scale_y + (w32 ? gen_d_ver_x <<< 4 : gen_d_ver_x <<< 3)
+                                               + (h32 ? gen_d_ver_y <<< 4 : gen_d_ver_y <<< 3);
+
+  // New parameters of the generating slot
+  reg signed [21:0] next_d_hor_x;
+  reg signed [21:0] next_d_ver_x;
+  reg signed [21:0] next_d_hor_y;
+  reg signed [21:0] next_d_ver_y;
+  reg signed [27:0] next_first_x;
+  reg signed [27:0] next_first_y;
+  reg signed [27:0] next_centre_x;
+  reg signed [27:0] next_centre_y;
+
+  always @(*) begin
+    if (load_step) begin
+      next_d_hor_x  = $signed(base_d_hor_x)  + step_d_hor_x;
+      next_d_ver_x  = $signed(base_d_ver_x)  + step_d_ver_x;
+      next_d_hor_y  = $signed(base_d_hor_y)  + step_d_hor_y;
+      next_d_ver_y  = $signed(base_d_ver_y)  + step_d_ver_y;
+      next_first_x  = $signed(base_first_x)  + step_first_x;
+      next_first_y  = $signed(base_first_y)  + step_first_y;
+      next_centre_x = $signed(base_centre_x) + step_centre_x;
+      next_centre_y = $signed(base_centre_y) + step_centre_y;
+    end else if (load_swap) begin
+      next_d_hor_x  = gen_d_hor_x  + swap_d_hor_x;
+      next_d_ver_x  = gen_d_ver_x  + swap_d_ver_x;
+      next_d_hor_y  = gen_d_hor_y  + swap_d_hor_y;
+      next_d_ver_y  = gen_d_ver_y  + swap_d_ver_y;
+      next_first_x  = gen_first_x  + swap_first_x;
+      next_first_y  = gen_first_y  + swap_first_y;
+      next_centre_x = gen_centre_x + swap_centre_x;
+      next_centre_y = gen_centre_y + swap_centre_y;
+    end else begin
+      next_d_hor_x  = map_d_hor_x;
+      next_d_ver_x  = map_d_ver_x;
+      next_d_hor_y  = map_d_hor_y;
+      next_d_ver_y  = map_d_ver_y;
+      next_first_x  = derive_first_x;
+      next_first_y  = derive_first_y;
+      next_centre_x = derive_centre_x;
+      next_centre_y = derive_centre_y;
+    end
+  end
+
+  wire gradients_load = load_step | load_swap | derive_gradients;
+  wire sums_load      = load_step | load_swap | derive_sums;
+
+  // Bandwidth fallback of the generating slot
+  wire fallback = fails(gen_d_hor_x, 2048, gen_d_ver_x, 0) | fails(gen_d_hor_y, 0, gen_d_ver_y, 2048);
+
+  // Vector of the next descriptor. Both cases are formed in full and selected last, which
+  // keeps the rounding off the bandwidth test's path.
+  wire [17:0] walk_mv_x   = round_clip(walk_first ? gen_first_x : walk_sum_x);
+  wire [17:0] walk_mv_y   = round_clip(walk_first ? gen_first_y : walk_sum_y);
+  wire [17:0] centre_mv_x = round_clip(gen_centre_x);
+  wire [17:0] centre_mv_y = round_clip(gen_centre_y);
+
+  wire [6:0] walk_fp_x   = walk_x[6:0] + walk_mv_x[10:4];
+  wire [6:0] walk_fp_y   = walk_y[6:0] + walk_mv_y[10:4];
+  wire [6:0] centre_fp_x = walk_x[6:0] + centre_mv_x[10:4];
+  wire [6:0] centre_fp_y = walk_y[6:0] + centre_mv_y[10:4];
+
+  // Slot registers
+  always @(posedge clk) begin
+    if (rst) begin
+      gen_comps_q <= 108'd0;
+      gen_idle_q  <= 1'b1;
+      derive_gradients <= 1'b0;
+      derive_sums      <= 1'b0;
+    end else begin
+      derive_gradients <= load_start;
+      derive_sums      <= derive_gradients & !load_step;
+
+      if (load_start) begin
+        gen_comps_q <= start_comps;
+        gen_idle_q  <= start_idle;
+      end else if (load_step) begin
+        gen_comps_q <= step_comps;
+        gen_idle_q  <= 1'b0;
+      end else if (load_swap) begin
+        gen_comps_q <= swap_comps;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (gradients_load) begin
+      gen_d_hor_x  <= next_d_hor_x;
+      gen_d_ver_x  <= next_d_ver_x;
+      gen_d_hor_y  <= next_d_hor_y;
+      gen_d_ver_y  <= next_d_ver_y;
+    end
+
+    if (sums_load) begin
+      gen_first_x  <= next_first_x;
+      gen_first_y  <= next_first_y;
+      gen_centre_x <= next_centre_x;
+      gen_centre_y <= next_centre_y;
+    end
+  end
+
+  // Walk of the non-fallback sums. The first descriptor takes the slot's own sum, so the
+  // walk registers stay off the round decision path and load when it is issued.
+  wire signed [27:0] row_next_x = row_sum_x + (gen_d_hor_y <<< 2);
+  wire signed [27:0] row_next_y = row_sum_y + (gen_d_ver_y <<< 2);
+
+  always @(posedge clk) begin
+    if (rst)
+      walk_first <= 1'b0;
+    else if (sums_load)
+      walk_first <= 1'b1;
+    else if (walk_load)
+      walk_first <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (walk_load & !sums_load) begin
+      if (walk_first) begin
+        walk_sum_x <= gen_first_x + (gen_d_hor_x <<< 2);
+        walk_sum_y <= gen_first_y + (gen_d_ver_x <<< 2);
+        row_sum_x  <= gen_first_x;
+        row_sum_y  <= gen_first_y;
+      end else if (walk_row_end) begin
+        walk_sum_x <= row_next_x;
+        walk_sum_y <= row_next_y;
+        row_sum_x  <= row_next_x;
+        row_sum_y  <= row_next_y;
+      end else begin
+        walk_sum_x <= walk_sum_x + (gen_d_hor_x <<< 2);
+        walk_sum_y <= walk_sum_y + (gen_d_ver_x <<< 2);
+      end
+    end
+  end
+
+  // Descriptor
+  always @(posedge clk) begin
+    if (walk_load) begin
+      fp_x  <= fallback ? centre_fp_x : walk_fp_x;
+      fp_y  <= fallback ? centre_fp_y : walk_fp_y;
+      fp_fx <= fallback ? centre_mv_x[3:0] : walk_mv_x[3:0];
+      fp_fy <= fallback ? centre_mv_y[3:0] : walk_mv_y[3:0];
+    end
+  end
+
+  // Rectangle check, one cycle behind the descriptor
+  reg               check_valid;
+  reg               check_fallback;
+  reg        [13:0] check_x;
+  reg        [13:0] check_y;
+  reg        [13:0] check_walk_x;
+  reg        [13:0] check_walk_y;
+  reg        [13:0] check_centre_x;
+  reg        [13:0] check_centre_y;
+
+  always @(posedge clk) begin
+    if (rst)
+      check_valid <= 1'b0;
+    else
+      check_valid <= walk_load & !load_step;
+  end
+
+  always @(posedge clk) begin
+    if (walk_load) begin
+      check_fallback <= fallback;
+      check_x        <= walk_x;
+      check_y        <= walk_y;
+      check_walk_x   <= walk_mv_x[17:4];
+      check_walk_y   <= walk_mv_y[17:4];
+      check_centre_x <= centre_mv_x[17:4];
+      check_centre_y <= centre_mv_y[17:4];
+    end
+  end
+
+  wire signed [13:0] check_mv_x = check_fallback ? check_centre_x : check_walk_x;
+  wire signed [13:0] check_mv_y = check_fallback ? check_centre_y : check_walk_y;
+
+  wire signed [15:0] corner_x = $signed({2'b00, check_x}) + check_mv_x;
+  wire signed [15:0] corner_y = $signed({2'b00, check_y}) + check_mv_y;
+  wire        [15:0] far_x    = corner_x + 16'd4;
+  wire        [15:0] far_y    = corner_y + 16'd4;
+  wire        [11:0] last_x   = rect_x + rect_w;
+  wire        [11:0] last_y   = rect_y + rect_h;
+
+  wire outside = corner_x[15] | corner_y[15]
+               | (corner_x[14:3] < {2'b00, rect_x})
+               | (far_x[14:3] > last_x)
+               | (corner_y[14:2] < {2'b00, rect_y})
+               | (far_y[14:2] > {1'b0, last_y});
+
+  wire reject_now = gen_reject | (check_valid & outside);
+
+  always @(posedge clk) begin
+    if (rst)
+      gen_reject <= 1'b0;
+    else if (load_start)
+      gen_reject <= 1'b0;
+    else if (load_step)
+      gen_reject <= !step_range;
+    else if (load_swap)
+      gen_reject <= !swap_range_q;
+    else
+      gen_reject <= reject_now;
+  end
+
+  // Held slot
+  always @(posedge clk) begin
+    if (rst) begin
+      held_reject <= 1'b1;
+      held_idle   <= 1'b1;
+    end else if (move) begin
+      held_reject <= reject_now;
+      held_idle   <= gen_idle_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (move) begin
+      held_comps    <= gen_comps_q;
+      held_d_hor_x  <= gen_d_hor_x;
+      held_d_ver_x  <= gen_d_ver_x;
+      held_d_hor_y  <= gen_d_hor_y;
+      held_d_ver_y  <= gen_d_ver_y;
+      held_first_x  <= gen_first_x;
+      held_first_y  <= gen_first_y;
+      held_centre_x <= gen_centre_x;
+      held_centre_y <= gen_centre_y;
+      held_fallback <= fallback;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

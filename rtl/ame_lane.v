@@ -1,0 +1,686 @@
+`default_nettype none
+
+// One lane: footprint fetch, bilinear prediction and 4x4 Hadamard SATD.
+// Each descriptor takes one of two fetch slots, asks for its two or four tiles in any
+// order, and rotates every returned tile into the slot's 5x5 footprint. When the head
+// slot of every lane is complete, the lanes copy it into their compute footprints together
+// and feed one prediction row a cycle for four cycles. The column transform accumulates
+// over the rows, and each subblock SATD adds into the candidate sum sent with satd_valid.
+module ame_lane (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
+
+  input  wire         fp_valid,
+  input  wire         fp_idle,
+  input  wire         fp_last,
+  input  wire [6:0]   fp_x,
+  input  wire [6:0]   fp_y,
+  input  wire [3:0]   fp_fx,
+  input  wire [3:0]   fp_fy,
+  input  wire [5:0]   fp_sb,
+  input  wire         fp_buf,
+  output reg          fp_ready,
+
+  output reg  [7:0]   request,
+  output reg  [5:0]   request_addr,
+  output reg  [7:0]   second,
+  output reg  [5:0]   second_addr,
+  input  wire [7:0]   grant,
+  input  wire         grant_second,
+  input  wire [255:0] tile_data,
+
+  output wire         ready,
+  input  wire         start,
+
+  output wire         cu_read,
+  output wire         cu_word,
+  output wire [5:0]   cu_sb,
+  output wire         cu_buf,
+  output wire         orig_load,
+  output wire         orig_high,
+  input  wire [31:0]  orig_row,
+
+  output reg          satd_valid,
+  output reg  [20:0]  satd
+);
+
+  integer slot, row, column, index;
+
+  // Descriptor skid register
+  reg         hold_valid;
+  reg         hold_idle;
+  reg         hold_last;
+  reg [6:0]   hold_x;
+  reg [6:0]   hold_y;
+  reg [3:0]   hold_fx;
+  reg [3:0]   hold_fy;
+  reg [5:0]   hold_sb;
+  reg         hold_buf;
+
+  // Fetch slots
+  reg [1:0]   slot_loaded;
+  reg         head;
+  reg [1:0]   slot_idle;
+  reg [1:0]   slot_last;
+  reg [1:0]   slot_buf;
+  reg [3:0]   slot_fx [0:1];
+  reg [3:0]   slot_fy [0:1];
+  reg [5:0]   slot_sb [0:1];
+  reg [2:0]   slot_column [0:1];
+  reg [1:0]   slot_row [0:1];
+  reg [7:0]   slot_base [0:1];
+  reg [3:0]   slot_pending [0:1];
+  reg [23:0]  slot_addr [0:1];
+  reg [1:0]   slot_delay [0:1];
+  reg [199:0] slot_samples [0:1];
+
+  reg         request_slot;
+  reg [1:0]   request_quadrant;
+  reg         second_slot;
+  reg [1:0]   second_quadrant;
+
+  // Tiles in flight: granted (read) and in the tile register (write)
+  reg         read_valid;
+  reg         read_slot;
+  reg [1:0]   read_quadrant;
+  reg [2:0]   read_column;
+  reg [1:0]   read_row;
+  reg         write_valid;
+  reg         write_slot;
+  reg [1:0]   write_quadrant;
+  reg [2:0]   write_column;
+  reg [1:0]   write_row;
+
+  // Compute footprint
+  reg         compute_active;
+  reg [1:0]   compute_row;
+  reg         compute_idle;
+  reg         compute_last;
+  reg [3:0]   compute_fx;
+  reg [3:0]   compute_fy;
+  reg [5:0]   compute_sb;
+  reg         compute_buf;
+  reg [199:0] compute_samples;
+
+  // Intake. A descriptor that goes into the slot freed by this cycle's start asks for
+  // its first tile a cycle later, which keeps the start out of the request path.
+  wire        pop = start;
+  wire [1:0]  loaded_after = slot_loaded & ~({head, ~head} & {2{pop}});
+  wire        head_after = pop ? ~head : head;
+  wire        free_slot = ~(slot_loaded[0] & slot_loaded[1]);
+  wire        space = free_slot | pop;
+  wire        target = free_slot ? (slot_loaded[head] ? ~head : head) : head;
+  wire        take_fp = fp_valid & fp_ready;
+  wire        load = space & (hold_valid | take_fp);
+  wire        load_early = free_slot & (hold_valid | take_fp);
+
+  wire        source_idle = hold_valid ? hold_idle : fp_idle;
+  wire        source_last = hold_valid ? hold_last : fp_last;
+  wire [6:0]  source_x    = hold_valid ? hold_x    : fp_x;
+  wire [6:0]  source_y    = hold_valid ? hold_y    : fp_y;
+  wire [3:0]  source_fx   = hold_valid ? hold_fx   : fp_fx;
+  wire [3:0]  source_fy   = hold_valid ? hold_fy   : fp_fy;
+  wire [5:0]  source_sb   = hold_valid ? hold_sb   : fp_sb;
+  wire        source_buf  = hold_valid ? hold_buf  : fp_buf;
+
+  wire        hold_next = hold_valid ? ~load : (take_fp & ~space);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+      fp_ready <= 1'b0;
+    end else begin
+      hold_valid <= hold_next;
+      fp_ready <= ~hold_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_fp & ~hold_valid & ~space) begin
+      hold_idle <= fp_idle;
+      hold_last <= fp_last;
+      hold_x <= fp_x;
+      hold_y <= fp_y;
+      hold_fx <= fp_fx;
+      hold_fy <= fp_fy;
+      hold_sb <= fp_sb;
+      hold_buf <= fp_buf;
+    end
+  end
+
+  // Tile list of the new footprint. Quadrant q holds tile column (x >> 3) + q[0] and
+  // tile row (y >> 2) + q[1], which lives in bank base + q.
+  wire [3:0]  tile_x0 = source_x[6:3];
+  wire [3:0]  tile_x1 = source_x[6:3] + 4'd1;
+  wire [4:0]  tile_y0 = source_y[6:2];
+  wire [4:0]  tile_y1 = source_y[6:2] + 5'd1;
+  wire        two_columns = source_x[2];
+  wire [2:0]  new_bank = tile_x0[2:0] + {tile_y0[1:0], 1'b0};
+  wire [7:0]  new_base = 8'd1 << new_bank;
+  wire [3:0]  new_pending = source_idle ? 4'b0000 : {two_columns, 1'b1, two_columns, 1'b1};
+  wire [23:0] new_addr = {tile_y1, tile_x1[3], tile_y1, tile_x0[3], tile_y0, tile_x1[3], tile_y0, tile_x0[3]};
+
+  // A two-tile footprint that ends a candidate waits two cycles before it asks for
+  // tiles. This keeps the last read of a phase close to the compute that needs it,
+  // which shortens the round turnaround, and still leaves time for two refusals.
+  wire [1:0]  new_delay = (source_last & ~source_idle & ~two_columns) ? 2'd2 : 2'd0;
+
+  // Slot state after this cycle's grant and load
+  wire        granted = grant != 8'd0;
+  wire        took_first = granted & ~grant_second;
+  wire        took_second = granted & grant_second;
+  reg [7:0]   kept_pending;
+  reg [7:0]   pending_next;
+  reg [3:0]   delay_next;
+  reg [47:0]  addr_next;
+  reg [15:0]  base_next;
+  reg [1:0]   loaded_next;
+  reg [1:0]   wants;
+
+  always @* begin
+    for (slot = 0; slot < 2; slot = slot + 1) begin
+      kept_pending[slot*4 +: 4] = slot_pending[slot] &
+                                  ~((took_first && request_slot == slot) ? (4'd1 << request_quadrant) : 4'd0) &
+                                  ~((took_second && second_slot == slot) ? (4'd1 << second_quadrant) : 4'd0);
+      delay_next[slot*2 +: 2] = (slot_delay[slot] != 2'd0) ? slot_delay[slot] - 2'd1 : 2'd0;
+      wants[slot] = kept_pending[slot*4 +: 4] != 4'd0 && delay_next[slot*2 +: 2] == 2'd0;
+      pending_next[slot*4 +: 4] = kept_pending[slot*4 +: 4];
+      addr_next[slot*24 +: 24] = slot_addr[slot];
+      base_next[slot*8 +: 8] = slot_base[slot];
+      loaded_next[slot] = loaded_after[slot];
+      if (load && target == slot) begin
+        pending_next[slot*4 +: 4] = new_pending;
+        delay_next[slot*2 +: 2] = new_delay;
+        addr_next[slot*24 +: 24] = new_addr;
+        base_next[slot*8 +: 8] = new_base;
+        loaded_next[slot] = 1'b1;
+      end
+    end
+  end
+
+  function [7:0] rotate_bank;
+    input [7:0] base;
+    input [1:0] quadrant;
+    begin
+      rotate_bank = {base, base} >> (8 - quadrant);
+    end
+  endfunction
+
+  // Offsets of the first and second set bits of a quadrant mask, counted from a start
+  function [4:0] first_two;
+    input [3:0] pending;
+    input [1:0] from;
+    reg   [3:0] rotated;
+    begin
+      rotated = {pending, pending} >> from;
+      case (rotated)
+        4'b0011, 4'b0111, 4'b1011, 4'b1111: first_two = {1'b1, 2'd1, 2'd0};
+        4'b0101, 4'b1101:                   first_two = {1'b1, 2'd2, 2'd0};
+        4'b1001:                            first_two = {1'b1, 2'd3, 2'd0};
+        4'b0110, 4'b1110:                   first_two = {1'b1, 2'd2, 2'd1};
+        4'b1010:                            first_two = {1'b1, 2'd3, 2'd1};
+        4'b1100:                            first_two = {1'b1, 2'd3, 2'd2};
+        4'b0010:                            first_two = {1'b0, 2'd0, 2'd1};
+        4'b0100:                            first_two = {1'b0, 2'd0, 2'd2};
+        4'b1000:                            first_two = {1'b0, 2'd0, 2'd3};
+        default:                            first_two = {1'b0, 2'd0, 2'd0};
+      endcase
+    end
+  endfunction
+
+  // Tiles to ask for. A slot already held asks for the first outstanding quadrant after
+  // the one it asked for last, so a refused tile goes to the back, and as a second choice
+  // for the next one, or for the first of the other slot. The head slot comes first, and
+  // a head that starts this cycle is complete, so the order needs no start. A descriptor
+  // that arrives for a free slot is built straight from the port, to keep the port off
+  // the long path, and one that takes the slot freed by this cycle's start asks a cycle later.
+  // The allocator serves at most one of the two choices.
+  wire       held_slot = wants[head] ? head : ~head;
+  wire       other_slot = ~held_slot;
+  wire [1:0] held_from = (request != 8'd0 && held_slot == request_slot) ? request_quadrant + 2'd1 : 2'd0;
+  wire [4:0] held_found = first_two(kept_pending[held_slot*4 +: 4], held_from);
+  wire [1:0] held_quadrant = held_from + held_found[1:0];
+  wire [1:0] held_second_quadrant = held_from + held_found[3:2];
+  wire [4:0] other_found = first_two(kept_pending[other_slot*4 +: 4], 2'd0);
+  wire       held_wants = wants[0] | wants[1];
+
+  wire       new_wants = load_early & ~source_idle & (new_delay == 2'd0);
+  wire [1:0] new_second_quadrant = two_columns ? 2'd1 : 2'd2;
+
+  reg        request_valid_next;
+  reg        request_slot_next;
+  reg [1:0]  quadrant_next;
+  reg [7:0]  bank_next;
+  reg [5:0]  addr_choice;
+  reg        second_valid_next;
+  reg        second_slot_next;
+  reg [1:0]  second_quadrant_next;
+  reg [7:0]  second_bank_next;
+  reg [5:0]  second_addr_choice;
+
+  always @* begin
+    request_valid_next = held_wants | new_wants;
+    request_slot_next = held_slot;
+    quadrant_next = held_quadrant;
+    bank_next = rotate_bank(slot_base[held_slot], held_quadrant);
+    addr_choice = slot_addr[held_slot][held_quadrant*6 +: 6];
+    second_valid_next = 1'b1;
+    second_slot_next = held_slot;
+    second_quadrant_next = held_second_quadrant;
+    second_bank_next = rotate_bank(slot_base[held_slot], held_second_quadrant);
+    second_addr_choice = slot_addr[held_slot][held_second_quadrant*6 +: 6];
+    if (held_wants) begin
+      if (!held_found[4]) begin
+        if (wants[other_slot]) begin
+          second_slot_next = other_slot;
+          second_quadrant_next = other_found[1:0];
+          second_bank_next = rotate_bank(slot_base[other_slot], other_found[1:0]);
+          second_addr_choice = slot_addr[other_slot][other_found[1:0]*6 +: 6];
+        end else begin
+          second_valid_next = new_wants;
+          second_slot_next = target;
+          second_quadrant_next = 2'd0;
+          second_bank_next = new_base;
+          second_addr_choice = new_addr[5:0];
+        end
+      end
+    end else begin
+      request_slot_next = target;
+      quadrant_next = 2'd0;
+      bank_next = new_base;
+      addr_choice = new_addr[5:0];
+      second_valid_next = new_wants;
+      second_slot_next = target;
+      second_quadrant_next = new_second_quadrant;
+      second_bank_next = rotate_bank(new_base, new_second_quadrant);
+      second_addr_choice = new_addr[new_second_quadrant*6 +: 6];
+    end
+  end
+
+  always @(posedge clk) begin : advance_slots
+    integer state_slot;
+    if (rst) begin
+      slot_loaded <= 2'b00;
+      head <= 1'b0;
+      request <= 8'd0;
+      request_slot <= 1'b0;
+      request_quadrant <= 2'd0;
+      second <= 8'd0;
+      second_slot <= 1'b0;
+      second_quadrant <= 2'd0;
+      for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
+        slot_pending[state_slot] <= 4'd0;
+        slot_delay[state_slot] <= 2'd0;
+      end
+    end else begin
+      slot_loaded <= loaded_next;
+      head <= head_after;
+      request_slot <= request_slot_next;
+      request_quadrant <= quadrant_next;
+      request <= request_valid_next ? bank_next : 8'd0;
+      second_slot <= second_slot_next;
+      second_quadrant <= second_quadrant_next;
+      second <= (request_valid_next & second_valid_next) ? second_bank_next : 8'd0;
+      for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
+        slot_pending[state_slot] <= pending_next[state_slot*4 +: 4];
+        slot_delay[state_slot] <= delay_next[state_slot*2 +: 2];
+      end
+    end
+  end
+
+  always @(posedge clk) begin : store_slots
+    integer field_slot;
+    request_addr <= addr_choice;
+    second_addr <= second_addr_choice;
+    for (field_slot = 0; field_slot < 2; field_slot = field_slot + 1) begin
+      slot_addr[field_slot] <= addr_next[field_slot*24 +: 24];
+      slot_base[field_slot] <= base_next[field_slot*8 +: 8];
+      if (load && target == field_slot) begin
+        slot_idle[field_slot] <= source_idle;
+        slot_last[field_slot] <= source_last;
+        slot_buf[field_slot] <= source_buf;
+        slot_fx[field_slot] <= source_fx;
+        slot_fy[field_slot] <= source_fy;
+        slot_sb[field_slot] <= source_sb;
+        slot_column[field_slot] <= source_x[2:0];
+        slot_row[field_slot] <= source_y[1:0];
+      end
+    end
+  end
+
+  // Tiles in flight
+  always @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      read_valid <= granted;
+      write_valid <= read_valid;
+    end
+  end
+
+  // The footprint offsets travel with the tile, so the rotation selects come from flops
+  wire read_slot_next = grant_second ? second_slot : request_slot;
+
+  always @(posedge clk) begin
+    read_slot <= read_slot_next;
+    read_quadrant <= grant_second ? second_quadrant : request_quadrant;
+    read_column <= slot_column[read_slot_next];
+    read_row <= slot_row[read_slot_next];
+    write_slot <= read_slot;
+    write_quadrant <= read_quadrant;
+    write_column <= read_column;
+    write_row <= read_row;
+  end
+
+  // Lock step: the head slot is complete at the end of this cycle
+  wire head_complete = slot_loaded[head] && slot_pending[head] == 4'd0 &&
+                       !(read_valid && read_slot == head);
+  assign ready = (~compute_active | (compute_row == 2'd3)) & head_complete;
+
+  // Tile into footprint: rotate each tile row by the footprint column, then take
+  // footprint row r from tile row (r0 + r) mod 4
+  reg  [159:0] rotated;
+  reg  [199:0] placed;
+  reg  [24:0]  place_mask;
+  reg  [3:0]   column_sum;
+  reg  [2:0]   row_sum;
+
+  always @* begin
+    for (row = 0; row < 4; row = row + 1)
+      for (column = 0; column < 5; column = column + 1) begin
+        column_sum = {1'b0, write_column} + column;
+        rotated[(row*5 + column)*8 +: 8] = tile_data[(row*8 + column_sum[2:0])*8 +: 8];
+      end
+    for (row = 0; row < 5; row = row + 1)
+      for (column = 0; column < 5; column = column + 1) begin
+        row_sum = {1'b0, write_row} + row;
+        column_sum = {1'b0, write_column} + column;
+        placed[(row*5 + column)*8 +: 8] = rotated[(row_sum[1:0]*5 + column)*8 +: 8];
+        place_mask[row*5 + column] = write_valid && row_sum[2] == write_quadrant[1] &&
+                                     column_sum[3] == write_quadrant[0];
+      end
+  end
+
+  reg [399:0] samples_next;
+
+  always @* begin
+    for (slot = 0; slot < 2; slot = slot + 1)
+      for (index = 0; index < 25; index = index + 1)
+        samples_next[(slot*25 + index)*8 +: 8] = (place_mask[index] && write_slot == slot) ?
+                                                 placed[index*8 +: 8] : slot_samples[slot][index*8 +: 8];
+  end
+
+  // Datapath clock
+  reg  s2_valid, s3_valid, s4_valid, sum_valid, part_valid;
+  wire busy = fp_valid | hold_valid | (slot_loaded != 2'b00) | read_valid | write_valid |
+              compute_active | s2_valid | s3_valid | s4_valid | sum_valid | part_valid;
+  wire data_clk;
+
+  ame_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin : store_samples
+    integer part_slot;
+    for (part_slot = 0; part_slot < 2; part_slot = part_slot + 1)
+      if (write_valid && write_slot == part_slot)
+        slot_samples[part_slot] <= samples_next[part_slot*200 +: 200];
+    if (start)
+      compute_samples <= samples_next[head*200 +: 200];
+    else if (compute_active)
+      compute_samples <= {40'd0, compute_samples[199:40]};
+  end
+
+  // Compute footprint control
+  always @(posedge clk) begin
+    if (rst) begin
+      compute_active <= 1'b0;
+      compute_row <= 2'd0;
+    end else if (start) begin
+      compute_active <= 1'b1;
+      compute_row <= 2'd0;
+    end else if (compute_active) begin
+      compute_active <= compute_row != 2'd3;
+      compute_row <= compute_row + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      compute_idle <= slot_idle[head];
+      compute_last <= slot_last[head];
+      compute_fx <= slot_fx[head];
+      compute_fy <= slot_fy[head];
+      compute_sb <= slot_sb[head];
+      compute_buf <= slot_buf[head];
+    end
+  end
+
+  assign cu_read = compute_active & ~compute_row[0];
+  assign cu_word = compute_row[1];
+  assign cu_sb = compute_sb;
+  assign cu_buf = compute_buf;
+
+  // Horizontal filter on footprint rows r and r+1
+  reg [47:0] upper_h;
+  reg [47:0] lower_h;
+  reg [1:0]  s2_row;
+  reg        s2_idle, s2_last;
+  reg [3:0]  s2_fy;
+
+  function [11:0] filter;
+    input [7:0] left;
+    input [7:0] right;
+    input [3:0] fraction;
+    reg signed [8:0]  step;
+    reg signed [13:0] total;
+    begin
+      step = $signed({1'b0, right}) - $signed({1'b0, left});
+      total = $signed({2'b00, left, 4'b0000}) + $signed({1'b0, fraction}) * step;
+      filter = total[11:0];
+    end
+  endfunction
+
+  reg [47:0] upper_h_next;
+  reg [47:0] lower_h_next;
+
+  always @* begin
+    for (column = 0; column < 4; column = column + 1) begin
+      upper_h_next[column*12 +: 12] = filter(compute_samples[column*8 +: 8],
+                                             compute_samples[(column+1)*8 +: 8], compute_fx);
+      lower_h_next[column*12 +: 12] = filter(compute_samples[(5+column)*8 +: 8],
+                                             compute_samples[(6+column)*8 +: 8], compute_fx);
+    end
+  end
+
+  always @(posedge data_clk) begin
+    if (compute_active) begin
+      upper_h <= upper_h_next;
+      lower_h <= lower_h_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= compute_active;
+    s2_row <= compute_row;
+    s2_idle <= compute_idle;
+    s2_last <= compute_last;
+    s2_fy <= compute_fy;
+  end
+
+  assign orig_load = s2_valid;
+  assign orig_high = s2_row[0];
+
+  // Vertical filter
+  function [7:0] blend;
+    input [11:0] top;
+    input [11:0] bottom;
+    input [3:0]  fraction;
+    reg signed [12:0] step;
+    reg signed [17:0] total;
+    begin
+      step = $signed({1'b0, bottom}) - $signed({1'b0, top});
+      total = $signed({2'b00, top, 4'b0000}) + $signed({1'b0, fraction}) * step + 18'sd128;
+      blend = total[15:8];
+    end
+  endfunction
+
+  reg [31:0] prediction;
+  reg [1:0]  s3_row;
+  reg        s3_idle, s3_last;
+  reg [31:0] prediction_next;
+
+  always @* begin
+    for (column = 0; column < 4; column = column + 1)
+      prediction_next[column*8 +: 8] = blend(upper_h[column*12 +: 12], lower_h[column*12 +: 12], s2_fy);
+  end
+
+  always @(posedge data_clk) begin
+    if (s2_valid)
+      prediction <= prediction_next;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      s3_valid <= 1'b0;
+    else
+      s3_valid <= s2_valid;
+    s3_row <= s2_row;
+    s3_idle <= s2_idle;
+    s3_last <= s2_last;
+  end
+
+  // Difference and row transform
+  reg signed [8:0]  diff [0:3];
+  reg signed [9:0]  pair_sum_low, pair_diff_low, pair_sum_high, pair_diff_high;
+  reg        [43:0] row_coeff_next;
+  reg        [43:0] row_coeff;
+  reg [1:0]  s4_row;
+  reg        s4_first;
+  reg [3:0]  s4_negate;
+  reg        s4_idle, s4_last;
+
+  always @* begin
+    for (column = 0; column < 4; column = column + 1)
+      diff[column] = $signed({1'b0, orig_row[column*8 +: 8]}) - $signed({1'b0, prediction[column*8 +: 8]});
+    pair_sum_low   = diff[0] + diff[1];
+    pair_diff_low  = diff[0] - diff[1];
+    pair_sum_high  = diff[2] + diff[3];
+    pair_diff_high = diff[2] - diff[3];
+    row_coeff_next[0*11 +: 11] = pair_sum_low + pair_sum_high;
+    row_coeff_next[1*11 +: 11] = pair_diff_low + pair_diff_high;
+    row_coeff_next[2*11 +: 11] = pair_sum_low - pair_sum_high;
+    row_coeff_next[3*11 +: 11] = pair_diff_low - pair_diff_high;
+  end
+
+  always @(posedge data_clk) begin
+    if (s3_valid)
+      row_coeff <= row_coeff_next;
+  end
+
+  // Coefficient k of a column takes row r with the sign of H4[k][r]
+  always @(posedge clk) begin
+    if (rst)
+      s4_valid <= 1'b0;
+    else
+      s4_valid <= s3_valid;
+    s4_row <= s3_row;
+    s4_first <= s3_row == 2'd0;
+    s4_negate <= {s3_row[0] ^ s3_row[1], s3_row[1], s3_row[0], 1'b0};
+    s4_idle <= s3_idle;
+    s4_last <= s3_last;
+  end
+
+  // Column transform, accumulated over the four rows
+  reg [207:0] coeff;
+  reg [207:0] coeff_next;
+  reg         sum_idle, sum_last;
+  reg signed [12:0] term;
+
+  always @* begin
+    for (row = 0; row < 4; row = row + 1)
+      for (column = 0; column < 4; column = column + 1) begin
+        term = $signed(row_coeff[column*11 +: 11]);
+        if (s4_negate[row])
+          term = -term;
+        if (s4_first)
+          coeff_next[(row*4 + column)*13 +: 13] = term;
+        else
+          coeff_next[(row*4 + column)*13 +: 13] = $signed(coeff[(row*4 + column)*13 +: 13]) + term;
+      end
+  end
+
+  always @(posedge data_clk) begin
+    if (s4_valid)
+      coeff <= coeff_next;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= s4_valid & (s4_row == 2'd3);
+    sum_idle <= s4_idle;
+    sum_last <= s4_last;
+  end
+
+  // Absolute sums of the sixteen coefficients, four at a time
+  reg [55:0] part;
+  reg [55:0] part_next;
+  reg        part_idle, part_last;
+  reg [11:0] magnitude;
+  reg signed [12:0] value;
+
+  always @* begin
+    for (row = 0; row < 4; row = row + 1) begin
+      part_next[row*14 +: 14] = 14'd0;
+      for (column = 0; column < 4; column = column + 1) begin
+        value = coeff[(row*4 + column)*13 +: 13];
+        magnitude = value[12] ? -value : value;
+        part_next[row*14 +: 14] = part_next[row*14 +: 14] + magnitude;
+      end
+    end
+  end
+
+  always @(posedge data_clk) begin
+    if (sum_valid)
+      part <= part_next;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      part_valid <= 1'b0;
+    else
+      part_valid <= sum_valid;
+    part_idle <= sum_idle;
+    part_last <= sum_last;
+  end
+
+  // Candidate sum
+  wire [15:0] total = part[0 +: 14] + part[14 +: 14] + part[28 +: 14] + part[42 +: 14];
+  wire [14:0] subblock_satd = (total + 16'd1) >> 1;
+  reg         fresh;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fresh <= 1'b1;
+      satd_valid <= 1'b0;
+      satd <= 21'd0;
+    end else begin
+      satd_valid <= part_valid & part_last;
+      if (part_valid) begin
+        fresh <= part_last;
+        satd <= (fresh ? 21'd0 : satd) + (part_idle ? 21'd0 : {6'd0, subblock_satd});
+      end
+    end
+  end
+
+endmodule
