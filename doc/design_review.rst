@@ -28,12 +28,17 @@ check that covers the case.
        the last read. Even without that delay each phase of such a job pays
        a gap, so its ceiling is 128/144 (88.9%), not the 90.9% assumed.
      - serious
-     - Two-entry job store. The next job's start parameters, first vectors and
-       tile lists are prepared during the current job, and its first read
-       follows the final decision within three cycles, or the last read of
-       round 4 at once. The throughput budget is stated per phase.
-     - ``test=workload`` with early-ending jobs (``sustained_rate_pct`` at
-       least 85)
+     - Two-entry job store. The next job's start candidates and first
+       descriptors are prepared during the current job, and its first read
+       follows the final decision within three cycles. The throughput budget
+       is stated per phase. Known deviation: after round 4 the next job also
+       waits for the final decision, about 16 cycles after the last read,
+       because the next unit only becomes visible when the current one is
+       released. The four-round ceiling falls from 90.9% to 88.9%. A second,
+       next-unit view of the unit store would remove the gap.
+     - ``test=workload``, which measures the job-to-job gap through
+       ``sustained_rate_pct`` (at least 85) on early-ending and four-round
+       jobs
    * - R2
      - With two footprint registers a four-tile footprint uses all four cycles
        of a subblock, so any refused read stalls all lanes. Two translational
@@ -104,7 +109,10 @@ check that covers the case.
      - serious
      - Level handshake. A ring reset withdraws a request and never starts
        one, and a core reset reloads the ring's shadow before the first new
-       job.
+       scored job. The core's half of each handshake is reset by the ring
+       reset and not by a core reset, which could otherwise answer one request
+       twice and lose the next update, so both resets are asserted at
+       power-up.
      - ``test=ring`` (ring reset alone and during an update),
        ``test=core_reset`` (reload)
    * - R9
@@ -158,7 +166,8 @@ check that covers the case.
      - serious
      - The ring reset clears the request at once and the shadow one
        ``ring_clk`` cycle later, and the core copies only while the
-       synchronized request is high.
+       synchronized request is high. This holds under the ratio between the
+       clocks that the specification requires.
      - ``test=ring``. The mixed-word case cannot be shown in RTL simulation
        and rests on that ordering.
    * - S4

@@ -257,9 +257,14 @@ depend on the other ports.
 ======  ===========================================================================
 Port    Rate
 ======  ===========================================================================
-job     one beat a cycle while the two-entry job store has room
-orig    one beat every other cycle at most, because each beat is written as two
-        words (``orig_ready`` is low in the cycle after each accepted beat)
+job     a predictor or candidate beat every cycle, and a header every other
+        cycle (``job_ready`` is low in the cycle after a header is taken). A
+        header that arrives while a job is open takes three cycles, because it
+        first closes that job. A header waits while both entries of the job
+        store are full.
+orig    a beat every other cycle, because each beat is written as two words
+        (``orig_ready`` is low in the cycle after each accepted beat). A first
+        beat waits while both unit buffers are taken.
 fill    one beat a cycle while the two-entry fill buffer has room, and the
         buffer's head waits at most one cycle for its bank
 ======  ===========================================================================
@@ -352,7 +357,9 @@ A job that ends malformed at the job port is not scored and does not wait
 for a unit. If the unit at the head of the unit store has its tag at that
 time, that unit is discarded with it. A unit with its tag that arrives later
 is older than the next job and is dropped by the tag rule below. The result
-has the malformed status and the header's tag and model bit.
+has the malformed status and the header's tag and model bit. Malformed and
+unpaired results are returned only when no job is in flight, so they keep
+their place in job order.
 
 Original port
 =============
@@ -471,9 +478,10 @@ Bits        Width   Field                              Written
 ==========  ======  =================================  =========================================
 
 The applied configuration is the core's staging register, which the next job
-start uses. Jobs done counts all results transferred, whatever its status.
+start uses. Jobs done counts all results transferred, whatever their status.
 Candidates scored counts the busy lane slots of each batch, rejected
-candidates included. A conflict stall cycle is a cycle in which some lane's
+candidates included, and so also counts neighbours that were rejected for
+leaving the 18-bit range. A conflict stall cycle is a cycle in which some lane's
 tile request is refused because another lane holds the bank, and a fill stall
 cycle is one in which a fill write took it. The round turnaround is defined
 in the specification (section Round turnaround). The counters start from zero at a core reset and wrap at
@@ -486,8 +494,10 @@ Update and capture
 ------------------
 
 Both operations are four-phase handshakes between the ring and the core.
-The host raises ``ring_update`` or ``ring_capture`` for one ``ring_clk`` cycle,
-with ``ring_shift`` low in that cycle.
+``ring_update`` and ``ring_capture`` are sampled as levels at each
+``ring_clk`` edge. Held high, each repeats its operation every time the ring
+is no longer busy, so the host pulses them for one ``ring_clk`` cycle, with
+``ring_shift`` low in that cycle.
 
 * Update. The ring copies bits [3:0] into its shadow and raises its request,
   and ``update_busy`` is set. The core copies the shadow into its staging
@@ -528,29 +538,32 @@ A snapshot that arrives while the host shifts is loaded at the next edge with
 set until the load. ``ring_update`` and ``ring_capture``
 may be raised together, and the two operations then proceed independently.
 After a core reset the core reloads the ring's shadow through an update
-cycle, and ``ring_clk`` must run for any job to start. ``update_busy`` is set
+cycle, and ``ring_clk`` must run for any scored job to start. ``update_busy`` is set
 for that time and a ``ring_update`` is then ignored, so after a core reset the
 host must read ``update_busy`` low before it sends an update.
 
 Resets at the ports
 ===================
 
-The core reset and the ring reset act alone. No port accepts a transfer while
-the logic behind it is in reset.
+At power-up the host must assert ``rst_n`` and ``ring_rst_n`` together, with
+both clocks running. After that the core reset and the ring reset act alone.
+No port accepts a transfer while the logic behind it is in reset.
 
 Core reset
 ----------
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles with ``clk`` running.
-The synchronizer takes two to three cycles, and then the reset closes the
-ports. ``job_ready``, ``orig_ready`` and ``fill_ready`` fall and
-``result_valid`` is withdrawn. The beat accepted on the last edge before the
-ports close completes. Fill beats accepted up to that edge are written to the
-window during the four cycles before the core logic resets. A result that
-transferred on that edge counts as delivered, and one that did not is lost.
+If edge 1 is the first ``clk`` edge that samples ``rst_n`` low, a transfer at
+edge 3 is the last one, and ``job_ready``, ``orig_ready``, ``fill_ready`` and
+``result_valid`` are low from edge 3 on. Fill beats accepted up to that edge
+are written to the window during the four cycles before the core logic resets.
+A result that transferred on that edge counts as delivered, and one that did
+not is lost.
 
-After ``rst_n`` rises the core leaves reset two to three cycles later, and the
-ports open at least one cycle after that. From then on:
+If edge 1 is the first ``clk`` edge that samples ``rst_n`` high again, the
+core leaves reset at edge 3 and the readies are high from edge 5, so edge 6
+can take the first transfer. When ``rst_n`` changes close to a ``clk`` edge,
+the synchronizer can take one edge more. From then on:
 
 * the window holds all tiles written before the reset,
 * the running job, the stored jobs and the stored units are gone without
@@ -559,8 +572,10 @@ ports open at least one cycle after that. From then on:
   ``orig_first``, so a stream cut by the reset cannot misframe the next job,
 * jobs and units pair by tag, so the two streams line up again even if the
   encoder restarts them at different points,
-* the counters read zero, and no job starts until the ring's reload has been
-  acknowledged.
+* the counters read zero,
+* no scored job starts until the ring's reload has been taken (specification,
+  section Core reset), but malformed and unpaired jobs can return their
+  results before that.
 
 The encoder resends the jobs whose results it has not received, with their
 units. A transfer is allowed on the first edge at which a ready is high.
@@ -569,9 +584,13 @@ Ring reset
 ----------
 
 ``ring_rst_n`` is sampled at rising ``ring_clk`` edges and must be held low for
-at least two of them. It returns the chain, the shadow and both handshakes to
-their defaults, and the core keeps its configuration. The first edge with
-``ring_rst_n`` high acts normally, so a shift on that edge is not lost.
+at least two of them, with ``clk`` running. It returns the chain, the shadow
+and both handshakes to their defaults, including the core's half of each
+handshake, which a core reset leaves alone. The core keeps its configuration.
+The first edge with ``ring_rst_n`` high acts normally, so a shift on that edge
+is not lost. A ring reset during an update relies on the ratio between the
+clocks that the specification requires (section Ring reset), which the clocks
+given here meet.
 
 Requests that meet
 ==================

@@ -201,7 +201,8 @@ six-parameter, rounds 2 and 4  v0x, v0y, v2x, v2y
 For example, neighbour 5 of a six-parameter round 2 is the incumbent with v2x
 decreased by 4. Neighbours 0 to 3 form the first batch and 4 to 7 the second,
 lane l taking neighbour ``4b + l``. A neighbour whose stepped component leaves
-[-2^17, 2^17 - 1] is rejected rather than clipped.
+[-2^17, 2^17 - 1] is rejected rather than clipped. It still takes its lane slot
+in the batch and counts as a scored candidate.
 
 The best neighbour is the one with the lowest cost, and on a tie the lowest
 index. It replaces the incumbent only if its cost is strictly lower, which
@@ -229,6 +230,26 @@ The rate term is taken against the job's predictor for each candidate and
 neighbour. For the four-parameter model v2 is carried unchanged from the start
 candidate into the result. The result also reports whether the winner used the
 bandwidth fallback and the index of the start candidate it descends from.
+
+Job start and result order
+--------------------------
+
+A job is scored when the job at the head of the job store pairs with the unit
+at the head of the unit store, the unit has the length that the job's size
+needs, and the configuration in the core is valid. The pairing rule by tags is
+given in the interface specification. The configuration is invalid from a core
+reset until the ring's reload has been taken, and this holds back only the
+start of scored jobs.
+
+Jobs that end without scoring follow three rules.
+
+* A malformed job does not wait for its unit. If the head unit carries its
+  tag, that unit is released with it. A unit with that tag that arrives later
+  is older than the next job, and the pairing rule drops it.
+* Malformed and unpaired results are issued only when no job is in flight, so
+  results leave in job order.
+* Neither kind needs a valid configuration, so both can return their results
+  while the reload after a core reset is still pending.
 
 Arithmetic
 ==========
@@ -389,12 +410,27 @@ to the figure, so the last footprint of a phase is fetched no earlier than it
 is needed. Every footprint spans at least two banks and a fill blocks one bank
 a cycle, so fills cannot hold back the first read of a phase.
 
-The job store holds two jobs. While a job runs, the next job's start
-parameters, first subblock vectors and tile lists are prepared in shadow
-registers. Its first read follows the current job's final decision within
-three cycles (by cycle 16 of the table). When the current job's last phase is
-round 4 no decision is needed, and the next job's first read follows the last
-read at once.
+Job to job
+----------
+
+The job store holds two jobs. When the last batch of a phase moves to the held
+slots, the next job's start candidates are loaded into the free generating
+slots, and their first descriptors are formed and held back. If the decision
+at the end of the phase starts another round, this work is dropped and done
+again after that round's last batch. If the decision ends the job, the current
+unit is released, the next job pairs with its unit, and the held descriptors go
+to the lanes. The next job's first read follows the final decision within
+three cycles, by cycle 16 of the table.
+
+This also holds after round 4, which is a known deviation. No round can follow
+round 4, so the next job could read straight after the last read of round 4.
+It cannot pair before the final decision, though, because the next unit only
+reaches the head of the unit store when the current unit is released, and the
+release comes with the decision. The next job therefore reads about 16 cycles
+after the last read of round 4, and a job that ends with round 4 pays one more
+gap than intended (section Throughput). A second view of the unit store,
+showing the tag, length and buffer of the unit behind the head, would let the
+next job pair during round 4 and remove the gap.
 
 Throughput
 ==========
@@ -417,26 +453,27 @@ followed by a 16-cycle turnaround.
 Job                                         Read        Gaps             Ceiling
 ==========================================  ==========  ===============  ========
 ends after round 3 (three or four phases)   128 each    16 after each    88.9%
-ends after round 4, five phases             640         4 x 16           90.9%
-ends after round 4, round 2 skipped         512         3 x 16           91.4%
+ends after round 4, five phases             640         5 x 16           88.9%
+ends after round 4, round 2 skipped         512         4 x 16           88.9%
 ==========================================  ==========  ===============  ========
 
-A job that ends after round 3 pays the turnaround after each phase, including
-its last one, because the next job waits for its final decision (128/144). A
-job that ends with round 4 pays no gap after it, so five phases share four gaps
-(640/704, or 12.8 cycles a phase, about 128/141). What lies between the
-ceiling and 85% remains for bank conflicts, fill refusals and pipeline fill at
-job start. That is 3.9 points on a three-phase early-ending job (about 20
-cycles per job, 7 a phase) and 5.9 points on a five-phase job (about 49
-cycles). The third footprint and the any-order fetch
-exist to keep conflicts inside this. A 32x32 unit spends 512 read cycles per
-phase, so its ceiling is 512/528 (97%).
+Every phase pays the turnaround, including the last one of a job, because the
+next job waits for the final decision. The ceiling is therefore 128/144
+(88.9%) for every 16x16 job. Had the next job read straight after round 4 (see
+Job to job), five phases would share four gaps, and the ceiling of a
+five-phase job would be 640/704 (90.9%). What lies between the ceiling and 85%
+remains for bank conflicts, fill refusals and pipeline fill at job start. That
+is 3.9 points, about 7 cycles a phase, so about 20 cycles on a three-phase job
+and 33 on a five-phase job. The third footprint and the any-order fetch exist
+to keep conflicts inside this. A 32x32 unit spends 512 read cycles per phase,
+so its ceiling is 512/528 (97%).
 
 The rate on the workload is to be measured by the testbench and estimated by
 the reference model's throughput script. For 4Kp30 the engine must finish one
 16x16 search per 1,157 cycles (3840 x 2160 / 256 units x 30 frames a second at
-1.125 GHz). The longest 16x16 search (eight candidates and four rounds) takes
-704 cycles at the ceiling, 61% of that budget, or 828 cycles (72%) at 85%.
+1.125 GHz). The longest 16x16 search (eight candidates and four rounds) reads
+for 640 cycles and takes 720 cycles at the ceiling, 62% of that budget, or 753
+cycles (65%) at 85%.
 
 Clocks and modes
 ================
@@ -448,7 +485,8 @@ Clock         func        shift      Domain
 ``ring_clk``  10 ns       5 ns       ring chain, shadow, ring side of the handshakes
 ============  ==========  =========  ===============================================
 
-The two clocks are asynchronous. Setup is checked at SS (0.63 V, 100 C) and
+The two clocks are asynchronous, but the ring reset requires a minimum ratio
+between them (section Ring reset). Setup is checked at SS (0.63 V, 100 C) and
 hold at FF, with 27 ps setup and 8 ps hold uncertainty in both modes, 5% OCV on
 cells and nets, and a 10% derate on the SRAMs, which have a typical view only.
 
@@ -478,44 +516,76 @@ Core reset
 
 ``rst_n`` is asynchronous and passes through a two-flop synchronizer on both
 edges, so the core enters and leaves reset on ``clk`` edges. The synchronized
-reset ``rst_sync`` drives a short sequence in ``ame_reset``.
+reset ``rst_sync`` drives a short sequence in ``ame_reset``. In the table, edge
+0 is the ``clk`` edge at which ``rst_sync`` changes, and each signal holds its
+new value from the edge given.
 
-1. When ``rst_sync`` rises, ``port_rst`` asserts at once. It clears
-   ``job_ready``, ``orig_ready``, ``fill_ready`` and ``result_valid``, so no
-   port accepts a transfer from then on.
-2. ``drain`` asserts at the same time. It blocks lane reads while the fill
-   buffer keeps writing, so each fill beat accepted before the reset reaches
-   its bank.
-3. Four cycles later ``core_rst`` resets all other core logic.
-4. When ``rst_sync`` falls, ``core_rst`` deasserts first and ``port_rst`` one
-   cycle later, so the logic behind each port is out of reset before the port
-   accepts again.
+=====  ====================================================================
+Edge   Entering reset
+=====  ====================================================================
+0      ``port_rst`` and ``drain`` rise
+1      ``job_ready``, ``orig_ready``, ``fill_ready`` and ``result_valid``
+       are low, and a transfer at this edge is the last one
+4      ``core_rst`` rises
+=====  ====================================================================
 
-The beat accepted on the last edge before the ports close therefore completes.
+=====  ====================================================================
+Edge   Leaving reset
+=====  ====================================================================
+1      ``core_rst`` and ``drain`` fall
+2      ``port_rst`` falls
+3      the readies are high again, so edge 4 can take the first transfer
+=====  ====================================================================
+
+``port_rst`` closes the ports. ``drain`` blocks lane reads while the fill
+buffer keeps writing, so each fill beat accepted up to edge 1 reaches its bank
+before ``core_rst`` resets the buffer. ``core_rst`` resets all other core
+logic. On release the logic behind each port leaves reset before the port
+reopens. Once begun, the sequence runs until ``core_rst`` has been asserted, so
+a reset pulse that passes the synchronizer resets the core even if it is
+shorter than four cycles.
+
 A core reset aborts the running job, empties the job store and the unit store,
 clears the counters, returns the staging register to its default, and keeps
-the window. It then asks the ring to reload the configuration. The ring starts an update cycle
-with its current shadow, and no job starts until the acknowledge of that
-reload has been seen.
+the window. It then asks the ring to reload the configuration. The ring starts
+an update cycle with its current shadow, and no scored job starts until the
+core has taken that reload. The reload needs ``ring_clk`` to run. It completes
+within about six ``ring_clk`` cycles after the reset ends (up to about 68
+``clk`` cycles at the ``func`` clocks), because a reload cycle that began
+during a long reset may first have to finish its handshake. A core reset does
+not touch the core's half of the ring handshakes (see Ring reset).
 
-All registers except the synchronizer input reset synchronously, because the
-kit's scan flip-flops (SDFH, SDFL) have no reset pin.
-With ``test_mode`` at 1 the synchronizer is bypassed (``rst_sync = !rst_n``),
-so scan capture controls the reset directly.
+Every reset is synchronous, the synchronizer input aside, because the kit's
+scan flip-flops (SDFH, SDFL) have no reset pin. With ``test_mode`` at 1 the
+synchronizer is bypassed (``rst_sync = !rst_n``), so scan capture controls the
+reset directly.
 
 Ring reset
 ----------
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and acts without a synchronizer,
 so the first shift after its release is not lost. It returns the chain, the
-shadow and both handshakes to their defaults. It clears the update and capture
-requests at once and the shadow one ``ring_clk`` cycle later, through a
-delayed reset flag. The core copies the shadow only in a cycle in which the
-synchronized request is still high. The synchronized request falls at most
-three ``clk`` cycles (2.7 ns) after the request, well before the shadow
-changes 10 ns later, so a ring reset during an update can leave the core with
-its old configuration or the new one, never the default or a mix. A ring reset
-alone leaves the core running with its configuration.
+shadow and both handshakes to their defaults, including the core's half of
+each handshake. The core's acknowledges are not cleared by ``core_rst``. If
+they were, a short core reset during an update could answer one request twice.
+The ring would then see a gap in the acknowledge and start the next update
+while the core still held the last one, and that next update would be lost.
+Instead, each acknowledge falls once the synchronized request is low, and the
+ring reset brings both requests low. ``ring_rst_n`` must therefore be asserted
+at power-up together with ``rst_n``, with both clocks running.
+
+The ring reset clears the update and capture requests at once and the shadow
+one ``ring_clk`` cycle later, through a delayed reset flag. The core copies the
+shadow only in a cycle in which the synchronized request is still high, and
+the synchronized request falls at most three ``clk`` cycles after the request.
+The ordering is therefore safe only while three ``clk`` periods fit inside one
+``ring_clk`` period, which allows ``clk`` periods up to about 3 ns with
+``ring_clk`` at 10 ns. This is a requirement on the clocks. It holds in
+``func`` (889 ps against 10 ns). In ``shift`` both clocks run at 5 ns, but the
+ring function is not exercised there. With the ratio met, a ring reset during
+an update leaves the core with its old configuration or the new one, never the
+default or a mix. A ring reset alone leaves the core running with its
+configuration.
 
 Every clock-gate enable includes its domain's reset, so gated registers are
 reset like the others.
@@ -561,6 +631,28 @@ fill buffer and the job store are gated.
 Floorplan
 =========
 
+Size
+----
+
+The first synthesis of the whole design gave 82,434 cells, 14,897 of them
+registers, and 24,677 um^2 of cell area at the slow corner with LVT and SLVT
+cells. This is well above the first estimate of 50,000 cells, and the
+floorplan below is derived from the measured figure. The figures come from
+that synthesis run, before scan insertion, and scan flops add area (below).
+Nearly all the cells are in two places.
+
+=============  ============  ==================================================
+Part           Cells         Main contents
+=============  ============  ==================================================
+lane side      about 44,000  four 256-bit bank selects, footprint assembly,
+                             about 600 footprint flops per lane
+search side    about 34,000  per-lane affine generators and held slots, the
+                             incumbent, two job contexts, rate units
+=============  ============  ==================================================
+
+The job store adds about 2,270 flops, which hold two jobs of up to eight
+candidates.
+
 Main sizes
 ----------
 
@@ -569,44 +661,53 @@ Item                                Size (um)        Source
 ==================================  ===============  =======================================
 bank, ``fakeram7_64x256``           33.25 x 46.8     macro abstract
 unit buffer, ``fakeram7_128x64``    16.72 x 21.6     macro abstract
-bank column                         33.25 x 187.2    four banks
+bank column                         33.25 x 189.36   four banks at a 47.52 um pitch
 channel at each bank face           30 wide          wires crossing the face, below
-core                                about 245 x 190  height from the column, width from area
+core                                about 327 x 252  area at 46% and 1.3:1, before scan
 ==================================  ===============  =======================================
 
-The bank columns set the height. Four banks stack to 187.2 um, and we take
-190 um (704 rows of 0.27 um) to leave room for the placement grid.
+Four banks stack to 187.2 um. Each bank is placed on a 2.16 um step, the
+least common multiple of the 0.27 um row and the 48 nm M4 pitch, so that it
+sits on the placement grid with its pins on M4 tracks. The bank pitch is then
+47.52 um and the column 189.36 um.
 
-The width follows from the area. Utilization counts cells, taps and macros
-over the core, and it starts at 46%. The macros take
-``8 x 1,556.1 + 2 x 361.2 = 13,171 um^2``. The cells are the plan's estimate of
-50,000 cells at about 0.165 um^2 each, 8,250 um^2, which the first synthesis
-replaces with its count and area. Together that is 21,420 um^2, so the
-core is 46,570 um^2, and at 190 um high it is 245 um wide (1.29:1). Each
-further 1,000 um^2 of cells widens the core by 11.4 um. If synthesis gives
-less cell area, the 1.3:1 outline would come out shorter than the column, so
-we keep the height and move the aspect ratio toward 1.25:1, which holds 46%
-down to about 7,600 um^2 of cells.
+The outline follows from the area. Utilization counts the cells and macros of
+the netlist over the core, and it starts at 46%. The macros take
+``8 x 1,556.1 + 2 x 361.2 = 13,171 um^2`` and the cells 24,677 um^2, so
+together 37,848 um^2 and a core of 82,278 um^2. At 1.3:1 that is 251.6 um
+high, 932 rows of 0.27 um, and 327.0 um wide. Each further 1,000 um^2 of cells
+adds about 3 um of height and 4 um of width. The bank column, at 189.36 um,
+leaves about 31 um free above and below it.
+
+The layout flow computes the outline by the same rule. It takes the core area
+from the cell and macro area at 46%, the height from 1.3:1 but never less than
+the bank column, rounded up to whole rows, and the width from the area,
+rounded up to whole sites. It warns if the result is narrower than 1.25:1. The
+column would only set the height below about 8,300 um^2 of cells. Because the
+flops become scan flops after the floorplan, the flow counts each flop at the
+area of its scan twin. For a one-drive flop that is 0.365 instead of
+0.292 um^2, which adds about 1,100 um^2 over 14,897 registers and brings the
+core to about 331 x 255 um.
 
 Placement
 ---------
 
 The eight banks stand in two columns of four, flush with the west and east
-core edges. Banks 0 to 3 form the west column from north to south and banks 4
-to 7 the east column. A bank has all its pins on one face. The banks are not
-rotated, and the west column is mirrored (FN) while the east column is N, so
-both pin faces point at the centre.
+core edges and centred in height. Banks 0 to 3 form the west column from north
+to south and banks 4 to 7 the east column. A bank has all its pins on one
+face. The banks are not rotated, and the west column is mirrored (FN) while
+the east column is N, so both pin faces point at the centre.
 
-The four lanes are horizontal bands about 47 um high, stacked north to south
-between the bank columns, so each lane reaches both columns at about the same
-distance. The column's 4:1 selects sit on the inner edge of its channel, and
-on the west side the job, original and result port registers sit there too.
-The fill buffer sits under the north pins in the middle of the north edge and
-drives the write bus to both columns. The two unit buffers sit on the south
-edge near the middle, beside the search controller, the cost unit and the job
-store. The ring and the reset synchronizer sit in the south-west corner.
-Between the two channels 118.5 um of width remains
-(``245 - 2 x 33.25 - 2 x 30``).
+The four lanes are horizontal bands stacked north to south between the bank
+columns, so each lane reaches both columns at about the same distance. The
+column's 4:1 selects sit on the inner edge of its channel, and on the west
+side the job, original and result port registers sit there too. The fill
+buffer sits under the north pins in the middle of the north edge and drives
+the write bus to both columns. The two unit buffers sit back to back in the
+middle of the south edge, below the bank columns, beside the search
+controller, the cost unit and the job store. The ring and the reset
+synchronizer sit in the south-west corner. Between the two channels about
+200 um of width remains (``327 - 2 x 33.25 - 2 x 30``).
 
 Bank face channel
 -----------------
@@ -689,15 +790,16 @@ left for the selects, wire, flop setup and OCV              682
 ==========================================================  ======
 
 The longest read runs from a bank at one end of a column down the channel
-(about 140 um) and across to the lane's 2:1 select (about 90 um), so about
-230 um of buffered wire shares the 682 ps with the 4:1 and 2:1 selects.
+(about 140 um) and across to the lane's 2:1 select in the middle of the core
+(about 100 um), so about 240 um of buffered wire shares the 682 ps with the
+4:1 and 2:1 selects.
 
 SRAM inputs
 -----------
 
 The address, enable and write data must meet the SRAM's 50 ps setup with the
 SRAM clock 60 ps early, which leaves 889 - 60 - 27 - 50 = 752 ps. The longest
-such path is the fill write bus, about 250 um from the fill buffer to the
+such path is the fill write bus, about 330 um from the fill buffer to the
 south-west bank. For hold, the data must not change within 50 ps plus 8 ps of
 uncertainty after the SRAM clock. At FF the advance is only 35 ps, so the
 launching flop's clock-to-output and the wire must add at least 23 ps. A flop

@@ -1,0 +1,271 @@
+==========================
+Tenterden-AME verification
+==========================
+
+The engine is checked at its ports by one self-checking testbench,
+``tb/ame_tb.sv`` (top ``ame_tb``, the design instantiated once as ``dut``). It
+was written from the `specification <specification.rst>`_ and the
+`interface specification <interface.rst>`_, not from the RTL, and it takes
+every expected result from the Python reference model
+(``model/ame_model.py``). The bench has nine runs, selected with
+``+test=NAME``, and each run ends with the line ``BENCH PASS`` or
+``BENCH FAIL``.
+
+How a run works
+===============
+
+A generator, ``tests/gen_cases.py``, builds each run with the reference model
+and writes its stimulus and its expected results into ``tests/cases/NAME/``.
+The files are committed, and each begins with a comment naming the generator.
+The bench reads them with ``$readmemh`` and needs nothing else, so a run is
+the same under every simulator and on every netlist.
+
+The bench keeps four independent senders and one checker. The job, original
+and fill senders each walk their own list, and every entry may wait on a gate
+before it is offered: a number of fill beats accepted, results received, job
+beats taken, or marks set by the script, followed by a delay in cycles. The
+generator uses these gates to keep the fill rule of the interface
+specification (section Fill rule). For example, in the workload run the fill
+stripe for job k+5 waits for the result of job k, and the header of job k+5
+waits for that stripe. The generator also checks the rule itself and refuses
+to write a run in which a fill could land in the rectangle of a job that may
+still be running or stored, unless the fill is marked as one with two allowed
+outcomes.
+
+Senders hold a beat until it is taken and insert random gaps, and the checker
+drives ``result_ready`` at random. Each result is compared with the next
+expected one, all 160 bits. Where the specification leaves the outcome to
+timing, the generator computes both allowed results with the model and the
+bench accepts either. A script run by the bench orders the rest: resets, ring
+operations, waits and the back-pressure settings.
+
+The generator frames both streams exactly as the engine must (beats dropped
+until a header or ``orig_first``, malformed jobs, units ended by the next
+``orig_first``) and pairs jobs with units by the tag rule, then scores every
+paired job with the model. The expected results of odd streams therefore come
+from the same rules as the ordinary ones.
+
+When the bench applies a core reset it waits until the ports have closed, then
+finishes sending the job and the unit that the reset cut (the engine must drop
+those beats) and resends every job whose result has not arrived, with its
+unit. The fill list is not rewound, so every fill beat taken before the reset
+has to be in the window when the resent and later jobs read it.
+
+Files
+-----
+
+The first line after the comment of each file holds the number of entries.
+
+===============  ===============  ==========================================================================
+File             One line per     Fields
+===============  ===============  ==========================================================================
+``job.hex``      job beat         [127:0] beat, [128] ``job_last``, [129] first beat of a job that may be
+                                  resent, [223:144] gate
+``orig.hex``     original beat    [127:0] beat, [135:128] tag, [136] ``orig_first``, [137] ``orig_last``,
+                                  [223:144] gate
+``fill.hex``     fill entry       [255:0] tile or pattern, [264:256] address, [266:265] kind, [282:267]
+                                  burst length, [291:283] address step, [375:296] gate
+``result.hex``   result           [159:0] expected, [319:160] second allowed result, [320] second result
+                                  present, [335:328] candidates, [343:336] subblocks per candidate,
+                                  [359:344] first job beat, [375:360] first original beat
+``script.hex``   script step      [7:0] operation, [23:8], [39:24] and [55:40] arguments, [195:64] chain
+                                  value
+===============  ===============  ==========================================================================
+
+A gate holds, from bit 0, the fill beats accepted (16 bits), the results
+received (16), the marks (8), the job beats taken (16) and the delay (16).
+A fill entry is one explicit tile, a rectangle of tiles drawn from a pattern,
+or a burst of tiles with hashed contents that steps through the addresses.
+The pattern is two triangle waves over absolute picture coordinates with a
+little hashed noise, and the bench and the generator compute it the same way,
+which keeps the files small.
+
+Checks
+======
+
+=============================  ===========================================================================
+Check                          Rule
+=============================  ===========================================================================
+results                        every result equals the expected one, in order, and none is missing or
+                               extra
+result port                    once ``result_valid`` is high it stays high with ``result_data`` unchanged
+                               until the transfer, except across a core reset
+reset, closing                 no transfer on any port once ``rst_n`` has been low at five falling clock
+                               edges, until it rises
+reset, opening                 no transfer until ``rst_n`` has been high at four falling clock edges,
+                               unless ``test_mode`` bypasses the synchronizer
+unknown values                 no X or Z on ``result_valid`` or the readies after the first reset, on
+                               ``result_data`` with ``result_valid``, or on ``ring_out`` out of ring reset
+ring status                    bits [7:4] read 0 after every capture
+applied configuration          ``round_limit`` in bits [10:8] of the snapshot is the one the script set
+jobs done, fill beats          the snapshot lies between the bench's own counts since the last core reset,
+                               taken before the capture and after it
+candidates scored              equals the sum over results of candidates plus 8 per round run, when the
+                               capture is taken with no job in flight
+fill stall cycles              at most the fill beats accepted
+round turnaround               at most 20 cycles in every capture, and not 0 once a round has run
+sustained rate                 at least 85% on the workload run
+watchdog                       a run fails after a set number of cycles, or after 40,000 cycles without a
+                               transfer or a ring step
+=============================  ===========================================================================
+
+The rate is measured at the ports as the specification defines it (section
+Throughput). The work of a job is its subblocks per candidate times its scored
+slots, which are 4 per start batch plus 8 per round run. It is summed over the
+results and divided by the cycles from the first job beat accepted to the last
+result transferred.
+
+Every run ends with a ring capture and prints ``FIGURE round_turnaround_cycles``
+(the largest value of all its captures), ``FIGURE conflict_stall_cycles``,
+``FIGURE fill_stall_cycles`` and ``FIGURE cycles``. The workload run also
+prints ``FIGURE sustained_rate_pct``.
+
+Runs
+====
+
+Items R1 to R12 and S1 to S4 are those of the `design review
+<design_review.rst>`_.
+
+===============  ============================================================================  ============
+Run              What it drives                                                                Items
+===============  ============================================================================  ============
+``workload``     24 jobs on 16x16 units along a row, eight unrelated start candidates each.    R1, R2
+                 Half end after round 3 and half run four rounds, and a quarter of all jobs
+                 are six-parameter. A 64-tile stripe is refilled for every job. No
+                 back-pressure.
+``sizes``        Both models at 16x16, 32x16, 16x32 and 32x32 with one candidate. A            R10
+                 six-parameter start candidate a quarter sample off in v2x only. Two jobs on
+                 a flat region where start candidates and neighbours tie on cost.
+``limits``       v0x at 2^17 - 1 with a rectangle past tile column 1023, v0y at -2^17 held in  none
+                 range by the affine terms, neighbour steps leaving the 18-bit range,
+                 subblock vectors clipped at both ends of the range, the bandwidth fallback
+                 in both models, a candidate exactly at each rectangle edge against one 1/16
+                 sample past it, a rectangle across the ring's wrap, and a job whose
+                 candidates are all rejected.
+``framing``      Beats before any header, a header inside a job, wrong beat types, early and   R6, S1
+                 missing ``job_last``, ``job_last`` on a header, a job with no unit
+                 (unpaired), units of 1, 15, 17, 65, 64 and 144 beats, a unit ended by the
+                 next ``orig_first``, stray original beats, older units dropped at tag
+                 distances 255 and 128, and a job older than the unit by 127, with tags
+                 wrapping past 255.
+``core_reset``   Two core resets in mid-traffic, one between clock edges and one on an edge,   R5, R6, R8,
+                 each landing while the right half of the window is refilled, with one and     S1, S2
+                 then two ring updates before them. The jobs after each reset read the tiles
+                 filled around the reset edge. A third reset during a ring update, and a
+                 fourth with ``test_mode`` at 1 in the middle of a job.
+``ring``         A 32x32 job during which two updates and a capture complete. A ring reset     R7, R8, R11,
+                 alone, a shift on the first edge after a ring reset, an update raised with a  S3
+                 capture, a ring reset two cycles after an update, one on the update's own
+                 edge and one during a capture, and both resets together. Each applied limit
+                 is read back and used by the next job.
+``fills``        A fill into the running job's rectangle, three times with different delays,   S4
+                 and fills outside the running job's rectangle that later jobs read, one tile
+                 written twice.
+``turnaround``   Four six-parameter jobs whose start candidates include four translations      R2, R3
+                 each (-16, +4) samples from the last. Bursts of eight fills to one bank,
+                 outside the rectangle, run through each job in the order of the banks that
+                 every phase reads first.
+``random``       18 jobs of random size, model, count and lambda with some rejected            none
+                 candidates, malformed and unpaired jobs, and refills between them. Random
+                 back-pressure on every port.
+===============  ============================================================================  ============
+
+R4 and R12 are layout and timing items and are covered by the flow's reports
+and sign-off. R9 is covered by running all nine runs from random register
+contents, which the sign-off command does on the netlists, and by the
+four-state simulation after reset. The bench judges no output before its first
+reset has been held for 16 cycles.
+
+Fill into a running job
+-----------------------
+
+The interface specification (section Requests that meet) leaves the result
+unspecified when a fill lands in a running job's rectangle, because each read
+may see the old or the new tile. We build the one case where only two results
+are possible. The tile is read by a single subblock of candidate 0, once, at
+its last footprint sample, with nonzero fractions. On a flat region candidate
+0 wins with the new tile and candidate 1 wins with the old one, and no other
+candidate or neighbour of candidate 1 reads that tile. In the last run of the
+bench two of the three jobs took the new tile and one the old.
+
+Running
+=======
+
+``python3 tests/gen_cases.py`` writes all nine runs, and ``python3
+tests/gen_cases.py NAME`` writes one. It takes about five seconds and prints a
+summary of each run. The sign-off command builds the bench with Verilator
+(``--binary --timing``) and runs it from the repository root, once for each
+plusargs entry in ``design.json``. By hand, for example::
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module ame_tb -Mdir build/bench \
+      -Wno-fatal -Wno-lint -Wno-style tb/ame_tb.sv rtl/*.v sim/fakeram7_64x256.v \
+      sim/fakeram7_128x64.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/bench/Vame_tb +test=workload +period_ns=0.889
+
+``+period_ns`` sets the core clock (the default is 0.889), ``ring_clk`` runs at
+10 ns, and ``+seed=N`` changes the back-pressure.
+
+Results
+=======
+
+The last run of all nine on the RTL, built as the sign-off command builds
+it, gave the figures below. Together the runs took 1.3 s of simulator time.
+
+==============  ======  =======  =======  ==========  =========  ========  ===========
+Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
+                                                      stalls     stalls
+==============  ======  =======  =======  ==========  =========  ========  ===========
+``workload``    pass    24       16,239   19          753        254       87.97%
+``sizes``       pass    11       15,385   19          0          0
+``limits``      pass    11       7,498    19          9          0
+``framing``     pass    22       7,846    19          9          0
+``core_reset``  pass    17       18,037   19          27         0
+``ring``        pass    7        24,981   19          24         0
+``fills``       pass    6        5,520    19          71         12
+``turnaround``  pass    4        5,374    18          246        235
+``random``      pass    18       17,925   19          171        0
+==============  ======  =======  =======  ==========  =========  ========  ===========
+
+Stall counts are those of the final capture, so in ``core_reset`` and
+``ring`` they cover only the time since the last core reset. All nine also
+passed with every register and memory starting from ones, and from three
+random states, each with its own back-pressure seed.
+
+To show that the checks can fail, the design was wrapped in a scratch build by
+a module that injects one fault at the ports. Each fault failed the runs
+below and passed the others.
+
+=====================================================================  =====================================
+Fault                                                                  Runs that failed
+=====================================================================  =====================================
+cost bit 0 flipped in the third result                                 all nine
+tag bit 0 flipped in the fifth result                                  all but ``turnaround`` (4 results)
+``result_valid`` withdrawn for one cycle while a result waits          ``limits``, ``random``
+fill beats taken but dropped in the first three cycles of a reset      ``core_reset``
+``job_ready`` shown high during a core reset                           ``core_reset``
+job port throttled to one beat in 80 cycles                            ``workload`` (61.9%)
+``round_limit`` bit 0 inverted as it is shifted in                     ``core_reset``, ``ring``
+core reset ignored                                                     all nine
+=====================================================================  =====================================
+
+A copy of the bench with the turnaround limit lowered below the measured value
+failed ``turnaround`` in the same way.
+
+Not covered
+===========
+
+* Verilator has two states, so the checks for unknown values act only in a
+  four-state simulator. The four-state run after reset is a separate script.
+* The job-to-job gap of R1 is checked only through the workload's rate, not
+  job by job.
+* The candidates-scored counter is checked exactly only in captures with no
+  job in flight. In mid-job captures it is only checked not to fall behind the
+  results already received.
+* A ring reset on the same edge as its update accepts the old or the new limit,
+  as the interface specification allows, so that case only shows that the core
+  never takes the default or a mix. The same holds for the snapshot of a
+  capture raised together with an update.
+* One branch of the ring's capture logic is not reached by any run.
+* Scan shift and the clock gates' test enable are held at 0 and are not
+  exercised here. ``test_mode`` is raised only around one core reset.
+* The runs have not yet been made on the synthesized or routed netlist.
