@@ -209,7 +209,7 @@ Results
 =======
 
 The last run of all nine on the RTL, built as the sign-off command builds
-it, gave the figures below. Together the runs took 1.3 s of simulator time.
+it, gave the figures below. Together the runs took 2.3 s of simulator time.
 
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
@@ -217,10 +217,10 @@ Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 ``workload``    pass    24       16,239   19          753        254       87.97%
 ``sizes``       pass    11       15,385   19          0          0
-``limits``      pass    11       7,498    19          9          0
-``framing``     pass    22       7,846    19          9          0
-``core_reset``  pass    17       18,037   19          27         0
-``ring``        pass    7        24,981   19          24         0
+``limits``      pass    12       7,981    19          21         0
+``framing``     pass    23       7,992    19          2          0
+``core_reset``  pass    17       18,295   19          23         0
+``ring``        pass    7        28,396   19          24         0
 ``fills``       pass    6        5,520    19          71         12
 ``turnaround``  pass    4        5,374    18          246        235
 ``random``      pass    18       17,925   19          171        0
@@ -231,6 +231,10 @@ Stall counts are those of the final capture, so in ``core_reset`` and
 passed with every register and memory starting from ones, and from three
 random states, each with its own back-pressure seed.
 
+The sign-off command's bench, coverage and mutant checks passed on the same
+RTL. Coverage reached every line and branch but one, and the bench caught 27 of
+30 mutants drawn over all modules and 14 of 20 in control logic.
+
 To show that the checks can fail, the design was wrapped in a scratch build by
 a module that injects one fault at the ports. Each fault failed the runs
 below and passed the others.
@@ -240,7 +244,7 @@ Fault                                                                  Runs that
 =====================================================================  =====================================
 cost bit 0 flipped in the third result                                 all nine
 tag bit 0 flipped in the fifth result                                  all but ``turnaround`` (4 results)
-``result_valid`` withdrawn for one cycle while a result waits          ``limits``, ``random``
+``result_valid`` withdrawn for one cycle while a result waits          ``random``
 fill beats taken but dropped in the first three cycles of a reset      ``core_reset``
 ``job_ready`` shown high during a core reset                           ``core_reset``
 job port throttled to one beat in 80 cycles                            ``workload`` (61.9%)

@@ -1,0 +1,981 @@
+// Self-checking top-level testbench of the affine motion estimation engine
+`timescale 1ns/1ps
+
+module ame_tb;
+
+  // Entry layouts shared with tests/gen_cases.py
+  localparam int JOB_W = 224;
+  localparam int ORIG_W = 224;
+  localparam int FILL_W = 376;
+  localparam int RESULT_W = 376;
+  localparam int SCRIPT_W = 200;
+
+  localparam int JOB_DEPTH = 4096;
+  localparam int ORIG_DEPTH = 8192;
+  localparam int FILL_DEPTH = 4096;
+  localparam int RESULT_DEPTH = 1024;
+  localparam int SCRIPT_DEPTH = 1024;
+
+  localparam int CHAIN_BITS = 132;
+  localparam int TURNAROUND_LIMIT = 20;
+  localparam int RING_SETTLE = 12;
+  localparam int MAX_ERRORS = 8;
+  localparam int IDLE_LIMIT = 40000;
+
+  // Script operations
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WAIT_RESULTS = 8'h01;
+  localparam logic [7:0] OP_WAIT_CYCLES = 8'h02;
+  localparam logic [7:0] OP_MARK = 8'h03;
+  localparam logic [7:0] OP_CORE_RESET = 8'h04;
+  localparam logic [7:0] OP_WAIT_FILLS = 8'h05;
+  localparam logic [7:0] OP_WAIT_JOBS = 8'h06;
+  localparam logic [7:0] OP_RING_LOAD = 8'h07;
+  localparam logic [7:0] OP_RING_SHIFT = 8'h08;
+  localparam logic [7:0] OP_RING_UPDATE = 8'h09;
+  localparam logic [7:0] OP_RING_CAPTURE = 8'h0A;
+  localparam logic [7:0] OP_RING_RESET = 8'h0B;
+  localparam logic [7:0] OP_WAIT_RING = 8'h0C;
+  localparam logic [7:0] OP_PACING = 8'h0D;
+  localparam logic [7:0] OP_WATCHDOG = 8'h0E;
+  localparam logic [7:0] OP_BOTH_RESET = 8'h0F;
+  localparam logic [7:0] OP_WAIT_ORIGS = 8'h10;
+
+  // Fill entry kinds
+  localparam logic [1:0] FILL_TILE = 2'd0;
+  localparam logic [1:0] FILL_PATTERN = 2'd1;
+  localparam logic [1:0] FILL_BURST = 2'd2;
+
+  // Design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic job_valid = 1'b0;
+  wire job_ready;
+  logic job_last = 1'b0;
+  logic [127:0] job_data = '0;
+  logic orig_valid = 1'b0;
+  wire orig_ready;
+  logic orig_first = 1'b0;
+  logic orig_last = 1'b0;
+  logic [7:0] orig_tag = '0;
+  logic [127:0] orig_data = '0;
+  wire result_valid;
+  logic result_ready = 1'b0;
+  wire [159:0] result_data;
+  logic fill_valid = 1'b0;
+  wire fill_ready;
+  logic [8:0] fill_addr = '0;
+  logic [255:0] fill_data = '0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_capture = 1'b0;
+  wire ring_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  ame dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .job_valid(job_valid),
+    .job_ready(job_ready),
+    .job_last(job_last),
+    .job_data(job_data),
+    .orig_valid(orig_valid),
+    .orig_ready(orig_ready),
+    .orig_first(orig_first),
+    .orig_last(orig_last),
+    .orig_tag(orig_tag),
+    .orig_data(orig_data),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_addr(fill_addr),
+    .fill_data(fill_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_capture(ring_capture),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  real period_ns = 0.889;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core clock's grid so that the two drift.
+  initial begin
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Stimulus and expected results
+  logic [JOB_W-1:0] job_mem [0:JOB_DEPTH];
+  logic [ORIG_W-1:0] orig_mem [0:ORIG_DEPTH];
+  logic [FILL_W-1:0] fill_mem [0:FILL_DEPTH];
+  logic [RESULT_W-1:0] result_mem [0:RESULT_DEPTH];
+  logic [SCRIPT_W-1:0] script_mem [0:SCRIPT_DEPTH];
+  int job_count = 0;
+  int orig_count = 0;
+  int fill_count = 0;
+  int result_count = 0;
+  int script_count = 0;
+  string test_name = "";
+
+  // Run state
+  int unsigned cycle = 0;
+  int errors = 0;
+  int marks = 0;
+  int last_activity = 0;
+  int watchdog_cycles = 400000;
+  bit checking = 1'b0;
+  bit finishing = 1'b0;
+  bit halted = 1'b0;
+
+  int job_ptr = 0;
+  bit job_gate_open = 1'b0;
+  int job_delay = 0;
+  int orig_ptr = 0;
+  bit orig_gate_open = 1'b0;
+  int orig_delay = 0;
+  int fill_ptr = 0;
+  int fill_beat = 0;
+  bit fill_gate_open = 1'b0;
+  int fill_delay = 0;
+  int res_ptr = 0;
+  int fills_done = 0;
+
+  int input_pct = 100;
+  int fill_pct = 100;
+  int ready_pct = 100;
+
+  // Transfers decided at a falling edge happen at the next rising edge
+  bit job_fire = 1'b0;
+  bit orig_fire = 1'b0;
+  bit fill_fire = 1'b0;
+  bit result_fire = 1'b0;
+  logic [159:0] result_seen = '0;
+  bit result_waiting = 1'b0;
+  logic [159:0] result_held = '0;
+
+  // Reset tracking
+  int reset_low = 0;
+  int reset_high = 1000;
+  int taken_in_reset [4] = '{0, 0, 0, 0};
+  int first_after_reset [4] = '{-1, -1, -1, -1};
+  bit reset_report = 1'b0;
+  bit resend_request = 1'b0;
+  bit job_flush = 1'b0;
+  bit orig_flush = 1'b0;
+  int job_resend = 0;
+  int orig_resend = 0;
+
+  // Counts since the last core reset, compared with the ring snapshot
+  int unsigned results_since_reset = 0;
+  int unsigned fills_since_reset = 0;
+  int unsigned scored_since_reset = 0;
+  bit rounds_since_reset = 1'b0;
+
+  // Workload rate
+  bit rate_started = 1'b0;
+  longint unsigned rate_start_cycle = 0;
+  longint unsigned rate_end_cycle = 0;
+  longint unsigned rate_work = 0;
+
+  // Ring readback
+  bit ring_aligned = 1'b0;
+  logic [CHAIN_BITS-1:0] chain_read = '0;
+  int turnaround_max = 0;
+  int captures = 0;
+  int last_conflict_stalls = 0;
+  int last_fill_stalls = 0;
+
+  // Reporting
+
+  function automatic string vectors(input logic [107:0] word);
+    return $sformatf("v0 (%0d,%0d) v1 (%0d,%0d) v2 (%0d,%0d)",
+                     $signed(word[17:0]), $signed(word[35:18]), $signed(word[53:36]),
+                     $signed(word[71:54]), $signed(word[89:72]), $signed(word[107:90]));
+  endfunction
+
+  function automatic string decode(input logic [159:0] word);
+    string status;
+    string model;
+    string text;
+    status = "scored";
+    if (word[145])
+      status = "all rejected";
+    if (word[147])
+      status = "unpaired";
+    if (word[146])
+      status = "malformed";
+    model = "four";
+    if (word[108])
+      model = "six";
+    text = $sformatf("tag %0d %s %s cost %0d rounds %0d start %0d fallback %0d %s", word[140:133], status,
+                     model, word[132:109], word[143:141], word[150:148], word[144], vectors(word[107:0]));
+    if (word[159:151] != 0)
+      text = {text, " with nonzero top bits"};
+    return text;
+  endfunction
+
+  // The simulator completes the time step after $finish, so every other process is held off first.
+  task automatic halt(input string verdict);
+    halted = 1'b1;
+    $display("%s", verdict);
+    $finish;
+    forever
+      @(negedge clk);
+  endtask
+
+  task automatic error(input string message);
+    if (halted)
+      return;
+    errors = errors + 1;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, stopping");
+      halt("BENCH FAIL");
+    end
+  endtask
+
+  // Generated window contents
+
+  function automatic int unsigned pattern_sample(input logic [127:0] params, input int unsigned x,
+                                                 input int unsigned y);
+    int unsigned first;
+    int unsigned second;
+    int unsigned hash;
+    int unsigned value;
+    first = (32'(params[15:0]) * x + 32'(params[31:16]) * y + 32'(params[47:32])) & 511;
+    second = (32'(params[63:48]) * x + 32'(params[79:64]) * y + 32'(params[95:80])) & 511;
+    if (first > 255)
+      first = 511 - first;
+    if (second > 255)
+      second = 511 - second;
+    hash = (x * 32'h9E3779B1) ^ (y * 32'h85EBCA77) ^ (32'(params[111:96]) * 32'hC2B2AE3D);
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B3C6D;
+    hash = hash ^ (hash >> 12);
+    value = ((first + second) >> 1) + ((hash >> 24) & 32'(params[119:112]));
+    return value > 255 ? 255 : value;
+  endfunction
+
+  function automatic logic [255:0] pattern_tile(input logic [127:0] params, input int unsigned tile_x,
+                                                input int unsigned tile_y);
+    logic [255:0] tile;
+    int unsigned sample;
+    tile = '0;
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        sample = pattern_sample(params, 8 * tile_x + c, 4 * tile_y + r);
+        tile[8 * (8 * r + c) +: 8] = sample[7:0];
+      end
+    end
+    return tile;
+  endfunction
+
+  function automatic int unsigned mix32(input int unsigned value);
+    int unsigned z;
+    z = value * 32'h9E3779B1;
+    z = z ^ (z >> 16);
+    z = z * 32'h85EBCA6B;
+    z = z ^ (z >> 13);
+    return z;
+  endfunction
+
+  function automatic logic [255:0] burst_tile(input int unsigned beat);
+    logic [255:0] tile;
+    for (int i = 0; i < 8; i++)
+      tile[32 * i +: 32] = mix32(beat * 8 + i + 32'h5EED);
+    return tile;
+  endfunction
+
+  function automatic int fill_beats(input logic [FILL_W-1:0] entry);
+    case (entry[266:265])
+      FILL_PATTERN: return int'(entry[167:160]) * int'(entry[175:168]);
+      FILL_BURST: return int'(entry[282:267]);
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic fill_beat_content(input logic [FILL_W-1:0] entry, input int beat, input int unsigned index,
+                                   output logic [8:0] addr, output logic [255:0] data);
+    int unsigned tile_x;
+    int unsigned tile_y;
+    int unsigned step;
+    case (entry[266:265])
+      FILL_PATTERN: begin
+        tile_x = 32'(entry[143:128]) + 32'(beat % int'(entry[167:160]));
+        tile_y = 32'(entry[159:144]) + 32'(beat / int'(entry[167:160]));
+        addr = {tile_y[4:0], tile_x[3:0]};
+        data = pattern_tile(entry[127:0], tile_x, tile_y);
+      end
+      FILL_BURST: begin
+        step = 32'(entry[264:256]) + 32'(beat) * 32'(entry[291:283]);
+        addr = step[8:0];
+        data = burst_tile(index);
+      end
+      default: begin
+        addr = entry[264:256];
+        data = entry[255:0];
+      end
+    endcase
+  endtask
+
+  // Stream gates
+
+  function automatic bit gates_met(input logic [79:0] control);
+    return fills_done >= int'(control[15:0]) && res_ptr >= int'(control[31:16])
+        && marks >= int'(control[39:32]) && job_ptr >= int'(control[55:40]);
+  endfunction
+
+  function automatic int control_delay(input logic [79:0] control);
+    return int'(control[71:56]);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return percent >= 100 || int'($urandom_range(99)) < percent;
+  endfunction
+
+  // Port transfers
+
+  task automatic take_job();
+    if (!rate_started) begin
+      rate_started = 1'b1;
+      rate_start_cycle = cycle;
+    end
+    job_valid = 1'b0;
+    job_ptr = job_ptr + 1;
+    job_gate_open = 1'b0;
+  endtask
+
+  task automatic take_orig();
+    orig_valid = 1'b0;
+    orig_ptr = orig_ptr + 1;
+    orig_gate_open = 1'b0;
+  endtask
+
+  task automatic take_fill();
+    fill_valid = 1'b0;
+    fills_done = fills_done + 1;
+    fills_since_reset = fills_since_reset + 1;
+    fill_beat = fill_beat + 1;
+    if (fill_beat >= fill_beats(fill_mem[fill_ptr + 1])) begin
+      fill_ptr = fill_ptr + 1;
+      fill_beat = 0;
+      fill_gate_open = 1'b0;
+    end
+  endtask
+
+  task automatic take_result(input logic [159:0] got);
+    logic [RESULT_W-1:0] entry;
+    int unsigned rounds;
+    int unsigned count;
+    int unsigned subblocks;
+    if (res_ptr >= result_count) begin
+      error($sformatf("result with nothing expected: %s", decode(got)));
+      return;
+    end
+    entry = result_mem[res_ptr + 1];
+    if (entry[320] && got === entry[319:160] && got !== entry[159:0])
+      $display("result %0d took its second allowed outcome", res_ptr);
+    else if (entry[320])
+      $display("result %0d took its first allowed outcome", res_ptr);
+    if (got !== entry[159:0] && !(entry[320] && got === entry[319:160])) begin
+      error($sformatf("result %0d differs\n  expected %s\n  got      %s", res_ptr, decode(entry[159:0]),
+                      decode(got)));
+      if (entry[320])
+        $display("  or       %s", decode(entry[319:160]));
+    end
+    rounds = 32'(got[143:141]);
+    count = 32'(entry[335:328]);
+    subblocks = 32'(entry[343:336]);
+    if (count != 0) begin
+      rate_work = rate_work + longint'((4 * ((count + 3) / 4) + 8 * rounds) * subblocks);
+      scored_since_reset = scored_since_reset + count + 8 * rounds;
+      if (rounds != 0)
+        rounds_since_reset = 1'b1;
+    end
+    rate_end_cycle = cycle;
+    results_since_reset = results_since_reset + 1;
+    res_ptr = res_ptr + 1;
+  endtask
+
+  // Drives for the next rising edge
+
+  task automatic drive_job();
+    logic [JOB_W-1:0] entry;
+    if (job_valid)
+      return;
+    if (job_flush && (job_ptr >= job_count || job_mem[job_ptr + 1][129])) begin
+      job_flush = 1'b0;
+      job_ptr = job_resend;
+      job_gate_open = 1'b0;
+    end
+    if (job_ptr >= job_count)
+      return;
+    entry = job_mem[job_ptr + 1];
+    if (!job_gate_open) begin
+      if (!gates_met(entry[223:144]))
+        return;
+      job_gate_open = 1'b1;
+      job_delay = control_delay(entry[223:144]);
+    end
+    if (job_delay > 0) begin
+      job_delay = job_delay - 1;
+      return;
+    end
+    if (!chance(input_pct))
+      return;
+    job_valid = 1'b1;
+    job_data = entry[127:0];
+    job_last = entry[128];
+  endtask
+
+  task automatic drive_orig();
+    logic [ORIG_W-1:0] entry;
+    if (orig_valid)
+      return;
+    if (orig_flush && (orig_ptr >= orig_count || orig_mem[orig_ptr + 1][136])) begin
+      orig_flush = 1'b0;
+      orig_ptr = orig_resend;
+      orig_gate_open = 1'b0;
+    end
+    if (orig_ptr >= orig_count)
+      return;
+    entry = orig_mem[orig_ptr + 1];
+    if (!orig_gate_open) begin
+      if (!gates_met(entry[223:144]))
+        return;
+      orig_gate_open = 1'b1;
+      orig_delay = control_delay(entry[223:144]);
+    end
+    if (orig_delay > 0) begin
+      orig_delay = orig_delay - 1;
+      return;
+    end
+    if (!chance(input_pct))
+      return;
+    orig_valid = 1'b1;
+    orig_data = entry[127:0];
+    orig_tag = entry[135:128];
+    orig_first = entry[136];
+    orig_last = entry[137];
+  endtask
+
+  task automatic drive_fill();
+    logic [FILL_W-1:0] entry;
+    if (fill_valid || fill_ptr >= fill_count)
+      return;
+    entry = fill_mem[fill_ptr + 1];
+    if (fill_beat == 0 && !fill_gate_open) begin
+      if (!gates_met(entry[375:296]))
+        return;
+      fill_gate_open = 1'b1;
+      fill_delay = control_delay(entry[375:296]);
+    end
+    if (fill_delay > 0) begin
+      fill_delay = fill_delay - 1;
+      return;
+    end
+    if (!chance(fill_pct))
+      return;
+    fill_valid = 1'b1;
+    fill_beat_content(entry, fill_beat, fills_done, fill_addr, fill_data);
+  endtask
+
+  // After a core reset the sender finishes the job and unit that the reset cut, which the
+  // engine must drop, and then resends from the first job without a result.
+  task automatic start_resend();
+    logic [RESULT_W-1:0] entry;
+    job_valid = 1'b0;
+    orig_valid = 1'b0;
+    job_gate_open = 1'b0;
+    orig_gate_open = 1'b0;
+    if (res_ptr < result_count) begin
+      entry = result_mem[res_ptr + 1];
+      job_resend = int'(entry[359:344]);
+      orig_resend = int'(entry[375:360]);
+    end else begin
+      job_resend = job_count;
+      orig_resend = orig_count;
+    end
+    reset_report = 1'b1;
+    for (int port = 0; port < 4; port++)
+      first_after_reset[port] = -1;
+    job_flush = job_ptr < job_count && !job_mem[job_ptr + 1][129] && job_resend < job_ptr;
+    orig_flush = orig_ptr < orig_count && !orig_mem[orig_ptr + 1][136] && orig_resend < orig_ptr;
+    $display("core reset at cycle %0d: %0d results received, job cut %0d, unit cut %0d, resending from job beat %0d and original beat %0d",
+             cycle, res_ptr, job_flush, orig_flush, job_resend, orig_resend);
+    if (!job_flush && job_resend < job_ptr)
+      job_ptr = job_resend;
+    if (!orig_flush && orig_resend < orig_ptr)
+      orig_ptr = orig_resend;
+    results_since_reset = 0;
+    fills_since_reset = 0;
+    scored_since_reset = 0;
+    rounds_since_reset = 1'b0;
+  endtask
+
+  // Port rules
+
+  task automatic note_transfer(input int port);
+    last_activity = cycle;
+    if (reset_low > 0)
+      taken_in_reset[port] = taken_in_reset[port] + 1;
+    else if (reset_report && first_after_reset[port] < 0)
+      first_after_reset[port] = reset_high;
+  endtask
+
+  task automatic check_transfer(input string port);
+    if (reset_low >= 5)
+      error($sformatf("%s transfer while the core reset is in effect", port));
+    if (reset_low == 0 && reset_high <= 3 && !test_mode)
+      error($sformatf("%s transfer before the core left reset", port));
+  endtask
+
+  task automatic check_outputs();
+    if ($isunknown({result_valid, job_ready, orig_ready, fill_ready}))
+      error("unknown valid or ready after reset");
+    if (result_valid && $isunknown(result_data))
+      error("unknown result_data with result_valid");
+    if (result_waiting && reset_low == 0 && reset_high > 8) begin
+      if (!result_valid)
+        error("result_valid fell before the result transferred");
+      else if (result_data !== result_held)
+        error("result_data changed before the result transferred");
+    end
+  endtask
+
+  always @(negedge clk) if (!halted) begin
+    cycle = cycle + 1;
+    if (rst_n) begin
+      reset_low = 0;
+      reset_high = reset_high + 1;
+    end else begin
+      reset_low = reset_low + 1;
+      reset_high = 0;
+    end
+
+    if (checking) begin
+      check_outputs();
+
+      if (job_fire) begin
+        check_transfer("job");
+        note_transfer(0);
+        take_job();
+      end
+      if (orig_fire) begin
+        check_transfer("orig");
+        note_transfer(1);
+        take_orig();
+      end
+      if (fill_fire) begin
+        check_transfer("fill");
+        note_transfer(2);
+        take_fill();
+      end
+      if (result_fire) begin
+        check_transfer("result");
+        note_transfer(3);
+        take_result(result_seen);
+      end
+      if (reset_report && reset_high > 200) begin
+        $display("core reset: after rst_n fell %0d job, %0d orig, %0d fill beats and %0d results transferred; first transfers %0d, %0d, %0d, %0d cycles after it rose",
+                 taken_in_reset[0], taken_in_reset[1], taken_in_reset[2], taken_in_reset[3], first_after_reset[0],
+                 first_after_reset[1], first_after_reset[2], first_after_reset[3]);
+        reset_report = 1'b0;
+      end
+
+      if (resend_request) begin
+        start_resend();
+        resend_request = 1'b0;
+      end
+
+      drive_job();
+      drive_orig();
+      drive_fill();
+      result_ready = chance(ready_pct);
+
+      job_fire = job_valid && job_ready;
+      orig_fire = orig_valid && orig_ready;
+      fill_fire = fill_valid && fill_ready;
+      result_fire = result_valid && result_ready;
+      result_seen = result_data;
+      result_waiting = result_valid && !result_ready;
+      result_held = result_data;
+
+      if (!finishing && int'(cycle) - last_activity > IDLE_LIMIT) begin
+        $display("ERROR at cycle %0d: no transfer for %0d cycles (jobs %0d/%0d, units %0d/%0d, fills %0d/%0d, results %0d/%0d)",
+                 cycle, IDLE_LIMIT, job_ptr, job_count, orig_ptr, orig_count, fill_ptr, fill_count, res_ptr,
+                 result_count);
+        halt("BENCH FAIL");
+      end
+    end
+
+    if (int'(cycle) > watchdog_cycles) begin
+      $display("ERROR at cycle %0d: watchdog (results %0d of %0d)", cycle, res_ptr, result_count);
+      halt("BENCH FAIL");
+    end
+  end
+
+  // Configuration ring. Every ring task starts and ends at a falling ring_clk edge, so that
+  // one task can act on the very next rising edge after another.
+
+  task automatic ring_align();
+    if (!ring_aligned)
+      @(negedge ring_clk);
+    ring_aligned = 1'b1;
+  endtask
+
+  task automatic ring_step(input logic shift, input logic data, input logic update, input logic capture,
+                           output logic seen);
+    ring_shift = shift;
+    ring_in = data;
+    ring_update = update;
+    ring_capture = capture;
+    seen = ring_out;
+    if ($isunknown(ring_out) && ring_rst_n)
+      error("unknown ring_out");
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    last_activity = cycle;
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    logic seen;
+    ring_align();
+    for (int i = 0; i < cycles; i++)
+      ring_step(1'b0, 1'b0, 1'b0, 1'b0, seen);
+  endtask
+
+  task automatic ring_load(input logic [CHAIN_BITS-1:0] value, input int bits);
+    ring_align();
+    for (int i = 0; i < bits; i++)
+      ring_step(1'b1, value[i], 1'b0, 1'b0, chain_read[i]);
+  endtask
+
+  // Shifting the chain out into its own input leaves it as it was.
+  task automatic ring_rotate();
+    ring_align();
+    for (int i = 0; i < CHAIN_BITS; i++)
+      ring_step(1'b1, ring_out, 1'b0, 1'b0, chain_read[i]);
+  endtask
+
+  task automatic ring_capture_check(input int flags, input int config_value, input int config_other);
+    int unsigned results_before;
+    int unsigned fills_before;
+    int unsigned scored_before;
+    int unsigned applied;
+    int unsigned jobs_done;
+    int unsigned scored;
+    int unsigned conflict_stalls;
+    int unsigned fill_stalls;
+    int unsigned fill_beats_seen;
+    int unsigned turnaround;
+    logic seen;
+
+    ring_align();
+    results_before = results_since_reset;
+    fills_before = fills_since_reset;
+    scored_before = scored_since_reset;
+    ring_step(1'b0, 1'b0, flags[5], 1'b1, seen);
+    ring_idle(RING_SETTLE);
+    ring_rotate();
+
+    applied = 32'(chain_read[11:8]);
+    jobs_done = 32'(chain_read[27:12]);
+    scored = 32'(chain_read[51:28]);
+    conflict_stalls = 32'(chain_read[75:52]);
+    fill_stalls = 32'(chain_read[99:76]);
+    fill_beats_seen = 32'(chain_read[123:100]);
+    turnaround = 32'(chain_read[131:124]);
+    captures = captures + 1;
+    $display("ring capture %0d at cycle %0d: config %0d jobs %0d candidates %0d conflict stalls %0d fill stalls %0d fills %0d turnaround %0d",
+             captures, cycle, applied, jobs_done, scored, conflict_stalls, fill_stalls, fill_beats_seen,
+             turnaround);
+
+    if (chain_read[7:4] != 4'd0)
+      error($sformatf("ring status bits [7:4] read %b after a capture", chain_read[7:4]));
+    if (flags[0] && applied[2:0] != config_value[2:0] && !(flags[4] && applied[2:0] == config_other[2:0]))
+      error($sformatf("applied round_limit %0d, expected %0d (or %0d when either is allowed)", applied[2:0],
+                      config_value, config_other));
+    if (jobs_done < (results_before & 16'hFFFF) || jobs_done > (results_since_reset & 16'hFFFF))
+      error($sformatf("jobs done %0d, expected %0d to %0d", jobs_done, results_before, results_since_reset));
+    if (fill_beats_seen < (fills_before & 24'hFFFFFF) || fill_beats_seen > (fills_since_reset & 24'hFFFFFF))
+      error($sformatf("fill beats accepted %0d, expected %0d to %0d", fill_beats_seen, fills_before,
+                      fills_since_reset));
+    if (flags[1] && scored != (scored_since_reset & 24'hFFFFFF))
+      error($sformatf("candidates scored %0d, expected %0d", scored, scored_since_reset));
+    if (!flags[1] && scored < (scored_before & 24'hFFFFFF))
+      error($sformatf("candidates scored %0d, expected at least %0d", scored, scored_before));
+    if (fill_stalls > fill_beats_seen)
+      error($sformatf("%0d fill stall cycles for %0d fill beats", fill_stalls, fill_beats_seen));
+    if (flags[6] && (conflict_stalls == 0 || fill_stalls == 0))
+      error("no conflict or no fill stall counted in a run built to cause both");
+    if (turnaround > TURNAROUND_LIMIT)
+      error($sformatf("round turnaround %0d cycles, limit %0d", turnaround, TURNAROUND_LIMIT));
+    if (rounds_since_reset && turnaround == 0)
+      error("round turnaround reads 0 after rounds have run");
+    if (int'(turnaround) > turnaround_max)
+      turnaround_max = int'(turnaround);
+    last_conflict_stalls = int'(conflict_stalls);
+    last_fill_stalls = int'(fill_stalls);
+  endtask
+
+  task automatic ring_reset(input int hold, input bit with_update, input bit with_capture, input int gap);
+    logic seen;
+    ring_align();
+    if ((with_update || with_capture) && gap == 0) begin
+      ring_rst_n = 1'b0;
+      ring_step(1'b0, 1'b0, with_update, with_capture, seen);
+      hold = hold - 1;
+    end else if (with_update || with_capture) begin
+      ring_step(1'b0, 1'b0, with_update, with_capture, seen);
+      for (int i = 1; i < gap; i++)
+        ring_step(1'b0, 1'b0, 1'b0, 1'b0, seen);
+    end
+    ring_rst_n = 1'b0;
+    for (int i = 0; i < hold; i++)
+      ring_step(1'b0, 1'b0, 1'b0, 1'b0, seen);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Core reset, asserted and released either between clock edges or exactly on one. The ring
+  // reset that may go with it follows the ring clock, since it is synchronous.
+  task automatic core_reset(input int hold, input bit on_edge, input bit with_ring, input bit bypass);
+    for (int port = 0; port < 4; port++)
+      taken_in_reset[port] = 0;
+    if (bypass) begin
+      @(negedge clk);
+      test_mode = 1'b1;
+    end
+    if (with_ring) begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+    end
+    @(posedge clk);
+    if (!on_edge)
+      #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    resend_request = 1'b1;
+    wait (!resend_request);
+    repeat (hold - 8) @(negedge clk);
+    if (with_ring) begin
+      @(negedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
+    @(posedge clk);
+    if (!on_edge)
+      #(period_ns * 0.6);
+    rst_n = 1'b1;
+
+    // The synchronizer saw the reset too, so test_mode may drop only once it has let go.
+    if (bypass) begin
+      repeat (4) @(negedge clk);
+      test_mode = 1'b0;
+    end
+  endtask
+
+  function automatic bit all_sent();
+    return job_ptr >= job_count && orig_ptr >= orig_count && fill_ptr >= fill_count && res_ptr >= result_count
+        && !job_valid && !orig_valid && !fill_valid;
+  endfunction
+
+  // Loading
+  function automatic bit readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_cases();
+    string folder;
+    string path;
+    folder = {"tests/cases/", test_name, "/"};
+    path = {folder, "script.hex"};
+    if (!readable(path)) begin
+      $display("ERROR: cannot read %s", path);
+      halt("BENCH FAIL");
+    end
+    $readmemh(path, script_mem);
+    script_count = int'(script_mem[0]);
+    path = {folder, "job.hex"};
+    if (readable(path)) begin
+      $readmemh(path, job_mem);
+      job_count = int'(job_mem[0]);
+    end
+    path = {folder, "orig.hex"};
+    if (readable(path)) begin
+      $readmemh(path, orig_mem);
+      orig_count = int'(orig_mem[0]);
+    end
+    path = {folder, "fill.hex"};
+    if (readable(path)) begin
+      $readmemh(path, fill_mem);
+      fill_count = int'(fill_mem[0]);
+    end
+    path = {folder, "result.hex"};
+    if (readable(path)) begin
+      $readmemh(path, result_mem);
+      result_count = int'(result_mem[0]);
+    end
+    if (script_count == 0 || job_count > JOB_DEPTH || orig_count > ORIG_DEPTH || fill_count > FILL_DEPTH
+        || result_count > RESULT_DEPTH || script_count > SCRIPT_DEPTH) begin
+      $display("ERROR: bad case files in %s", folder);
+      halt("BENCH FAIL");
+    end
+    $display("test %s: %0d job beats, %0d original beats, %0d fill entries, %0d results, %0d steps", test_name,
+             job_count, orig_count, fill_count, result_count, script_count);
+  endtask
+
+  task automatic finish_run(input bit check_rate, input int rate_floor);
+    real rate;
+    finishing = 1'b1;
+    if (res_ptr != result_count)
+      error($sformatf("%0d results received, %0d expected", res_ptr, result_count));
+    if (check_rate) begin
+      rate = 0.0;
+      if (rate_end_cycle > rate_start_cycle)
+        rate = 100.0 * real'(rate_work) / real'(rate_end_cycle - rate_start_cycle);
+      $display("workload: %0d lane subblocks in %0d cycles", rate_work, rate_end_cycle - rate_start_cycle);
+      $display("FIGURE sustained_rate_pct %0.2f", rate);
+      if (rate < real'(rate_floor) / 100.0)
+        error($sformatf("sustained rate %0.2f%% is below %0.2f%%", rate, real'(rate_floor) / 100.0));
+    end
+    $display("FIGURE round_turnaround_cycles %0d", turnaround_max);
+    $display("FIGURE conflict_stall_cycles %0d", last_conflict_stalls);
+    $display("FIGURE fill_stall_cycles %0d", last_fill_stalls);
+    $display("FIGURE cycles %0d", cycle);
+    halt(errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+  endtask
+
+  // Script
+  initial begin : control
+    logic [SCRIPT_W-1:0] step;
+    logic [7:0] op;
+    int a;
+    int b;
+    int c;
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME");
+      halt("BENCH FAIL");
+    end
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    load_cases();
+
+    // Power-on reset of both domains. Outputs are judged only after it has acted.
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (16) @(negedge clk);
+    checking = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+
+    for (int pc = 0; pc < script_count; pc++) begin
+      step = script_mem[pc + 1];
+      op = step[7:0];
+      a = int'(step[23:8]);
+      b = int'(step[39:24]);
+      c = int'(step[55:40]);
+      if (op != OP_RING_LOAD && op != OP_RING_SHIFT && op != OP_RING_UPDATE && op != OP_RING_CAPTURE
+          && op != OP_RING_RESET && op != OP_WAIT_RING)
+        ring_aligned = 1'b0;
+      case (op)
+        OP_END: begin
+          while (!all_sent())
+            @(negedge clk);
+          repeat (4) @(negedge clk);
+          ring_capture_check((b[1] ? 3 : 2) | (b[2] ? 64 : 0), c, 0);
+          finish_run(b[0], a);
+        end
+        OP_WAIT_RESULTS:
+          while (res_ptr < a)
+            @(negedge clk);
+        OP_WAIT_CYCLES:
+          for (int i = 0; i < a; i++) begin
+            @(negedge clk);
+            last_activity = cycle;
+          end
+        OP_MARK:
+          marks = marks + 1;
+        OP_CORE_RESET:
+          core_reset(a, b[0], 1'b0, b[1]);
+        OP_WAIT_FILLS:
+          while (fills_done < a)
+            @(negedge clk);
+        OP_WAIT_JOBS:
+          while (job_ptr < a)
+            @(negedge clk);
+        OP_WAIT_ORIGS:
+          while (orig_ptr < a)
+            @(negedge clk);
+        OP_RING_LOAD:
+          ring_load(step[64 +: CHAIN_BITS], CHAIN_BITS);
+        OP_RING_SHIFT:
+          ring_load(step[64 +: CHAIN_BITS], a);
+        OP_RING_UPDATE: begin
+          logic seen;
+          ring_align();
+          ring_step(1'b0, 1'b0, 1'b1, 1'b0, seen);
+        end
+        OP_RING_CAPTURE:
+          ring_capture_check(b, a, c);
+        OP_RING_RESET:
+          ring_reset(a, b[0], b[1], c);
+        OP_WAIT_RING:
+          ring_idle(a);
+        OP_PACING: begin
+          input_pct = a;
+          fill_pct = b;
+          ready_pct = c;
+        end
+        OP_WATCHDOG:
+          watchdog_cycles = a * 1000;
+        OP_BOTH_RESET:
+          core_reset(a, b[0], 1'b1, b[1]);
+        default: begin
+          $display("ERROR: unknown script step %0d", op);
+          halt("BENCH FAIL");
+        end
+      endcase
+    end
+    $display("ERROR: script ended without an end step");
+    halt("BENCH FAIL");
+  end
+
+endmodule

@@ -1,0 +1,1336 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stimulus and expected results into tests/cases/, from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ame_model as model  # noqa: E402
+
+MASK32 = 0xFFFFFFFF
+VMAX = model.VECTOR_MAX
+VMIN = model.VECTOR_MIN
+
+# Entry widths in bits, as read by tb/ame_tb.sv
+JOB_WIDTH = 224
+ORIG_WIDTH = 224
+FILL_WIDTH = 376
+RESULT_WIDTH = 376
+SCRIPT_WIDTH = 200
+
+# Script operations
+OP_END = 0x00
+OP_WAIT_RESULTS = 0x01
+OP_WAIT_CYCLES = 0x02
+OP_MARK = 0x03
+OP_CORE_RESET = 0x04
+OP_WAIT_FILLS = 0x05
+OP_WAIT_JOBS = 0x06
+OP_RING_LOAD = 0x07
+OP_RING_SHIFT = 0x08
+OP_RING_UPDATE = 0x09
+OP_RING_CAPTURE = 0x0A
+OP_RING_RESET = 0x0B
+OP_WAIT_RING = 0x0C
+OP_PACING = 0x0D
+OP_WATCHDOG = 0x0E
+OP_BOTH_RESET = 0x0F
+OP_WAIT_ORIGS = 0x10
+
+# Capture checks
+CHECK_CONFIG = 1
+CHECK_IDLE = 2
+CHECK_CONFIG_EITHER = 16
+CAPTURE_WITH_UPDATE = 32
+
+RESET_ON_EDGE = 1
+RESET_TEST_MODE = 2
+
+FILL_TILE = 0
+FILL_PATTERN = 1
+FILL_BURST = 2
+
+HEADER_TYPE = 0
+PREDICTOR_TYPE = 1
+CANDIDATE_TYPE = 2
+RESERVED_TYPE = 3
+
+
+# Window contents that the bench can also compute
+
+def mix32(value):
+    z = (value * 0x9E3779B1) & MASK32
+    z ^= z >> 16
+    z = (z * 0x85EBCA6B) & MASK32
+    z ^= z >> 13
+    return z
+
+
+def burst_tile(beat):
+    return sum(mix32((beat * 8 + i + 0x5EED) & MASK32) << (32 * i) for i in range(8))
+
+
+@dataclass(frozen=True)
+class Pattern:
+    """Two triangle waves across the picture plus a little hashed noise."""
+    a1: int = 0
+    b1: int = 0
+    c1: int = 128
+    a2: int = 0
+    b2: int = 0
+    c2: int = 128
+    seed: int = 0
+    noise: int = 0
+
+    def sample(self, x, y):
+        first = ((self.a1 * x + self.b1 * y + self.c1) & MASK32) & 511
+        second = ((self.a2 * x + self.b2 * y + self.c2) & MASK32) & 511
+        first = 511 - first if first > 255 else first
+        second = 511 - second if second > 255 else second
+        hashed = ((x * 0x9E3779B1) ^ (y * 0x85EBCA77) ^ (self.seed * 0xC2B2AE3D)) & MASK32
+        hashed ^= hashed >> 15
+        hashed = (hashed * 0x2C1B3C6D) & MASK32
+        hashed ^= hashed >> 12
+        return min(255, ((first + second) >> 1) + ((hashed >> 24) & self.noise))
+
+    def word(self):
+        fields = (self.a1, self.b1, self.c1, self.a2, self.b2, self.c2, self.seed)
+        word = 0
+        for index, value in enumerate(fields):
+            word |= (value & 0xFFFF) << (16 * index)
+        return word | (self.noise & 0xFF) << 112
+
+    def tile(self, tile_x, tile_y):
+        rows = [[self.sample(8 * tile_x + c, 4 * tile_y + r) for c in range(8)] for r in range(4)]
+        return model.Window.pack_tile(rows)
+
+
+def slope(value):
+    """A signed wave slope as the bench's 16-bit field (negative values wrap)."""
+    return value & 0xFFFF
+
+
+FLAT = Pattern()
+
+
+def wave(rng, steep=10):
+    return Pattern(a1=slope(rng.randrange(3, steep)), b1=slope(rng.randrange(-steep, steep)),
+                   c1=rng.randrange(512), a2=slope(-rng.randrange(2, steep)),
+                   b2=slope(rng.randrange(3, steep)), c2=rng.randrange(512),
+                   seed=rng.randrange(1, 65536), noise=3)
+
+
+# Vectors and predictions
+
+def translation(vx, vy):
+    return (vx, vy, vx, vy, vx, vy)
+
+
+def shifted(cp, delta):
+    return tuple(a + b for a, b in zip(cp, delta))
+
+
+def predict(window, job, cp):
+    """Bilinear prediction of the whole unit at cp, the original that makes cp an exact match."""
+    _, mvs = model.subblock_vectors(cp, job.w, job.h, job.six)
+    out = [0] * (job.w * job.h)
+    columns = job.w // 4
+    for index, (x0, y0, fx, fy) in enumerate(model.footprints(job, mvs)):
+        xs = index % columns
+        ys = index // columns
+        pred = model.bilinear_2d(model.footprint_samples(window, x0, y0), fx, fy)
+        for r in range(4):
+            for c in range(4):
+                out[(4 * ys + r) * job.w + 4 * xs + c] = pred[r][c]
+    return out
+
+
+def footprint_addresses(job, cp):
+    _, mvs = model.subblock_vectors(cp, job.w, job.h, job.six)
+    tiles = set()
+    for x0, y0, _, _ in model.footprints(job, mvs):
+        for y in (y0, y0 + 4):
+            for x in (x0, x0 + 4):
+                tiles.add(model.Window.tile_address(x, y))
+    return tiles
+
+
+def rect_addresses(job):
+    return {(((job.rect_y + j) & 31) << 4) | ((job.rect_x + i) & 15)
+            for i in range(job.rect_w) for j in range(job.rect_h)}
+
+
+def rejected(window, job, cp):
+    return model.score(window, job, [0] * (job.w * job.h), cp)[0]
+
+
+def bank_of_first_footprint(job, cp):
+    _, mvs = model.subblock_vectors(cp, job.w, job.h, job.six)
+    x0, y0, _, _ = model.footprints(job, mvs)[0]
+    return model.Window.bank_of(model.Window.tile_address(x0, y0))
+
+
+# Stream entries
+
+@dataclass
+class Gate:
+    fills: int = 0
+    results: int = 0
+    marks: int = 0
+    jobs: int = 0
+    delay: int = 0
+
+    def word(self):
+        assert max(self.fills, self.results, self.jobs, self.delay) < 1 << 16 and self.marks < 256
+        return (self.fills | self.results << 16 | self.marks << 32 | self.jobs << 40
+                | self.delay << 56)
+
+
+@dataclass
+class Context:
+    """What a header's result depends on, taken when the job is queued."""
+    window: object
+    limit: int
+    job: object
+    alt_window: object = None
+    alt_limit: int = None
+
+    def __post_init__(self):
+        self.tiles = rect_addresses(self.job)
+
+
+@dataclass
+class Unit:
+    tag: int
+    beats: list
+    start: int
+
+    @property
+    def length(self):
+        return min(len(self.beats), 127)
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    window: object = field(default_factory=model.Window)
+    jobs: list = field(default_factory=list)
+    origs: list = field(default_factory=list)
+    fills: list = field(default_factory=list)
+    script: list = field(default_factory=list)
+    contexts: list = field(default_factory=list)
+    fill_addr: list = field(default_factory=list)
+    fill_gate: list = field(default_factory=list)
+    marks: int = 0
+    limit: int = 4
+    notes: list = field(default_factory=list)
+
+    def __post_init__(self):
+        self.rng = random.Random(self.seed)
+
+    # Fills
+
+    @property
+    def fill_beats(self):
+        return len(self.fill_addr)
+
+    def _fill_beat(self, addr, data, gate, allow):
+        # Fill entries go out in order, so a beat waits for every gate before it.
+        beat = len(self.fill_addr)
+        floor = max(gate.results, self.fill_gate[-1] if self.fill_gate else 0)
+        for result_index, context in enumerate(self.contexts):
+            if context is None or floor > result_index:
+                continue
+            if addr in context.tiles and beat not in allow.get(result_index, ()):
+                raise AssertionError(f"{self.name}: fill beat {beat} at {addr} breaks the fill rule "
+                                     f"for result {result_index}")
+        self.fill_addr.append(addr)
+        self.fill_gate.append(floor)
+        self.window.write_tile(addr, data)
+
+    def fill_pattern(self, pattern, tile_x, tile_y, columns, rows, gate=None, allow=None):
+        gate = gate or Gate()
+        first = self.fill_beats
+        if columns == 0 or rows == 0:
+            return first, first
+        data = (pattern.word() | tile_x << 128 | tile_y << 144 | columns << 160 | rows << 168)
+        self.fills.append(data | FILL_PATTERN << 265 | gate.word() << 296)
+        for r in range(rows):
+            for c in range(columns):
+                tx = tile_x + c
+                ty = tile_y + r
+                self._fill_beat(((ty & 31) << 4) | (tx & 15), pattern.tile(tx, ty), gate, allow or {})
+        return first, self.fill_beats
+
+    def fill_tile(self, addr, data, gate=None, allow=None):
+        gate = gate or Gate()
+        first = self.fill_beats
+        self.fills.append(data | addr << 256 | FILL_TILE << 265 | gate.word() << 296)
+        self._fill_beat(addr, data, gate, allow or {})
+        return first
+
+    def fill_burst(self, addr, count, step, gate=None):
+        gate = gate or Gate()
+        first = self.fill_beats
+        self.fills.append(addr << 256 | FILL_BURST << 265 | count << 267 | step << 283 | gate.word() << 296)
+        for beat in range(count):
+            self._fill_beat((addr + beat * step) & 511, burst_tile(first + beat), gate, {})
+        return first, self.fill_beats
+
+    # Jobs and units
+
+    @property
+    def results(self):
+        return len(self.contexts)
+
+    def job_beats(self, beats, gate=None, context=None):
+        """Raw job beats. Each header gets a context (None for one that ends malformed)."""
+        gate = gate or Gate(fills=self.fill_beats)
+        for index, (data, last) in enumerate(beats):
+            header = data >> 126 == HEADER_TYPE
+            control = gate if index == 0 else Gate()
+            self.jobs.append((data, last, header and context is not None, control))
+            if header:
+                self.contexts.append(context if index == 0 else None)
+
+    def send_job(self, job, gate=None, limit=None, alt_window=None, alt_limit=None, fill_gate=None):
+        if fill_gate is None:
+            fill_gate = self.fill_beats
+        for beat in range(fill_gate, self.fill_beats):
+            if self.fill_addr[beat] in rect_addresses(job):
+                raise AssertionError(f"{self.name}: job {job.tag} reads tile {self.fill_addr[beat]} "
+                                     f"of fill beat {beat}, which it does not wait for")
+        gate = gate or Gate()
+        gate.fills = max(gate.fills, fill_gate)
+        context = Context(window=self.window.copy(), limit=self.limit if limit is None else limit,
+                          job=job, alt_window=alt_window, alt_limit=alt_limit)
+        self.job_beats(job.beats(), gate, context)
+        return self.results - 1
+
+    def send_unit(self, tag, beats, first=True, last=True, gate=None):
+        for index, data in enumerate(beats):
+            control = gate if index == 0 and gate else Gate()
+            self.origs.append((data, tag, first and index == 0, last and index == len(beats) - 1, control))
+
+    def send_orig_beat(self, data, tag=0, first=False, last=False):
+        self.origs.append((data, tag, first, last, Gate()))
+
+    def queue(self, job, orig, gate=None, unit_gate=None, **options):
+        index = self.send_job(job, gate=gate, **options)
+        self.send_unit(job.tag, model.encode_orig(orig, job.w, job.h), gate=unit_gate)
+        return index
+
+    # Script
+
+    def step(self, op, a=0, b=0, c=0, wide=0):
+        self.script.append(op | a << 8 | b << 24 | c << 40 | wide << 64)
+
+    def mark(self):
+        self.marks += 1
+        self.step(OP_MARK)
+        return self.marks
+
+    def ring_config(self, limit, later=None):
+        """Shift in a round_limit; a second value parked in bits [11:8] can follow with 8 shifts."""
+        wide = limit & 7
+        if later is not None:
+            wide |= (later & 7) << 8
+        self.step(OP_RING_LOAD, wide=wide)
+
+    def ring_update(self, settle=12):
+        self.step(OP_RING_UPDATE)
+        self.step(OP_WAIT_RING, settle)
+
+    def capture(self, flags, config=0, other=0):
+        self.step(OP_RING_CAPTURE, config, flags, other)
+
+    def end(self, rate_floor=None, config=None, stalls=False):
+        flags = (1 if rate_floor is not None else 0) | (2 if config is not None else 0) | (4 if stalls else 0)
+        self.step(OP_END, int(round((rate_floor or 0) * 100)), flags, config or 0)
+
+    # Expected results
+
+    def expected(self):
+        """Frames both streams as the engine does, pairs them and scores every paired job."""
+        job_stream = [(data, last) for data, last, _, _ in self.jobs]
+        headers = [index for index, (data, _) in enumerate(job_stream) if data >> 126 == HEADER_TYPE]
+        items = model.frame_jobs(job_stream)
+        assert len(items) == len(headers) == len(self.contexts), self.name
+
+        units = []
+        current = None
+        for index, (data, tag, first, last, _) in enumerate(self.origs):
+            if first:
+                if current is not None:
+                    units.append(current)
+                current = Unit(tag, [data], index)
+            elif current is not None:
+                current.beats.append(data)
+            if last and current is not None:
+                units.append(current)
+                current = None
+        assert current is None, f"{self.name}: a unit is left open"
+        pending = deque(units)
+
+        entries = []
+        for item, header, context in zip(items, headers, self.contexts):
+            orig_start = pending[0].start if pending else len(self.origs)
+            if isinstance(item, model.Result):
+                entries.append(self._entry(item, None, 0, 0, header, orig_start))
+                continue
+            job = item
+            if context is not None:
+                assert job == context.job, f"{self.name}: job {job.tag} framed differently"
+            while True:
+                assert pending, f"{self.name}: job {job.tag} would wait for a unit forever"
+                unit = pending[0]
+                relation = model.pairing(job.tag, unit.tag)
+                if relation == "unit_older":
+                    pending.popleft()
+                    continue
+                if relation == "job_older":
+                    entries.append(self._entry(model.unpaired_result(job.tag, job.six), None, 0, 0,
+                                               header, unit.start))
+                    break
+                pending.popleft()
+                if unit.length != (job.w // 4) * (job.h // 4):
+                    entries.append(self._entry(model.malformed_result(job.tag, job.six), None, 0, 0,
+                                               header, unit.start))
+                    break
+                orig = model.decode_orig(unit.beats, job.w)
+                result = model.search(context.window, job, orig, context.limit)
+                alt = None
+                if context.alt_window is not None or context.alt_limit is not None:
+                    alt = model.search(context.alt_window or context.window, job, orig,
+                                       context.limit if context.alt_limit is None else context.alt_limit)
+                    if alt.pack() == result.pack():
+                        alt = None
+                subblocks = (job.w // 4) * (job.h // 4)
+                entries.append(self._entry(result, alt, len(job.cands), subblocks, header, unit.start))
+                break
+        return entries
+
+    @staticmethod
+    def _entry(result, alt, count, subblocks, job_start, orig_start):
+        return {"result": result, "alt": alt, "count": count, "subblocks": subblocks,
+                "job_start": job_start, "orig_start": orig_start}
+
+    # Output
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        entries = self.expected()
+        header = (f"// Generated by tests/gen_cases.py from the reference model "
+                  f"(case {self.name}, seed {self.seed}). Do not edit.")
+
+        def dump(name, width, words):
+            digits = (width + 3) // 4
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(header + "\n")
+                handle.write(f"{len(words):0{digits}x}\n")
+                for word in words:
+                    assert 0 <= word < 1 << width
+                    handle.write(f"{word:0{digits}x}\n")
+
+        dump("job.hex", JOB_WIDTH, [data | last << 128 | start << 129 | gate.word() << 144
+                                    for data, last, start, gate in self.jobs])
+        dump("orig.hex", ORIG_WIDTH, [data | tag << 128 | first << 136 | last << 137 | gate.word() << 144
+                                      for data, tag, first, last, gate in self.origs])
+        dump("fill.hex", FILL_WIDTH, self.fills)
+        words = []
+        for entry in entries:
+            word = entry["result"].pack()
+            if entry["alt"] is not None:
+                word |= entry["alt"].pack() << 160 | 1 << 320
+            word |= entry["count"] << 328 | entry["subblocks"] << 336
+            word |= entry["job_start"] << 344 | entry["orig_start"] << 360
+            words.append(word)
+        dump("result.hex", RESULT_WIDTH, words)
+        dump("script.hex", SCRIPT_WIDTH, self.script)
+        return entries
+
+
+def summary(case, entries):
+    kinds = {}
+    for entry in entries:
+        result = entry["result"]
+        key = ("malformed" if result.malformed else "unpaired" if result.unpaired
+               else "all rejected" if result.all_rejected else f"rounds {result.rounds}")
+        kinds[key] = kinds.get(key, 0) + 1
+    alts = sum(1 for entry in entries if entry["alt"] is not None)
+    text = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    return (f"{case.name}: {len(entries)} results ({text}), {alts} with two outcomes, "
+            f"{len(case.jobs)} job beats, {len(case.origs)} original beats, {case.fill_beats} fill beats, "
+            f"{len(case.script)} steps" + "".join(f"\n  {note}" for note in case.notes))
+
+
+# Job builders
+
+def make_job(tag, x, y, w=16, h=16, six=False, lam=256, rect=(0, 0, 16, 32), pred=None, cands=()):
+    rect_x, rect_y, rect_w, rect_h = rect
+    return model.Job(tag=tag & 255, x=x, y=y, w=w, h=h, six=six, lam=lam, rect_x=rect_x, rect_y=rect_y,
+                     rect_w=rect_w, rect_h=rect_h, pred=tuple(pred or (0,) * 6), cands=list(cands))
+
+
+def random_affine(rng, spread):
+    v0 = (rng.randrange(-spread, spread), rng.randrange(-spread, spread))
+    v1 = (v0[0] + rng.randrange(-24, 25), v0[1] + rng.randrange(-24, 25))
+    v2 = (v0[0] + rng.randrange(-24, 25), v0[1] + rng.randrange(-24, 25))
+    return v0 + v1 + v2
+
+
+def inside(window, job, cp):
+    return not rejected(window, job, cp)
+
+
+def search_for(case, job, target, wanted, attempts=200):
+    """Tries offsets of the first candidate from target until the search runs the wanted rounds."""
+    rng = case.rng
+    orig = predict(case.window, job, target)
+    for _ in range(attempts):
+        offset = tuple(rng.choice((-1, 1)) * rng.randrange(3, 9) for _ in range(6))
+        start = shifted(target, offset)
+        if not inside(case.window, job, start):
+            continue
+        job.cands[0] = start
+        result = model.search(case.window, job, orig, case.limit)
+        if wanted(result):
+            return orig, result
+    raise AssertionError(f"{case.name}: no start candidate gives the wanted search for job {job.tag}")
+
+
+# Runs
+
+def case_workload():
+    """16x16 units along a row, eight unrelated candidates, a 64-tile stripe refilled per job."""
+    case = Case("workload", 11)
+    rng = case.rng
+    picture = Pattern(a1=9, b1=4, c1=0, a2=slope(-5), b2=11, c2=100, seed=7, noise=3)
+    case.step(OP_WATCHDOG, 200)
+    case.step(OP_PACING, 100, 100, 100)
+
+    base = 5
+    initial = case.fill_pattern(picture, base, 0, 16, 32)
+    stripe_end = {}
+    count = 24
+    for k in range(count):
+        x0 = 8 * base + 24 + 16 * k
+        y0 = 56
+        job = make_job(k, x0, y0, lam=256 + rng.randrange(256), rect=((x0 >> 3) - 3, 0, 8, 32))
+        kind = k % 4
+        job.six = kind == 3
+        while True:
+            cands = []
+            while len(cands) < 8:
+                cp = translation(16 * rng.randrange(-22, 21) + rng.randrange(16),
+                                 16 * rng.randrange(-50, 49) + rng.randrange(16))
+                if inside(case.window, job, cp):
+                    cands.append(cp)
+            job.cands = cands
+            if kind in (0, 2):
+                # Early-ending: the original matches one start candidate, which is also the predictor
+                winner = rng.randrange(8)
+                job.pred = cands[winner]
+                orig = predict(case.window, job, cands[winner])
+                result = model.search(case.window, job, orig, case.limit)
+                if result.rounds == 2 and result.start_index == winner:
+                    break
+            else:
+                target = shifted(cands[0], (0, 0, rng.randrange(-40, 41), rng.randrange(-40, 41),
+                                            rng.randrange(-40, 41), rng.randrange(-40, 41)))
+                if not job.six:
+                    target = target[:4] + (0, 0)
+                if not inside(case.window, job, target):
+                    continue
+                job.pred = shifted(target, tuple(rng.randrange(-6, 7) for _ in range(6)))
+                try:
+                    orig, result = search_for(case, job, target,
+                                              lambda r: r.rounds == 4 and r.start_index == 0, attempts=60)
+                    break
+                except AssertionError:
+                    continue
+        needed = stripe_end.get(k - 5, initial[1])
+        case.queue(job, orig, fill_gate=needed)
+
+        # Next stripe: the two tile columns that job k+5 adds, once job k no longer reads them
+        stripe = case.fill_pattern(picture, base + 16 + 2 * k, 0, 2, 32, gate=Gate(results=k + 1))
+        stripe_end[k] = stripe[1]
+    case.end(rate_floor=85.0, stalls=True)
+    return case
+
+
+def case_sizes():
+    case = Case("sizes", 12)
+    rng = case.rng
+    picture = Pattern(a1=7, b1=3, c1=40, a2=slope(-4), b2=9, c2=300, seed=3, noise=3)
+    case.step(OP_WATCHDOG, 200)
+    case.step(OP_PACING, 80, 100, 70)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+
+    # One candidate, both models, every size
+    tag = 0
+    for six in (False, True):
+        for w, h in ((16, 16), (32, 16), (16, 32), (32, 32)):
+            job = make_job(tag, 40, 36, w, h, six, lam=200, rect=(1, 2, 14, 28), cands=[None])
+            target = (48 + rng.randrange(-20, 20), -32 + rng.randrange(-20, 20),
+                      48 + rng.randrange(-20, 20), -32 + rng.randrange(-20, 20),
+                      48 + rng.randrange(-20, 20), -32 + rng.randrange(-20, 20))
+            if not six:
+                target = target[:4] + (0, 0)
+            job.pred = shifted(target, (3, -2, 1, 4, -3, 2))
+            orig, _ = search_for(case, job, target, lambda r: r.rounds >= 3 and not r.all_rejected)
+            case.queue(job, orig)
+            tag += 1
+
+    # Six-parameter start candidate a quarter sample off in v2x only: round 2 must find it
+    job = make_job(tag, 48, 44, 16, 16, True, lam=512, rect=(1, 2, 14, 28))
+    while True:
+        truth = tuple(rng.randrange(-40, 40) for _ in range(6))
+        job.cands = [shifted(truth, (0, 0, 0, 0, 4, 0))]
+        job.pred = truth
+        orig = predict(case.window, job, truth)
+        trace = []
+        result = model.search(case.window, job, orig, 4, trace)
+        centre_held = not any(not entry[3] and entry[4] < trace[0][4] for entry in trace if entry[0] == 1)
+        if result.comps == truth and centre_held:
+            break
+    case.queue(job, orig)
+    tag += 1
+
+    # Ties on a flat region, where only the rate separates candidates
+    flat_gate = Gate(results=case.results)
+    case.fill_pattern(FLAT, 0, 0, 8, 16, gate=flat_gate)
+    for six in (False, True):
+        job = make_job(tag, 24, 24, 16, 16, six, lam=1024, rect=(0, 0, 8, 16))
+        job.cands = [translation(64, 0), translation(16, 16), (3, 0, 3, 0, 3, 0), (-8, 4, -8, 4, -8, 4),
+                     (0, 5, 0, 5, 0, 5), (0, -3, 0, -3, 0, -3), (-4, 0, -4, 0, -4, 0), (2, 2, 2, 2, 2, 2)]
+        if six:
+            job.cands[2] = (3, 0, 3, 0, 0, -3)
+            job.cands[5] = (0, -3, 0, -3, 3, 0)
+        orig = [120] * 256
+        trace = []
+        result = model.search(case.window, job, orig, 4, trace)
+        start = [entry[4] for entry in trace if entry[0] == 0]
+        assert start.count(min(start)) >= 2 and result.start_index == 2, (start, result)
+        tied_round = any(
+            len([e for e in trace if e[0] == rnd and e[4] == best]) >= 2
+            for rnd in range(1, 5)
+            for best in [min([e[4] for e in trace if e[0] == rnd] or [None])] if best is not None)
+        assert tied_round, "no tie among neighbours"
+        case.queue(job, orig)
+        tag += 1
+    case.end(config=4)
+    return case
+
+
+def unclipped_vectors(cp, w, h, six):
+    scale_hor, scale_ver, d_hor_x, d_ver_x, d_hor_y, d_ver_y = model.affine_params(cp, w, h, six)
+    vectors = []
+    for ys in range(h // 4):
+        for xs in range(w // 4):
+            x_pos, y_pos = 2 + 4 * xs, 2 + 4 * ys
+            vectors.append((model.round_mv(scale_hor + d_hor_x * x_pos + d_hor_y * y_pos),
+                            model.round_mv(scale_ver + d_ver_x * x_pos + d_ver_y * y_pos)))
+    return vectors
+
+
+def case_limits():
+    case = Case("limits", 13)
+    rng = case.rng
+    picture = Pattern(a1=6, b1=5, c1=10, a2=slope(-7), b2=4, c2=200, seed=5, noise=3)
+    case.step(OP_WATCHDOG, 200)
+    case.step(OP_PACING, 80, 90, 80)
+    case.fill_pattern(picture, 1020, 0, 16, 32)
+    tag = 0
+
+    # Largest vector: X about 8200, a rectangle whose last column passes 1023
+    job = make_job(tag, 16, 40, rect=(1023, 4, 6, 20), lam=64)
+    top = translation(VMAX, 40)
+    target = shifted(top, (-2, 3, -2, 3, -2, 3))
+    job.cands = [top, translation(VMAX - 16 * 9, 40 + 16)]
+    job.pred = top
+    orig = predict(case.window, job, target)
+    trace = []
+    result = model.search(case.window, job, orig, 4, trace)
+    assert any(not model.components_in_range(entry[2]) for entry in trace if entry[0] > 0)
+    assert result.rounds >= 2 and result.start_index == 0, result
+    case.queue(job, orig)
+    tag += 1
+
+    # Smallest v0y: in range only because the affine terms lift every subblock
+    job = make_job(tag, 1020 * 8 + 4, 8191, rect=(1020, 0, 16, 32), lam=64)
+    low = (0, VMIN, 128, VMIN, 0, 0)
+    assert not rejected(case.window, job, low)
+    job.cands = [low]
+    job.pred = low
+    orig = predict(case.window, job, shifted(low, (1, 2, 1, 2, 0, 0)))
+    trace = []
+    result = model.search(case.window, job, orig, 4, trace)
+    assert any(not model.components_in_range(entry[2]) for entry in trace if entry[0] > 0)
+    assert not result.all_rejected, result
+    case.queue(job, orig)
+    tag += 1
+
+    # Subblock vectors clipped at the top of the range
+    job = make_job(tag, 16, 40, rect=(1023, 2, 6, 24), lam=64)
+    clip = (VMAX - 60, 30, VMAX - 60, 30 - 100, 0, 0)
+    raw = unclipped_vectors(clip, 16, 16, False)
+    assert max(mx for mx, _ in raw) > VMAX and not rejected(case.window, job, clip)
+    job.cands = [clip, translation(VMAX - 40, 20)]
+    job.pred = clip
+    orig = predict(case.window, job, clip)
+    case.queue(job, orig)
+    tag += 1
+
+    # Subblock vectors clipped at the bottom of the range, on the right of the bottom row only
+    job = make_job(tag, 8191, 40, rect=(0, 0, 16, 32), lam=64)
+    found = None
+    for v0x in range(VMIN + 72, VMIN + 100):
+        for spread in range(60, 100):
+            for lift in range(50, 70):
+                cp = (v0x, 0, v0x - spread, lift, 0, 0)
+                raw = unclipped_vectors(cp, 16, 16, False)
+                if min(mx for mx, _ in raw) < VMIN and not rejected(case.window, job, cp):
+                    found = cp
+                    break
+            if found:
+                break
+        if found:
+            break
+    assert found is not None
+    job.cands = [found, translation(16 * 3, 16 * 2)]
+    job.pred = found
+    orig = predict(case.window, job, found)
+    case.queue(job, orig)
+    tag += 1
+
+    # Bandwidth fallback, both models, in every lane and with centre vectors of both signs
+    for six in (False, True):
+        job = make_job(tag, 64, 48, six=six, rect=(0, 0, 16, 32), lam=128)
+        found = []
+        while len(found) < 4:
+            v0 = (rng.randrange(-160, 160), rng.randrange(-160, 160))
+            cp = v0 + (v0[0] + rng.randrange(-400, 400), v0[1] + rng.randrange(-400, 400),
+                       v0[0] + rng.randrange(-400, 400), v0[1] + rng.randrange(-400, 400))
+            if not six:
+                cp = cp[:4] + (0, 0)
+            fallback, mvs = model.subblock_vectors(cp, 16, 16, six)
+            if fallback and inside(case.window, job, cp) and (mvs[0][0] >= 0) == (len(found) != 1):
+                found.append(cp)
+        job.cands = found + [translation(rng.randrange(-200, 200), rng.randrange(-200, 200))]
+        job.pred = found[0]
+        orig = predict(case.window, job, found[0])
+        result = model.search(case.window, job, orig)
+        assert result.fallback and result.start_index == 0, result
+        case.queue(job, orig)
+        tag += 1
+
+    # Rectangle edges: the candidate one sixteenth past an edge would match exactly but is
+    # rejected. The unit sits 40 ring lengths down and right, so rect_y needs all 11 bits.
+    x0, y0 = 48 + 40 * 128, 40 + 40 * 128
+    rect = (4 + 40 * 16, 5 + 40 * 32, 6, 12)
+    left, right = 8 * rect[0], 8 * (rect[0] + rect[2]) - 1
+    top_row, bottom_row = 4 * rect[1], 4 * (rect[1] + rect[3]) - 1
+    edges = (
+        (translation(16 * (left - x0) - 1, 16), translation(16 * (left - x0), 16)),
+        (translation(16 * (right - 16 - x0) + 16, 16), translation(16 * (right - 16 - x0) + 15, 16)),
+        (translation(16, 16 * (top_row - y0) - 1), translation(16, 16 * (top_row - y0))),
+        (translation(16, 16 * (bottom_row - 16 - y0) + 16), translation(16, 16 * (bottom_row - 16 - y0) + 15)),
+    )
+    for outside, edge in edges:
+        job = make_job(tag, x0, y0, rect=rect, lam=32, cands=[outside, edge], pred=edge)
+        assert rejected(case.window, job, outside) and not rejected(case.window, job, edge)
+        orig = predict(case.window, job, outside)
+        result = model.search(case.window, job, orig)
+        assert result.start_index == 1 and not result.all_rejected, result
+        case.queue(job, orig)
+        tag += 1
+
+    # Across the ring's wrap in both directions, including a footprint just past the far edge
+    wrap = Pattern(a1=11, b1=slope(-3), c1=70, a2=5, b2=8, c2=20, seed=9, noise=3)
+    wrap_fill = case.fill_pattern(wrap, 14, 28, 4, 6, gate=Gate(results=case.results))
+    job = make_job(tag, 124, 120, rect=(14, 28, 4, 6), lam=128)
+    near = translation(16 * -2 + 5, 16 * -3 + 9)
+    far = translation(16 * (143 - 16 - 124) + 16, -16 * 2)
+    assert rejected(case.window, job, far)
+    edge = translation(16 * (143 - 16 - 124) + 15, -16 * 4)
+    assert not rejected(case.window, job, edge)
+    job.cands = [near, far, edge, shifted(near, (0, 0, 12, -20, 0, 0))]
+    job.pred = near
+    orig = predict(case.window, job, shifted(near, (5, -6, 3, 2, 0, 0)))
+    result = model.search(case.window, job, orig)
+    assert result.rounds >= 2 and not result.all_rejected
+    case.queue(job, orig, fill_gate=wrap_fill[1])
+    tag += 1
+
+    # Every start candidate rejected
+    job = make_job(tag, 124, 120, rect=(14, 28, 4, 6), lam=128,
+                   cands=[far, translation(-16 * 20, 0), translation(0, 16 * 40)])
+    orig = predict(case.window, job, near)
+    assert model.search(case.window, job, orig).all_rejected
+    case.queue(job, orig)
+    tag += 1
+    case.end(config=4)
+    return case
+
+
+def orig_beats_for(case, job, target):
+    return model.encode_orig(predict(case.window, job, target), job.w, job.h)
+
+
+def case_framing():
+    case = Case("framing", 14)
+    rng = case.rng
+    picture = Pattern(a1=8, b1=2, c1=0, a2=slope(-3), b2=7, c2=90, seed=2, noise=3)
+    case.step(OP_WATCHDOG, 200)
+    case.step(OP_PACING, 70, 100, 60)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+    rect = (1, 2, 14, 28)
+
+    def good(tag, count=1, w=16, h=16, six=False):
+        cands = [translation(16 * rng.randrange(-12, 12) + rng.randrange(16),
+                             16 * rng.randrange(-12, 12) + rng.randrange(16)) for _ in range(count)]
+        job = make_job(tag, 48, 48, w, h, six, lam=256, rect=rect, cands=cands, pred=cands[0])
+        return job
+
+    def unit_for(job, target=None):
+        return orig_beats_for(case, job, target or shifted(job.cands[0], (2, -3, 1, 1, 0, 0)))
+
+    def context(job):
+        return Context(window=case.window.copy(), limit=case.limit, job=job)
+
+    def typed(kind, payload=0):
+        return kind << 126 | payload
+
+    # Beats before any header, on both ports
+    case.job_beats([(typed(PREDICTOR_TYPE, 5), False), (typed(CANDIDATE_TYPE, 7), True),
+                    (typed(RESERVED_TYPE, 1), False)])
+    for _ in range(3):
+        case.send_orig_beat(rng.getrandbits(128), tag=rng.randrange(256), last=True)
+
+    # Tags start near the wrap of the 8-bit tag
+    job = good(250)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(250, unit_for(job))
+
+    # A header inside a job
+    cut = good(251)
+    job = good(252)
+    case.job_beats(cut.beats()[:2])
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(251, unit_for(cut))
+    case.send_unit(252, unit_for(job))
+
+    # Candidate in place of the predictor, then leftovers until the next header
+    bad = good(253, 2)
+    beats = bad.beats()
+    case.job_beats([beats[0], beats[2], beats[1], beats[3]])
+    case.send_unit(253, unit_for(bad))
+
+    # job_last early, and the rest of that job
+    bad = good(254, 3)
+    beats = bad.beats()
+    case.job_beats([beats[0], beats[1], (beats[2][0], True), beats[3], beats[4]])
+    case.send_unit(254, unit_for(bad))
+
+    # No job_last on the last candidate, then a stray candidate with job_last
+    bad = good(255, 1)
+    beats = bad.beats()
+    case.job_beats([beats[0], beats[1], (beats[2][0], False), (typed(CANDIDATE_TYPE, 3), True)])
+    case.send_unit(255, unit_for(bad))
+
+    # job_last on the header
+    bad = good(0, 1)
+    beats = bad.beats()
+    case.job_beats([(beats[0][0], True), beats[1], beats[2]])
+    case.send_unit(0, unit_for(bad))
+
+    # Reserved type and predictor in place of a candidate
+    bad = good(1, 2)
+    beats = bad.beats()
+    case.job_beats([beats[0], beats[1], (typed(RESERVED_TYPE, beats[2][0]), False), beats[3]])
+    case.send_unit(1, unit_for(bad))
+    bad = good(2, 2, six=True)
+    beats = bad.beats()
+    case.job_beats([beats[0], beats[1], beats[2], (typed(PREDICTOR_TYPE, 9), True)])
+    case.send_unit(2, unit_for(bad))
+
+    # Job 3 has no unit: unit 4 is newer, so job 3 returns unpaired and unit 4 waits for job 4
+    for tag in (3, 4):
+        job = good(tag, 2)
+        case.job_beats(job.beats(), context=context(job))
+    case.send_unit(4, unit_for(job))
+
+    # Units of the wrong length, including more than 64 beats
+    job = good(5)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(5, unit_for(job)[:15])
+    job = good(6)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(6, unit_for(job) + [rng.getrandbits(128)])
+    job = good(7, 1, 32, 32)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(7, unit_for(job) + [rng.getrandbits(128)])
+    job = good(8, 1, 16, 16)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(8, unit_for(job) * 4)
+
+    # A unit without orig_last, ended by the next orig_first, and stray beats between units
+    job = good(9, 2)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(9, unit_for(job), last=False)
+    job = good(10, 1, 16, 32, six=True)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(10, unit_for(job))
+    case.send_orig_beat(rng.getrandbits(128), tag=10)
+    case.send_orig_beat(rng.getrandbits(128), tag=11, last=True)
+
+    # Older units are dropped, at distance 255 and at the boundary 128
+    job = good(11, 3)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(10, unit_for(job))
+    case.send_unit(11 + 128, unit_for(job))
+    case.send_unit(11, unit_for(job))
+
+    # Boundary 127: the job is older and unpaired, and the unit then pairs with its own job
+    job = good(12, 1)
+    case.job_beats(job.beats(), context=context(job))
+    job = good(12 + 127, 2)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(12 + 127, unit_for(job))
+
+    # 144 beats: a count that wrapped at 128 would read 16 and pair, but it saturates at 127
+    job = good(142, 1)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(142, unit_for(job) * 9)
+
+    # One-beat unit against a 16x16 job, and a final clean job
+    job = good(140, 1)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(140, unit_for(job)[:1])
+    job = good(141, 4)
+    case.job_beats(job.beats(), context=context(job))
+    case.send_unit(141, unit_for(job))
+    case.end(config=4)
+    return case
+
+
+def four_round_job(case, tag, x0, y0, rect, six=False, lam=256, cands=8, spread=10, limit=None):
+    """A job whose search improves in the quarter and sixteenth rounds."""
+    rng = case.rng
+    job = make_job(tag, x0, y0, six=six, lam=lam, rect=rect)
+    saved = case.limit
+    if limit is not None:
+        case.limit = limit
+    while True:
+        target = translation(16 * rng.randrange(-spread, spread) + rng.randrange(16),
+                             16 * rng.randrange(-spread, spread) + rng.randrange(16))
+        target = shifted(target, (0, 0, rng.randrange(-30, 31), rng.randrange(-30, 31),
+                                  rng.randrange(-30, 31), rng.randrange(-30, 31)))
+        if not six:
+            target = target[:4] + (0, 0)
+        others = []
+        while len(others) < cands - 1:
+            cp = translation(16 * rng.randrange(-spread, spread) + rng.randrange(16),
+                             16 * rng.randrange(-spread, spread) + rng.randrange(16))
+            if inside(case.window, job, cp):
+                others.append(cp)
+        job.cands = [None] + others
+        job.pred = shifted(target, tuple(rng.randrange(-5, 6) for _ in range(6)))
+        if not inside(case.window, job, target):
+            continue
+        try:
+            orig, result = search_for(case, job, target, lambda r: r.rounds == min(4, case.limit)
+                                      and r.start_index == 0, attempts=60)
+        except AssertionError:
+            continue
+        case.limit = saved
+        return job, orig
+
+
+def case_core_reset():
+    case = Case("core_reset", 15)
+    rng = case.rng
+    first = Pattern(a1=7, b1=4, c1=5, a2=slope(-6), b2=9, c2=250, seed=4, noise=3)
+    second = Pattern(a1=5, b1=slope(-6), c1=300, a2=9, b2=3, c2=17, seed=8, noise=3)
+    third = Pattern(a1=slope(-8), b1=5, c1=77, a2=4, b2=slope(-9), c2=400, seed=6, noise=3)
+    case.step(OP_WATCHDOG, 300)
+    case.step(OP_PACING, 100, 100, 100)
+    case.fill_pattern(first, 0, 0, 16, 32)
+    left = (0, 0, 8, 32)
+    right = (8, 0, 8, 32)
+
+    # One update before the first reset
+    case.ring_config(3)
+    case.ring_update()
+    case.limit = 3
+    gate_mark = case.mark()
+
+    def mid_traffic(pattern, on_edge, resend_jobs, mark):
+        """Jobs on the left half while the right half is refilled; the reset lands mid-refill."""
+        for _ in range(resend_jobs):
+            job, orig = four_round_job(case, case.results, 24 + rng.randrange(24), 20 + rng.randrange(80), left)
+            case.queue(job, orig, gate=Gate(marks=mark))
+
+        # Tiles read by the jobs after the reset are refilled around the reset edge
+        readers = []
+        for _ in range(2):
+            job, orig = four_round_job(case, case.results + len(readers), 88 + rng.randrange(16),
+                                       30 + rng.randrange(60), right)
+            readers.append((job, orig))
+        hot = sorted(set().union(*[footprint_addresses(job, cp) for job, _ in readers for cp in job.cands]))
+        rows = sorted({addr >> 4 for addr in hot})
+        band = (rows[0], rows[-1] + 1)
+        start = case.fill_beats
+        gate = Gate(marks=mark, results=case.results - resend_jobs)
+        case.fill_pattern(pattern, 8, 0, 8, band[0], gate=gate)
+        edge = case.fill_pattern(pattern, 8, band[0], 8, band[1] - band[0], gate=gate)
+        case.fill_pattern(pattern, 8, band[1], 8, 32 - band[1])
+        # The reset falls just after beat trigger - 2 is taken, so the beats from there to about
+        # trigger + 2 are accepted while it closes the ports. One of them is a tile that the
+        # readers need.
+        hot_beats = [beat for beat in range(edge[0], edge[1]) if case.fill_addr[beat] in hot]
+        trigger = hot_beats[len(hot_beats) // 2]
+        case.step(OP_WAIT_FILLS, trigger - 1)
+        case.step(OP_CORE_RESET, 14, RESET_ON_EDGE if on_edge else 0)
+
+        stale = case.window.copy()
+        for beat in range(trigger - 1, trigger + 3):
+            stale.write_tile(case.fill_addr[beat], old_window.tiles[case.fill_addr[beat]])
+        changed = False
+        for job, _ in readers:
+            job.tag = case.results
+            # The readers keep their candidates; their originals follow the refilled window
+            orig = predict(case.window, job, shifted(job.cands[0], (3, -2, 1, 2, 0, 0)))
+            fresh = model.search(case.window, job, orig, case.limit)
+            changed |= fresh.pack() != model.search(stale, job, orig, case.limit).pack()
+            case.queue(job, orig)
+        assert changed, "losing the beats around the reset would go unnoticed"
+        case.notes.append(f"reset after fill beat {trigger - 2} of {start}..{case.fill_beats}, "
+                          f"{'on' if on_edge else 'between'} clock edges")
+
+    old_window = case.window.copy()
+    mid_traffic(second, False, 6, gate_mark)
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 3)
+
+    # Two updates, then a reset exactly on a clock edge
+    case.ring_config(2, later=1)
+    case.ring_update()
+    case.step(OP_RING_SHIFT, 8)
+    case.ring_update()
+    case.limit = 1
+    second_mark = case.mark()
+    old_window = case.window.copy()
+    mid_traffic(third, True, 5, second_mark)
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 1)
+
+    # A core reset during a ring update leaves the core with the new value, not the default
+    case.ring_config(2)
+    case.step(OP_RING_UPDATE)
+    case.step(OP_CORE_RESET, 12)
+    case.step(OP_WAIT_RING, 12)
+    case.limit = 2
+    last_mark = case.mark()
+    for _ in range(2):
+        job, orig = four_round_job(case, case.results, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+        case.queue(job, orig, gate=Gate(marks=last_mark))
+
+    # A reset with test_mode at 1, which bypasses the synchronizer, in the middle of a job
+    case.step(OP_WAIT_RESULTS, case.results - 1)
+    case.step(OP_WAIT_CYCLES, 200)
+    case.step(OP_CORE_RESET, 12, RESET_TEST_MODE)
+    case.end(config=2)
+    return case
+
+
+def case_ring():
+    case = Case("ring", 16)
+    rng = case.rng
+    picture = Pattern(a1=6, b1=3, c1=99, a2=slope(-5), b2=8, c2=12, seed=11, noise=3)
+    case.step(OP_WATCHDOG, 300)
+    case.step(OP_PACING, 90, 100, 90)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+    rect = (0, 0, 16, 32)
+
+    # Defaults after power-on
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
+
+    # A long job; two updates and a capture land while it runs
+    mark = case.mark()
+    job, orig = four_round_job(case, 0, 40, 40, (1, 2, 14, 28), six=True)
+    job.w = job.h = 32
+    job.cands = job.cands[:8]
+    orig = predict(case.window, job, shifted(job.cands[0], (5, -4, 3, 3, -2, 6)))
+    long_job = case.queue(job, orig, gate=Gate(marks=mark))
+    case.step(OP_WAIT_JOBS, len(case.jobs))
+    case.step(OP_WAIT_ORIGS, len(case.origs))
+    case.step(OP_WAIT_CYCLES, 100)
+    case.ring_config(2, later=1)
+    case.ring_update()
+    case.step(OP_RING_SHIFT, 8)
+    case.ring_update()
+    case.capture(CHECK_CONFIG, 1)
+    case.notes.append(f"32x32 job {long_job} runs while the two updates and a capture go by")
+
+    def next_job(limit, alt_limit=None):
+        mark = case.mark()
+        job, orig = four_round_job(case, case.results, 32 + rng.randrange(48), 32 + rng.randrange(48),
+                                   rect, limit=4)
+        case.queue(job, orig, gate=Gate(marks=mark), limit=limit, alt_limit=alt_limit)
+        case.step(OP_WAIT_RESULTS, case.results)
+
+    next_job(1)
+
+    # Ring reset alone: the core keeps round_limit 1
+    case.step(OP_RING_RESET, 2)
+    case.step(OP_WAIT_RING, 4)
+    next_job(1)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 1)
+
+    # Shift on the first edge after a ring reset, with bits 4 and 5 set so that a lost shift
+    # shows. The update goes with a capture, whose snapshot may hold the old limit or the new.
+    case.step(OP_RING_RESET, 3)
+    case.step(OP_RING_LOAD, wide=0b110011)
+    case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CHECK_IDLE | CAPTURE_WITH_UPDATE, 3, 1)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 3)
+    next_job(3)
+
+    # Ring reset two cycles after an update: the core has copied the new value
+    case.ring_config(2)
+    case.step(OP_RING_RESET, 2, 1, 2)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 2)
+    next_job(2)
+
+    # Ring reset on the update's own edge: either value is allowed
+    case.ring_config(3)
+    case.step(OP_RING_RESET, 2, 1, 0)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CHECK_IDLE, 2, 3)
+    next_job(2, alt_limit=3)
+
+    # Ring reset while a capture is under way, then a capture that must work as usual
+    case.step(OP_RING_RESET, 2, 2, 2)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CHECK_IDLE, 2, 3)
+
+    # Core and ring reset together return to the default
+    case.ring_config(1)
+    case.ring_update()
+    case.step(OP_BOTH_RESET, 14)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
+    next_job(4)
+    case.end(config=4)
+    return case
+
+
+def case_fills():
+    case = Case("fills", 17)
+    rng = case.rng
+    texture = Pattern(a1=6, b1=5, c1=33, a2=slope(-4), b2=7, c2=144, seed=21, noise=3)
+    fresh = Pattern(a1=slope(-5), b1=8, c1=210, a2=7, b2=slope(-3), c2=60, seed=22, noise=3)
+    case.step(OP_WATCHDOG, 200)
+    case.step(OP_PACING, 90, 100, 80)
+    case.fill_pattern(FLAT, 0, 0, 8, 16)
+    case.fill_pattern(texture, 8, 0, 8, 32)
+    case.fill_pattern(texture, 0, 16, 8, 16)
+
+    # A fill into the running job's rectangle: one tile that exactly one subblock of candidate 0
+    # reads once. With the new tile candidate 0 wins, with the old one candidate 1 does.
+    for delay in (10, 60, 300):
+        x0, y0 = 16, 16
+        job = make_job(case.results, x0, y0, lam=256, rect=(0, 0, 8, 16))
+        corner = translation(16 * 8 + 9, 16 * 4 + 11)
+        decoy = translation(-16 * 9 + 3, -16 * 8 + 6)
+        job.cands = [corner, decoy]
+        job.pred = decoy
+        tile_x, tile_y = (x0 + 8 + 16) >> 3, (y0 + 4 + 16) >> 2
+        addr = tile_y << 4 | tile_x
+        assert addr in footprint_addresses(job, corner) and addr not in footprint_addresses(job, decoy)
+        _, mvs = model.subblock_vectors(corner, 16, 16, False)
+        readers = [place for place in model.footprints(job, mvs)
+                   if addr in {model.Window.tile_address(x, y) for x in (place[0], place[0] + 4)
+                               for y in (place[1], place[1] + 4)}]
+        assert len(readers) == 1 and readers[0][2] and readers[0][3]
+        bright = model.Window.pack_tile([[255] * 8 for _ in range(4)])
+        after = case.window.copy()
+        after.write_tile(addr, bright)
+        orig = predict(after, job, corner)
+        old = model.search(case.window, job, orig)
+        new = model.search(after, job, orig)
+        assert old.start_index == 1 and new.start_index == 0, (old, new)
+        index = case.queue(job, orig, alt_window=after)
+        case.fill_tile(addr, bright, gate=Gate(jobs=len(case.jobs), delay=delay),
+                       allow={index: {case.fill_beats}})
+
+        # Put the flat tile back for the next round once this job is done
+        case.fill_pattern(FLAT, tile_x, tile_y, 1, 1, gate=Gate(results=case.results))
+
+    # Fills outside the running job's rectangle, then a job that reads what they wrote
+    mark = case.mark()
+    job, orig = four_round_job(case, case.results, 32, 80, (0, 16, 8, 16))
+    busy = case.queue(job, orig, gate=Gate(marks=mark))
+    outside = case.fill_pattern(fresh, 8, 0, 8, 32, gate=Gate(jobs=len(case.jobs), delay=20))
+    twice = 5 << 4 | 10
+    case.fill_tile(twice, rng.getrandbits(256), gate=Gate(jobs=len(case.jobs)))
+    case.fill_tile(twice, fresh.tile(10, 5), gate=Gate(jobs=len(case.jobs)))
+    case.notes.append(f"job {busy} runs while fill beats {outside[0]}..{case.fill_beats} go outside it")
+    for _ in range(2):
+        job, orig = four_round_job(case, case.results, 72 + rng.randrange(16), 8 + rng.randrange(96),
+                                   (8, 0, 8, 32))
+        assert twice in rect_addresses(job)
+        case.queue(job, orig)
+    case.end(config=4)
+    return case
+
+
+def case_turnaround():
+    case = Case("turnaround", 18)
+    rng = case.rng
+    picture = Pattern(a1=8, b1=5, c1=21, a2=slope(-6), b2=6, c2=333, seed=31, noise=3)
+    case.step(OP_WATCHDOG, 200)
+    case.step(OP_PACING, 100, 100, 100)
+    case.fill_pattern(picture, 0, 0, 12, 32)
+    rect = (0, 0, 12, 32)
+
+    for k in range(4):
+        # Four translations each (-16, +4) samples from the last want the same banks in order
+        x0, y0 = 56, 24 + 8 * k
+        job = make_job(k, x0, y0, six=True, lam=256, rect=rect)
+        base = translation(16 * 16 + rng.randrange(16), 16 * -4 + rng.randrange(16))
+        pair = [shifted(base, translation(-256 * i, 64 * i)) for i in range(4)]
+        job.cands = pair + [translation(16 * rng.randrange(-30, 8), 16 * rng.randrange(-20, 40)) for _ in range(4)]
+        target = shifted(pair[k % 4], (6, -5, 7, 3, -6, 5))
+        job.pred = target
+        assert all(inside(case.window, job, cp) for cp in job.cands)
+        assert len({bank_of_first_footprint(job, cp) for cp in pair}) == 1
+        orig = predict(case.window, job, target)
+        trace = []
+        result = model.search(case.window, job, orig, 4, trace)
+        assert result.rounds == 4 and result.start_index == k % 4, result
+
+        # Bank order of each phase's first footprints, from the incumbent the phase starts with
+        banks = [bank_of_first_footprint(job, cp) for cp in job.cands[:4]]
+        for rnd in range(1, 5):
+            centre = [entry[2] for entry in trace if entry[0] == rnd][0]
+            banks += [bank_of_first_footprint(job, cp) for cp in (centre,)]
+        order = []
+        for bank in banks:
+            if bank not in order:
+                order.append(bank)
+        order += [bank for bank in range(8) if bank not in order]
+        case.queue(job, orig)
+
+        # Bursts of eight tiles in one bank, outside the rectangle, for about the job's length
+        header = len(case.jobs) - len(job.beats())
+        for burst in range(90):
+            bank = order[burst % len(order)]
+            column = 12 + (bank & 1)
+            row = ((bank - column) % 8) // 2
+            addr = row << 4 | column
+            assert model.Window.bank_of(addr) == bank
+            gate = Gate(jobs=header + 1, results=k) if burst == 0 else Gate()
+            case.fill_burst(addr, 8, 64, gate=gate)
+    case.end(config=4, stalls=True)
+    return case
+
+
+def case_random():
+    case = Case("random", 19)
+    rng = case.rng
+    picture = wave(rng)
+    case.step(OP_WATCHDOG, 300)
+    case.step(OP_PACING, 60, 50, 40)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+    tag = rng.randrange(256)
+
+    for k in range(18):
+        w = rng.choice((16, 16, 16, 32))
+        h = rng.choice((16, 16, 32))
+        six = rng.random() < 0.4
+        x0 = rng.randrange(24, 104 - w)
+        y0 = rng.randrange(24, 104 - h)
+        rect_x = (x0 - 24) >> 3
+        rect_y = (y0 - 24) >> 2
+        rect = (rect_x, rect_y, min(16, ((x0 + w + 24) >> 3) - rect_x), min(32, ((y0 + h + 24) >> 2) - rect_y))
+        job = make_job(tag, x0, y0, w, h, six, lam=rng.randrange(1 << 12), rect=rect)
+        count = rng.randrange(1, 9)
+        job.cands = [random_affine(rng, 16 * 20) if six else random_affine(rng, 16 * 20)[:4] + (0, 0)
+                     for _ in range(count)]
+        for index in range(count):
+            if rng.random() < 0.8:
+                for _ in range(50):
+                    if inside(case.window, job, job.cands[index]):
+                        break
+                    job.cands[index] = translation(16 * rng.randrange(-20, 20) + rng.randrange(16),
+                                                   16 * rng.randrange(-20, 20) + rng.randrange(16))
+        job.pred = shifted(job.cands[0], tuple(rng.randrange(-40, 40) for _ in range(6)))
+        target = shifted(job.cands[rng.randrange(count)], tuple(rng.randrange(-9, 10) for _ in range(6)))
+        orig = predict(case.window, job, target)
+        roll = rng.random() if k < 17 else 1.0
+        beats = model.encode_orig(orig, w, h)
+        if roll < 0.08:
+            case.send_job(job)
+            case.send_unit(job.tag, beats[:-1])
+        elif roll < 0.14:
+            case.send_job(job)
+        elif roll < 0.2:
+            bad = job.beats()
+            case.job_beats(bad[:1 + rng.randrange(len(bad) - 1)])
+            case.send_unit(job.tag, beats)
+        else:
+            case.queue(job, orig)
+        tag = (tag + 1) & 255
+
+        # Refill a region that no job in flight reads
+        if k % 3 == 2:
+            fresh = wave(rng)
+            tile_x = rng.randrange(16)
+            tile_y = rng.randrange(32)
+            case.fill_pattern(fresh, tile_x, tile_y, rng.randrange(1, 5), rng.randrange(1, 9),
+                              gate=Gate(results=case.results))
+    case.end(config=4)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "sizes": case_sizes,
+    "limits": case_limits,
+    "framing": case_framing,
+    "core_reset": case_core_reset,
+    "ring": case_ring,
+    "fills": case_fills,
+    "turnaround": case_turnaround,
+    "random": case_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=os.path.join(HERE, "cases"))
+    args = parser.parse_args()
+    for name in args.names or CASES:
+        case = CASES[name]()
+        entries = case.write(os.path.join(args.out, name))
+        print(summary(case, entries))
+
+
+if __name__ == "__main__":
+    main()
