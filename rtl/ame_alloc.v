@@ -19,6 +19,7 @@ module ame_alloc #(
   input  wire [LANES*8-1:0]   second,
   input  wire [LANES*6-1:0]   second_addr,
   output reg  [LANES*8-1:0]   grant,
+  output reg  [LANES-1:0]     grant_first,
   output reg  [LANES-1:0]     grant_second,
 
   input  wire                 write_valid,
@@ -36,26 +37,30 @@ module ame_alloc #(
   output reg                  fill_stall
 );
 
-  reg [2:0] first_lane;
-
-  always @(posedge clk) begin
-    if (rst || first_lane == LANES - 1)
-      first_lane <= 3'd0;
-    else
-      first_lane <= first_lane + 3'd1;
-  end
-
-  wire [7:0] forced_bank = write_force;
-
   // Lane k goes ahead of lane j when it comes first counting from first_lane
-  function ahead;
+  function ahead_of;
     input integer k;
     input integer j;
     input [2:0] first;
     begin
-      ahead = ((k + LANES - first) % LANES) < ((j + LANES - first) % LANES);
+      ahead_of = ((k + LANES - first) % LANES) < ((j + LANES - first) % LANES);
     end
   endfunction
+
+  // Rotating priority, kept as a registered lane-by-lane order
+  reg [2:0]             first_lane;
+  reg [LANES*LANES-1:0] ahead;
+  wire [2:0]            first_next = (rst || first_lane == LANES - 1) ? 3'd0 : first_lane + 3'd1;
+  integer               row_lane, column_lane;
+
+  always @(posedge clk) begin
+    first_lane <= first_next;
+    for (row_lane = 0; row_lane < LANES; row_lane = row_lane + 1)
+      for (column_lane = 0; column_lane < LANES; column_lane = column_lane + 1)
+        ahead[row_lane*LANES + column_lane] <= ahead_of(row_lane, column_lane, first_next);
+  end
+
+  wire [7:0] forced_bank = write_force;
 
   reg [LANES-1:0] asking;
   reg [LANES-1:0] winner;
@@ -80,7 +85,7 @@ module ame_alloc #(
       winner[lane] = asking[lane];
       for (other = 0; other < LANES; other = other + 1)
         if (other != lane && asking[other] && (request[other*8 +: 8] & request[lane*8 +: 8]) != 8'd0 &&
-            ahead(other, lane, first_lane))
+            ahead[other*LANES + lane])
           winner[lane] = 1'b0;
     end
 
@@ -95,7 +100,7 @@ module ame_alloc #(
       winner_second[lane] = asking_second[lane];
       for (other = 0; other < LANES; other = other + 1)
         if (other != lane && asking_second[other] && second[other*8 +: 8] == second[lane*8 +: 8] &&
-            ahead(other, lane, first_lane))
+            ahead[other*LANES + lane])
           winner_second[lane] = 1'b0;
     end
 
@@ -121,6 +126,7 @@ module ame_alloc #(
             request_addr[other*6 +: 6] == request_addr[lane*6 +: 6])
           served[lane] = 1'b1;
       served[lane] = served[lane] & asking[lane];
+      grant_first[lane] = served[lane];
       grant_second[lane] = ~served[lane] & winner_second[lane];
       grant[lane*8 +: 8] = served[lane] ? request[lane*8 +: 8] :
                            winner_second[lane] ? second[lane*8 +: 8] : 8'd0;

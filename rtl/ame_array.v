@@ -72,6 +72,7 @@ module ame_array #(
   wire [LANES*8-1:0]  second;
   wire [LANES*6-1:0]  second_addr;
   wire [LANES*8-1:0]  grant;
+  wire [LANES-1:0]    grant_first;
   wire [LANES-1:0]    grant_second;
   wire [7:0]          read_bank;
   wire [8*6-1:0]      read_addr;
@@ -87,6 +88,7 @@ module ame_array #(
     .second         (second),
     .second_addr    (second_addr),
     .grant          (grant),
+    .grant_first    (grant_first),
     .grant_second   (grant_second),
     .write_valid    (write_valid),
     .write_force    (write_force),
@@ -128,7 +130,7 @@ module ame_array #(
   );
 
   // Lanes
-  wire [LANES-1:0] ready;
+  wire [LANES-1:0] ready_next;
   wire [LANES-1:0] cu_read;
   wire [LANES-1:0] cu_word;
   wire [LANES*6-1:0] cu_sb;
@@ -138,8 +140,8 @@ module ame_array #(
   wire [LANES-1:0] lane_satd_valid;
   reg  [31:0]      orig_row;
 
-  // Every lane runs the same subblock sequence, so lane 0 speaks for all of them
-  wire start = &ready;
+  // Lanes start in lock step
+  wire start_next = &ready_next;
 
   ame_lane u_lane0 (
     .clk          (clk),
@@ -159,11 +161,11 @@ module ame_array #(
     .request_addr (request_addr[0 +: 6]),
     .second       (second[0 +: 8]),
     .second_addr  (second_addr[0 +: 6]),
-    .grant        (grant[0 +: 8]),
+    .grant_first  (grant_first[0]),
     .grant_second (grant_second[0]),
     .tile_data    (tile_data[0 +: 256]),
-    .ready        (ready[0]),
-    .start        (start),
+    .ready_next   (ready_next[0]),
+    .start_next   (start_next),
     .cu_read      (cu_read[0]),
     .cu_word      (cu_word[0]),
     .cu_sb        (cu_sb[0 +: 6]),
@@ -193,11 +195,11 @@ module ame_array #(
     .request_addr (request_addr[6 +: 6]),
     .second       (second[8 +: 8]),
     .second_addr  (second_addr[6 +: 6]),
-    .grant        (grant[8 +: 8]),
+    .grant_first  (grant_first[1]),
     .grant_second (grant_second[1]),
     .tile_data    (tile_data[256 +: 256]),
-    .ready        (ready[1]),
-    .start        (start),
+    .ready_next   (ready_next[1]),
+    .start_next   (start_next),
     .cu_read      (cu_read[1]),
     .cu_word      (cu_word[1]),
     .cu_sb        (cu_sb[6 +: 6]),
@@ -227,11 +229,11 @@ module ame_array #(
     .request_addr (request_addr[12 +: 6]),
     .second       (second[16 +: 8]),
     .second_addr  (second_addr[12 +: 6]),
-    .grant        (grant[16 +: 8]),
+    .grant_first  (grant_first[2]),
     .grant_second (grant_second[2]),
     .tile_data    (tile_data[512 +: 256]),
-    .ready        (ready[2]),
-    .start        (start),
+    .ready_next   (ready_next[2]),
+    .start_next   (start_next),
     .cu_read      (cu_read[2]),
     .cu_word      (cu_word[2]),
     .cu_sb        (cu_sb[12 +: 6]),
@@ -261,11 +263,11 @@ module ame_array #(
     .request_addr (request_addr[18 +: 6]),
     .second       (second[24 +: 8]),
     .second_addr  (second_addr[18 +: 6]),
-    .grant        (grant[24 +: 8]),
+    .grant_first  (grant_first[3]),
     .grant_second (grant_second[3]),
     .tile_data    (tile_data[768 +: 256]),
-    .ready        (ready[3]),
-    .start        (start),
+    .ready_next   (ready_next[3]),
+    .start_next   (start_next),
     .cu_read      (cu_read[3]),
     .cu_word      (cu_word[3]),
     .cu_sb        (cu_sb[18 +: 6]),
@@ -277,7 +279,8 @@ module ame_array #(
     .satd         (satd[63 +: 21])
   );
 
-  // Original samples, one row a cycle to every lane
+  // Original samples, one row a cycle to every lane. Every lane runs the same subblock
+  // sequence, so lane 0 speaks for all of them.
   assign cu_rd_en = cu_read[0];
   assign cu_rd_buf = cu_buf[0];
   assign cu_rd_addr = {cu_sb[5:0], cu_word[0]};

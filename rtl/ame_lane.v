@@ -26,12 +26,12 @@ module ame_lane (
   output reg  [5:0]   request_addr,
   output reg  [7:0]   second,
   output reg  [5:0]   second_addr,
-  input  wire [7:0]   grant,
+  input  wire         grant_first,
   input  wire         grant_second,
   input  wire [255:0] tile_data,
 
-  output wire         ready,
-  input  wire         start,
+  output wire         ready_next,
+  input  wire         start_next,
 
   output wire         cu_read,
   output wire         cu_word,
@@ -97,11 +97,22 @@ module ame_lane (
   reg [1:0]   compute_row;
   reg         compute_idle;
   reg         compute_last;
-  reg [3:0]   compute_fx;
+  // One copy of the fractions for each filter, to keep their fan-out low
+  reg [31:0]  compute_fx;
   reg [3:0]   compute_fy;
   reg [5:0]   compute_sb;
   reg         compute_buf;
   reg [199:0] compute_samples;
+
+  // Compute start, one flop per lane
+  reg         start;
+
+  always @(posedge clk) begin
+    if (rst)
+      start <= 1'b0;
+    else
+      start <= start_next;
+  end
 
   // Intake. A descriptor that goes into the slot freed by this cycle's start asks for
   // its first tile a cycle later, which keeps the start out of the request path.
@@ -166,31 +177,39 @@ module ame_lane (
   // which shortens the round turnaround, and still leaves time for two refusals.
   wire [1:0]  new_delay = (source_last & ~source_idle & ~two_columns) ? 2'd2 : 2'd0;
 
-  // Slot state after this cycle's grant and load
-  wire        granted = grant != 8'd0;
-  wire        took_first = granted & ~grant_second;
-  wire        took_second = granted & grant_second;
-  reg [7:0]   kept_pending;
+  // Slot state after this cycle's grant and load. The grant arrives late in the cycle,
+  // so the pending masks for the three outcomes (no read, first choice, second choice)
+  // are formed from flops and the grant only selects one of them.
+  wire [3:0]  first_bit = 4'd1 << request_quadrant;
+  wire [3:0]  second_bit = 4'd1 << second_quadrant;
+  wire [7:0]  pending_now = {slot_pending[1], slot_pending[0]};
+  wire [7:0]  first_taken = request_slot ? {first_bit, 4'd0} : {4'd0, first_bit};
+  wire [7:0]  second_taken = second_slot ? {second_bit, 4'd0} : {4'd0, second_bit};
+  wire [23:0] kept_choices = {pending_now & ~second_taken, pending_now & ~first_taken, pending_now};
+  wire        granted = grant_first | grant_second;
+  wire [7:0]  kept_pending = grant_second ? kept_choices[23:16] :
+                             grant_first  ? kept_choices[15:8]  : pending_now;
+
   reg [7:0]   pending_next;
+  reg [7:0]   unread_next;
+  reg [3:0]   delay_left;
   reg [3:0]   delay_next;
   reg [47:0]  addr_next;
   reg [15:0]  base_next;
   reg [1:0]   loaded_next;
-  reg [1:0]   wants;
 
   always @* begin
     for (slot = 0; slot < 2; slot = slot + 1) begin
-      kept_pending[slot*4 +: 4] = slot_pending[slot] &
-                                  ~((took_first && request_slot == slot) ? (4'd1 << request_quadrant) : 4'd0) &
-                                  ~((took_second && second_slot == slot) ? (4'd1 << second_quadrant) : 4'd0);
-      delay_next[slot*2 +: 2] = (slot_delay[slot] != 2'd0) ? slot_delay[slot] - 2'd1 : 2'd0;
-      wants[slot] = kept_pending[slot*4 +: 4] != 4'd0 && delay_next[slot*2 +: 2] == 2'd0;
+      delay_left[slot*2 +: 2] = (slot_delay[slot] != 2'd0) ? slot_delay[slot] - 2'd1 : 2'd0;
       pending_next[slot*4 +: 4] = kept_pending[slot*4 +: 4];
+      unread_next[slot*4 +: 4] = slot_pending[slot];
+      delay_next[slot*2 +: 2] = delay_left[slot*2 +: 2];
       addr_next[slot*24 +: 24] = slot_addr[slot];
       base_next[slot*8 +: 8] = slot_base[slot];
       loaded_next[slot] = loaded_after[slot];
       if (load && target == slot) begin
         pending_next[slot*4 +: 4] = new_pending;
+        unread_next[slot*4 +: 4] = new_pending;
         delay_next[slot*2 +: 2] = new_delay;
         addr_next[slot*24 +: 24] = new_addr;
         base_next[slot*8 +: 8] = new_base;
@@ -207,25 +226,31 @@ module ame_lane (
     end
   endfunction
 
-  // Offsets of the first and second set bits of a quadrant mask, counted from a start
-  function [4:0] first_two;
+  // First and second outstanding quadrants of a mask, in order from a start quadrant,
+  // as one-hots {second, first}
+  function [7:0] pick_two;
     input [3:0] pending;
     input [1:0] from;
-    reg   [3:0] rotated;
+    integer     step;
+    reg   [1:0] quadrant;
+    reg   [1:0] found;
     begin
-      rotated = {pending, pending} >> from;
-      case (rotated)
-        4'b0011, 4'b0111, 4'b1011, 4'b1111: first_two = {1'b1, 2'd1, 2'd0};
-        4'b0101, 4'b1101:                   first_two = {1'b1, 2'd2, 2'd0};
-        4'b1001:                            first_two = {1'b1, 2'd3, 2'd0};
-        4'b0110, 4'b1110:                   first_two = {1'b1, 2'd2, 2'd1};
-        4'b1010:                            first_two = {1'b1, 2'd3, 2'd1};
-        4'b1100:                            first_two = {1'b1, 2'd3, 2'd2};
-        4'b0010:                            first_two = {1'b0, 2'd0, 2'd1};
-        4'b0100:                            first_two = {1'b0, 2'd0, 2'd2};
-        4'b1000:                            first_two = {1'b0, 2'd0, 2'd3};
-        default:                            first_two = {1'b0, 2'd0, 2'd0};
-      endcase
+      pick_two = 8'd0;
+      found = 2'd0;
+      for (step = 0; step < 4; step = step + 1) begin
+        quadrant = from + step;
+        if (pending[quadrant] && found != 2'd2) begin
+          pick_two[found[0]*4 + quadrant] = 1'b1;
+          found = found + 2'd1;
+        end
+      end
+    end
+  endfunction
+
+  function [1:0] encode;
+    input [3:0] onehot;
+    begin
+      encode = {onehot[3] | onehot[2], onehot[3] | onehot[1]};
     end
   endfunction
 
@@ -236,67 +261,93 @@ module ame_lane (
   // that arrives for a free slot is built straight from the port, to keep the port off
   // the long path, and one that takes the slot freed by this cycle's start asks a cycle later.
   // The allocator serves at most one of the two choices.
-  wire       held_slot = wants[head] ? head : ~head;
-  wire       other_slot = ~held_slot;
-  wire [1:0] held_from = (request != 8'd0 && held_slot == request_slot) ? request_quadrant + 2'd1 : 2'd0;
-  wire [4:0] held_found = first_two(kept_pending[held_slot*4 +: 4], held_from);
-  wire [1:0] held_quadrant = held_from + held_found[1:0];
-  wire [1:0] held_second_quadrant = held_from + held_found[3:2];
-  wire [4:0] other_found = first_two(kept_pending[other_slot*4 +: 4], 2'd0);
-  wire       held_wants = wants[0] | wants[1];
-
+  //
+  // The choice is worked out for each grant outcome as one-hot selects over the eight
+  // (slot, quadrant) tiles, whose banks and words are plain wiring from the slot
+  // registers, and the grant picks one of the three results just before the flops.
   wire       new_wants = load_early & ~source_idle & (new_delay == 2'd0);
   wire [1:0] new_second_quadrant = two_columns ? 2'd1 : 2'd2;
+  wire [7:0] new_second_bank = rotate_bank(new_base, new_second_quadrant);
+  wire [5:0] new_second_addr = new_addr[new_second_quadrant*6 +: 6];
 
-  reg        request_valid_next;
-  reg        request_slot_next;
-  reg [1:0]  quadrant_next;
-  reg [7:0]  bank_next;
-  reg [5:0]  addr_choice;
-  reg        second_valid_next;
-  reg        second_slot_next;
-  reg [1:0]  second_quadrant_next;
-  reg [7:0]  second_bank_next;
-  reg [5:0]  second_addr_choice;
+  // Where each slot resumes its search, one past the quadrant asked for last
+  reg  [1:0] from0;
+  reg  [1:0] from1;
 
-  always @* begin
-    request_valid_next = held_wants | new_wants;
-    request_slot_next = held_slot;
-    quadrant_next = held_quadrant;
-    bank_next = rotate_bank(slot_base[held_slot], held_quadrant);
-    addr_choice = slot_addr[held_slot][held_quadrant*6 +: 6];
-    second_valid_next = 1'b1;
-    second_slot_next = held_slot;
-    second_quadrant_next = held_second_quadrant;
-    second_bank_next = rotate_bank(slot_base[held_slot], held_second_quadrant);
-    second_addr_choice = slot_addr[held_slot][held_second_quadrant*6 +: 6];
-    if (held_wants) begin
-      if (!held_found[4]) begin
-        if (wants[other_slot]) begin
-          second_slot_next = other_slot;
-          second_quadrant_next = other_found[1:0];
-          second_bank_next = rotate_bank(slot_base[other_slot], other_found[1:0]);
-          second_addr_choice = slot_addr[other_slot][other_found[1:0]*6 +: 6];
-        end else begin
-          second_valid_next = new_wants;
-          second_slot_next = target;
-          second_quadrant_next = 2'd0;
-          second_bank_next = new_base;
-          second_addr_choice = new_addr[5:0];
-        end
+  localparam CHOICE = 38;
+  wire [3*CHOICE-1:0] choices;
+
+  genvar outcome;
+  generate
+    for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : g_choice
+      wire [7:0] kept = kept_choices[outcome*8 +: 8];
+      wire [1:0] wants = {kept[7:4] != 4'd0 && delay_left[3:2] == 2'd0,
+                          kept[3:0] != 4'd0 && delay_left[1:0] == 2'd0};
+      wire       held_slot = wants[head] ? head : ~head;
+      wire       held_wants = wants[0] | wants[1];
+      wire       other_wants = held_slot ? wants[0] : wants[1];
+
+      // Picks in both slots, then the held one
+      wire [7:0] pick0 = pick_two(kept[3:0], from0);
+      wire [7:0] pick1 = pick_two(kept[7:4], from1);
+      wire [7:0] restart0 = pick_two(kept[3:0], 2'd0);
+      wire [7:0] restart1 = pick_two(kept[7:4], 2'd0);
+      wire [3:0] held_first = held_slot ? pick1[3:0] : pick0[3:0];
+      wire [3:0] held_second = held_slot ? pick1[7:4] : pick0[7:4];
+      wire [3:0] other_first = held_slot ? restart0[3:0] : restart1[3:0];
+      wire       held_has_second = held_second != 4'd0;
+
+      // Selects
+      wire       first_held = held_wants;
+      wire       first_new = ~held_wants & new_wants;
+      wire       second_held = held_wants & held_has_second;
+      wire       second_other = held_wants & ~held_has_second & other_wants;
+      wire       second_new_first = held_wants & ~held_has_second & ~other_wants & new_wants;
+      wire       second_new_next = ~held_wants & new_wants;
+      wire [7:0] first_select = !first_held ? 8'd0 :
+                                held_slot ? {held_first, 4'd0} : {4'd0, held_first};
+      wire [7:0] second_select = second_held ? (held_slot ? {held_second, 4'd0} : {4'd0, held_second}) :
+                                 second_other ? (held_slot ? {4'd0, other_first} : {other_first, 4'd0}) :
+                                 8'd0;
+
+      // Bank and word of each choice
+      reg [13:0] first_word;
+      reg [13:0] second_word;
+      integer    tile_slot, tile_quadrant;
+
+      always @* begin
+        first_word = first_new ? {new_base, new_addr[5:0]} : 14'd0;
+        second_word = second_new_first ? {new_base, new_addr[5:0]} :
+                      second_new_next ? {new_second_bank, new_second_addr} : 14'd0;
+        for (tile_slot = 0; tile_slot < 2; tile_slot = tile_slot + 1)
+          for (tile_quadrant = 0; tile_quadrant < 4; tile_quadrant = tile_quadrant + 1) begin
+            if (first_select[tile_slot*4 + tile_quadrant])
+              first_word = first_word | {rotate_bank(slot_base[tile_slot], tile_quadrant),
+                                         slot_addr[tile_slot][tile_quadrant*6 +: 6]};
+            if (second_select[tile_slot*4 + tile_quadrant])
+              second_word = second_word | {rotate_bank(slot_base[tile_slot], tile_quadrant),
+                                           slot_addr[tile_slot][tile_quadrant*6 +: 6]};
+          end
       end
-    end else begin
-      request_slot_next = target;
-      quadrant_next = 2'd0;
-      bank_next = new_base;
-      addr_choice = new_addr[5:0];
-      second_valid_next = new_wants;
-      second_slot_next = target;
-      second_quadrant_next = new_second_quadrant;
-      second_bank_next = rotate_bank(new_base, new_second_quadrant);
-      second_addr_choice = new_addr[new_second_quadrant*6 +: 6];
+
+      wire       first_slot = first_held ? held_slot : target;
+      wire [1:0] first_quadrant = first_held ? encode(held_first) : 2'd0;
+      wire       second_slot_choice = second_held ? held_slot : second_other ? ~held_slot : target;
+      wire [1:0] second_quadrant_choice = second_held ? encode(held_second) :
+                                          second_other ? encode(other_first) :
+                                          held_wants ? 2'd0 : new_second_quadrant;
+
+      wire       first_valid = first_held | first_new;
+      wire [1:0] resume = first_quadrant + 2'd1;
+
+      assign choices[outcome*CHOICE +: CHOICE] = {
+        (first_valid && first_slot) ? resume : 2'd0, (first_valid && !first_slot) ? resume : 2'd0,
+        first_word, first_slot, first_quadrant, second_word, second_slot_choice, second_quadrant_choice};
     end
-  end
+  endgenerate
+
+  wire [CHOICE-1:0] choice = grant_second ? choices[2*CHOICE +: CHOICE] :
+                             grant_first  ? choices[CHOICE +: CHOICE]   : choices[0 +: CHOICE];
 
   always @(posedge clk) begin : advance_slots
     integer state_slot;
@@ -309,6 +360,8 @@ module ame_lane (
       second <= 8'd0;
       second_slot <= 1'b0;
       second_quadrant <= 2'd0;
+      from0 <= 2'd0;
+      from1 <= 2'd0;
       for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
         slot_pending[state_slot] <= 4'd0;
         slot_delay[state_slot] <= 2'd0;
@@ -316,12 +369,14 @@ module ame_lane (
     end else begin
       slot_loaded <= loaded_next;
       head <= head_after;
-      request_slot <= request_slot_next;
-      request_quadrant <= quadrant_next;
-      request <= request_valid_next ? bank_next : 8'd0;
-      second_slot <= second_slot_next;
-      second_quadrant <= second_quadrant_next;
-      second <= (request_valid_next & second_valid_next) ? second_bank_next : 8'd0;
+      request <= choice[33:26];
+      request_slot <= choice[19];
+      request_quadrant <= choice[18:17];
+      second <= choice[16:9];
+      second_slot <= choice[2];
+      second_quadrant <= choice[1:0];
+      from0 <= choice[35:34];
+      from1 <= choice[37:36];
       for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
         slot_pending[state_slot] <= pending_next[state_slot*4 +: 4];
         slot_delay[state_slot] <= delay_next[state_slot*2 +: 2];
@@ -331,8 +386,8 @@ module ame_lane (
 
   always @(posedge clk) begin : store_slots
     integer field_slot;
-    request_addr <= addr_choice;
-    second_addr <= second_addr_choice;
+    request_addr <= choice[25:20];
+    second_addr <= choice[8:3];
     for (field_slot = 0; field_slot < 2; field_slot = field_slot + 1) begin
       slot_addr[field_slot] <= addr_next[field_slot*24 +: 24];
       slot_base[field_slot] <= base_next[field_slot*8 +: 8];
@@ -363,21 +418,28 @@ module ame_lane (
   // The footprint offsets travel with the tile, so the rotation selects come from flops
   wire read_slot_next = grant_second ? second_slot : request_slot;
 
+  wire [2:0] request_column = slot_column[request_slot];
+  wire [2:0] second_column = slot_column[second_slot];
+  wire [1:0] request_row = slot_row[request_slot];
+  wire [1:0] second_row = slot_row[second_slot];
+
   always @(posedge clk) begin
     read_slot <= read_slot_next;
     read_quadrant <= grant_second ? second_quadrant : request_quadrant;
-    read_column <= slot_column[read_slot_next];
-    read_row <= slot_row[read_slot_next];
+    read_column <= grant_second ? second_column : request_column;
+    read_row <= grant_second ? second_row : request_row;
     write_slot <= read_slot;
     write_quadrant <= read_quadrant;
     write_column <= read_column;
     write_row <= read_row;
   end
 
-  // Lock step: the head slot is complete at the end of this cycle
-  wire head_complete = slot_loaded[head] && slot_pending[head] == 4'd0 &&
-                       !(read_valid && read_slot == head);
-  assign ready = (~compute_active | (compute_row == 2'd3)) & head_complete;
+  // Lock step, decided a cycle ahead so that the start leaves a flop. A head whose last
+  // tile is granted this cycle still has that tile in flight next cycle, so the pending
+  // mask from before the grant tells exactly whether the head is complete then.
+  wire compute_free_next = ~start & (~compute_active | compute_row[1]);
+  wire head_complete_next = loaded_next[head_after] && unread_next[head_after*4 +: 4] == 4'd0;
+  assign ready_next = compute_free_next & head_complete_next;
 
   // Tile into footprint: rotate each tile row by the footprint column, then take
   // footprint row r from tile row (r0 + r) mod 4
@@ -454,7 +516,7 @@ module ame_lane (
     if (start) begin
       compute_idle <= slot_idle[head];
       compute_last <= slot_last[head];
-      compute_fx <= slot_fx[head];
+      compute_fx <= {8{slot_fx[head]}};
       compute_fy <= slot_fy[head];
       compute_sb <= slot_sb[head];
       compute_buf <= slot_buf[head];
@@ -471,7 +533,7 @@ module ame_lane (
   reg [47:0] lower_h;
   reg [1:0]  s2_row;
   reg        s2_idle, s2_last;
-  reg [3:0]  s2_fy;
+  reg [15:0] s2_fy;
 
   function [11:0] filter;
     input [7:0] left;
@@ -492,9 +554,9 @@ module ame_lane (
   always @* begin
     for (column = 0; column < 4; column = column + 1) begin
       upper_h_next[column*12 +: 12] = filter(compute_samples[column*8 +: 8],
-                                             compute_samples[(column+1)*8 +: 8], compute_fx);
+                                             compute_samples[(column+1)*8 +: 8], compute_fx[column*4 +: 4]);
       lower_h_next[column*12 +: 12] = filter(compute_samples[(5+column)*8 +: 8],
-                                             compute_samples[(6+column)*8 +: 8], compute_fx);
+                                             compute_samples[(6+column)*8 +: 8], compute_fx[(4+column)*4 +: 4]);
     end
   end
 
@@ -513,7 +575,7 @@ module ame_lane (
     s2_row <= compute_row;
     s2_idle <= compute_idle;
     s2_last <= compute_last;
-    s2_fy <= compute_fy;
+    s2_fy <= {4{compute_fy}};
   end
 
   assign orig_load = s2_valid;
@@ -540,7 +602,7 @@ module ame_lane (
 
   always @* begin
     for (column = 0; column < 4; column = column + 1)
-      prediction_next[column*8 +: 8] = blend(upper_h[column*12 +: 12], lower_h[column*12 +: 12], s2_fy);
+      prediction_next[column*8 +: 8] = blend(upper_h[column*12 +: 12], lower_h[column*12 +: 12], s2_fy[column*4 +: 4]);
   end
 
   always @(posedge data_clk) begin
@@ -603,18 +665,16 @@ module ame_lane (
   reg [207:0] coeff;
   reg [207:0] coeff_next;
   reg         sum_idle, sum_last;
-  reg signed [12:0] term;
+  reg [12:0]  term;
+  reg [12:0]  base;
 
+  // A negated row goes in inverted with a carry in, to keep the negation off the adder
   always @* begin
     for (row = 0; row < 4; row = row + 1)
       for (column = 0; column < 4; column = column + 1) begin
-        term = $signed(row_coeff[column*11 +: 11]);
-        if (s4_negate[row])
-          term = -term;
-        if (s4_first)
-          coeff_next[(row*4 + column)*13 +: 13] = term;
-        else
-          coeff_next[(row*4 + column)*13 +: 13] = $signed(coeff[(row*4 + column)*13 +: 13]) + term;
+        term = {{2{row_coeff[column*11 + 10]}}, row_coeff[column*11 +: 11]} ^ {13{s4_negate[row]}};
+        base = s4_first ? 13'd0 : coeff[(row*4 + column)*13 +: 13];
+        coeff_next[(row*4 + column)*13 +: 13] = base + term + {12'd0, s4_negate[row]};
       end
   end
 
@@ -636,16 +696,17 @@ module ame_lane (
   reg [55:0] part;
   reg [55:0] part_next;
   reg        part_idle, part_last;
-  reg [11:0] magnitude;
-  reg signed [12:0] value;
+  reg [12:0] value;
 
+  // Magnitudes as inverted values plus their sign bits, all in one sum. A coefficient
+  // stays within +-4080, so the 12-bit magnitude never wraps.
   always @* begin
     for (row = 0; row < 4; row = row + 1) begin
       part_next[row*14 +: 14] = 14'd0;
       for (column = 0; column < 4; column = column + 1) begin
         value = coeff[(row*4 + column)*13 +: 13];
-        magnitude = value[12] ? -value : value;
-        part_next[row*14 +: 14] = part_next[row*14 +: 14] + magnitude;
+        part_next[row*14 +: 14] = part_next[row*14 +: 14] + {2'd0, value[11:0] ^ {12{value[12]}}} +
+                                  {13'd0, value[12]};
       end
     end
   end
@@ -664,10 +725,13 @@ module ame_lane (
     part_last <= sum_last;
   end
 
-  // Candidate sum
-  wire [15:0] total = part[0 +: 14] + part[14 +: 14] + part[28 +: 14] + part[42 +: 14];
-  wire [14:0] subblock_satd = (total + 16'd1) >> 1;
+  // Candidate sum. The rounding halves each subblock sum, so the running sum is doubled
+  // here to take the new sum and its rounding bit in a single adder.
   reg         fresh;
+  wire [55:0] counted = part_idle ? 56'd0 : part;
+  wire [21:0] running = {fresh ? 21'd0 : satd, 1'b0};
+  wire [21:0] doubled = running + counted[0 +: 14] + counted[14 +: 14] + counted[28 +: 14] +
+                        counted[42 +: 14] + {21'd0, ~part_idle};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -678,7 +742,7 @@ module ame_lane (
       satd_valid <= part_valid & part_last;
       if (part_valid) begin
         fresh <= part_last;
-        satd <= (fresh ? 21'd0 : satd) + (part_idle ? 21'd0 : {6'd0, subblock_satd});
+        satd <= doubled[21:1];
       end
     end
   end
