@@ -16,10 +16,10 @@ module ame_affine #(
   input  wire         w32,
   input  wire         h32,
   input  wire         six,
-  input  wire [9:0]   rect_x,
-  input  wire [10:0]  rect_y,
-  input  wire [3:0]   rect_w,
-  input  wire [4:0]   rect_h,
+  input  wire [16:0]  bound_lo_x,
+  input  wire [16:0]  bound_hi_x,
+  input  wire [16:0]  bound_lo_y,
+  input  wire [16:0]  bound_hi_y,
 
   // Job being scored, for the step of the next round
   input  wire         cur_w32,
@@ -31,7 +31,7 @@ module ame_affine #(
   input  wire [107:0] start_comps,
   input  wire         start_idle,
   input  wire         load_step,
-  input  wire         step_large,
+  input  wire [8:0]   step_large,
   input  wire [107:0] base_comps,
   input  wire [21:0]  base_d_hor_x,
   input  wire [21:0]  base_d_ver_x,
@@ -48,8 +48,8 @@ module ame_affine #(
   // Subblock walk
   input  wire         walk_load,
   input  wire         walk_row_end,
-  input  wire [13:0]  walk_x,
-  input  wire [13:0]  walk_y,
+  input  wire [6:0]   walk_x,
+  input  wire [6:0]   walk_y,
   output reg  [6:0]   fp_x,
   output reg  [3:0]   fp_fx,
   output reg  [6:0]   fp_y,
@@ -134,6 +134,8 @@ module ame_affine #(
   reg                derive_gradients;
   reg                derive_sums;
   reg                walk_first;
+  reg                walk_first_x;
+  reg                walk_first_y;
   reg signed [21:0]  gen_d_hor_x;
   reg signed [21:0]  gen_d_ver_x;
   reg signed [21:0]  gen_d_hor_y;
@@ -176,6 +178,29 @@ module ame_affine #(
     .centre_y ()
   );
 
+  // The step and swap deltas take their job bits from copies in this lane, which unloads
+  // the shared job registers. The copies lag by a cycle, and so do the deltas, but the
+  // job is settled for many cycles before a step or a swap.
+  reg step_w32;
+  reg step_h32;
+  reg step_six;
+  reg swap_w32;
+  reg swap_h32;
+  reg swap_six;
+  reg swap_large_q;
+  reg swap_to_v2;
+
+  always @(posedge clk) begin
+    step_w32     <= cur_w32;
+    step_h32     <= cur_h32;
+    step_six     <= cur_six;
+    swap_w32     <= w32;
+    swap_h32     <= h32;
+    swap_six     <= six;
+    swap_large_q <= swap_large;
+    swap_to_v2   <= swap_v2;
+  end
+
   // Unit step of this lane's batch-0 component, for the job being scored
   wire signed [4:0] unit = STEP_DOWN ? -5'sd1 : 5'sd1;
 
@@ -195,9 +220,9 @@ module ame_affine #(
     .v1y      (5'sd0),
     .v2x      (5'sd0),
     .v2y      (5'sd0),
-    .w32      (cur_w32),
-    .h32      (cur_h32),
-    .six      (cur_six),
+    .w32      (step_w32),
+    .h32      (step_h32),
+    .six      (step_six),
     .d_hor_x  (unit_map_d_hor_x),
     .d_ver_x  (unit_map_d_ver_x),
     .d_hor_y  (unit_map_d_hor_y),
@@ -209,9 +234,9 @@ module ame_affine #(
   );
 
   // Batch-1 swap: the step leaves the v0 component and goes to v1 or v2
-  wire signed [4:0] swap_step = STEP_DOWN ? (swap_large ? -5'sd4 : -5'sd1)
-                                          : (swap_large ? 5'sd4 : 5'sd1);
-  wire [2:0] swap_comp = (swap_v2 ? 3'd4 : 3'd2) + STEP_COMP[2:0];
+  wire signed [4:0] swap_step = STEP_DOWN ? (swap_large_q ? -5'sd4 : -5'sd1)
+                                          : (swap_large_q ? 5'sd4 : 5'sd1);
+  wire [2:0] swap_comp = (swap_to_v2 ? 3'd4 : 3'd2) + STEP_COMP[2:0];
 
   wire signed [21:0] swap_map_d_hor_x;
   wire signed [21:0] swap_map_d_ver_x;
@@ -229,9 +254,9 @@ module ame_affine #(
     .v1y      (swap_comp == 3'd3 ? swap_step : 5'sd0),
     .v2x      (swap_comp == 3'd4 ? swap_step : 5'sd0),
     .v2y      (swap_comp == 3'd5 ? swap_step : 5'sd0),
-    .w32      (w32),
-    .h32      (h32),
-    .six      (six),
+    .w32      (swap_w32),
+    .h32      (swap_h32),
+    .six      (swap_six),
     .d_hor_x  (swap_map_d_hor_x),
     .d_ver_x  (swap_map_d_ver_x),
     .d_hor_y  (swap_map_d_hor_y),
@@ -242,36 +267,57 @@ module ame_affine #(
     .centre_y (swap_map_centre_y)
   );
 
-  // Both deltas depend on a few job bits only, so they reduce to small logic
-  wire signed [13:0] unit_d_hor_x  = unit_map_d_hor_x[13:0];
-  wire signed [13:0] unit_d_ver_x  = unit_map_d_ver_x[13:0];
-  wire signed [13:0] unit_d_hor_y  = unit_map_d_hor_y[13:0];
-  wire signed [13:0] unit_d_ver_y  = unit_map_d_ver_y[13:0];
-  wire signed [13:0] unit_first_x  = unit_map_first_x[13:0];
-  wire signed [13:0] unit_first_y  = unit_map_first_y[13:0];
-  wire signed [13:0] unit_centre_x = unit_map_centre_x[13:0];
-  wire signed [13:0] unit_centre_y = unit_map_centre_y[13:0];
-  wire signed [13:0] swap_d_hor_x  = swap_map_d_hor_x[13:0];
-  wire signed [13:0] swap_d_ver_x  = swap_map_d_ver_x[13:0];
-  wire signed [13:0] swap_d_hor_y  = swap_map_d_hor_y[13:0];
-  wire signed [13:0] swap_d_ver_y  = swap_map_d_ver_y[13:0];
-  wire signed [13:0] swap_first_x  = swap_map_first_x[13:0];
-  wire signed [13:0] swap_first_y  = swap_map_first_y[13:0];
-  wire signed [13:0] swap_centre_x = swap_map_centre_x[13:0];
-  wire signed [13:0] swap_centre_y = swap_map_centre_y[13:0];
+  // Both deltas depend on a few job bits only, so they reduce to small logic. They are
+  // registered every cycle, because the job bits and the phase settle at least a cycle
+  // before a step or a swap uses them.
+  reg signed [13:0] unit_d_hor_x;
+  reg signed [13:0] unit_d_ver_x;
+  reg signed [13:0] unit_d_hor_y;
+  reg signed [13:0] unit_d_ver_y;
+  reg signed [13:0] unit_first_x;
+  reg signed [13:0] unit_first_y;
+  reg signed [13:0] unit_centre_x;
+  reg signed [13:0] unit_centre_y;
+  reg signed [13:0] swap_d_hor_x;
+  reg signed [13:0] swap_d_ver_x;
+  reg signed [13:0] swap_d_hor_y;
+  reg signed [13:0] swap_d_ver_y;
+  reg signed [13:0] swap_first_x;
+  reg signed [13:0] swap_first_y;
+  reg signed [13:0] swap_centre_x;
+  reg signed [13:0] swap_centre_y;
+
+  always @(posedge clk) begin
+    unit_d_hor_x  <= unit_map_d_hor_x[13:0];
+    unit_d_ver_x  <= unit_map_d_ver_x[13:0];
+    unit_d_hor_y  <= unit_map_d_hor_y[13:0];
+    unit_d_ver_y  <= unit_map_d_ver_y[13:0];
+    unit_first_x  <= unit_map_first_x[13:0];
+    unit_first_y  <= unit_map_first_y[13:0];
+    unit_centre_x <= unit_map_centre_x[13:0];
+    unit_centre_y <= unit_map_centre_y[13:0];
+    swap_d_hor_x  <= swap_map_d_hor_x[13:0];
+    swap_d_ver_x  <= swap_map_d_ver_x[13:0];
+    swap_d_hor_y  <= swap_map_d_hor_y[13:0];
+    swap_d_ver_y  <= swap_map_d_ver_y[13:0];
+    swap_first_x  <= swap_map_first_x[13:0];
+    swap_first_y  <= swap_map_first_y[13:0];
+    swap_centre_x <= swap_map_centre_x[13:0];
+    swap_centre_y <= swap_map_centre_y[13:0];
+  end
 
   // Step of the next round
-  wire signed [15:0] step_d_hor_x  = step_large ? unit_d_hor_x  <<< 2 : unit_d_hor_x;
-  wire signed [15:0] step_d_ver_x  = step_large ? unit_d_ver_x  <<< 2 : unit_d_ver_x;
-  wire signed [15:0] step_d_hor_y  = step_large ? unit_d_hor_y  <<< 2 : unit_d_hor_y;
-  wire signed [15:0] step_d_ver_y  = step_large ? unit_d_ver_y  <<< 2 : unit_d_ver_y;
-  wire signed [15:0] step_first_x  = step_large ? unit_first_x  <<< 2 : unit_first_x;
-  wire signed [15:0] step_first_y  = step_large ? unit_first_y  <<< 2 : unit_first_y;
-  wire signed [15:0] step_centre_x = step_large ? unit_centre_x <<< 2 : unit_centre_x;
-  wire signed [15:0] step_centre_y = step_large ? unit_centre_y <<< 2 : unit_centre_y;
+  wire signed [15:0] step_d_hor_x  = step_large[0] ? unit_d_hor_x  <<< 2 : unit_d_hor_x;
+  wire signed [15:0] step_d_ver_x  = step_large[1] ? unit_d_ver_x  <<< 2 : unit_d_ver_x;
+  wire signed [15:0] step_d_hor_y  = step_large[2] ? unit_d_hor_y  <<< 2 : unit_d_hor_y;
+  wire signed [15:0] step_d_ver_y  = step_large[3] ? unit_d_ver_y  <<< 2 : unit_d_ver_y;
+  wire signed [15:0] step_first_x  = step_large[4] ? unit_first_x  <<< 2 : unit_first_x;
+  wire signed [15:0] step_first_y  = step_large[5] ? unit_first_y  <<< 2 : unit_first_y;
+  wire signed [15:0] step_centre_x = step_large[6] ? unit_centre_x <<< 2 : unit_centre_x;
+  wire signed [15:0] step_centre_y = step_large[7] ? unit_centre_y <<< 2 : unit_centre_y;
 
-  wire signed [18:0] step_amount = STEP_DOWN ? (step_large ? -19'sd4 : -19'sd1)
-                                             : (step_large ? 19'sd4 : 19'sd1);
+  wire signed [18:0] step_amount = STEP_DOWN ? (step_large[8] ? -19'sd4 : -19'sd1)
+                                             : (step_large[8] ? 19'sd4 : 19'sd1);
   wire signed [18:0] step_base   = $signed(comp_of(base_comps, STEP_COMP));
   wire signed [18:0] step_value  = step_base + step_amount;
   wire               step_range  = step_value[18] == step_value[17];
@@ -286,7 +332,7 @@ module ame_affine #(
   // Swap of the stepped component, formed ahead from the stable slot
   wire signed [18:0] swap_amount = {{14{swap_step[4]}}, swap_step};
   wire signed [18:0] swap_from   = $signed(comp_of(gen_comps_q, STEP_COMP));
-  wire signed [18:0] swap_base   = $signed(swap_v2 ? comp_of(gen_comps_q, 4 + STEP_COMP)
+  wire signed [18:0] swap_base   = $signed(swap_to_v2 ? comp_of(gen_comps_q, 4 + STEP_COMP)
                                                    : comp_of(gen_comps_q, 2 + STEP_COMP));
   wire signed [18:0] swap_back   = swap_from - swap_amount;
   wire signed [18:0] swap_value  = swap_base + swap_amount;
@@ -300,7 +346,7 @@ module ame_affine #(
     swap_back_q  <= swap_back[17:0];
     swap_value_q <= swap_value[17:0];
     swap_range_q <= swap_value[18] == swap_value[17];
-    swap_v2_q    <= swap_v2;
+    swap_v2_q    <= swap_to_v2;
   end
 
   reg [107:0] swap_comps;
@@ -373,15 +419,15 @@ module ame_affine #(
 
   // Vector of the next descriptor. Both cases are formed in full and selected last, which
   // keeps the rounding off the bandwidth test's path.
-  wire [17:0] walk_mv_x   = round_clip(walk_first ? gen_first_x : walk_sum_x);
-  wire [17:0] walk_mv_y   = round_clip(walk_first ? gen_first_y : walk_sum_y);
+  wire [17:0] walk_mv_x   = round_clip(walk_first_x ? gen_first_x : walk_sum_x);
+  wire [17:0] walk_mv_y   = round_clip(walk_first_y ? gen_first_y : walk_sum_y);
   wire [17:0] centre_mv_x = round_clip(gen_centre_x);
   wire [17:0] centre_mv_y = round_clip(gen_centre_y);
 
-  wire [6:0] walk_fp_x   = walk_x[6:0] + walk_mv_x[10:4];
-  wire [6:0] walk_fp_y   = walk_y[6:0] + walk_mv_y[10:4];
-  wire [6:0] centre_fp_x = walk_x[6:0] + centre_mv_x[10:4];
-  wire [6:0] centre_fp_y = walk_y[6:0] + centre_mv_y[10:4];
+  wire [6:0] walk_fp_x   = walk_x + walk_mv_x[10:4];
+  wire [6:0] walk_fp_y   = walk_y + walk_mv_y[10:4];
+  wire [6:0] centre_fp_x = walk_x + centre_mv_x[10:4];
+  wire [6:0] centre_fp_y = walk_y + centre_mv_y[10:4];
 
   // Slot registers
   always @(posedge clk) begin
@@ -427,17 +473,25 @@ module ame_affine #(
   wire signed [27:0] row_next_x = row_sum_x + (gen_d_hor_y <<< 2);
   wire signed [27:0] row_next_y = row_sum_y + (gen_d_ver_y <<< 2);
 
+  // Two more copies of the first-descriptor flag select the vector sums
   always @(posedge clk) begin
-    if (rst)
-      walk_first <= 1'b0;
-    else if (sums_load)
-      walk_first <= 1'b1;
-    else if (walk_load)
-      walk_first <= 1'b0;
+    if (rst) begin
+      walk_first   <= 1'b0;
+      walk_first_x <= 1'b0;
+      walk_first_y <= 1'b0;
+    end else if (sums_load) begin
+      walk_first   <= 1'b1;
+      walk_first_x <= 1'b1;
+      walk_first_y <= 1'b1;
+    end else if (walk_load) begin
+      walk_first   <= 1'b0;
+      walk_first_x <= 1'b0;
+      walk_first_y <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin
-    if (walk_load & !sums_load) begin
+    if (walk_load & !load_step) begin
       if (walk_first) begin
         walk_sum_x <= gen_first_x + (gen_d_hor_x <<< 2);
         walk_sum_y <= gen_first_y + (gen_d_ver_x <<< 2);
@@ -468,8 +522,10 @@ module ame_affine #(
   // Rectangle check, one cycle behind the descriptor
   reg               check_valid;
   reg               check_fallback;
-  reg        [13:0] check_x;
-  reg        [13:0] check_y;
+  reg signed [16:0] check_lo_x;
+  reg signed [16:0] check_hi_x;
+  reg signed [16:0] check_lo_y;
+  reg signed [16:0] check_hi_y;
   reg        [13:0] check_walk_x;
   reg        [13:0] check_walk_y;
   reg        [13:0] check_centre_x;
@@ -485,8 +541,10 @@ module ame_affine #(
   always @(posedge clk) begin
     if (walk_load) begin
       check_fallback <= fallback;
-      check_x        <= walk_x;
-      check_y        <= walk_y;
+      check_lo_x     <= bound_lo_x;
+      check_hi_x     <= bound_hi_x;
+      check_lo_y     <= bound_lo_y;
+      check_hi_y     <= bound_hi_y;
       check_walk_x   <= walk_mv_x[17:4];
       check_walk_y   <= walk_mv_y[17:4];
       check_centre_x <= centre_mv_x[17:4];
@@ -497,18 +555,8 @@ module ame_affine #(
   wire signed [13:0] check_mv_x = check_fallback ? check_centre_x : check_walk_x;
   wire signed [13:0] check_mv_y = check_fallback ? check_centre_y : check_walk_y;
 
-  wire signed [15:0] corner_x = $signed({2'b00, check_x}) + check_mv_x;
-  wire signed [15:0] corner_y = $signed({2'b00, check_y}) + check_mv_y;
-  wire        [15:0] far_x    = corner_x + 16'd4;
-  wire        [15:0] far_y    = corner_y + 16'd4;
-  wire        [11:0] last_x   = rect_x + rect_w;
-  wire        [11:0] last_y   = rect_y + rect_h;
-
-  wire outside = corner_x[15] | corner_y[15]
-               | (corner_x[14:3] < {2'b00, rect_x})
-               | (far_x[14:3] > last_x)
-               | (corner_y[14:2] < {2'b00, rect_y})
-               | (far_y[14:2] > {1'b0, last_y});
+  wire outside = (check_mv_x < check_lo_x) | (check_mv_x > check_hi_x)
+               | (check_mv_y < check_lo_y) | (check_mv_y > check_hi_y);
 
   wire reject_now = gen_reject | (check_valid & outside);
 

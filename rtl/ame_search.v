@@ -5,8 +5,8 @@
 // they are free, and its first descriptors wait there until the previous job has finished and
 // the job's unit has paired. Each batch of four candidates is issued as one descriptor per
 // subblock and lane, then moves to the held slots while the lanes score it. After the last
-// batch of a phase the winner is compared, and either every lane steps it for the next round
-// in the same cycle or the job ends and its result is written.
+// batch of a phase the winner is compared, and in the next cycle either every lane steps it
+// for the next round or the job ends and its result is written.
 module ame_search #(
   parameter LANES = 4
 ) (
@@ -168,60 +168,15 @@ module ame_search #(
 
   // Comparison results
   wire        compare_valid;
-  wire [4:0]  winner;
+  wire [3:0]  winner;
+  wire [3:0]  lane_wins;
   wire [23:0] best_cost;
   wire        best_valid;
-  wire        rate_ready;
 
-  // Winner of the comparison, as the base of the next round
-  reg [107:0] base_comps;
-  reg [21:0]  base_d_hor_x;
-  reg [21:0]  base_d_ver_x;
-  reg [21:0]  base_d_hor_y;
-  reg [21:0]  base_d_ver_y;
-  reg [27:0]  base_first_x;
-  reg [27:0]  base_first_y;
-  reg [27:0]  base_centre_x;
-  reg [27:0]  base_centre_y;
-  reg         base_fallback;
-  reg [2:0]   base_start;
-
-  integer lane_index;
-
-  always @(*) begin
-    base_comps    = {108{winner[4]}} & best_comps;
-    base_d_hor_x  = {22{winner[4]}} & best_d_hor_x;
-    base_d_ver_x  = {22{winner[4]}} & best_d_ver_x;
-    base_d_hor_y  = {22{winner[4]}} & best_d_hor_y;
-    base_d_ver_y  = {22{winner[4]}} & best_d_ver_y;
-    base_first_x  = {28{winner[4]}} & best_first_x;
-    base_first_y  = {28{winner[4]}} & best_first_y;
-    base_centre_x = {28{winner[4]}} & best_centre_x;
-    base_centre_y = {28{winner[4]}} & best_centre_y;
-    base_fallback = winner[4] & best_fallback;
-    base_start    = {3{winner[4]}} & best_start;
-
-    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin
-      base_comps    = base_comps    | ({108{winner[lane_index]}} & held_comps[108*lane_index +: 108]);
-      base_d_hor_x  = base_d_hor_x  | ({22{winner[lane_index]}} & held_d_hor_x[22*lane_index +: 22]);
-      base_d_ver_x  = base_d_ver_x  | ({22{winner[lane_index]}} & held_d_ver_x[22*lane_index +: 22]);
-      base_d_hor_y  = base_d_hor_y  | ({22{winner[lane_index]}} & held_d_hor_y[22*lane_index +: 22]);
-      base_d_ver_y  = base_d_ver_y  | ({22{winner[lane_index]}} & held_d_ver_y[22*lane_index +: 22]);
-      base_first_x  = base_first_x  | ({28{winner[lane_index]}} & held_first_x[28*lane_index +: 28]);
-      base_first_y  = base_first_y  | ({28{winner[lane_index]}} & held_first_y[28*lane_index +: 28]);
-      base_centre_x = base_centre_x | ({28{winner[lane_index]}} & held_centre_x[28*lane_index +: 28]);
-      base_centre_y = base_centre_y | ({28{winner[lane_index]}} & held_centre_y[28*lane_index +: 28]);
-      base_fallback = base_fallback | (winner[lane_index] & held_fallback[lane_index]);
-      base_start    = base_start    | ({3{winner[lane_index]}}
-                                       & (held_phase == 3'd0 ? {held_batch, lane_index[1:0]} : best_start));
-    end
-  end
-
-  // Round decision, registered in the comparison cycle so that the reload of the slots in
-  // the next cycle only waits for the winner's parameters
+  // Round decision, registered in the comparison cycle
   wire       comparing;
   wire       improving;
-  wire       improved     = |winner[3:0];
+  wire       improved     = |winner;
   wire       any_improved = improving | (held_batch & round_improved);
   wire       valid_after  = best_valid | improving;
 
@@ -237,29 +192,44 @@ module ame_search #(
     endcase
   end
 
-  reg [2:0] next_round_q;
-  reg       round_allowed;
-  reg [3:0] step_large;
+  wire round_allowed = (next_round != 3'd0) & (next_round <= cur_limit) & valid_after;
+
+  reg [2:0]  next_round_q;
+
+  // Nine copies of the step size per lane, one for each delta it selects
+  reg [35:0] step_large;
 
   always @(posedge clk) begin
     if (rst) begin
-      next_round_q  <= 3'd0;
-      round_allowed <= 1'b0;
-      step_large    <= 4'd0;
+      next_round_q <= 3'd0;
+      step_large   <= 36'd0;
     end else if (comparing) begin
-      next_round_q  <= next_round;
-      round_allowed <= (next_round != 3'd0) & (next_round <= cur_limit) & valid_after;
-      step_large    <= {4{next_round < 3'd3}};
+      next_round_q <= next_round;
+      step_large   <= {36{next_round < 3'd3}};
     end
   end
 
-  wire decide     = compare_valid & held_last;
-  wire step_now   = decide & round_allowed;
-  wire finish_now = decide & !round_allowed;
+  // The step and finish decisions are registered with the comparison. Each lane gets its
+  // own copy of the step flop because it selects several hundred slot bits.
+  reg       step_now;
+  reg [3:0] step_lane;
+  reg       finish_now;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      step_now   <= 1'b0;
+      step_lane  <= 4'd0;
+      finish_now <= 1'b0;
+    end else begin
+      step_now   <= comparing & held_last & round_allowed;
+      step_lane  <= {4{comparing & held_last & round_allowed}};
+      finish_now <= comparing & held_last & !round_allowed;
+    end
+  end
 
   // Pairing of the head job with the head unit
   wire [7:0] tag_gap    = unit_tag - head_tag;
-  wire       tag_equal  = unit_avail & (tag_gap == 8'd0);
+  wire       tag_equal  = unit_avail & (unit_tag == head_tag);
   wire       job_older  = unit_avail & (tag_gap != 8'd0) & !tag_gap[7];
   wire       unit_older = unit_avail & tag_gap[7];
   wire [6:0] unit_need  = (head_w32 & head_h32) ? 7'd64 : (head_w32 | head_h32) ? 7'd32 : 7'd16;
@@ -311,10 +281,18 @@ module ame_search #(
   wire walk_ready = gen_busy & (gen_derive == 2'd0) & !walk_done;
   wire walk_load  = walk_ready & fp_space;
 
-  wire move        = gen_busy & !gen_spec & walk_done & !held_busy & rate_ready;
-  wire next_batch  = move & !gen_last;
-  wire batch_start = next_batch & (gen_phase == 3'd0);
-  wire batch_swap  = next_batch & (gen_phase != 3'd0);
+  // Each lane gets its own copy of walk_ready, registered from the next state
+  reg  [3:0] walk_ready_lane;
+  wire [3:0] walk_load_lane = walk_ready_lane & {4{fp_space}};
+
+  // The move to the held slots and the batch-1 swap are registered from the next state of
+  // the flags they depend on, with a copy per lane, because they enable most slot bits.
+  reg       move;
+  reg [3:0] move_lane;
+  reg       batch_swap;
+  reg [3:0] swap_lane;
+
+  wire batch_start = move & !gen_last & (gen_phase == 3'd0);
   wire spec_load   = !gen_busy & head_valid & !head_malformed & !cur_holds_head
                    & !step_now & !early_act & !port_rst;
 
@@ -323,6 +301,52 @@ module ame_search #(
 
   assign head_pop     = early_act | start_pop | batch_start;
   assign unit_release = finish_now | drop_unit | early_release;
+
+  // Next state of the slot flags
+  wire       next_gen_busy  = step_now | (!discard & (spec_load | (move ? !gen_last : gen_busy)));
+  wire       next_gen_spec  = !commit & !step_now & !discard & (spec_load | gen_spec);
+  wire       next_gen_last  = !step_now & (discard ? gen_last : spec_load ? !head_count[2] : move | gen_last);
+  wire [2:0] next_gen_phase = step_now ? next_round_q : (spec_load & !discard) ? 3'd0 : gen_phase;
+  wire       next_walk_done = !walk_reset & (walk_load ? walk_last : walk_done);
+  wire       next_held_busy = move | (held_busy & !compare_valid);
+  wire       rate_due;
+
+  wire [1:0] next_gen_derive = load_start ? 2'd2 : step_now ? 2'd0
+                              : (gen_derive != 2'd0) ? gen_derive - 2'd1 : gen_derive;
+
+  always @(posedge clk) begin
+    if (rst)
+      walk_ready_lane <= 4'd0;
+    else
+      walk_ready_lane <= {4{next_gen_busy & (next_gen_derive == 2'd0) & !next_walk_done}};
+  end
+
+  wire move_due = next_gen_busy & !next_gen_spec & next_walk_done & !next_held_busy & rate_due;
+  wire swap_due = move_due & !next_gen_last & (next_gen_phase != 3'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      move       <= 1'b0;
+      move_lane  <= 4'd0;
+      batch_swap <= 1'b0;
+      swap_lane  <= 4'd0;
+    end else begin
+      move       <= move_due;
+      move_lane  <= {4{move_due}};
+      batch_swap <= swap_due;
+      swap_lane  <= {4{swap_due}};
+    end
+  end
+
+  // Rectangle bounds on the footprint offset (mv >> 4) of the subblock being walked. The
+  // lanes compare against these instead of adding the offset to the position first.
+  wire [11:0] rect_last_x = gen_rect_x + gen_rect_w;
+  wire [11:0] rect_last_y = gen_rect_y + gen_rect_h;
+
+  wire [16:0] bound_lo_x = {4'd0, gen_rect_x, 3'd0} - {3'd0, walk_x};
+  wire [16:0] bound_hi_x = {2'd0, rect_last_x, 3'd3} - {3'd0, walk_x};
+  wire [16:0] bound_lo_y = {4'd0, gen_rect_y, 2'd0} - {3'd0, walk_y};
+  wire [16:0] bound_hi_y = {3'd0, rect_last_y, 2'd0} - 17'd1 - {3'd0, walk_y};
 
   // Lanes
   wire gen_load = load_start | batch_swap | step_now;
@@ -342,41 +366,41 @@ module ame_search #(
         .w32           (gen_w32),
         .h32           (gen_h32),
         .six           (gen_six),
-        .rect_x        (gen_rect_x),
-        .rect_y        (gen_rect_y),
-        .rect_w        (gen_rect_w),
-        .rect_h        (gen_rect_h),
+        .bound_lo_x    (bound_lo_x),
+        .bound_hi_x    (bound_hi_x),
+        .bound_lo_y    (bound_lo_y),
+        .bound_hi_y    (bound_hi_y),
         .cur_w32       (cur_w32),
         .cur_h32       (cur_h32),
         .cur_six       (cur_six),
         .load_start    (load_start),
         .start_comps   (start_comps),
         .start_idle    (start_idle),
-        .load_step     (step_now),
-        .step_large    (step_large[lane]),
-        .base_comps    (base_comps),
-        .base_d_hor_x  (base_d_hor_x),
-        .base_d_ver_x  (base_d_ver_x),
-        .base_d_hor_y  (base_d_hor_y),
-        .base_d_ver_y  (base_d_ver_y),
-        .base_first_x  (base_first_x),
-        .base_first_y  (base_first_y),
-        .base_centre_x (base_centre_x),
-        .base_centre_y (base_centre_y),
-        .load_swap     (batch_swap),
+        .load_step     (step_lane[lane]),
+        .step_large    (step_large[9*lane +: 9]),
+        .base_comps    (best_comps),
+        .base_d_hor_x  (best_d_hor_x),
+        .base_d_ver_x  (best_d_ver_x),
+        .base_d_hor_y  (best_d_hor_y),
+        .base_d_ver_y  (best_d_ver_y),
+        .base_first_x  (best_first_x),
+        .base_first_y  (best_first_y),
+        .base_centre_x (best_centre_x),
+        .base_centre_y (best_centre_y),
+        .load_swap     (swap_lane[lane]),
         .swap_large    (swap_big),
         .swap_v2       (swap_v2),
-        .walk_load     (walk_load),
+        .walk_load     (walk_load_lane[lane]),
         .walk_row_end  (row_end),
-        .walk_x        (walk_x),
-        .walk_y        (walk_y),
+        .walk_x        (walk_x[6:0]),
+        .walk_y        (walk_y[6:0]),
         .fp_x          (fp_x[7*lane +: 7]),
         .fp_fx         (fp_fx[4*lane +: 4]),
         .fp_y          (fp_y[7*lane +: 7]),
         .fp_fy         (fp_fy[4*lane +: 4]),
         .gen_comps     (gen_comps[108*lane +: 108]),
         .gen_idle      (gen_idle[lane]),
-        .move          (move),
+        .move          (move_lane[lane]),
         .held_comps    (held_comps[108*lane +: 108]),
         .held_d_hor_x  (held_d_hor_x[22*lane +: 22]),
         .held_d_ver_x  (held_d_ver_x[22*lane +: 22]),
@@ -407,9 +431,9 @@ module ame_search #(
     .six           (gen_six),
     .lambda        (gen_lambda),
     .gen_load      (gen_load),
-    .rate_ready    (rate_ready),
+    .rate_due      (rate_due),
     .move          (move),
-    .job_start     (commit),
+    .clear         (!score_busy),
     .satd_valid    (satd_valid),
     .satd          (satd),
     .held_lose     (held_reject | held_idle),
@@ -417,6 +441,7 @@ module ame_search #(
     .improving     (improving),
     .compare_valid (compare_valid),
     .winner        (winner),
+    .lane_wins     (lane_wins),
     .best_cost     (best_cost),
     .best_valid    (best_valid)
   );
@@ -468,6 +493,8 @@ module ame_search #(
     end
   end
 
+  // The scored job follows the generating job until a commit, so the wide load does not
+  // wait for the pairing decision
   always @(posedge clk) begin
     if (rst) begin
       cur_tag    <= 8'd0;
@@ -485,7 +512,7 @@ module ame_search #(
       cur_pred   <= 108'd0;
       cur_limit  <= 3'd4;
       cur_buf    <= 1'b0;
-    end else if (commit) begin
+    end else if (!score_busy) begin
       cur_tag    <= gen_tag;
       cur_x      <= gen_x;
       cur_y      <= gen_y;
@@ -655,20 +682,64 @@ module ame_search #(
     end
   end
 
-  // Incumbent parameters follow the comparison one cycle after its cost
+  // Incumbent parameters are taken in the comparison cycle, so a step in the next cycle
+  // starts from registers
+  reg [107:0] lane_comps;
+  reg [21:0]  lane_d_hor_x;
+  reg [21:0]  lane_d_ver_x;
+  reg [21:0]  lane_d_hor_y;
+  reg [21:0]  lane_d_ver_y;
+  reg [27:0]  lane_first_x;
+  reg [27:0]  lane_first_y;
+  reg [27:0]  lane_centre_x;
+  reg [27:0]  lane_centre_y;
+  reg         lane_fallback;
+  reg [1:0]   lane_number;
+
+  integer lane_index;
+
+  always @(*) begin
+    lane_comps    = 108'd0;
+    lane_d_hor_x  = 22'd0;
+    lane_d_ver_x  = 22'd0;
+    lane_d_hor_y  = 22'd0;
+    lane_d_ver_y  = 22'd0;
+    lane_first_x  = 28'd0;
+    lane_first_y  = 28'd0;
+    lane_centre_x = 28'd0;
+    lane_centre_y = 28'd0;
+    lane_fallback = 1'b0;
+    lane_number   = 2'd0;
+
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin
+      lane_comps    = lane_comps    | ({108{lane_wins[lane_index]}} & held_comps[108*lane_index +: 108]);
+      lane_d_hor_x  = lane_d_hor_x  | ({22{lane_wins[lane_index]}} & held_d_hor_x[22*lane_index +: 22]);
+      lane_d_ver_x  = lane_d_ver_x  | ({22{lane_wins[lane_index]}} & held_d_ver_x[22*lane_index +: 22]);
+      lane_d_hor_y  = lane_d_hor_y  | ({22{lane_wins[lane_index]}} & held_d_hor_y[22*lane_index +: 22]);
+      lane_d_ver_y  = lane_d_ver_y  | ({22{lane_wins[lane_index]}} & held_d_ver_y[22*lane_index +: 22]);
+      lane_first_x  = lane_first_x  | ({28{lane_wins[lane_index]}} & held_first_x[28*lane_index +: 28]);
+      lane_first_y  = lane_first_y  | ({28{lane_wins[lane_index]}} & held_first_y[28*lane_index +: 28]);
+      lane_centre_x = lane_centre_x | ({28{lane_wins[lane_index]}} & held_centre_x[28*lane_index +: 28]);
+      lane_centre_y = lane_centre_y | ({28{lane_wins[lane_index]}} & held_centre_y[28*lane_index +: 28]);
+      lane_fallback = lane_fallback | (lane_wins[lane_index] & held_fallback[lane_index]);
+      lane_number   = lane_number   | ({2{lane_wins[lane_index]}} & lane_index[1:0]);
+    end
+  end
+
   always @(posedge clk) begin
-    if (compare_valid) begin
-      best_comps    <= base_comps;
-      best_d_hor_x  <= base_d_hor_x;
-      best_d_ver_x  <= base_d_ver_x;
-      best_d_hor_y  <= base_d_hor_y;
-      best_d_ver_y  <= base_d_ver_y;
-      best_first_x  <= base_first_x;
-      best_first_y  <= base_first_y;
-      best_centre_x <= base_centre_x;
-      best_centre_y <= base_centre_y;
-      best_fallback <= base_fallback;
-      best_start    <= base_start;
+    if (comparing & improving) begin
+      best_comps    <= lane_comps;
+      best_d_hor_x  <= lane_d_hor_x;
+      best_d_ver_x  <= lane_d_ver_x;
+      best_d_hor_y  <= lane_d_hor_y;
+      best_d_ver_y  <= lane_d_ver_y;
+      best_first_x  <= lane_first_x;
+      best_first_y  <= lane_first_y;
+      best_centre_x <= lane_centre_x;
+      best_centre_y <= lane_centre_y;
+      best_fallback <= lane_fallback;
+      if (held_phase == 3'd0)
+        best_start <= {held_batch, lane_number};
     end
   end
 
@@ -701,7 +772,7 @@ module ame_search #(
   wire [2:0] rounds_run = rounds_done + {2'd0, held_phase != 3'd0};
 
   wire [159:0] finish_word = best_valid
-    ? {9'd0, base_start, 3'b000, base_fallback, rounds_run, cur_tag, best_cost, cur_six, base_comps}
+    ? {9'd0, best_start, 3'b000, best_fallback, rounds_run, cur_tag, best_cost, cur_six, best_comps}
     : {9'd0, 3'd0, 3'b001, 1'b0, 3'd0, cur_tag, 24'hFFFFFF, cur_six, 108'd0};
 
   wire [159:0] early_word = {9'd0, 3'd0, early_unpaired, early_malformed, 2'b00, 3'd0, head_tag,
