@@ -97,6 +97,9 @@ reset, opening                 no transfer until ``rst_n`` has been high at four
 unknown values                 no X or Z on ``result_valid`` or the readies after the first reset, on
                                ``result_data`` with ``result_valid``, or on ``ring_out`` out of ring reset
 ring status                    bits [7:4] read 0 after every capture
+shift during a capture         when the host rotates the chain right after raising ``ring_capture``, every
+                               bit but [7:4] comes out as the last readout left it, and the snapshot
+                               loaded afterwards passes the checks below
 applied configuration          ``round_limit`` in bits [10:8] of the snapshot is the one the script set
 jobs done, fill beats          the snapshot lies between the bench's own counts since the last core reset,
                                taken before the capture and after it
@@ -133,9 +136,10 @@ Run              What it drives                                                 
                  Half end after round 3 and half run four rounds, and a quarter of all jobs
                  are six-parameter. A 64-tile stripe is refilled for every job. No
                  back-pressure.
-``sizes``        Both models at 16x16, 32x16, 16x32 and 32x32 with one candidate. A            R10
-                 six-parameter start candidate a quarter sample off in v2x only. Two jobs on
-                 a flat region where start candidates and neighbours tie on cost.
+``sizes``        Both models at 16x16, 32x16, 16x32 and 32x32 with one candidate.              R10
+                 Six-parameter start candidates a quarter sample off in v2x only and in v2y
+                 only, which only round 2 can correct. Two jobs on a flat region where start
+                 candidates and neighbours tie on cost.
 ``limits``       v0x at 2^17 - 1 with a rectangle past tile column 1023, v0y at -2^17 held in  none
                  range by the affine terms, neighbour steps leaving the 18-bit range,
                  subblock vectors clipped at both ends of the range, the bandwidth fallback
@@ -152,11 +156,15 @@ Run              What it drives                                                 
                  each landing while the right half of the window is refilled, with one and     S1, S2
                  then two ring updates before them. The jobs after each reset read the tiles
                  filled around the reset edge. A third reset during a ring update, and a
-                 fourth with ``test_mode`` at 1 in the middle of a job.
+                 fourth with ``test_mode`` at 1 in the middle of a job. Two resets while a
+                 running job holds off a fill stream into one bank, and pairing across a
+                 reset in both directions (see below).
 ``ring``         A 32x32 job during which two updates and a capture complete. A ring reset     R7, R8, R11,
                  alone, a shift on the first edge after a ring reset, an update raised with a  S3
                  capture, a ring reset two cycles after an update, one on the update's own
-                 edge and one during a capture, and both resets together. Each applied limit
+                 edge and one during a capture, and both resets together. Two captures that
+                 complete while the host shifts, one mid-job during a full rotation of the
+                 chain and one with ones shifted into the snapshot's bits. Each applied limit
                  is read back and used by the next job.
 ``fills``        A fill into the running job's rectangle, three times with different delays,   S4
                  and fills outside the running job's rectangle that later jobs read, one tile
@@ -166,8 +174,9 @@ Run              What it drives                                                 
                  outside the rectangle, run through each job in the order of the banks that
                  every phase reads first.
 ``random``       18 jobs of random size, model, count and lambda with some rejected            none
-                 candidates, malformed and unpaired jobs, and refills between them. Random
-                 back-pressure on every port.
+                 candidates, malformed and unpaired jobs, and refills between them. In 12 of
+                 the 14 scored jobs lambda is chosen so that its lowest bit changes the
+                 result. Random back-pressure on every port.
 ===============  ============================================================================  ============
 
 R4 and R12 are layout and timing items and are covered by the flow's reports
@@ -187,6 +196,48 @@ its last footprint sample, with nonzero fractions. On a flat region candidate
 0 wins with the new tile and candidate 1 wins with the old one, and no other
 candidate or neighbour of candidate 1 reads that tile. In the last run of the
 bench two of the three jobs took the new tile and one the old.
+
+Fills at the reset edge
+-----------------------
+
+Two of the core resets fall while a job runs on the left half of the window
+and the fill port streams tiles into one bank of the right half, a beat every
+cycle. The job's reads on that bank hold off the head of the fill buffer, and
+the next beat waits behind it. Nine beats in the middle of the stream write
+tiles of that bank that two later 32x32 jobs read, and the reset falls at the
+fifth of them. The generator checks that putting back the old contents of any
+one of the nine tiles changes a later result, so every beat taken on the last
+open edges, and every beat still in the buffer, must reach the window.
+
+The ports show that the buffer was full when the reset came. In both resets the
+fill port was held off in 4 of the 8 cycles before ``rst_n`` fell, and 2 and 1
+beats were then taken before the ports closed, against 3 in each of the two
+earlier resets in mid-fill. Whether a lane read that bank in the very cycle of the last
+transfer cannot be seen at the ports.
+
+Pairing across a core reset
+---------------------------
+
+The last two resets of ``core_reset`` cut the job and unit streams at
+different points. The tags follow the pairing rule of the interface
+specification (section Pairing).
+
+=================================  ===============================  ==============================================
+Stored when the reset falls        Sent after the reset             Expected
+=================================  ===============================  ==============================================
+job 255, none of its unit          unit 255, then job 0 and unit 0  No result for job 255. Unit 255 is older than
+                                                                    job 0 (d = 255) and is dropped, and job 0 is
+                                                                    scored against unit 0.
+unit 77, job 77 not yet sent       job 77, then unit 78 and job 78  Job 77 returns unpaired when unit 78 reaches
+                                                                    the head (d = 1), and job 78 is scored against
+                                                                    unit 78.
+=================================  ===============================  ==============================================
+
+The two units of each case hold different samples, and the generator checks
+that scoring the later job against the other unit would change its result.
+The generator marks job 255 and unit 77 as lost and leaves them out when it
+pairs the streams. Neither has an expected result, so the bench does not
+resend them after the reset.
 
 Running
 =======
@@ -209,18 +260,18 @@ Results
 =======
 
 The last run of all nine on the RTL, built as the sign-off command builds
-it, gave the figures below. Together the runs took 2.3 s of simulator time.
+it, gave the figures below. Together the runs took 2.5 s of simulator time.
 
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
                                                       stalls     stalls
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 ``workload``    pass    24       16,239   19          753        254       87.97%
-``sizes``       pass    11       15,385   19          0          0
+``sizes``       pass    12       16,048   19          0          0
 ``limits``      pass    12       7,981    19          21         0
 ``framing``     pass    23       7,992    19          2          0
-``core_reset``  pass    17       18,295   19          23         0
-``ring``        pass    7        28,396   19          24         0
+``core_reset``  pass    26       26,464   19          7          0
+``ring``        pass    8        33,587   19          7          0
 ``fills``       pass    6        5,520    19          71         12
 ``turnaround``  pass    4        5,374    18          246        235
 ``random``      pass    18       17,925   19          171        0
@@ -231,9 +282,14 @@ Stall counts are those of the final capture, so in ``core_reset`` and
 passed with every register and memory starting from ones, and from three
 random states, each with its own back-pressure seed.
 
-The sign-off command's bench, coverage and mutant checks passed on the same
-RTL. Coverage reached every line and branch but one, and the bench caught 27 of
-30 mutants drawn over all modules and 14 of 20 in control logic.
+The sign-off command's function checks (design, bench, coverage and mutants)
+passed on the same RTL, with the runs as they stood before the lambdas of
+``random`` were chosen. Coverage reached all 1,289 lines and 597 branches, and
+the bench caught 26 of 30 mutants drawn over all modules and 15 of 20 in
+control logic. One control survivor, a stuck bit in the header held by the job
+store's second entry, is caught by the new ``random`` run when that mutant is
+run again by hand. The other eight survivors lie in the lanes (four), the
+affine generators (two), a unit buffer's enable and the reset sequencer.
 
 To show that the checks can fail, the design was wrapped in a scratch build by
 a module that injects one fault at the ports. Each fault failed the runs
@@ -250,7 +306,17 @@ fill beats taken but dropped in the first three cycles of a reset      ``core_re
 job port throttled to one beat in 80 cycles                            ``workload`` (61.9%)
 ``round_limit`` bit 0 inverted as it is shifted in                     ``core_reset``, ``ring``
 core reset ignored                                                     all nine
+fill beat dropped on the last open edge of the fifth and later resets  ``core_reset`` (result 18)
+fill beats dropped on the last two open edges of the same resets       ``core_reset`` (results 18 and 21)
+``ring_capture`` one ``ring_clk`` cycle late, lost if the host shifts  ``ring``
+the eighth shift after a capture missed, as if the snapshot cut in     ``ring``
 =====================================================================  =====================================
+
+The last two faults passed the ``ring`` run as it stood before the captures
+during a shift were added. Case files with wrong expectations fail in the same
+way. With job 255 scored after the reset, job 77 scored against the unit stored
+before the reset, or the two R10 jobs keeping the start candidate's v2, the
+bench reports the first result that differs.
 
 A copy of the bench with the turnaround limit lowered below the measured value
 failed ``turnaround`` in the same way.
@@ -269,7 +335,9 @@ Not covered
   as the interface specification allows, so that case only shows that the core
   never takes the default or a mix. The same holds for the snapshot of a
   capture raised together with an update.
-* One branch of the ring's capture logic is not reached by any run.
+* A core reset pulse shorter than the 8 cycles that the interface requires is
+  not driven, although the specification says that one which passes the
+  synchronizer still resets the core.
 * Scan shift and the clock gates' test enable are held at 0 and are not
   exercised here. ``test_mode`` is raised only around one core reset.
 * The runs have not yet been made on the synthesized or routed netlist.

@@ -40,6 +40,7 @@ module ame_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h0E;
   localparam logic [7:0] OP_BOTH_RESET = 8'h0F;
   localparam logic [7:0] OP_WAIT_ORIGS = 8'h10;
+  localparam logic [7:0] OP_RING_CAPTURE_SHIFT = 8'h11;
 
   // Fill entry kinds
   localparam logic [1:0] FILL_TILE = 2'd0;
@@ -184,6 +185,8 @@ module ame_tb;
   int taken_in_reset [4] = '{0, 0, 0, 0};
   int first_after_reset [4] = '{-1, -1, -1, -1};
   bit reset_report = 1'b0;
+  logic [7:0] fill_refusals = '0;
+  int fill_refused_at_reset = 0;
   bit resend_request = 1'b0;
   bit job_flush = 1'b0;
   bit orig_flush = 1'b0;
@@ -602,9 +605,9 @@ module ame_tb;
         take_result(result_seen);
       end
       if (reset_report && reset_high > 200) begin
-        $display("core reset: after rst_n fell %0d job, %0d orig, %0d fill beats and %0d results transferred; first transfers %0d, %0d, %0d, %0d cycles after it rose",
+        $display("core reset: after rst_n fell %0d job, %0d orig, %0d fill beats and %0d results transferred; first transfers %0d, %0d, %0d, %0d cycles after it rose; fill port held off in %0d of the 8 cycles before it fell",
                  taken_in_reset[0], taken_in_reset[1], taken_in_reset[2], taken_in_reset[3], first_after_reset[0],
-                 first_after_reset[1], first_after_reset[2], first_after_reset[3]);
+                 first_after_reset[1], first_after_reset[2], first_after_reset[3], fill_refused_at_reset);
         reset_report = 1'b0;
       end
 
@@ -623,6 +626,10 @@ module ame_tb;
       fill_fire = fill_valid && fill_ready;
       result_fire = result_valid && result_ready;
       result_seen = result_data;
+      if (rst_n)
+        fill_refusals = {fill_refusals[6:0], fill_valid && !fill_ready};
+      else if (reset_low == 1)
+        fill_refused_at_reset = $countones(fill_refusals);
       result_waiting = result_valid && !result_ready;
       result_held = result_data;
 
@@ -686,7 +693,11 @@ module ame_tb;
       ring_step(1'b1, ring_out, 1'b0, 1'b0, chain_read[i]);
   endtask
 
-  task automatic ring_capture_check(input int flags, input int config_value, input int config_other);
+  // With shifts > 0 the host shifts the chain right after raising ring_capture, so that the capture
+  // completes mid-shift. Flag 128 rotates the chain, and its bits must then come out as the last
+  // readout left them. Otherwise ones are shifted in, and the snapshot must overwrite them.
+  task automatic ring_capture_check(input int flags, input int config_value, input int config_other,
+                                    input int shifts);
     int unsigned results_before;
     int unsigned fills_before;
     int unsigned scored_before;
@@ -697,6 +708,7 @@ module ame_tb;
     int unsigned fill_stalls;
     int unsigned fill_beats_seen;
     int unsigned turnaround;
+    logic [CHAIN_BITS-1:0] previous;
     logic seen;
 
     ring_align();
@@ -704,6 +716,16 @@ module ame_tb;
     fills_before = fills_since_reset;
     scored_before = scored_since_reset;
     ring_step(1'b0, 1'b0, flags[5], 1'b1, seen);
+
+    // Shifting while the capture completes
+    previous = chain_read;
+    for (int i = 0; i < shifts; i++) begin
+      ring_step(1'b1, flags[7] ? ring_out : 1'b1, 1'b0, 1'b0, seen);
+      if (flags[7] && (i < 4 || i >= 8) && seen !== previous[i])
+        error($sformatf("chain bit %0d read %b while shifting during a capture, %b before it", i, seen,
+                        previous[i]));
+    end
+
     ring_idle(RING_SETTLE);
     ring_rotate();
 
@@ -913,14 +935,14 @@ module ame_tb;
       b = int'(step[39:24]);
       c = int'(step[55:40]);
       if (op != OP_RING_LOAD && op != OP_RING_SHIFT && op != OP_RING_UPDATE && op != OP_RING_CAPTURE
-          && op != OP_RING_RESET && op != OP_WAIT_RING)
+          && op != OP_RING_RESET && op != OP_WAIT_RING && op != OP_RING_CAPTURE_SHIFT)
         ring_aligned = 1'b0;
       case (op)
         OP_END: begin
           while (!all_sent())
             @(negedge clk);
           repeat (4) @(negedge clk);
-          ring_capture_check((b[1] ? 3 : 2) | (b[2] ? 64 : 0), c, 0);
+          ring_capture_check((b[1] ? 3 : 2) | (b[2] ? 64 : 0), c, 0, 0);
           finish_run(b[0], a);
         end
         OP_WAIT_RESULTS:
@@ -954,7 +976,9 @@ module ame_tb;
           ring_step(1'b0, 1'b0, 1'b1, 1'b0, seen);
         end
         OP_RING_CAPTURE:
-          ring_capture_check(b, a, c);
+          ring_capture_check(b, a, c, 0);
+        OP_RING_CAPTURE_SHIFT:
+          ring_capture_check(b, a, c, int'(step[64 +: 16]));
         OP_RING_RESET:
           ring_reset(a, b[0], b[1], c);
         OP_WAIT_RING:

@@ -43,12 +43,14 @@ OP_PACING = 0x0D
 OP_WATCHDOG = 0x0E
 OP_BOTH_RESET = 0x0F
 OP_WAIT_ORIGS = 0x10
+OP_RING_CAPTURE_SHIFT = 0x11
 
 # Capture checks
 CHECK_CONFIG = 1
 CHECK_IDLE = 2
 CHECK_CONFIG_EITHER = 16
 CAPTURE_WITH_UPDATE = 32
+CAPTURE_ROTATE = 128
 
 RESET_ON_EDGE = 1
 RESET_TEST_MODE = 2
@@ -232,6 +234,8 @@ class Case:
     marks: int = 0
     limit: int = 4
     notes: list = field(default_factory=list)
+    lost_headers: set = field(default_factory=set)
+    lost_units: set = field(default_factory=set)
 
     def __post_init__(self):
         self.rng = random.Random(self.seed)
@@ -291,14 +295,19 @@ class Case:
     def results(self):
         return len(self.contexts)
 
-    def job_beats(self, beats, gate=None, context=None):
-        """Raw job beats. Each header gets a context (None for one that ends malformed)."""
+    def job_beats(self, beats, gate=None, context=None, lost=False):
+        """Raw job beats. Each header gets a context (None for one that ends malformed).
+
+        A lost job is stored whole and then discarded by a core reset, so it has no result.
+        """
         gate = gate or Gate(fills=self.fill_beats)
         for index, (data, last) in enumerate(beats):
             header = data >> 126 == HEADER_TYPE
             control = gate if index == 0 else Gate()
-            self.jobs.append((data, last, header and context is not None, control))
-            if header:
+            if header and lost:
+                self.lost_headers.add(len(self.jobs))
+            self.jobs.append((data, last, header and (context is not None or lost), control))
+            if header and not lost:
                 self.contexts.append(context if index == 0 else None)
 
     def send_job(self, job, gate=None, limit=None, alt_window=None, alt_limit=None, fill_gate=None):
@@ -315,7 +324,9 @@ class Case:
         self.job_beats(job.beats(), gate, context)
         return self.results - 1
 
-    def send_unit(self, tag, beats, first=True, last=True, gate=None):
+    def send_unit(self, tag, beats, first=True, last=True, gate=None, lost=False):
+        if lost:
+            self.lost_units.add(len(self.origs))
         for index, data in enumerate(beats):
             control = gate if index == 0 and gate else Gate()
             self.origs.append((data, tag, first and index == 0, last and index == len(beats) - 1, control))
@@ -349,8 +360,11 @@ class Case:
         self.step(OP_RING_UPDATE)
         self.step(OP_WAIT_RING, settle)
 
-    def capture(self, flags, config=0, other=0):
-        self.step(OP_RING_CAPTURE, config, flags, other)
+    def capture(self, flags, config=0, other=0, shifts=0):
+        if shifts:
+            self.step(OP_RING_CAPTURE_SHIFT, config, flags, other, wide=shifts)
+        else:
+            self.step(OP_RING_CAPTURE, config, flags, other)
 
     def end(self, rate_floor=None, config=None, stalls=False):
         flags = (1 if rate_floor is not None else 0) | (2 if config is not None else 0) | (4 if stalls else 0)
@@ -363,19 +377,24 @@ class Case:
         job_stream = [(data, last) for data, last, _, _ in self.jobs]
         headers = [index for index, (data, _) in enumerate(job_stream) if data >> 126 == HEADER_TYPE]
         items = model.frame_jobs(job_stream)
-        assert len(items) == len(headers) == len(self.contexts), self.name
+        assert len(items) == len(headers), self.name
+        kept = [(item, header) for item, header in zip(items, headers) if header not in self.lost_headers]
+        assert len(kept) == len(self.contexts), self.name
+        items = [item for item, _ in kept]
+        headers = [header for _, header in kept]
 
         units = []
         current = None
         for index, (data, tag, first, last, _) in enumerate(self.origs):
             if first:
-                if current is not None:
+                if current is not None and current.start not in self.lost_units:
                     units.append(current)
                 current = Unit(tag, [data], index)
             elif current is not None:
                 current.beats.append(data)
             if last and current is not None:
-                units.append(current)
+                if current.start not in self.lost_units:
+                    units.append(current)
                 current = None
         assert current is None, f"{self.name}: a unit is left open"
         pending = deque(units)
@@ -590,20 +609,25 @@ def case_sizes():
             case.queue(job, orig)
             tag += 1
 
-    # Six-parameter start candidate a quarter sample off in v2x only: round 2 must find it
-    job = make_job(tag, 48, 44, 16, 16, True, lam=512, rect=(1, 2, 14, 28))
-    while True:
-        truth = tuple(rng.randrange(-40, 40) for _ in range(6))
-        job.cands = [shifted(truth, (0, 0, 0, 0, 4, 0))]
-        job.pred = truth
-        orig = predict(case.window, job, truth)
-        trace = []
-        result = model.search(case.window, job, orig, 4, trace)
-        centre_held = not any(not entry[3] and entry[4] < trace[0][4] for entry in trace if entry[0] == 1)
-        if result.comps == truth and centre_held:
-            break
-    case.queue(job, orig)
-    tag += 1
+    # Six-parameter start candidates a quarter sample off in v2x, then in v2y, only. Round 1 keeps
+    # the centre and round 2 must take the v2 neighbour (5 is v2x - 4, 6 is v2y + 4).
+    for offset, neighbour in (((0, 0, 0, 0, 4, 0), 5), ((0, 0, 0, 0, 0, -4), 6)):
+        job = make_job(tag, 48, 44, 16, 16, True, lam=512, rect=(1, 2, 14, 28))
+        while True:
+            truth = tuple(rng.randrange(-40, 40) for _ in range(6))
+            job.cands = [shifted(truth, offset)]
+            job.pred = truth
+            orig = predict(case.window, job, truth)
+            trace = []
+            result = model.search(case.window, job, orig, 4, trace)
+            centre_held = not any(not entry[3] and entry[4] < trace[0][4] for entry in trace if entry[0] == 1)
+            second = [entry for entry in trace if entry[0] == 2]
+            best = min(second, key=lambda entry: (entry[3], entry[4], entry[1]))
+            if result.comps == truth and centre_held and best[1] == neighbour and best[2] == truth:
+                break
+        assert result.rounds == 4
+        case.queue(job, orig)
+        tag += 1
 
     # Ties on a flat region, where only the rate separates candidates
     flat_gate = Gate(results=case.results)
@@ -1051,6 +1075,108 @@ def case_core_reset():
     case.step(OP_WAIT_RESULTS, case.results - 1)
     case.step(OP_WAIT_CYCLES, 200)
     case.step(OP_CORE_RESET, 12, RESET_TEST_MODE)
+
+    def fills_at_close(on_edge, delay):
+        """A one-bank fill stream, held off by a job's reads, is cut by a reset mid-job.
+
+        The two readers after the reset read every tile written around the reset edge.
+        """
+        ahead = case.results
+        mark = case.mark()
+        running, orig = four_round_job(case, case.results, 24 + rng.randrange(24), 20 + rng.randrange(80), left)
+        case.queue(running, orig, gate=Gate(marks=mark))
+        sent = len(case.jobs)
+
+        readers = []
+        for k in range(2):
+            job = make_job(0, 72 + rng.randrange(8), 4 + 44 * k + rng.randrange(40), 32, 32, lam=256,
+                           rect=(9, 0, 6, 32), cands=[None, translation(-16 * 5, 16 * 3),
+                                                      translation(16 * 6, -16 * 2)])
+            while True:
+                target = translation(16 * rng.randrange(-2, 3) + rng.randrange(16),
+                                     16 * rng.randrange(-2, 2) + rng.randrange(16))
+                if inside(case.window, job, target):
+                    break
+            readers.append((job, target))
+        wanted = set().union(*[footprint_addresses(job, target) for job, target in readers])
+        bank = max(range(8), key=lambda b: len([t for t in wanted if model.Window.bank_of(t) == b]))
+        hot = sorted(t for t in wanted if model.Window.bank_of(t) == bank)
+        assert len(hot) >= 9, hot
+        hot = hot[:9]
+
+        # Filler in a column that no reader can reach, in the same bank
+        column = 8 if bank % 2 == 0 else 15
+        filler = ((bank - column) % 8) // 2 << 4 | column
+        assert model.Window.bank_of(filler) == bank
+        before = case.window.copy()
+        case.fill_burst(filler, 24, 64, gate=Gate(results=ahead, jobs=sent, delay=delay))
+        first_hot = case.fill_beats
+        for addr in hot:
+            case.fill_tile(addr, case.rng.getrandbits(256))
+        case.fill_burst(filler, 16, 64)
+
+        # The reset falls just after beat trigger - 2 is taken, as in mid_traffic
+        trigger = first_hot + 4
+        case.step(OP_WAIT_FILLS, trigger - 1)
+        case.step(OP_CORE_RESET, 14, RESET_ON_EDGE if on_edge else 0)
+
+        tagged = []
+        for job, target in readers:
+            job.tag = case.results
+            search_for(case, job, target, lambda r: r.start_index == 0 and not r.all_rejected)
+            orig = predict(case.window, job, shifted(target, (2, -1, 1, 1, 0, 0)))
+            case.queue(job, orig)
+            tagged.append((job, orig, model.search(case.window, job, orig, case.limit).pack()))
+        for addr in hot:
+            stale = case.window.copy()
+            stale.write_tile(addr, before.tiles[addr])
+            assert any(model.search(stale, job, orig, case.limit).pack() != packed
+                       for job, orig, packed in tagged), f"tile {addr} is not seen by the readers"
+        case.notes.append(f"reset in job {ahead} while bank {bank} is filled, beats {first_hot}..{first_hot + 9} "
+                          f"each read after it, {'on' if on_edge else 'between'} clock edges")
+
+    case.step(OP_WAIT_RESULTS, case.results)
+    fills_at_close(False, 80)
+    case.step(OP_WAIT_RESULTS, case.results)
+    fills_at_close(True, 200)
+
+    # Job 255 stored and its unit not yet begun when the reset falls. The leftover unit 255 is then
+    # older than job 0 and is dropped, and job 0 pairs with its own unit.
+    case.step(OP_WAIT_RESULTS, case.results)
+    mark = case.mark()
+    stored, stored_orig = four_round_job(case, 255, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    case.job_beats(stored.beats(), Gate(fills=case.fill_beats, marks=mark), lost=True)
+    case.step(OP_WAIT_JOBS, len(case.jobs))
+    case.step(OP_WAIT_CYCLES, 20)
+    case.step(OP_CORE_RESET, 12)
+    mark = case.mark()
+    case.send_unit(255, model.encode_orig(stored_orig, 16, 16), gate=Gate(marks=mark))
+    case.step(OP_WAIT_ORIGS, len(case.origs))
+    mark = case.mark()
+    job, orig = four_round_job(case, 0, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    assert model.search(case.window, job, stored_orig, case.limit) != model.search(case.window, job, orig,
+                                                                                   case.limit)
+    case.queue(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+
+    # Unit 77 stored and job 77 not yet sent. After the reset job 77 waits alone, unit 78 makes it
+    # unpaired, and job 78 pairs with unit 78.
+    case.step(OP_WAIT_RESULTS, case.results)
+    mark = case.mark()
+    first, first_orig = four_round_job(case, 77, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    case.send_unit(77, model.encode_orig(first_orig, 16, 16), gate=Gate(marks=mark), lost=True)
+    case.step(OP_WAIT_ORIGS, len(case.origs))
+    case.step(OP_WAIT_CYCLES, 20)
+    case.step(OP_CORE_RESET, 12, RESET_ON_EDGE)
+    mark = case.mark()
+    case.send_job(first, gate=Gate(marks=mark))
+    case.step(OP_WAIT_JOBS, len(case.jobs))
+    case.step(OP_WAIT_CYCLES, 30)
+    mark = case.mark()
+    second, second_orig = four_round_job(case, 78, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    assert model.search(case.window, second, first_orig, case.limit) != model.search(
+        case.window, second, second_orig, case.limit)
+    case.send_unit(78, model.encode_orig(second_orig, 16, 16), gate=Gate(marks=mark))
+    case.send_job(second, gate=Gate(marks=mark))
     case.end(config=2)
     return case
 
@@ -1127,6 +1253,19 @@ def case_ring():
     case.step(OP_RING_RESET, 2, 2, 2)
     case.step(OP_WAIT_RING, 12)
     case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CHECK_IDLE, 2, 3)
+
+    # Captures that complete while the host shifts. The first, mid-job, rotates the whole chain,
+    # which must come out unchanged. The second shifts ones into the snapshot's upper bits, and
+    # the load at the next edge with ring_shift low must overwrite them.
+    mark = case.mark()
+    job, orig = four_round_job(case, case.results, 32 + rng.randrange(48), 32 + rng.randrange(48), rect, limit=4)
+    case.queue(job, orig, gate=Gate(marks=mark), limit=2, alt_limit=3)
+    case.step(OP_WAIT_JOBS, len(case.jobs))
+    case.step(OP_WAIT_ORIGS, len(case.origs))
+    case.step(OP_WAIT_CYCLES, 150)
+    case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CAPTURE_ROTATE, 2, 3, shifts=132)
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CHECK_IDLE, 2, 3, shifts=24)
 
     # Core and ring reset together return to the default
     case.ring_config(1)
@@ -1253,6 +1392,8 @@ def case_turnaround():
 def case_random():
     case = Case("random", 19)
     rng = case.rng
+    tuner = random.Random(case.seed + 1)
+    sensitive = 0
     picture = wave(rng)
     case.step(OP_WATCHDOG, 300)
     case.step(OP_PACING, 60, 50, 40)
@@ -1294,6 +1435,19 @@ def case_random():
             case.job_beats(bad[:1 + rng.randrange(len(bad) - 1)])
             case.send_unit(job.tag, beats)
         else:
+            # Lambda is chosen so that its lowest bit changes the result, which a winner whose
+            # bits are a multiple of 32 cannot show.
+            for _ in range(40):
+                base = model.search(case.window, job, orig, case.limit)
+                job.lam ^= 1
+                flipped = model.search(case.window, job, orig, case.limit)
+                job.lam ^= 1
+                if base.pack() != flipped.pack():
+                    sensitive += 1
+                    break
+                if base.all_rejected:
+                    break
+                job.lam = tuner.randrange(1 << 12)
             case.queue(job, orig)
         tag = (tag + 1) & 255
 
@@ -1304,6 +1458,7 @@ def case_random():
             tile_y = rng.randrange(32)
             case.fill_pattern(fresh, tile_x, tile_y, rng.randrange(1, 5), rng.randrange(1, 9),
                               gate=Gate(results=case.results))
+    case.notes.append(f"{sensitive} scored jobs whose result depends on the lowest bit of lambda")
     case.end(config=4)
     return case
 
