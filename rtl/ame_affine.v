@@ -114,12 +114,44 @@ module ame_affine #(
     end
   endfunction
 
+  // Carry-select sum in four blocks of 7 bits. The blocks are picked with AND-OR
+  // rather than a mux, which stops synthesis from sharing the two adders of a block.
+  function [27:0] sum_select;
+    input [27:0] a;
+    input [27:0] b;
+    input        carry_in;
+    reg   [7:0]  low;
+    reg   [7:0]  block_1;
+    reg   [7:0]  block_2;
+    reg   [7:0]  block_3;
+    begin
+      low     = {1'b0, a[6:0]} + {1'b0, b[6:0]} + {7'd0, carry_in};
+      block_1 = ({8{low[7]}} & ({1'b0, a[13:7]} + {1'b0, b[13:7]} + 8'd1))
+              | ({8{!low[7]}} & ({1'b0, a[13:7]} + {1'b0, b[13:7]}));
+      block_2 = ({8{block_1[7]}} & ({1'b0, a[20:14]} + {1'b0, b[20:14]} + 8'd1))
+              | ({8{!block_1[7]}} & ({1'b0, a[20:14]} + {1'b0, b[20:14]}));
+      block_3 = ({8{block_2[7]}} & ({1'b0, a[27:21]} + {1'b0, b[27:21]} + 8'd1))
+              | ({8{!block_2[7]}} & ({1'b0, a[27:21]} + {1'b0, b[27:21]}));
+      sum_select = {block_3[6:0], block_2[6:0], block_1[6:0], low[6:0]};
+    end
+  endfunction
+
+  // Three operands, through one carry-save row
+  function [27:0] sum3_select;
+    input [27:0] a;
+    input [27:0] b;
+    input [27:0] c;
+    begin
+      sum3_select = sum_select(a ^ b ^ c, {(a[26:0] & b[26:0]) | (a[26:0] & c[26:0]) | (b[26:0] & c[26:0]), 1'b0}, 1'b0);
+    end
+  endfunction
+
   // Halves round toward zero, then the vector is clipped to 18 bits
   function [17:0] round_clip;
     input signed [27:0] sum;
     reg signed [27:0] biased;
     begin
-      biased = sum + 28'sd63 + {27'd0, sum[27]};
+      biased = sum_select(sum, sum[27] ? 28'd64 : 28'd63, 1'b0);
       if (biased[27:24] == {4{biased[24]}})
         round_clip = biased[24:7];
       else
@@ -189,6 +221,8 @@ module ame_affine #(
   reg swap_six;
   reg swap_large_q;
   reg swap_to_v2;
+  reg derive_w32;
+  reg derive_h32;
 
   always @(posedge clk) begin
     step_w32     <= cur_w32;
@@ -199,6 +233,8 @@ module ame_affine #(
     swap_six     <= six;
     swap_large_q <= swap_large;
     swap_to_v2   <= swap_v2;
+    derive_w32   <= w32;
+    derive_h32   <= h32;
   end
 
   // Unit step of this lane's batch-0 component, for the job being scored
@@ -318,9 +354,13 @@ module ame_affine #(
 
   wire signed [18:0] step_amount = STEP_DOWN ? (step_large[8] ? -19'sd4 : -19'sd1)
                                              : (step_large[8] ? 19'sd4 : 19'sd1);
-  wire signed [18:0] step_base   = $signed(comp_of(base_comps, STEP_COMP));
-  wire signed [18:0] step_value  = step_base + step_amount;
-  wire               step_range  = step_value[18] == step_value[17];
+  wire        [17:0] step_base   = comp_of(base_comps, STEP_COMP);
+  wire        [27:0] step_sum    = sum_select({{10{step_base[17]}}, step_base}, {{9{step_amount[18]}}, step_amount}, 1'b0);
+  wire        [17:0] step_value  = step_sum[17:0];
+
+  // The stepped component leaves the range only next to a limit
+  wire step_range = STEP_DOWN ? !(step_base[17] & (step_large[8] ? (step_base[16:2] == 15'd0) : (step_base[16:0] == 17'd0)))
+                              : !(!step_base[17] & (step_large[8] ? (&step_base[16:2]) : (&step_base[16:0])));
 
   reg [107:0] step_comps;
 
@@ -363,53 +403,81 @@ module ame_affine #(
   // Start candidates: gradients in the first cycle, the two sums in the second
   wire signed [27:0] scale_x       = $signed(gen_comps_q[17:0]) <<< 7;
   wire signed [27:0] scale_y       = $signed(gen_comps_q[35:18]) <<< 7;
-  wire signed [27:0] derive_first_x  = scale_x + (gen_d_hor_x <<< 1) + (gen_d_hor_y <<< 1);
-  wire signed [27:0] derive_first_y  = scale_y + (gen_d_ver_x <<< 1) + (gen_d_ver_y <<< 1);
-  wire signed [27:0] derive_centre_x = scale_x + (w32 ? gen_d_hor_x <<< 4 : gen_d_hor_x <<< 3)
-                                               + (h32 ? gen_d_hor_y <<< 4 : gen_d_hor_y <<< 3);
-  wire signed [27:0] derive_centre_y = scale_y + (w32 ? gen_d_ver_x <<< 4 : gen_d_ver_x <<< 3)
-                                               + (h32 ? gen_d_ver_y <<< 4 : gen_d_ver_y <<< 3);
+  wire signed [27:0] wide_d_hor_x = gen_d_hor_x;
+  wire signed [27:0] wide_d_ver_x = gen_d_ver_x;
+  wire signed [27:0] wide_d_hor_y = gen_d_hor_y;
+  wire signed [27:0] wide_d_ver_y = gen_d_ver_y;
 
-  // New parameters of the generating slot
-  reg signed [21:0] next_d_hor_x;
-  reg signed [21:0] next_d_ver_x;
-  reg signed [21:0] next_d_hor_y;
-  reg signed [21:0] next_d_ver_y;
-  reg signed [27:0] next_first_x;
-  reg signed [27:0] next_first_y;
-  reg signed [27:0] next_centre_x;
-  reg signed [27:0] next_centre_y;
+  wire [27:0] derive_first_x  = sum3_select(scale_x, wide_d_hor_x <<< 1, wide_d_hor_y <<< 1);
+  wire [27:0] derive_first_y  = sum3_select(scale_y, wide_d_ver_x <<< 1, wide_d_ver_y <<< 1);
+  // The centre sums take the size from copies in this lane. The sums load two cycles
+  // after the job, so the copies have settled by then.
+  wire [27:0] derive_centre_x = sum3_select(scale_x, derive_w32 ? wide_d_hor_x <<< 4 : wide_d_hor_x <<< 3,
+                                                     derive_h32 ? wide_d_hor_y <<< 4 : wide_d_hor_y <<< 3);
+  wire [27:0] derive_centre_y = sum3_select(scale_y, derive_w32 ? wide_d_ver_x <<< 4 : wide_d_ver_x <<< 3,
+                                                     derive_h32 ? wide_d_ver_y <<< 4 : wide_d_ver_y <<< 3);
 
-  always @(*) begin
-    if (load_step) begin
-      next_d_hor_x  = $signed(base_d_hor_x)  + step_d_hor_x;
-      next_d_ver_x  = $signed(base_d_ver_x)  + step_d_ver_x;
-      next_d_hor_y  = $signed(base_d_hor_y)  + step_d_hor_y;
-      next_d_ver_y  = $signed(base_d_ver_y)  + step_d_ver_y;
-      next_first_x  = $signed(base_first_x)  + step_first_x;
-      next_first_y  = $signed(base_first_y)  + step_first_y;
-      next_centre_x = $signed(base_centre_x) + step_centre_x;
-      next_centre_y = $signed(base_centre_y) + step_centre_y;
-    end else if (load_swap) begin
-      next_d_hor_x  = gen_d_hor_x  + swap_d_hor_x;
-      next_d_ver_x  = gen_d_ver_x  + swap_d_ver_x;
-      next_d_hor_y  = gen_d_hor_y  + swap_d_hor_y;
-      next_d_ver_y  = gen_d_ver_y  + swap_d_ver_y;
-      next_first_x  = gen_first_x  + swap_first_x;
-      next_first_y  = gen_first_y  + swap_first_y;
-      next_centre_x = gen_centre_x + swap_centre_x;
-      next_centre_y = gen_centre_y + swap_centre_y;
-    end else begin
-      next_d_hor_x  = map_d_hor_x;
-      next_d_ver_x  = map_d_ver_x;
-      next_d_hor_y  = map_d_hor_y;
-      next_d_ver_y  = map_d_ver_y;
-      next_first_x  = derive_first_x;
-      next_first_y  = derive_first_y;
-      next_centre_x = derive_centre_x;
-      next_centre_y = derive_centre_y;
+  // New parameters of the generating slot. Every source has its own adders, picked with
+  // AND-OR so that synthesis does not share one adder behind an operand mux.
+  function [27:0] pick3;
+    input [27:0] step_value;
+    input [27:0] swap_value;
+    input [27:0] derive_value;
+    input        step;
+    input        swap;
+    begin
+      pick3 = ({28{step}} & step_value) | ({28{!step & swap}} & swap_value)
+            | ({28{!step & !swap}} & derive_value);
     end
-  end
+  endfunction
+
+  function [27:0] wide16;
+    input [15:0] value;
+    begin
+      wide16 = {{12{value[15]}}, value};
+    end
+  endfunction
+
+  function [27:0] wide14;
+    input [13:0] value;
+    begin
+      wide14 = {{14{value[13]}}, value};
+    end
+  endfunction
+
+  function [27:0] wide22;
+    input [21:0] value;
+    begin
+      wide22 = {{6{value[21]}}, value};
+    end
+  endfunction
+
+  wire [27:0] stepped_d_hor_x  = sum_select(wide22(base_d_hor_x), wide16(step_d_hor_x), 1'b0);
+  wire [27:0] stepped_d_ver_x  = sum_select(wide22(base_d_ver_x), wide16(step_d_ver_x), 1'b0);
+  wire [27:0] stepped_d_hor_y  = sum_select(wide22(base_d_hor_y), wide16(step_d_hor_y), 1'b0);
+  wire [27:0] stepped_d_ver_y  = sum_select(wide22(base_d_ver_y), wide16(step_d_ver_y), 1'b0);
+  wire [27:0] stepped_first_x  = sum_select(base_first_x,  wide16(step_first_x),  1'b0);
+  wire [27:0] stepped_first_y  = sum_select(base_first_y,  wide16(step_first_y),  1'b0);
+  wire [27:0] stepped_centre_x = sum_select(base_centre_x, wide16(step_centre_x), 1'b0);
+  wire [27:0] stepped_centre_y = sum_select(base_centre_y, wide16(step_centre_y), 1'b0);
+
+  wire [27:0] swapped_d_hor_x  = sum_select(wide22(gen_d_hor_x), wide14(swap_d_hor_x), 1'b0);
+  wire [27:0] swapped_d_ver_x  = sum_select(wide22(gen_d_ver_x), wide14(swap_d_ver_x), 1'b0);
+  wire [27:0] swapped_d_hor_y  = sum_select(wide22(gen_d_hor_y), wide14(swap_d_hor_y), 1'b0);
+  wire [27:0] swapped_d_ver_y  = sum_select(wide22(gen_d_ver_y), wide14(swap_d_ver_y), 1'b0);
+  wire [27:0] swapped_first_x  = sum_select(gen_first_x,  wide14(swap_first_x),  1'b0);
+  wire [27:0] swapped_first_y  = sum_select(gen_first_y,  wide14(swap_first_y),  1'b0);
+  wire [27:0] swapped_centre_x = sum_select(gen_centre_x, wide14(swap_centre_x), 1'b0);
+  wire [27:0] swapped_centre_y = sum_select(gen_centre_y, wide14(swap_centre_y), 1'b0);
+
+  wire [21:0] next_d_hor_x  = pick3(stepped_d_hor_x, swapped_d_hor_x, wide22(map_d_hor_x), load_step, load_swap);
+  wire [21:0] next_d_ver_x  = pick3(stepped_d_ver_x, swapped_d_ver_x, wide22(map_d_ver_x), load_step, load_swap);
+  wire [21:0] next_d_hor_y  = pick3(stepped_d_hor_y, swapped_d_hor_y, wide22(map_d_hor_y), load_step, load_swap);
+  wire [21:0] next_d_ver_y  = pick3(stepped_d_ver_y, swapped_d_ver_y, wide22(map_d_ver_y), load_step, load_swap);
+  wire [27:0] next_first_x  = pick3(stepped_first_x, swapped_first_x, derive_first_x, load_step, load_swap);
+  wire [27:0] next_first_y  = pick3(stepped_first_y, swapped_first_y, derive_first_y, load_step, load_swap);
+  wire [27:0] next_centre_x = pick3(stepped_centre_x, swapped_centre_x, derive_centre_x, load_step, load_swap);
+  wire [27:0] next_centre_y = pick3(stepped_centre_y, swapped_centre_y, derive_centre_y, load_step, load_swap);
 
   wire gradients_load = load_step | load_swap | derive_gradients;
   wire sums_load      = load_step | load_swap | derive_sums;
@@ -417,15 +485,24 @@ module ame_affine #(
   // Bandwidth fallback of the generating slot
   wire fallback = fails(gen_d_hor_x, 2048, gen_d_ver_x, 0) | fails(gen_d_hor_y, 0, gen_d_ver_y, 2048);
 
-  // Vector of the next descriptor. Both cases are formed in full and selected last, which
-  // keeps the rounding off the bandwidth test's path.
-  wire [17:0] walk_mv_x   = round_clip(walk_first_x ? gen_first_x : walk_sum_x);
-  wire [17:0] walk_mv_y   = round_clip(walk_first_y ? gen_first_y : walk_sum_y);
+  // Vector of the next descriptor. Every case is rounded and added to the position in
+  // full, and the first-descriptor and fallback flags pick the result last.
+  wire [17:0] first_mv_x  = round_clip(gen_first_x);
+  wire [17:0] first_mv_y  = round_clip(gen_first_y);
+  wire [17:0] next_mv_x   = round_clip(walk_sum_x);
+  wire [17:0] next_mv_y   = round_clip(walk_sum_y);
   wire [17:0] centre_mv_x = round_clip(gen_centre_x);
   wire [17:0] centre_mv_y = round_clip(gen_centre_y);
 
-  wire [6:0] walk_fp_x   = walk_x + walk_mv_x[10:4];
-  wire [6:0] walk_fp_y   = walk_y + walk_mv_y[10:4];
+  wire [17:0] walk_mv_x = ({18{walk_first_x}} & first_mv_x) | ({18{!walk_first_x}} & next_mv_x);
+  wire [17:0] walk_mv_y = ({18{walk_first_y}} & first_mv_y) | ({18{!walk_first_y}} & next_mv_y);
+
+  wire [6:0] first_fp_x  = walk_x + first_mv_x[10:4];
+  wire [6:0] first_fp_y  = walk_y + first_mv_y[10:4];
+  wire [6:0] next_fp_x   = walk_x + next_mv_x[10:4];
+  wire [6:0] next_fp_y   = walk_y + next_mv_y[10:4];
+  wire [6:0] walk_fp_x   = ({7{walk_first_x}} & first_fp_x) | ({7{!walk_first_x}} & next_fp_x);
+  wire [6:0] walk_fp_y   = ({7{walk_first_y}} & first_fp_y) | ({7{!walk_first_y}} & next_fp_y);
   wire [6:0] centre_fp_x = walk_x + centre_mv_x[10:4];
   wire [6:0] centre_fp_y = walk_y + centre_mv_y[10:4];
 
@@ -470,8 +547,12 @@ module ame_affine #(
 
   // Walk of the non-fallback sums. The first descriptor takes the slot's own sum, so the
   // walk registers stay off the round decision path and load when it is issued.
-  wire signed [27:0] row_next_x = row_sum_x + (gen_d_hor_y <<< 2);
-  wire signed [27:0] row_next_y = row_sum_y + (gen_d_ver_y <<< 2);
+  wire [27:0] row_next_x  = sum_select(row_sum_x, wide22(gen_d_hor_y) << 2, 1'b0);
+  wire [27:0] row_next_y  = sum_select(row_sum_y, wide22(gen_d_ver_y) << 2, 1'b0);
+  wire [27:0] col_next_x  = sum_select(walk_sum_x, wide22(gen_d_hor_x) << 2, 1'b0);
+  wire [27:0] col_next_y  = sum_select(walk_sum_y, wide22(gen_d_ver_x) << 2, 1'b0);
+  wire [27:0] walk_start_x = sum_select(gen_first_x, wide22(gen_d_hor_x) << 2, 1'b0);
+  wire [27:0] walk_start_y = sum_select(gen_first_y, wide22(gen_d_ver_x) << 2, 1'b0);
 
   // Two more copies of the first-descriptor flag select the vector sums
   always @(posedge clk) begin
@@ -492,19 +573,15 @@ module ame_affine #(
 
   always @(posedge clk) begin
     if (walk_load & !load_step) begin
+      walk_sum_x <= pick3(walk_start_x, row_next_x, col_next_x, walk_first, walk_row_end);
+      walk_sum_y <= pick3(walk_start_y, row_next_y, col_next_y, walk_first, walk_row_end);
+
       if (walk_first) begin
-        walk_sum_x <= gen_first_x + (gen_d_hor_x <<< 2);
-        walk_sum_y <= gen_first_y + (gen_d_ver_x <<< 2);
         row_sum_x  <= gen_first_x;
         row_sum_y  <= gen_first_y;
       end else if (walk_row_end) begin
-        walk_sum_x <= row_next_x;
-        walk_sum_y <= row_next_y;
         row_sum_x  <= row_next_x;
         row_sum_y  <= row_next_y;
-      end else begin
-        walk_sum_x <= walk_sum_x + (gen_d_hor_x <<< 2);
-        walk_sum_y <= walk_sum_y + (gen_d_ver_x <<< 2);
       end
     end
   end
@@ -512,10 +589,10 @@ module ame_affine #(
   // Descriptor
   always @(posedge clk) begin
     if (walk_load) begin
-      fp_x  <= fallback ? centre_fp_x : walk_fp_x;
-      fp_y  <= fallback ? centre_fp_y : walk_fp_y;
-      fp_fx <= fallback ? centre_mv_x[3:0] : walk_mv_x[3:0];
-      fp_fy <= fallback ? centre_mv_y[3:0] : walk_mv_y[3:0];
+      fp_x  <= ({7{fallback}} & centre_fp_x) | ({7{!fallback}} & walk_fp_x);
+      fp_y  <= ({7{fallback}} & centre_fp_y) | ({7{!fallback}} & walk_fp_y);
+      fp_fx <= ({4{fallback}} & centre_mv_x[3:0]) | ({4{!fallback}} & walk_mv_x[3:0]);
+      fp_fy <= ({4{fallback}} & centre_mv_y[3:0]) | ({4{!fallback}} & walk_mv_y[3:0]);
     end
   end
 
@@ -552,11 +629,12 @@ module ame_affine #(
     end
   end
 
-  wire signed [13:0] check_mv_x = check_fallback ? check_centre_x : check_walk_x;
-  wire signed [13:0] check_mv_y = check_fallback ? check_centre_y : check_walk_y;
-
-  wire outside = (check_mv_x < check_lo_x) | (check_mv_x > check_hi_x)
-               | (check_mv_y < check_lo_y) | (check_mv_y > check_hi_y);
+  // Both offsets are checked and the result picked last, off the fallback flop's fan-out
+  wire outside_walk   = ($signed(check_walk_x) < check_lo_x) | ($signed(check_walk_x) > check_hi_x)
+                      | ($signed(check_walk_y) < check_lo_y) | ($signed(check_walk_y) > check_hi_y);
+  wire outside_centre = ($signed(check_centre_x) < check_lo_x) | ($signed(check_centre_x) > check_hi_x)
+                      | ($signed(check_centre_y) < check_lo_y) | ($signed(check_centre_y) > check_hi_y);
+  wire outside        = (check_fallback & outside_centre) | (!check_fallback & outside_walk);
 
   wire reject_now = gen_reject | (check_valid & outside);
 
