@@ -1,0 +1,143 @@
+# Tenterden-AME build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP := ame
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/ame_func.sdc
+SIGNOFF_CONFIG := signoff/ame.toml
+THREADS ?= 4
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when they
+# change, so a stage reruns after a real edit and not after a touch or a checkout.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci signoff clean FORCE
+
+all: synth
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+
+$(SYNTH_DIR)/inputs.sha: design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@test -s $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/vt_mix.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout
+FLOW_WORK := build/flow
+FLOW_NETLIST := $(SYNTH_NETLIST)
+FLOW_SDC := $(FUNC_SDC)
+FLOW_CORES := $(THREADS)
+include flow/flow.mk
+
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+# Placed netlist for the equivalence check
+PLACE_DIR := build/place
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+$(PLACE_DIR)/inputs.sha: place
+	$(call stamp,$(PLACED_ODB))
+
+$(PLACED_NETLIST): $(PLACE_DIR)/inputs.sha
+	printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_ODB) $(PLACED_NETLIST) > $(PLACE_DIR)/export.tcl
+	$(OPENROAD_EXE) -no_init -exit $(PLACE_DIR)/export.tcl 2>&1 | tee $(PLACE_DIR)/export.log
+	@test -s $(PLACED_NETLIST)
+
+# Equivalence of the placed netlist and the RTL
+EQUIV_DIR := build/equiv
+
+$(EQUIV_DIR)/inputs.sha: $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_CMD) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	EQUIV_THREADS=$(THREADS) $(EQUIV_CMD) $(PLACED_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/run.log
+	touch $@
+
+equiv: $(EQUIV_DIR)/pass
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN_CMD)
+
+# Testbench on the RTL, with the lock, design.json and the mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Own checks beside sign-off
+include tools/sim.mk
+
+SIM_MODELS := sim/fakeram7_64x256.v sim/fakeram7_128x64.v
+
+# Cell models for gate-level simulation, made from the kit's RVT models
+CELL_MODELS := build/cell_models
+
+$(CELL_MODELS)/done: scripts/cell_models.sh
+	rm -rf $(CELL_MODELS)
+	scripts/cell_models.sh $(CELL_MODELS)
+	touch $@
+
+# Scan shift through every chain of the stitched netlist
+SCAN_DIR := build/scan
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+
+scan-flush: $(SCAN_NETLIST) $(CELL_MODELS)/done
+	mkdir -p $(SCAN_DIR)
+	tclsh scripts/scan_flush.tcl $(SCAN_NETLIST) $(SCAN_DIR)/chains.f | tee $(SCAN_DIR)/chains.log
+	$(SIM_CMD) scan_flush_tb $(SCAN_DIR)/chains.f $(CELL_MODELS) scripts/scan_flush_tb.v \
+	  $(SCAN_NETLIST) $(SIM_MODELS) 2>&1 | tee $(SCAN_DIR)/flush.log
+
+# No control output unknown after reset, in the RTL and the synthesized netlist.
+# scan_out is test data and is left out on stitched netlists, whose chains end on
+# data flops without a reset.
+XPROP_DIR := build/xprop
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+
+xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
+	mkdir -p $(XPROP_DIR)
+	$(SIM_CMD) xprop_tb - $(CELL_MODELS) scripts/xprop_tb.v $(RTL_FILES) $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/rtl.log
+	$(SIM_CMD) xprop_tb - $(CELL_MODELS) scripts/xprop_tb.v $(XPROP_NETLIST) $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/netlist.log
+
+# Threshold-voltage mix of the placed design
+VT_DEF ?= $(PLACED_DEF)
+
+vt-mix: place
+	tclsh scripts/vt_mix.tcl $(VT_DEF)
+
+# Layout picture for the README, drawn large and scaled down
+readme-image: layout-image
+	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_placed.png doc/images/ame_placed.png
+
+# Every CI step in turn, counted
+ci:
+	scripts/run_steps.sh bench place equiv early check-floorplan scan-flush xprop vt-mix
+
+# Whole layout and sign-off
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models
+
+FORCE:
