@@ -1,0 +1,11 @@
+# Tool commands for the Makefile and the layout flow
+
+# Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES...
+SYNTH_CMD = gatesyn tools/synth.tcl
+
+# Layout: the stock flow and our own layout scripts run on this binary
+OPENROAD_EXE := $(shell command -v laypnr)
+export OPENROAD_EXE
+
+# Equivalence: tools/equiv.sh NETLIST WORK_DIR STAGES_DIR RTL_FILES...
+EQUIV_CMD = tools/equiv.sh
