@@ -145,8 +145,9 @@ Each cycle a lane names two of its outstanding tiles, a first and a second
 choice, taken in turn from the tiles it still needs. The allocator gives each
 bank to the first lane that asks for it in a priority order that rotates every
 cycle, and it serves each bank and each lane at most once. Second choices may
-only use banks that no first choice asked for, so both passes are evaluated
-side by side. A lane that asks for a word that another
+only use banks that no first choice asked for. They do not wait for the first
+pass and are ranked in the reverse order, so a lane that is served its first
+choice can also win a second, which is then read for nothing. A lane that asks for a word that another
 lane has already been granted in that cycle shares the read, which is broadcast
 to both. A grant-everything allocator over all outstanding tiles was tried
 first and left its path to the SRAM address pins about 150 ps over the period

@@ -70,7 +70,7 @@ module ame_alloc #(
   reg [LANES-1:0] refused_conflict;
   reg [LANES-1:0] refused_fill;
   reg [7:0]       first_banks;
-  integer lane, other, bank;
+  integer lane, other;
 
   always @* begin
     // First choices
@@ -89,34 +89,22 @@ module ame_alloc #(
           winner[lane] = 1'b0;
     end
 
-    // Second choices, on banks that no first choice wants, for lanes that lost their first
-    // bank. A lane that lost it to a read of the same tile still gets that tile, so a
-    // second choice that it wins as well is read for nothing.
+    // Second choices, on banks that no first choice wants. They do not wait for the first
+    // pass, which keeps the bank addresses short. A lane that is served its first choice
+    // takes that tile, so a second choice that it wins as well is read for nothing. The
+    // second pass runs in the reverse order, where the lanes that most likely won their
+    // first choice come last.
     for (lane = 0; lane < LANES; lane = lane + 1)
-      asking_second[lane] = !drain && !winner[lane] &&
-                            (second[lane*8 +: 8] & ~forced_bank & ~first_banks) != 8'd0;
+      asking_second[lane] = !drain && (second[lane*8 +: 8] & ~forced_bank & ~first_banks) != 8'd0;
 
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       winner_second[lane] = asking_second[lane];
       for (other = 0; other < LANES; other = other + 1)
         if (other != lane && asking_second[other] && second[other*8 +: 8] == second[lane*8 +: 8] &&
-            ahead[other*LANES + lane])
+            ahead[lane*LANES + other])
           winner_second[lane] = 1'b0;
     end
 
-    read_bank = 8'd0;
-    read_addr = 48'd0;
-    for (lane = 0; lane < LANES; lane = lane + 1)
-      for (bank = 0; bank < 8; bank = bank + 1) begin
-        if (winner[lane] && request[lane*8 + bank]) begin
-          read_bank[bank] = 1'b1;
-          read_addr[bank*6 +: 6] = read_addr[bank*6 +: 6] | request_addr[lane*6 +: 6];
-        end
-        if (winner_second[lane] && second[lane*8 + bank]) begin
-          read_bank[bank] = 1'b1;
-          read_addr[bank*6 +: 6] = read_addr[bank*6 +: 6] | second_addr[lane*6 +: 6];
-        end
-      end
 
     // A lane takes a read of its first choice, its own or another lane's, before its second
     for (lane = 0; lane < LANES; lane = lane + 1) begin
@@ -132,6 +120,45 @@ module ame_alloc #(
                            winner_second[lane] ? second[lane*8 +: 8] : 8'd0;
       refused_conflict[lane] = asking[lane] & ~served[lane] & ~winner_second[lane];
       refused_fill[lane] = !drain && (request[lane*8 +: 8] & forced_bank) != 8'd0 && !winner_second[lane];
+    end
+  end
+
+  // Bank addresses, arbitrated again bank by bank. Requests are one-hot, so the lane that
+  // wins a bank is the first in order among those that ask for it, and no compare of whole
+  // requests is needed on the way to the bank pins. The addresses leave out drain, which
+  // arrives late from the reset sequencer. A drained bank is either idle or written by the
+  // fill, and the window then takes the fill address in place of this one.
+  reg [LANES-1:0] bank_first;
+  reg [LANES-1:0] bank_second;
+  reg [LANES-1:0] bank_first_winner;
+  reg [LANES-1:0] bank_second_winner;
+  integer         reader, rival, read_bank_index;
+
+  always @* begin
+    read_bank = 8'd0;
+    read_addr = 48'd0;
+    for (read_bank_index = 0; read_bank_index < 8; read_bank_index = read_bank_index + 1) begin
+      for (reader = 0; reader < LANES; reader = reader + 1)
+        bank_first[reader] = !forced_bank[read_bank_index] && request[reader*8 + read_bank_index];
+      for (reader = 0; reader < LANES; reader = reader + 1)
+        bank_second[reader] = !forced_bank[read_bank_index] && bank_first == {LANES{1'b0}} &&
+                              second[reader*8 + read_bank_index];
+      for (reader = 0; reader < LANES; reader = reader + 1) begin
+        bank_first_winner[reader] = bank_first[reader];
+        bank_second_winner[reader] = bank_second[reader];
+        for (rival = 0; rival < LANES; rival = rival + 1)
+          if (rival != reader) begin
+            if (bank_first[rival] && ahead[rival*LANES + reader])
+              bank_first_winner[reader] = 1'b0;
+            if (bank_second[rival] && ahead[reader*LANES + rival])
+              bank_second_winner[reader] = 1'b0;
+          end
+        if (bank_first_winner[reader])
+          read_addr[read_bank_index*6 +: 6] = read_addr[read_bank_index*6 +: 6] | request_addr[reader*6 +: 6];
+        if (bank_second_winner[reader])
+          read_addr[read_bank_index*6 +: 6] = read_addr[read_bank_index*6 +: 6] | second_addr[reader*6 +: 6];
+      end
+      read_bank[read_bank_index] = !drain && (bank_first | bank_second) != {LANES{1'b0}};
     end
   end
 

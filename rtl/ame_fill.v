@@ -57,11 +57,18 @@ module ame_fill (
     end
   end
 
+  // The buffer state is worked out for both values of fill_valid, which comes late from
+  // the pin, so that it only picks one of the two results.
+  wire [1:0] valid_kept = entry_valid & ~({head, ~head} & {2{pop}});
+  wire [1:0] valid_taken = valid_kept | ({tail, ~tail} & {2{fill_ready}});
+  wire       full_idle = valid_kept[0] & valid_kept[1];
+  wire       full_taken = valid_taken[0] & valid_taken[1];
+
   always @(posedge clk) begin
     if (rst | port_rst)
       fill_ready <= 1'b0;
     else
-      fill_ready <= ~(valid_next[0] & valid_next[1]);
+      fill_ready <= ~(fill_valid ? full_taken : full_idle);
   end
 
   always @(posedge clk) begin

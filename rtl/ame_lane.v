@@ -79,6 +79,8 @@ module ame_lane (
   reg [1:0]   request_quadrant;
   reg         second_slot;
   reg [1:0]   second_quadrant;
+  reg [7:0]   request_mask;
+  reg [7:0]   second_mask;
 
   // Tiles in flight: granted (read) and in the tile register (write)
   reg         read_valid;
@@ -180,12 +182,8 @@ module ame_lane (
   // Slot state after this cycle's grant and load. The grant arrives late in the cycle,
   // so the pending masks for the three outcomes (no read, first choice, second choice)
   // are formed from flops and the grant only selects one of them.
-  wire [3:0]  first_bit = 4'd1 << request_quadrant;
-  wire [3:0]  second_bit = 4'd1 << second_quadrant;
   wire [7:0]  pending_now = {slot_pending[1], slot_pending[0]};
-  wire [7:0]  first_taken = request_slot ? {first_bit, 4'd0} : {4'd0, first_bit};
-  wire [7:0]  second_taken = second_slot ? {second_bit, 4'd0} : {4'd0, second_bit};
-  wire [23:0] kept_choices = {pending_now & ~second_taken, pending_now & ~first_taken, pending_now};
+  wire [23:0] kept_choices = {pending_now & ~second_mask, pending_now & ~request_mask, pending_now};
   wire        granted = grant_first | grant_second;
   wire [7:0]  kept_pending = grant_second ? kept_choices[23:16] :
                              grant_first  ? kept_choices[15:8]  : pending_now;
@@ -231,19 +229,17 @@ module ame_lane (
   function [7:0] pick_two;
     input [3:0] pending;
     input [1:0] from;
-    integer     step;
-    reg   [1:0] quadrant;
-    reg   [1:0] found;
+    reg   [3:0] rotated;
+    reg   [3:0] leading;
+    reg   [3:0] following;
     begin
-      pick_two = 8'd0;
-      found = 2'd0;
-      for (step = 0; step < 4; step = step + 1) begin
-        quadrant = from + step;
-        if (pending[quadrant] && found != 2'd2) begin
-          pick_two[found[0]*4 + quadrant] = 1'b1;
-          found = found + 2'd1;
-        end
-      end
+      rotated = {pending, pending} >> from;
+      leading = {rotated[3] & ~|rotated[2:0], rotated[2] & ~|rotated[1:0], rotated[1] & ~rotated[0], rotated[0]};
+      following = {rotated[3] & (rotated[0] ^ rotated[1] ^ rotated[2]) & ~&rotated[2:0],
+                   rotated[2] & (rotated[0] ^ rotated[1]), rotated[1] & rotated[0], 1'b0};
+      leading = {leading, leading} >> (4 - from);
+      following = {following, following} >> (4 - from);
+      pick_two = {following, leading};
     end
   endfunction
 
@@ -274,7 +270,7 @@ module ame_lane (
   reg  [1:0] from0;
   reg  [1:0] from1;
 
-  localparam CHOICE = 38;
+  localparam CHOICE = 54;
   wire [3*CHOICE-1:0] choices;
 
   genvar outcome;
@@ -340,7 +336,14 @@ module ame_lane (
       wire       first_valid = first_held | first_new;
       wire [1:0] resume = first_quadrant + 2'd1;
 
-      assign choices[outcome*CHOICE +: CHOICE] = {
+      // The same two tiles as one-hots, so that next cycle's masks need no decode
+      wire [7:0] target_first = target ? 8'h10 : 8'h01;
+      wire [7:0] target_second = {4'd0, 4'd1 << new_second_quadrant} << (target ? 4 : 0);
+      wire [7:0] first_mask = first_held ? first_select : target_first;
+      wire [7:0] second_mask_choice = (second_held | second_other) ? second_select :
+                                      held_wants ? target_first : target_second;
+
+      assign choices[outcome*CHOICE +: CHOICE] = {first_mask, second_mask_choice,
         (first_valid && first_slot) ? resume : 2'd0, (first_valid && !first_slot) ? resume : 2'd0,
         first_word, first_slot, first_quadrant, second_word, second_slot_choice, second_quadrant_choice};
     end
@@ -360,6 +363,8 @@ module ame_lane (
       second <= 8'd0;
       second_slot <= 1'b0;
       second_quadrant <= 2'd0;
+      request_mask <= 8'd0;
+      second_mask <= 8'd0;
       from0 <= 2'd0;
       from1 <= 2'd0;
       for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
@@ -375,6 +380,8 @@ module ame_lane (
       second <= choice[16:9];
       second_slot <= choice[2];
       second_quadrant <= choice[1:0];
+      request_mask <= choice[53:46];
+      second_mask <= choice[45:38];
       from0 <= choice[35:34];
       from1 <= choice[37:36];
       for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
@@ -528,6 +535,20 @@ module ame_lane (
   assign cu_sb = compute_sb;
   assign cu_buf = compute_buf;
 
+  // Both filters use a + sum of 2^i (f[i] ? b : a) over i = 0..3, which equals
+  // (16 - f)a + fb. The four rows are plain selects of the two inputs, so each filter is
+  // one adder tree of five words with no product and no subtraction in front of it.
+  function [15:0] weigh;
+    input [15:0] base;
+    input [11:0] right;
+    input [11:0] left;
+    input [3:0]  fraction;
+    begin
+      weigh = base + {4'd0, fraction[0] ? right : left} + {3'd0, fraction[1] ? right : left, 1'b0} +
+              {2'd0, fraction[2] ? right : left, 2'd0} + {1'd0, fraction[3] ? right : left, 3'd0};
+    end
+  endfunction
+
   // Horizontal filter on footprint rows r and r+1
   reg [47:0] upper_h;
   reg [47:0] lower_h;
@@ -539,11 +560,9 @@ module ame_lane (
     input [7:0] left;
     input [7:0] right;
     input [3:0] fraction;
-    reg signed [8:0]  step;
-    reg signed [13:0] total;
+    reg   [15:0] total;
     begin
-      step = $signed({1'b0, right}) - $signed({1'b0, left});
-      total = $signed({2'b00, left, 4'b0000}) + $signed({1'b0, fraction}) * step;
+      total = weigh({8'd0, left}, {4'd0, right}, {4'd0, left}, fraction);
       filter = total[11:0];
     end
   endfunction
@@ -560,11 +579,12 @@ module ame_lane (
     end
   end
 
+  // The filter and transform registers load on every clock of the datapath, without an
+  // enable. Each is read only in the cycle after a valid one, so the free loads do no
+  // harm, and the enable mux stays off the long arithmetic paths.
   always @(posedge data_clk) begin
-    if (compute_active) begin
-      upper_h <= upper_h_next;
-      lower_h <= lower_h_next;
-    end
+    upper_h <= upper_h_next;
+    lower_h <= lower_h_next;
   end
 
   always @(posedge clk) begin
@@ -586,11 +606,9 @@ module ame_lane (
     input [11:0] top;
     input [11:0] bottom;
     input [3:0]  fraction;
-    reg signed [12:0] step;
-    reg signed [17:0] total;
+    reg   [15:0] total;
     begin
-      step = $signed({1'b0, bottom}) - $signed({1'b0, top});
-      total = $signed({2'b00, top, 4'b0000}) + $signed({1'b0, fraction}) * step + 18'sd128;
+      total = weigh({4'd0, top} + 16'd128, bottom, top, fraction);
       blend = total[15:8];
     end
   endfunction
@@ -605,10 +623,8 @@ module ame_lane (
       prediction_next[column*8 +: 8] = blend(upper_h[column*12 +: 12], lower_h[column*12 +: 12], s2_fy[column*4 +: 4]);
   end
 
-  always @(posedge data_clk) begin
-    if (s2_valid)
-      prediction <= prediction_next;
-  end
+  always @(posedge data_clk)
+    prediction <= prediction_next;
 
   always @(posedge clk) begin
     if (rst)
@@ -620,33 +636,38 @@ module ame_lane (
     s3_last <= s2_last;
   end
 
-  // Difference and row transform
-  reg signed [8:0]  diff [0:3];
-  reg signed [9:0]  pair_sum_low, pair_diff_low, pair_sum_high, pair_diff_high;
+  // Difference and row transform. Each coefficient is written as one signed sum of the
+  // four original and four predicted samples, so that it is built as a single adder tree.
   reg        [43:0] row_coeff_next;
   reg        [43:0] row_coeff;
   reg [1:0]  s4_row;
   reg        s4_first;
   reg [3:0]  s4_negate;
   reg        s4_idle, s4_last;
+  reg [10:0] original [0:3];
+  reg [10:0] predicted [0:3];
 
   always @* begin
-    for (column = 0; column < 4; column = column + 1)
-      diff[column] = $signed({1'b0, orig_row[column*8 +: 8]}) - $signed({1'b0, prediction[column*8 +: 8]});
-    pair_sum_low   = diff[0] + diff[1];
-    pair_diff_low  = diff[0] - diff[1];
-    pair_sum_high  = diff[2] + diff[3];
-    pair_diff_high = diff[2] - diff[3];
-    row_coeff_next[0*11 +: 11] = pair_sum_low + pair_sum_high;
-    row_coeff_next[1*11 +: 11] = pair_diff_low + pair_diff_high;
-    row_coeff_next[2*11 +: 11] = pair_sum_low - pair_sum_high;
-    row_coeff_next[3*11 +: 11] = pair_diff_low - pair_diff_high;
+    original[0] = {3'd0, orig_row[7:0]};
+    original[1] = {3'd0, orig_row[15:8]};
+    original[2] = {3'd0, orig_row[23:16]};
+    original[3] = {3'd0, orig_row[31:24]};
+    predicted[0] = {3'd0, prediction[7:0]};
+    predicted[1] = {3'd0, prediction[15:8]};
+    predicted[2] = {3'd0, prediction[23:16]};
+    predicted[3] = {3'd0, prediction[31:24]};
+    row_coeff_next[0*11 +: 11] = original[0] + original[1] + original[2] + original[3]
+                                 - predicted[0] - predicted[1] - predicted[2] - predicted[3];
+    row_coeff_next[1*11 +: 11] = original[0] - original[1] + original[2] - original[3]
+                                 - predicted[0] + predicted[1] - predicted[2] + predicted[3];
+    row_coeff_next[2*11 +: 11] = original[0] + original[1] - original[2] - original[3]
+                                 - predicted[0] - predicted[1] + predicted[2] + predicted[3];
+    row_coeff_next[3*11 +: 11] = original[0] - original[1] - original[2] + original[3]
+                                 - predicted[0] + predicted[1] + predicted[2] - predicted[3];
   end
 
-  always @(posedge data_clk) begin
-    if (s3_valid)
-      row_coeff <= row_coeff_next;
-  end
+  always @(posedge data_clk)
+    row_coeff <= row_coeff_next;
 
   // Coefficient k of a column takes row r with the sign of H4[k][r]
   always @(posedge clk) begin
@@ -711,10 +732,8 @@ module ame_lane (
     end
   end
 
-  always @(posedge data_clk) begin
-    if (sum_valid)
-      part <= part_next;
-  end
+  always @(posedge data_clk)
+    part <= part_next;
 
   always @(posedge clk) begin
     if (rst)

@@ -15,15 +15,15 @@ module ame_window (
   output wire [8*256-1:0]  bank_data
 );
 
-  // A bank is read by the lanes or written by the fill, never both. The read address is
-  // zero on a bank that no lane reads, and the fill address is selected only there.
+  // A bank is read by the lanes or written by the fill, never both. The fill address is
+  // selected on every bank that no lane reads.
   wire [7:0] bank_enable = read_bank | write_bank;
 
   ame_sram_bank u_bank0 (
     .clk   (clk),
     .ce    (bank_enable[0]),
     .we    (write_bank[0]),
-    .addr  (read_addr[0 +: 6] | (fill_select[0] ? write_addr : 6'd0)),
+    .addr  (fill_select[0] ? write_addr : read_addr[0 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[0 +: 256])
   );
@@ -32,7 +32,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[1]),
     .we    (write_bank[1]),
-    .addr  (read_addr[6 +: 6] | (fill_select[1] ? write_addr : 6'd0)),
+    .addr  (fill_select[1] ? write_addr : read_addr[6 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[256 +: 256])
   );
@@ -41,7 +41,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[2]),
     .we    (write_bank[2]),
-    .addr  (read_addr[12 +: 6] | (fill_select[2] ? write_addr : 6'd0)),
+    .addr  (fill_select[2] ? write_addr : read_addr[12 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[512 +: 256])
   );
@@ -50,7 +50,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[3]),
     .we    (write_bank[3]),
-    .addr  (read_addr[18 +: 6] | (fill_select[3] ? write_addr : 6'd0)),
+    .addr  (fill_select[3] ? write_addr : read_addr[18 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[768 +: 256])
   );
@@ -59,7 +59,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[4]),
     .we    (write_bank[4]),
-    .addr  (read_addr[24 +: 6] | (fill_select[4] ? write_addr : 6'd0)),
+    .addr  (fill_select[4] ? write_addr : read_addr[24 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[1024 +: 256])
   );
@@ -68,7 +68,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[5]),
     .we    (write_bank[5]),
-    .addr  (read_addr[30 +: 6] | (fill_select[5] ? write_addr : 6'd0)),
+    .addr  (fill_select[5] ? write_addr : read_addr[30 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[1280 +: 256])
   );
@@ -77,7 +77,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[6]),
     .we    (write_bank[6]),
-    .addr  (read_addr[36 +: 6] | (fill_select[6] ? write_addr : 6'd0)),
+    .addr  (fill_select[6] ? write_addr : read_addr[36 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[1536 +: 256])
   );
@@ -86,7 +86,7 @@ module ame_window (
     .clk   (clk),
     .ce    (bank_enable[7]),
     .we    (write_bank[7]),
-    .addr  (read_addr[42 +: 6] | (fill_select[7] ? write_addr : 6'd0)),
+    .addr  (fill_select[7] ? write_addr : read_addr[42 +: 6]),
     .wdata (write_data),
     .rdata (bank_data[1792 +: 256])
   );
