@@ -535,19 +535,6 @@ module ame_lane (
   assign cu_sb = compute_sb;
   assign cu_buf = compute_buf;
 
-  // Both filters use a + sum of 2^i (f[i] ? b : a) over i = 0..3, which equals
-  // (16 - f)a + fb. The four rows are plain selects of the two inputs, so each filter is
-  // one adder tree of five words with no product and no subtraction in front of it.
-  function [15:0] weigh;
-    input [15:0] base;
-    input [11:0] right;
-    input [11:0] left;
-    input [3:0]  fraction;
-    begin
-      weigh = base + {4'd0, fraction[0] ? right : left} + {3'd0, fraction[1] ? right : left, 1'b0} +
-              {2'd0, fraction[2] ? right : left, 2'd0} + {1'd0, fraction[3] ? right : left, 3'd0};
-    end
-  endfunction
 
   // Horizontal filter on footprint rows r and r+1
   reg [47:0] upper_h;
@@ -556,14 +543,16 @@ module ame_lane (
   reg        s2_idle, s2_last;
   reg [15:0] s2_fy;
 
+  // Both filters use a + sum of 2^i (f[i] ? b : a) over i = 0..3, which equals
+  // (16 - f)a + fb. The four rows are plain selects of the two inputs, so each filter is
+  // one adder tree of five words with no product and no subtraction in front of it.
   function [11:0] filter;
     input [7:0] left;
     input [7:0] right;
     input [3:0] fraction;
-    reg   [15:0] total;
     begin
-      total = weigh({8'd0, left}, {4'd0, right}, {4'd0, left}, fraction);
-      filter = total[11:0];
+      filter = {4'd0, left} + {4'd0, fraction[0] ? right : left} + {3'd0, fraction[1] ? right : left, 1'b0} +
+               {2'd0, fraction[2] ? right : left, 2'd0} + {1'd0, fraction[3] ? right : left, 3'd0};
     end
   endfunction
 
@@ -608,7 +597,8 @@ module ame_lane (
     input [3:0]  fraction;
     reg   [15:0] total;
     begin
-      total = weigh({4'd0, top} + 16'd128, bottom, top, fraction);
+      total = {4'd0, top} + {4'd0, fraction[0] ? bottom : top} + {3'd0, fraction[1] ? bottom : top, 1'b0} +
+              {2'd0, fraction[2] ? bottom : top, 2'd0} + {1'd0, fraction[3] ? bottom : top, 3'd0} + 16'd128;
       blend = total[15:8];
     end
   endfunction
