@@ -40,6 +40,27 @@ export SCAN_CHAINS_CORE      = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_channels.tcl
 
+# Clock tree
+# Both corners are read from here on, as lists for the flow's CORNERS, which
+# the make targets of the later stages set.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                                -no_inverters -max_skew 30
+export CTS_ROOT_BUFFER        = BUFx24_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_ADVANCE     = 60
+export SRAM_CLOCK_TOLERANCE   = 8
+
+# Repair, margins in ps
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/modes.tcl

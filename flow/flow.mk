@@ -1,12 +1,13 @@
 # Layout flow targets, included by the top Makefile
 
-FLOW_CONFIG  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
-FLOW_SCRIPTS := $(dir $(FLOW_CONFIG))
-FLOW_WORK    ?= build/flow
-FLOW_RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/ame/base
-FLOW_NETLIST ?= build/synth/ame.v
-FLOW_SDC     ?= constraints/ame_func.sdc
-FLOW_CORES   ?= 4
+FLOW_CONFIG    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
+FLOW_SCRIPTS   := $(dir $(FLOW_CONFIG))
+FLOW_WORK      ?= build/flow
+FLOW_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ame/base
+FLOW_NETLIST   ?= build/synth/ame.v
+FLOW_SDC       ?= constraints/ame_func.sdc
+FLOW_SHIFT_SDC ?= constraints/ame_shift.sdc
+FLOW_CORES     ?= 4
 
 # The platform sets its own list of cells to avoid, which only the command
 # line overrides. The flops without a scan twin and the RVT cells join it here.
@@ -23,7 +24,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: floorplan place cts route finish layout-image flow-always
+.PHONY: floorplan place cts grt route finish layout-image flow-always
 
 # Inputs, copied only when their content changes. Under -o the flow no longer
 # sees a new netlist, so its first database goes to start it again.
@@ -38,8 +39,9 @@ $(FLOW_RESULTS):
 
 # The flow does not follow its own settings and hooks, so a change to any of
 # them starts it again from the first database
-FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl, \
-               $(wildcard $(FLOW_SCRIPTS)*.tcl))
+FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl modes.tcl)
+FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
+               %/timing_report.tcl $(FLOW_LATE_HOOKS), $(wildcard $(FLOW_SCRIPTS)*.tcl))
 
 $(FLOW_RESULTS)/settings.stamp: $(FLOW_CONFIG) $(FLOW_HOOKS) | $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
@@ -81,14 +83,26 @@ $(FLOW_RESULTS)/3_route_check.ok: $(PLACED_ODB) $(FLOW_SCRIPTS)route_check.tcl
 
 place: floorplan $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_route_check.ok
 
-cts: place
-	$(FLOW_MAKE) cts
+# Stages after placement time both corners. A change to their own hooks starts
+# the flow again from the clock tree.
+FLOW_LATE = $(FLOW_MAKE) CORNERS="slow fast" FLOW_FUNC_SDC=$(abspath $(FLOW_SDC)) \
+  FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC))
+
+$(FLOW_RESULTS)/late_settings.stamp: $(FLOW_LATE_HOOKS) | $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+cts: place $(FLOW_RESULTS)/late_settings.stamp
+	$(FLOW_LATE) cts
+
+grt: cts
+	$(FLOW_LATE) grt
 
 route: cts
-	$(FLOW_MAKE) route
+	$(FLOW_LATE) route
 
 finish: route
-	$(FLOW_MAKE) finish
+	$(FLOW_LATE) finish
 
 # Floorplan targets, on the floorplan and placed DEFs and the flow's settings
 CHECK_FLOORPLAN_CMD = CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
@@ -100,3 +114,65 @@ layout-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/3_place.def \
 	  IMAGE_PNG=$(abspath $(FLOW_WORK))/ame_placed.png \
 	  openroad -no_init -exit $(FLOW_SCRIPTS)image.tcl
+
+# Picture of the final layout
+final-image: finish
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
+	  IMAGE_PNG=$(abspath $(FLOW_WORK))/ame_final.png \
+	  openroad -no_init -exit $(FLOW_SCRIPTS)image.tcl
+
+# Clock insertion delay, skew and SRAM advance at both corners, on the tree's
+# database or a later one (CLOCK_STAGE=6_final)
+CLOCK_STAGE ?= 4_cts
+
+clock-report:
+	for corner in slow fast; do \
+	  CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(FLOW_SDC)) CLOCK_CORNER=$$corner \
+	    $(call FLOW_RUN,$(abspath scripts/clock_report.tcl),$(CLOCK_STAGE)_clock_$$corner) || exit 1; \
+	done
+
+# Setup and hold in both modes at both corners (TIMING_STAGE=5_1_grt and so on)
+TIMING_STAGE ?= 6_final
+
+timing-report:
+	for mode in func shift; do \
+	  sdc=$(abspath $(FLOW_SDC)); \
+	  if [ $$mode = shift ]; then sdc=$(abspath $(FLOW_SHIFT_SDC)); fi; \
+	  for corner in slow fast; do \
+	    TIMING_DB=$(FLOW_RESULTS)/$(TIMING_STAGE).odb TIMING_SDC=$$sdc TIMING_CORNER=$$corner \
+	      $(call FLOW_RUN,$(FLOW_SCRIPTS)timing_report.tcl,$(TIMING_STAGE)_timing_$${mode}_$$corner) \
+	      || exit 1; \
+	  done; \
+	done
+
+# Hand-off views
+FLOW_VIEWS = $(abspath $(FLOW_WORK))/views
+FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sdc \
+                    _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: views final-image clock-report timing-report
+views: finish $(FLOW_VIEW_FILES)
+
+$(FLOW_VIEWS):
+	mkdir -p $@
+
+$(FLOW_VIEWS)/ame.gds: $(FLOW_RESULTS)/6_final.gds | $(FLOW_VIEWS)
+	cp $< $@
+
+$(FLOW_VIEWS)/ame.v: $(FLOW_RESULTS)/6_final.v | $(FLOW_VIEWS)
+	cp $< $@
+
+# The timing models are written from constraints without the drive of the
+# inputs, which the writer would otherwise count into every arc
+$(FLOW_VIEWS)/model.sdc: $(FLOW_SDC) | $(FLOW_VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+# Each corner in a session of its own, so that no view takes another corner's
+# delays
+$(FLOW_VIEWS)/ame_%.lib $(FLOW_VIEWS)/ame_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/model.sdc \
+                                                  $(FLOW_SCRIPTS)views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(FLOW_VIEWS) VIEW_SDC=$(FLOW_VIEWS)/model.sdc \
+	VIEW_FUNC_SDC=$(abspath $(FLOW_SDC)) VIEW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
+	  $(call FLOW_RUN,$(FLOW_SCRIPTS)views.tcl,7_views_$*)
+
+$(FLOW_VIEWS)/ame.lef $(FLOW_VIEWS)/ame_func.sdc $(FLOW_VIEWS)/ame_shift.sdc: $(FLOW_VIEWS)/ame_slow.lib

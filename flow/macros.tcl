@@ -61,14 +61,16 @@ for { set index 0 } { $index < 8 } { incr index } {
   $inst setPlacementStatus FIRM
 }
 
-# Unit buffers back to back at the middle of the south edge, pins facing out
+# Unit buffers back to back at the middle of the south edge, pins facing out.
+# A whole number of sites leaves only 20 nm between their M4 obstructions,
+# under the spacing rule, so one more site is kept between them.
 set unit_master [[dict get $unit_buffers 0] getMaster]
 set unit_width [$unit_master getWidth]
 set unit_sites [expr { ($unit_width + $site_width - 1) / $site_width }]
 set middle [expr { [$core xMin] + ([$core dx] / 2 / $site_width) * $site_width }]
 set unit_west [dict get $unit_buffers 0]
 $unit_west setOrient R0
-$unit_west setLocation [expr { $middle - $unit_sites * $site_width }] [$core yMin]
+$unit_west setLocation [expr { $middle - ($unit_sites + 1) * $site_width }] [$core yMin]
 $unit_west setPlacementStatus FIRM
 set unit_east [dict get $unit_buffers 1]
 $unit_east setOrient MY

@@ -1,0 +1,230 @@
+# After the clock tree: SRAM clocks on the register tree, constraints again, repair
+
+# Clock arrival at the slow corner, midway between early and late, in ps
+proc slow_arrival { pin } {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    error "No rising edge of clk reaches [get_full_name $pin]"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc iterm_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_tree_cell { inst } {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Tree buffers ahead of any clock gate, which can feed an SRAM, with their
+# arrivals, and the mean arrival at the registers of the whole tree. The
+# SRAMs' own chains are left out.
+proc survey_tree { root_name } {
+  set root [[ord::get_db_block] findInst $root_name]
+  set taps [list [list $root [slow_arrival [iterm_pin [output_iterm $root]]]]]
+  set registers {}
+  set pending [list [list [[output_iterm $root] getNet] 0]]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net gated
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match *_clock_buffer_* [$inst getName]] } {
+        continue
+      }
+      if { [is_tree_cell $inst] } {
+        set output [output_iterm $inst]
+        if { !$gated } {
+          lappend taps [list $inst [slow_arrival [iterm_pin $output]]]
+        }
+        lappend pending [list [$output getNet] $gated]
+      } elseif { [string match ICG* [[$inst getMaster] getName]] } {
+        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif { [[$iterm getMTerm] getName] == "CLK" } {
+        lappend registers [slow_arrival [iterm_pin $iterm]]
+      }
+    }
+  }
+  set total 0.0
+  foreach value $registers {
+    set total [expr { $total + $value }]
+  }
+  return [list [expr { $total / [llength $registers] }] $taps]
+}
+
+# Each SRAM is fed from a tree buffer ahead of any clock gate, since a lane's
+# gate would stop the banks. The taps near the middle are some 80 to 200 um
+# from the bank pins, so the feed is a chain of buffers about 50 um apart, the
+# last one beside the pin. The tap and chain length are those whose arrival
+# plus a guessed delay comes closest to the target. The guess is corrected by
+# the measured delay and the choice made again, and the best chain tried is
+# kept.
+proc remove_chain { chain } {
+  set nets {}
+  foreach inst $chain {
+    lappend nets [[output_iterm $inst] getNet]
+    $inst setDoNotTouch false
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    if { [llength [$net getITerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Buffers from the tap's net to the pin, evenly along the straight line
+proc build_chain { name tap_net clock_iterm stages from_x from_y to_x to_y } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+  set chain {}
+  set net $tap_net
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set x [expr { round($from_x + double($to_x - $from_x) * $stage / $stages) }]
+    set y [expr { round($from_y + double($to_y - $from_y) * $stage / $stages) }]
+    set buffer [odb::dbInst_create $block $master "${name}_clock_buffer_$stage"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if { $stage < $stages } {
+      set net [odb::dbNet_create $block "${name}_clock_$stage"]
+      $net setSigType CLOCK
+    } else {
+      set net [$clock_iterm getNet]
+    }
+    [output_iterm $buffer] connect $net
+    lappend chain $buffer
+  }
+  return $chain
+}
+
+proc hang_sram { name taps target } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stage_length [expr { 50.0 * $dbu }]
+  set stage_delay 25.0
+  set core [$block getCoreArea]
+  set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+  set inset [expr { round(8.0 * $dbu) }]
+
+  set clock_iterm [[$block findInst $name] findITerm clk]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set last_x [expr { $pin_x < $middle ? $pin_x + $inset : $pin_x - $inset }]
+  set chain {}
+  if { [$clock_iterm getNet] == "NULL" } {
+    set clock_net [odb::dbNet_create $block "${name}_clock"]
+    $clock_net setSigType CLOCK
+    $clock_iterm connect $clock_net
+  } else {
+    for { set stage 1 } { [$block findInst "${name}_clock_buffer_$stage"] != "NULL" } { incr stage } {
+      lappend chain [$block findInst "${name}_clock_buffer_$stage"]
+    }
+  }
+
+  set base 10.0
+  set tried {}
+  set best ""
+  for { set attempt 0 } { $attempt < 10 } { incr attempt } {
+    set choice ""
+    foreach tap $taps {
+      lassign $tap tap_inst tap_arrival
+      lassign [[output_iterm $tap_inst] getAvgXY] found tap_x tap_y
+      set least [expr { 1 + int((abs($tap_x - $last_x) + abs($tap_y - $pin_y)) / $stage_length) }]
+      for { set stages $least } { $stages <= $least + 3 } { incr stages } {
+        if { [lsearch -exact $tried [list $tap_inst $stages]] >= 0 } {
+          continue
+        }
+        set error [expr { abs($tap_arrival + $base + $stage_delay * $stages - $target) }]
+        if { $choice == "" || $error < $choice_error } {
+          set choice [list $tap_inst $tap_arrival $tap_x $tap_y $stages]
+          set choice_error $error
+        }
+      }
+    }
+    lassign $choice tap_inst tap_arrival tap_x tap_y stages
+    lappend tried [list $tap_inst $stages]
+    remove_chain $chain
+    set chain [build_chain $name [[output_iterm $tap_inst] getNet] $clock_iterm $stages \
+      $tap_x $tap_y $last_x $pin_y]
+    estimate_parasitics -placement
+    set arrival [slow_arrival [iterm_pin $clock_iterm]]
+    if { $best == "" || abs($arrival - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $tap_inst $arrival $tap_x $tap_y $stages]
+    }
+    if { abs($arrival - $target) <= $::env(SRAM_CLOCK_TOLERANCE) } {
+      break
+    }
+    set base [expr { $arrival - $tap_arrival - $stage_delay * $stages }]
+  }
+
+  lassign $best tap_inst arrival tap_x tap_y stages
+  remove_chain $chain
+  set chain [build_chain $name [[output_iterm $tap_inst] getNet] $clock_iterm $stages \
+    $tap_x $tap_y $last_x $pin_y]
+  foreach buffer $chain {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  return [list [$tap_inst getName] $stages $arrival]
+}
+
+# SRAMs onto the tree
+estimate_parasitics -placement
+lassign [survey_tree $::clock_root] mean taps
+set target [expr { $mean - $::env(SRAM_CLOCK_ADVANCE) }]
+puts [format "SRAM clocks: registers at %.1f ps on average at SS, SRAMs aimed at %.1f ps" $mean $target]
+foreach name $::sram_clock_pins {
+  lassign [hang_sram $name $taps $target] tap stages arrival
+  puts [format "SRAM clocks: %-32s from %-32s %d buffers, advance %5.1f ps" $name $tap $stages \
+    [expr { $mean - $arrival }]]
+}
+
+# Both modes, so that repair covers the shift paths too
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+repair_timing_helper
+
+# Repair reworks the tree a little and moves the registers' mean arrival, so
+# the SRAMs that left the tolerance are hung again and their paths repaired
+lassign [survey_tree $::clock_root] mean taps
+set target [expr { $mean - $::env(SRAM_CLOCK_ADVANCE) }]
+set moved 0
+foreach name $::sram_clock_pins {
+  set clock_iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  set advance [expr { $mean - [slow_arrival [iterm_pin $clock_iterm]] }]
+  if { abs($advance - $::env(SRAM_CLOCK_ADVANCE)) <= $::env(SRAM_CLOCK_TOLERANCE) } {
+    continue
+  }
+  lassign [hang_sram $name $taps $target] tap stages arrival
+  puts [format "SRAM clocks: %-32s advance %5.1f ps, now from %-32s %d buffers, advance %5.1f ps" \
+    $name $advance $tap $stages [expr { $mean - $arrival }]]
+  incr moved
+}
+if { $moved > 0 } {
+  estimate_parasitics -placement
+  repair_timing_helper
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "Timing after the clock tree and its repair"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,38 @@
+# Before the clock tree: clock wire model, SRAM clock pins off the net, root at the centre
+
+# The platform prices clock wires at an average of the layers. The trunks run
+# on M5, which has well under half that resistance.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The SRAMs are clocked a set time ahead of the registers, which the tree
+# builder cannot aim at. Their clock pins come off the net here and are hung
+# on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if { [$iterm getNet] != $clock_net } {
+    error "SRAM [$inst getName] is not clocked straight from clk"
+  }
+  $iterm disconnect
+  lappend ::sram_clock_pins [$inst getName]
+}
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off clk"
+
+# Root of the clk tree at the die's centre, so that the branches to the bank
+# columns and to the south edge are of about equal length. The pin is on the
+# south edge, and the tree builder buffers the wire up to the root.
+set die [$block getDieArea]
+set centre_x [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
+set centre_y [expr { ([$die yMin] + [$die yMax]) / 2.0 / $dbu }]
+set root [insert_buffer -net clk -buffer_cell $::env(CTS_ROOT_BUFFER) \
+  -location [list $centre_x $centre_y] -buffer_name clk_root -net_name clk_root]
+set_dont_touch $root
+set ::clock_root [get_full_name $root]
+puts [format "Clock tree: root %s at %.2f %.2f" [get_full_name $root] $centre_x $centre_y]

@@ -1,0 +1,30 @@
+# Hand-off views of the final layout at one corner: Liberty and SPEF, and at
+# the slow corner also the abstract and the constraints
+
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib_file
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/ame_$corner.spef
+read_spef $views/ame_$corner.spef
+
+# The model is written from constraints without the drive of the inputs, which
+# would otherwise be counted into every arc
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+write_timing_model -library_name ame_$corner -cell_name ame $views/ame_$corner.lib
+
+# Constraints as the timer holds them, with the reference pins that the port
+# budgets count from
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/ame.lef
+  read_sdc $::env(VIEW_FUNC_SDC)
+  write_sdc $views/ame_func.sdc
+  read_sdc -mode shift $::env(VIEW_SHIFT_SDC)
+  write_sdc -mode shift $views/ame_shift.sdc
+}
