@@ -9,7 +9,8 @@ read_lef $lef_dir/fakeram7_64x256.lef
 read_lef $lef_dir/fakeram7_128x64.lef
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1400 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1400}]
+save_image -width $width \
   -display_option {Rows/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
