@@ -125,9 +125,10 @@ VT_DEF ?= $(PLACED_DEF)
 vt-mix: place
 	tclsh scripts/vt_mix.tcl $(VT_DEF)
 
-# Layout picture for the README, drawn large and scaled down
-readme-image: layout-image
+# Layout pictures for the README and the run records, drawn large and scaled down
+readme-image: layout-image final-image
 	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_placed.png doc/images/ame_placed.png
+	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_final.png doc/images/ame_routed.png
 
 # Every CI step in turn, counted
 ci:

@@ -73,7 +73,8 @@ Open:
 The test command is `make ci` (what `.ci/run` calls after installing packages). Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan`,
 `make bench`, `make scan-flush`, `make xprop`, `make vt-mix`, `make cts`, `make route`,
-`make finish`, `make views`, `make clock-report`, `make timing-report`, and
+`make finish`, `make views`, `make clock-report`, `make timing-report`,
+`make readme-image` (the pictures in `doc/images/`, which needs Pillow), and
 `make signoff` for the whole layout and sign-off. `build/` holds every result and is
 never committed.
 
