@@ -143,9 +143,10 @@ Run              What it drives                                                 
 ``limits``       v0x at 2^17 - 1 with a rectangle past tile column 1023, v0y at -2^17 held in  none
                  range by the affine terms, neighbour steps leaving the 18-bit range,
                  subblock vectors clipped at both ends of the range, the bandwidth fallback
-                 in both models, a candidate exactly at each rectangle edge against one 1/16
-                 sample past it, a rectangle across the ring's wrap, and a job whose
-                 candidates are all rejected.
+                 in both models, ten fallback jobs that lane 2 decides (see below), a
+                 candidate exactly at each rectangle edge against one 1/16 sample past it, a
+                 rectangle across the ring's wrap, and a job whose candidates are all
+                 rejected.
 ``framing``      Beats before any header, a header inside a job, wrong beat types, early and   R6, S1
                  missing ``job_last``, ``job_last`` on a header, a job with no unit
                  (unpaired), units of 1, 15, 17, 65, 64 and 144 beats, a unit ended by the
@@ -172,7 +173,9 @@ Run              What it drives                                                 
 ``turnaround``   Four six-parameter jobs whose start candidates include four translations      R2, R3
                  each (-16, +4) samples from the last. Bursts of eight fills to one bank,
                  outside the rectangle, run through each job in the order of the banks that
-                 every phase reads first.
+                 every phase reads first. Then six 32x32 jobs, each started on an idle
+                 engine, whose four start lanes hold translations 16 rows apart, so all four
+                 want the same banks at different words for the whole start phase.
 ``random``       18 jobs of random size, model, count and lambda with some rejected            none
                  candidates, malformed and unpaired jobs, and refills between them. In 12 of
                  the 14 scored jobs lambda is chosen so that its lowest bit changes the
@@ -239,11 +242,69 @@ The generator marks job 255 and unit 77 as lost and leaves them out when it
 pairs the streams. Neither has an expected result, so the bench does not
 resend them after the reset.
 
+Fallback decided by one lane
+----------------------------
+
+With the bandwidth fallback every subblock of a candidate takes the one
+vector at the unit centre, and each lane works out that vector for the
+candidates it scores. A fault in one lane's centre vector therefore shows only
+in a job where a fallback candidate scored by that lane decides the result.
+The first fallback jobs of ``limits`` are won in lane 0, so ten more jobs are
+decided in lane 2. In each of them the original is the exact prediction of the
+intended winner and the predictor equals it, so the winner pays only its rate
+and nothing else comes close.
+
+Two jobs are won by a start candidate in lane 2. In the other eight the start
+candidate is one step from the winner, which is neighbour 2 or 6 of round 1 or
+round 3, the two neighbours that lane 2 scores. Such a neighbour adds the step
+to v0y or v1y and moves the unit-centre y sum (``my`` before rounding, in
+units of 1/2048 sample) by 256 in round 1 and by 64 in round 3. The start
+points are placed so that this addition carries across zero or a power of
+two.
+
+===  =====  ======================  ========  ===============================
+Tag  Model  Winner                  x vector  Centre y sum, start to winner
+===  =====  ======================  ========  ===============================
+6    four   start candidate 2 of 8  20
+7    six    start candidate 6 of 8  150
+8    four   round 1, neighbour 2    32        -128 to 128
+9    four   round 1, neighbour 6    -47       16,128 to 16,384
+10   four   round 3, neighbour 2    61        -64 to 0
+11   four   round 3, neighbour 6    -11       32,704 to 32,768
+12   six    round 1, neighbour 6    75        -16,448 to -16,192
+13   six    round 3, neighbour 6    -75       -64 to 0
+14   six    round 1, neighbour 6    35        65,408 to 65,664
+15   four   round 1, neighbour 2    107       -32,896 to -32,640
+===  =====  ======================  ========  ===============================
+
+The x vector is in 1/16 sample. The jobs have three to eight start
+candidates, all of them fallback candidates with centre vectors of both signs,
+so every lane scores some. A step of one moves the vector by half a sixteenth
+at most, so the round-3 jobs use lambda 32, and the rate then keeps rounds 1
+and 2 from moving off the start candidate.
+
+The generator checks each job with the model, with lane 2's centre vector
+bent on purpose. Each bit from 8 to 16 of the rounded x vector that is 0 is
+forced to 1, and in the neighbour jobs each bit from 10 to 26 of the y sum is
+inverted. Every one of these faults must change the result, or the generator
+stops. Smaller changes can leave a start candidate ahead of the others, so
+they are not required.
+
+Lanes on one bank
+-----------------
+
+The last six jobs of ``turnaround`` are 32x32 units whose four start lanes
+hold translations 16 rows apart. That moves each tile by four tile rows, so
+the bank stays and the word changes, and all four lanes want the same banks at
+different words through the whole start phase. Each job starts on an idle
+engine, with bursts of fills outside the rectangle. The results must not
+depend on the order of reads, and the bench checks them as usual.
+
 Running
 =======
 
 ``python3 tests/gen_cases.py`` writes all nine runs, and ``python3
-tests/gen_cases.py NAME`` writes one. It takes about five seconds and prints a
+tests/gen_cases.py NAME`` writes one. It takes about 15 seconds and prints a
 summary of each run. The sign-off command builds the bench with Verilator
 (``--binary --timing``) and runs it from the repository root, once for each
 plusargs entry in ``design.json``. By hand, for example::
@@ -260,21 +321,21 @@ Results
 =======
 
 The last run of all nine on the RTL, built as the sign-off command builds
-it, gave the figures below. Together the runs took 2.5 s of simulator time.
+it, gave the figures below. Together the runs took 3.5 s of simulator time.
 
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
                                                       stalls     stalls
 ==============  ======  =======  =======  ==========  =========  ========  ===========
-``workload``    pass    24       16,239   19          753        254       87.97%
+``workload``    pass    24       16,239   19          778        254       88.00%
 ``sizes``       pass    12       16,048   19          0          0
-``limits``      pass    12       7,981    19          21         0
+``limits``      pass    22       13,880   19          93         0
 ``framing``     pass    23       7,992    19          2          0
-``core_reset``  pass    26       26,464   19          7          0
-``ring``        pass    8        33,587   19          7          0
-``fills``       pass    6        5,520    19          71         12
-``turnaround``  pass    4        5,374    18          246        235
-``random``      pass    18       17,925   19          171        0
+``core_reset``  pass    26       26,475   19          7          0
+``ring``        pass    8        33,554   19          9          0
+``fills``       pass    6        5,520    19          70         12
+``turnaround``  pass    10       19,509   18          3,119      652
+``random``      pass    18       17,936   19          161        0
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 
 Stall counts are those of the final capture, so in ``core_reset`` and
@@ -282,14 +343,25 @@ Stall counts are those of the final capture, so in ``core_reset`` and
 passed with every register and memory starting from ones, and from three
 random states, each with its own back-pressure seed.
 
-The sign-off command's function checks (design, bench, coverage and mutants)
-passed on the same RTL, with the runs as they stood before the lambdas of
-``random`` were chosen. Coverage reached all 1,289 lines and 597 branches, and
-the bench caught 26 of 30 mutants drawn over all modules and 15 of 20 in
-control logic. One control survivor, a stuck bit in the header held by the job
-store's second entry, is caught by the new ``random`` run when that mutant is
-run again by hand. The other eight survivors lie in the lanes (four), the
-affine generators (two), a unit buffer's enable and the reset sequencer.
+The sign-off command's design, bench and coverage checks passed on the same
+RTL and runs, and coverage reached all 1,337 lines and 586 branches. Its
+mutant check caught 27 of 30 mutants drawn over all modules (90%) and 16 of 20
+in control logic (80%). Before the lane-2 fallback jobs and the 32x32 jobs
+were added, the same draw gave 24 of 30 and 16 of 20.
+
+=====================================================================  ==============
+Mutant caught by the new jobs                                          Run
+=====================================================================  ==============
+bit 13 of lane 2's centre x vector stuck at 1                          ``limits``
+carry out of bits 7 to 13 inverted in lane 2's stepped centre y sum    ``limits``
+a second-choice bank grant forced in the allocator                     ``turnaround``
+=====================================================================  ==============
+
+The forced grant gave wrong results, not only different timing. The three
+survivors over all modules are unit buffer 0's enable held high, one bit of
+lane 2's second-choice tile mask, and lane 1's flag that another lane wants
+its bank. The four control survivors lie in the lanes (three) and the reset
+sequencer.
 
 To show that the checks can fail, the design was wrapped in a scratch build by
 a module that injects one fault at the ports. Each fault failed the runs
@@ -299,7 +371,7 @@ below and passed the others.
 Fault                                                                  Runs that failed
 =====================================================================  =====================================
 cost bit 0 flipped in the third result                                 all nine
-tag bit 0 flipped in the fifth result                                  all but ``turnaround`` (4 results)
+tag bit 0 flipped in the fifth result                                  all nine
 ``result_valid`` withdrawn for one cycle while a result waits          ``random``
 fill beats taken but dropped in the first three cycles of a reset      ``core_reset``
 ``job_ready`` shown high during a core reset                           ``core_reset``
@@ -341,3 +413,13 @@ Not covered
 * Scan shift and the clock gates' test enable are held at 0 and are not
   exercised here. ``test_mode`` is raised only around one core reset.
 * The runs have not yet been made on the synthesized or routed netlist.
+* The specification fixes neither the order of tile reads nor the exact
+  conflict and fill stall counts, so the bench checks only their bounds. Lane
+  1's flag that another lane wants its bank changes only how refused cycles
+  are split between the two counters, and one bit of lane 2's second-choice
+  tile mask changed neither the results nor the cycle counts of any run we
+  tried. Both mutants survive.
+* Unit buffer 0's enable held high only adds reads in cycles where the buffer
+  is not read. The specification does not say that a unit buffer holds its
+  read data between reads, and no result changed, so that mutant survives as
+  well.

@@ -526,6 +526,61 @@ def search_for(case, job, target, wanted, attempts=200):
     raise AssertionError(f"{case.name}: no start candidate gives the wanted search for job {job.tag}")
 
 
+# Faults in one lane's fallback vector
+
+def centre_sums(job, cp):
+    """mx and my at the unit centre, before rounding, as the fallback uses them."""
+    scale_hor, scale_ver, d_hor_x, d_ver_x, d_hor_y, d_ver_y = model.affine_params(cp, job.w, job.h, job.six)
+    x_pos, y_pos = job.w >> 1, job.h >> 1
+    return scale_hor + d_hor_x * x_pos + d_hor_y * y_pos, scale_ver + d_ver_x * x_pos + d_ver_y * y_pos
+
+
+def search_with_lane_fault(window, job, orig, fault, lane=2, starts=True, limit=4):
+    """Search in which fault(mx, my) bends the fallback vector of every candidate that one lane scores.
+
+    Lanes are counted from the order of evaluation, so every neighbour must stay in range.
+    """
+    scorer = model.Scorer(window, job, orig)
+    calls = []
+
+    def evaluate(cp):
+        start = len(calls) < len(job.cands)
+        slot = len(calls) if start else len(calls) - len(job.cands)
+        calls.append(cp)
+        fallback, _ = model.subblock_vectors(cp, job.w, job.h, job.six)
+        if slot % 4 != lane or not fallback or (start and not starts) or not model.components_in_range(cp):
+            rejected, _, cost, fallback = scorer(cp)
+            return rejected, cost, fallback
+        mx, my = fault(*centre_sums(job, cp))
+        vector = (model.clip_mv(model.round_mv(mx)), model.clip_mv(model.round_mv(my)))
+        places = model.footprints(job, [vector] * len(scorer.blocks))
+        if any(model.footprint_rejected(job, x0, y0) for x0, y0, _, _ in places):
+            return True, model.COST_NONE, True
+        satd = sum(model.subblock_satd(window.samples, x0, y0, fx, fy, block)
+                   for (x0, y0, fx, fy), block in zip(places, scorer.blocks))
+        return False, (satd + model.rate_cost(job.lam, cp, job.pred, job.six)) & model.COST_NONE, True
+
+    return model.run_search(job, evaluate, limit)
+
+
+def x_bit_set(bit):
+    def fault(mx, my):
+        vector = model.to_unsigned(model.clip_mv(model.round_mv(mx)), model.VECTOR_BITS) | 1 << bit
+        return model.to_signed(vector, model.VECTOR_BITS) << 7, my
+    return fault
+
+
+def y_sum_flipped(bit):
+    return lambda mx, my: (mx, model.to_signed(model.to_unsigned(my, 27) ^ 1 << bit, 27))
+
+
+def lane_faults_missed(window, job, orig, result, x_bits, y_bits, starts):
+    """The faults in lane 2's fallback vector that leave the result unchanged."""
+    faults = [(f"x{bit}", x_bit_set(bit)) for bit in x_bits] + [(f"y{bit}", y_sum_flipped(bit)) for bit in y_bits]
+    return [name for name, fault in faults
+            if search_with_lane_fault(window, job, orig, fault, starts=starts).pack() == result.pack()]
+
+
 # Runs
 
 def case_workload():
@@ -666,6 +721,81 @@ def unclipped_vectors(cp, w, h, six):
     return vectors
 
 
+def fallback_base(rng, six, sum_x, sum_y):
+    """A 16x16 fallback candidate whose unit-centre sums are 64 * sum_x and 64 * sum_y."""
+    assert six or (sum_x + sum_y) % 2 == 0
+    probe = make_job(0, 0, 0, six=six)
+    while True:
+        d_x = rng.randrange(0, 40)
+        d_y = rng.choice((-1, 1)) * rng.randrange(300, 420)
+        if six:
+            v0 = (rng.randrange(-200, 200), rng.randrange(-200, 200))
+            v1 = (v0[0] + d_x, v0[1] + d_y)
+            cp = v0 + v1 + (sum_x - v1[0], sum_y - v1[1])
+        elif (sum_y - d_y - d_x) % 2 == 0:
+            v0 = ((sum_x - d_x + d_y) // 2, (sum_y - d_y - d_x) // 2)
+            cp = v0 + (v0[0] + d_x, v0[1] + d_y, 0, 0)
+        else:
+            continue
+        if model.subblock_vectors(cp, 16, 16, six)[0]:
+            assert centre_sums(probe, cp) == (64 * sum_x, 64 * sum_y)
+            return cp
+
+
+def fallback_distractors(rng, six, sum_x, sum_y, count):
+    """Fallback candidates at least two samples from the given centre, in both directions."""
+    found = []
+    while len(found) < count:
+        offset_x = rng.choice((-1, 1)) * rng.randrange(64, 400)
+        offset_y = rng.choice((-1, 1)) * rng.randrange(64, 400)
+        offset_y += 0 if six else (sum_x + sum_y + offset_x + offset_y) % 2
+        cp = fallback_base(rng, six, sum_x + offset_x, sum_y + offset_y)
+        if model.components_in_range(cp):
+            found.append(cp)
+    return found
+
+
+def fallback_lane_job(case, tag, six, sum_x, sum_y, index, count, round_number=0, neighbour=0):
+    """A job that lane 2 alone decides: start candidate index wins, or a lane-2 neighbour of it."""
+    rng = case.rng
+    # Steps of one leave the vector within half a sixteenth, so the rate must hold the search until round 3.
+    job = make_job(tag, 64, 48, six=six, lam=8192 if round_number > 2 else 64, rect=(0, 0, 16, 32))
+    for _ in range(40):
+        base = fallback_base(rng, six, sum_x, sum_y)
+        target = base if round_number == 0 else model.neighbours(base, six, round_number)[neighbour]
+        others = fallback_distractors(rng, six, sum_x, sum_y, count - 1)
+        job.cands = others[:index] + [base] + others[index:]
+        job.pred = target
+        orig = predict(case.window, job, target)
+        trace = []
+        result = model.search(case.window, job, orig, case.limit, trace)
+        if (model.subblock_vectors(target, 16, 16, six)[0] and result.comps == target
+                and result.start_index == index and result.fallback
+                and all(model.components_in_range(entry[2]) for entry in trace)
+                and next((entry[0], entry[1]) for entry in trace if entry[2] == target)
+                == ((0, index) if round_number == 0 else (round_number, neighbour))):
+            break
+    else:
+        raise AssertionError(f"{case.name}: no fallback job {tag} decided by lane 2")
+
+    # Every fault in lane 2's centre vector must change the result
+    vector_x = model.subblock_vectors(target, 16, 16, six)[1][0][0]
+    x_bits = [bit for bit in range(8, 17) if not model.to_unsigned(vector_x, model.VECTOR_BITS) >> bit & 1]
+    y_bits = range(10, 27) if round_number else ()
+    missed = lane_faults_missed(case.window, job, orig, result, x_bits, y_bits, starts=round_number == 0)
+    assert not missed, f"{case.name}: job {tag} does not see lane 2 faults {missed}"
+    case.queue(job, orig)
+
+    if round_number == 0:
+        case.notes.append(f"job {tag}: start candidate {index} wins in lane 2, x vector {vector_x}")
+        return
+    before = centre_sums(job, base)[1]
+    after = centre_sums(job, target)[1]
+    carry = max(bit for bit in range(27) if (before >> bit) != (after >> bit))
+    case.notes.append(f"job {tag}: round {round_number} neighbour {neighbour} wins in lane 2, x vector {vector_x}, "
+                      f"centre y sum {before} to {after} (bits up to {carry} change)")
+
+
 def case_limits():
     case = Case("limits", 13)
     rng = case.rng
@@ -755,6 +885,22 @@ def case_limits():
         result = model.search(case.window, job, orig)
         assert result.fallback and result.start_index == 0, result
         case.queue(job, orig)
+        tag += 1
+
+    # Lane 2 decides: fallback winners in lane 2, with unit-centre y sums stepped across sign and
+    # power-of-two boundaries. Both models, every lane occupied, centre vectors of both signs.
+    for six, sum_x, sum_y, index, count, round_number, neighbour in (
+            (False, 40, -4, 2, 8, 0, 0),
+            (True, 300, 700, 6, 8, 0, 0),
+            (False, 60, -2, 0, 4, 1, 2),
+            (False, -90, 256 - 4, 3, 6, 1, 6),
+            (False, 121, -1, 1, 3, 3, 2),
+            (False, -21, 512 - 1, 2, 5, 3, 6),
+            (True, 150, -256 - 1, 0, 4, 1, 6),
+            (True, -150, -1, 1, 8, 3, 6),
+            (True, 70, 1024 - 2, 3, 4, 1, 6),
+            (False, 210, -512 - 2, 1, 7, 1, 2)):
+        fallback_lane_job(case, tag, six, sum_x, sum_y, index, count, round_number, neighbour)
         tag += 1
 
     # Rectangle edges: the candidate one sixteenth past an edge would match exactly but is
@@ -1383,6 +1529,29 @@ def case_turnaround():
             row = ((bank - column) % 8) // 2
             addr = row << 4 | column
             assert model.Window.bank_of(addr) == bank
+            gate = Gate(jobs=header + 1, results=k) if burst == 0 else Gate()
+            case.fill_burst(addr, 8, 64, gate=gate)
+
+    # Six 32x32 jobs, each started on an idle engine, whose four lanes want the same banks at
+    # different words through the whole start phase. The translations sit 16 rows (four tile
+    # rows) apart, which moves the bank by 8.
+    for k in range(4, 10):
+        job = make_job(k, 40, 8, w=32, h=32, lam=256, rect=rect)
+        base = translation(16 * 2 + 4 + rng.randrange(12), 16 + rng.randrange(16))
+        column = [shifted(base, translation(0, 256 * i)) for i in range(4)]
+        job.cands = column + [shifted(cp, translation(64, 3)) for cp in column]
+        assert all(inside(case.window, job, cp) for cp in job.cands)
+        assert len({bank_of_first_footprint(job, cp) for cp in column}) == 1
+        target = shifted(column[k % 4], (6, -5, 7, 3, 0, 0))
+        job.pred = target
+        orig = predict(case.window, job, target)
+        case.queue(job, orig, gate=Gate(results=k))
+
+        header = len(case.jobs) - len(job.beats())
+        for burst in range(60):
+            bank = burst % 8
+            column_x = 12 + (bank & 1)
+            addr = ((bank - column_x) % 8) // 2 << 4 | column_x
             gate = Gate(jobs=header + 1, results=k) if burst == 0 else Gate()
             case.fill_burst(addr, 8, 64, gate=gate)
     case.end(config=4, stalls=True)
