@@ -6,18 +6,20 @@ Each run that decided something has a record here. Stage is the last stage reach
 Slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, OCV and uncertainty
 in; hold, overflow and DRC are left empty where the stage does not give them.
 
-==============  =========  ==============  ========  =========  ======  ==========  =====  ==================
-Run             Commit     Stage           WNS (ps)  TNS (ns)   Hold    Overflow    DRC    Area (die, um)
-==============  =========  ==============  ========  =========  ======  ==========  =====  ==================
-synth-1         a101c7b    synthesis       -202 *    -63.3 *                                cells 24,677 um2
-place-1         a101c7b    placement       -98       -12.3              0                  279.3 x 216.3
-place-2         be184b8    placement       -81       -2.28              0                  281.8 x 218.2
-place-3         cdf0ec5    placement       -34.2     -0.16              0                  283.2 x 219.0
-route-1         57d6921    GDS             +17.2 **  0          +6.4    0           0      283.2 x 219.0
-==============  =========  ==============  ========  =========  ======  ==========  =====  ==================
+==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
+Run             Commit     Stage           WNS (ps)   TNS (ns)   Hold    Overflow    DRC    Area (die, um)
+==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
+synth-1         a101c7b    synthesis       -202 (a)   -63.3 (a)                                cells 24,677 um2
+place-1         a101c7b    placement       -98        -12.3              0                  279.3 x 216.3
+place-2         be184b8    placement       -81        -2.28              0                  281.8 x 218.2
+place-3         cdf0ec5    placement       -34.2      -0.16              0                  283.2 x 219.0
+route-1         57d6921    GDS             +17.2 (b)  0          +6.4    0           0      283.2 x 219.0
+signoff-1       b368ef1    sign-off        +23.9 (c)  0          +7.2    0           0      283.2 x 219.0
+==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
-\* synthesis estimate before any repair, with wires by fan-out.
-\*\* after the clock tree and routing, extracted by the flow; hold at FF. Netlist of
-57d6921 with the back-end scripts of cdf0ec5.
+Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
+after the clock tree and routing, extracted by the flow, with hold at FF, for the
+netlist of 57d6921 and the back-end scripts of cdf0ec5. (c) is by the sign-off
+command, extracted, worst over both modes, with hold at FF.
 
-Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_.
+Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_.

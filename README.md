@@ -14,30 +14,33 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 and east edges, the unit buffers at the south middle, the lanes and search logic
 between them.*
 
-**Status: not signed off.** The design is placed and has been taken once through the
-clock tree and routing to GDS (run route-1), but no whole sign-off run has been made,
-so every figure below is the flow's or the testbench's, not the sign-off command's.
-Each row names its run; the runs are described in `runs/`.
+**Status: not signed off.** One whole sign-off run (signoff-1, commit b368ef1) gave
+SIGNOFF FAIL with 27 checks passed and two failed: `electrical` (seven `scan_out` ports
+have no port buffer) and `record` (the run was made without `--record`). Both stand in
+`signoff/pending`. Each row below names its run; the runs are described in `runs/`.
+Slack, power and IR drop rest on the SRAMs' typical-only views, so they are estimates.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 889 ps | placed WNS -34.2 ps (ideal clocks); +17.2 ps after routing, flow's extraction | place-3, route-1 |
-| Hold at FF | no violation | +6.4 ps worst (func and shift), flow's extraction | route-1 |
-| Cells | about 50,000 planned (limits file: 100,000) | 91,072 after synthesis; 97,841 placed; 107,272 routed | place-3, route-1 |
-| Starting utilization, aspect | 46%, about 1.3:1 | 46% start, 47.2% placed; die 283.2 x 219.0 um (1.29) | place-3 |
+| Core clock at SS 0.63 V 100 C | 889 ps, no negative slack | setup +23.9 ps (func, SS, extracted) | signoff-1 |
+| Hold at FF | no negative slack | +7.2 ps (func and shift) | signoff-1 |
+| Cells | about 50,000 planned (limits file: 100,000) | 91,062 synthesized, 90,829 logic; 107,272 placed after routing | signoff-1 |
+| Starting utilization, aspect | 46%, about 1.3:1 | 46% start; die 283.2 x 219.0 um (1.29) | place-3, signoff-1 |
 | Pin edges | fill north; job, original, result west; ring, scan south | met (floorplan check) | place-3 |
-| Routing layers | signals M1 to M7, M8 and M9 empty | met (nothing on M8/M9) | route-1 |
-| Vt mix | SLVT at most 28% of cells | 4.7% placed, 4.1% routed | place-3, route-1 |
-| Static IR drop | 3% per rail | not measured | |
-| Round turnaround | at most 20 cycles | 19 cycles | bench |
-| Sustained rate, fill included | at least 85% of the conflict-free rate | 88.00% | bench, test=workload |
-| Sign-off | SIGNOFF PASS | not run | |
+| Routing layers | signals M1 to M7, M8 and M9 empty | met; 0 router violations, 0 DRC, LVS passed | signoff-1 |
+| Vt mix | SLVT at most 28% of cells | 4.1% | route-1 |
+| Static IR drop | 3% per rail | 1.03% (VSS), 0.80% (VDD) | signoff-1 |
+| Round turnaround | at most 20 cycles | 19 cycles | signoff-1 (bench) |
+| Sustained rate, fill included | at least 85% of the conflict-free rate | 88.0% | signoff-1 (bench, test=workload) |
+| Clock skew, latency | | 23.9 ps, 285 ps at SS; SRAM clocks about 63 ps ahead | signoff-1, route-1 |
+| Power on the workload | | 88.6 mW (46.4 mW in the SRAMs) | signoff-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, record | signoff-1 |
 
 The bench figures come from the nine testbench runs under the sign-off command's
-`bench` check at commit cdf0ec5; the reference model's estimate before the RTL was
-91.3% (`model/throughput.py`). Flat timing across a hierarchy does not apply, because
+`bench` check; the reference model's estimate before the RTL was 91.3%
+(`model/throughput.py`). Flat timing across a hierarchy does not apply, because
 the block is one flat level.
 
 ## What is closed and what is open
@@ -49,23 +52,27 @@ Closed:
   modules and 16 of 20 in control logic).
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, power grid,
   scan swap and stitching (eight `clk` chains and one `ring_clk` chain), placement
-  with placed WNS within 5% of the period, and a first pass through the clock trees
-  (SRAM clocks 63 ps ahead at SS), routing and GDS with no router violation.
+  with placed WNS within 5% of the period, clock trees (SRAM clocks 63 ps ahead at
+  SS), routing and GDS. In signoff-1 every check but `electrical` and `record` passed:
+  slack in both modes at every corner, clocks, constraints, equivalence, the RTL
+  comparison, crossings, structure, gate-level runs, power, IR drop, routing, DRC and
+  LVS.
 - CI: testbench with mutants, the flow through global placement, equivalence of the
   placed netlist with the RTL, the early sign-off check on the placed DEF, the
   floorplan check, the scan flush, the four-state check and the Vt mix.
 
 Open:
-- The whole sign-off run (`make signoff`): slack and hold by the sign-off command's
-  extraction, gate-level runs, equivalence of the routed netlist, IR drop with the
-  chip's feed points, DRC and LVS. None of these has been run yet.
-- Cell count: 91,072 after synthesis against the plan's 50,000, and 107,272 after
-  routing, over the limits file's planned 100,000. Most of the growth after placement
-  is hold buffers on scan paths, because the chains are stitched before the clock tree.
+- `electrical`: seven `scan_out` ports are driven by the last flop of their chain with
+  no port buffer; the chain stitching must end each chain on a buffer.
+- `record`: the next whole run is made with `--record` and `runs/signoff.csv` committed.
+- Cell count: 91,062 after synthesis against the plan's 50,000, and 107,272 after
+  routing, over the limits file's planned 100,000 (the size check on the synthesized
+  netlist passes). Most of the growth after placement is 9,665 hold buffers, mostly on
+  scan paths, because the chains are stitched before the clock tree.
 - After a job whose last phase is round 4, the next job starts about 16 cycles after
   the last read instead of at once (specification, Job to job).
 - The hand-off views (LEF, Liberty per corner, SPEF, netlist, SDC) are built by
-  `make views` but not checked in a top level.
+  `make views` but not checked in a top level, and the RTL is not frozen yet.
 - Three mutants over all modules and four in control logic survive; the test plan
   (`doc/verification.rst`) says why the specification leaves some of them
   unobservable at the ports.
