@@ -10,7 +10,7 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 
 <img src="doc/images/ame_routed.png" width="420" alt="Routed layout of ame">
 
-*Routed layout (run route-1): the window banks stand in two columns against the west
+*Routed layout (run signoff-1): the window banks stand in two columns against the west
 and east edges, the unit buffers at the south middle, the lanes and search logic
 between them.*
 
