@@ -20,7 +20,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci signoff clean FORCE
+.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci \
+        final-checks signoff clean FORCE
 
 all: synth
 
@@ -78,12 +79,17 @@ equiv: $(EQUIV_DIR)/pass
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# Utilization and outline on the floorplan; banks, pin sides, chains and layers
+# on the placed DEF or a later one (FLOORPLAN_CHECK_DEF)
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+
 check-floorplan: place
 	$(CHECK_FLOORPLAN_CMD)
 
-# Testbench on the RTL, with the lock, design.json and the mutants
+# Testbench on the RTL, with the lock, design.json, coverage and the mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/bench
 
 # Own checks beside sign-off
 include tools/sim.mk
@@ -134,9 +140,23 @@ readme-image: layout-image final-image
 ci:
 	scripts/run_steps.sh bench place equiv early check-floorplan scan-flush xprop vt-mix
 
-# Whole layout and sign-off
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
+# The own checks again on the final layout: scan flush and four-state
+# simulation on the final netlist, Vt mix, floorplan and pin sides on the final
+# DEF, and the clock report on the final database
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+final-checks: finish
+	SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) VT_DEF=$(FINAL_DEF) \
+	FLOORPLAN_CHECK_DEF=$(FINAL_DEF) CLOCK_STAGE=6_final \
+	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
+
+# Whole layout, hand-off views, the own checks and sign-off. SIGNOFF_ARGS takes
+# --record for a run whose figures go to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: finish views final-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models

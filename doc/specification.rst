@@ -622,7 +622,11 @@ Scan and clock gating
 Scan uses the kit's mux-D scan flip-flops in nine chains. Chains 0 to 7
 (``scan_in[7:0]``) hold the ``clk`` registers and are balanced in length, and
 chain 8 holds the ``ring_clk`` registers. The chains are stitched by location
-after placement, so the RTL ties ``scan_out`` to 0. The SRAM contents are not
+after placement, so the RTL ties ``scan_out`` to 0. Each chain starts at a
+buffer on its ``scan_in`` port and ends on a buffer that drives only its
+``scan_out`` port. Once the clock tree is built the chains are ordered again
+by clock leaf, so that most shift paths join two flops on one leaf net and
+need no hold buffers; the lengths stay equal within one flop. The SRAM contents are not
 defined after a scan test, and the encoder must fill the window again.
 
 Clock gates use the kit's ``ICGx1_ASAP7_75t_R`` behind ``ame_clock_gate``, with

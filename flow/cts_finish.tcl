@@ -193,6 +193,38 @@ foreach name $::sram_clock_pins {
     [expr { $mean - $arrival }]]
 }
 
+# Scan chains ordered again, now by clock leaf, so that most shift paths run
+# between flops of one leaf net and need no hold buffers. The chains keep their
+# port buffers, and buffers that fed only the old shift paths go.
+source [file join [file dirname [info script]] scan_lib.tcl]
+set flops [scan_flops_by_clock]
+set chains $::env(SCAN_CHAINS_CORE)
+set orders [list clk [scan_cut [scan_order_by_leaf [dict get $flops clk] $chains] $chains] \
+                 ring_clk [scan_cut [scan_order_by_leaf [dict get $flops ring_clk] 1] 1]]
+set ends {}
+foreach entry [scan_chain_ports] {
+  lassign $entry clock index
+  lappend ends [list $clock $index [scan_head_net $index] [scan_tail_load $index]]
+}
+dict for {clock members} $flops {
+  foreach flop $members {
+    [[lindex $flop 0] findITerm SI] disconnect
+  }
+}
+set next [dict create clk 0 ring_clk 0]
+foreach entry $ends {
+  lassign $entry clock index head tail
+  set chain [lindex [dict get $orders $clock] [dict get $next $clock]]
+  dict incr next $clock
+  scan_connect $chain $head $tail
+  set leaves {}
+  foreach inst $chain {
+    lappend leaves [[[$inst findITerm CLK] getNet] getName]
+  }
+  puts "Scan chain $index: [llength $chain] flops on $clock, [llength [lsort -unique $leaves]] clock leaves"
+}
+puts "Scan chains: [scan_sweep] buffers of the old shift paths removed"
+
 # Both modes, so that repair covers the shift paths too
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement

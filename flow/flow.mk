@@ -106,7 +106,7 @@ finish: route
 
 # Floorplan targets, on the floorplan and placed DEFs and the flow's settings
 CHECK_FLOORPLAN_CMD = CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
-  CHECK_PLACED_DEF=$(if $(PLACED_DEF),$(abspath $(PLACED_DEF)),$(FLOW_RESULTS)/3_place.def) \
+  CHECK_PLACED_DEF=$(abspath $(or $(FLOORPLAN_CHECK_DEF),$(FLOW_RESULTS)/3_place.def)) \
   $(call FLOW_RUN,$(abspath scripts/check_floorplan.tcl),check_floorplan)
 
 # Picture of the placed design
