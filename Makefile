@@ -114,16 +114,19 @@ scan-flush: $(SCAN_NETLIST) $(CELL_MODELS)/done
 	$(SIM_CMD) scan_flush_tb $(SCAN_DIR)/chains.f $(CELL_MODELS) scripts/scan_flush_tb.v \
 	  $(SCAN_NETLIST) $(SIM_MODELS) 2>&1 | tee $(SCAN_DIR)/flush.log
 
-# No control output unknown after reset, in the RTL and the synthesized netlist.
-# scan_out is test data and is left out on stitched netlists, whose chains end on
-# data flops without a reset.
+# No control output unknown after reset, in the RTL and a netlist: the
+# synthesized one, or a stitched one (XPROP_STITCHED = 1), on which scan_out is
+# test data and left out, since the chains end on data flops without a reset
 XPROP_DIR := build/xprop
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_STITCHED ?= 0
 
 xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 	mkdir -p $(XPROP_DIR)
+	$(if $(filter 1,$(XPROP_STITCHED)),echo +stitched,true) > $(XPROP_DIR)/netlist.f
 	$(SIM_CMD) xprop_tb - $(CELL_MODELS) scripts/xprop_tb.v $(RTL_FILES) $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/rtl.log
-	$(SIM_CMD) xprop_tb - $(CELL_MODELS) scripts/xprop_tb.v $(XPROP_NETLIST) $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/netlist.log
+	$(SIM_CMD) xprop_tb $(XPROP_DIR)/netlist.f $(CELL_MODELS) scripts/xprop_tb.v $(XPROP_NETLIST) \
+	  $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/netlist.log
 
 # Threshold-voltage mix of the placed design
 VT_DEF ?= $(PLACED_DEF)
@@ -147,7 +150,7 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 final-checks: finish
-	SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) VT_DEF=$(FINAL_DEF) \
+	SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) XPROP_STITCHED=1 VT_DEF=$(FINAL_DEF) \
 	FLOORPLAN_CHECK_DEF=$(FINAL_DEF) CLOCK_STAGE=6_final \
 	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
 
@@ -155,8 +158,13 @@ final-checks: finish
 # --record for a run whose figures go to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: finish views final-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+# A miss in the own checks does not stop the sign-off run, and fails the target
+# after it.
+signoff: finish views
+	status=0; $(MAKE) --no-print-directory final-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models

@@ -300,7 +300,7 @@ proc next_scan_flop { net } {
   }
   foreach iterm [$net getITerms] {
     set master_name [[[$iterm getInst] getMaster] getName]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} $master_name] } {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master_name] } {
       set out [[$iterm getInst] findITerm Y]
       if { $out != "NULL" && [$out getNet] != "NULL" } {
         set found [next_scan_flop [$out getNet]]
@@ -405,8 +405,11 @@ foreach net [$block getNets] {
   if { $wire == "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { [$shape getTechLayer] != "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
       lappend above [$net getName]
       break
     }

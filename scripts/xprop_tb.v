@@ -59,7 +59,14 @@ module xprop_tb;
   always #CORE_HALF_PERIOD clk = ~clk;
   always #RING_HALF_PERIOD ring_clk = ~ring_clk;
 
-  wire [13:0] controls = {job_ready, orig_ready, fill_ready, result_valid, ring_out, scan_out};
+  // On a netlist with stitched chains (+stitched), scan_out carries the last
+  // flop of each chain, a data flop without a reset, so it is test data and
+  // left out. Elsewhere the RTL ties it low and it is checked.
+  reg stitched = 1'b0;
+  initial stitched = $test$plusargs("stitched");
+
+  wire [13:0] controls = {job_ready, orig_ready, fill_ready, result_valid, ring_out,
+                          stitched ? 9'd0 : scan_out};
 
   reg checking = 1'b0;
   reg ring_reset_seen = 1'b0;
@@ -114,7 +121,8 @@ module xprop_tb;
       $display("XPROP FAIL: a control output was unknown in %0d of %0d samples", unknown, samples);
       $fatal(1);
     end
-    $display("XPROP PASS: control outputs known in all %0d samples", samples);
+    $display("XPROP PASS: control outputs known in all %0d samples%s", samples,
+             stitched ? " (scan_out left out)" : "");
     $finish;
   end
 
