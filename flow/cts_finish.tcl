@@ -225,6 +225,15 @@ foreach entry $ends {
 }
 puts "Scan chains: [scan_sweep] buffers of the old shift paths removed"
 
+# scan_en and test_mode are held by case analysis in both modes, so repair
+# leaves the slew of their nets alone, while sign-off checks it in every mode
+# (signoff-2: 25 SE pins up to 0.56 ns at SS against 0.32). Their nets are
+# repaired here with the two ports free; the modes below hold them again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+
 # Both modes, so that repair covers the shift paths too
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
