@@ -412,7 +412,10 @@ Not covered
   synchronizer still resets the core.
 * Scan shift and the clock gates' test enable are held at 0 and are not
   exercised here. ``test_mode`` is raised only around one core reset.
-* The runs have not yet been made on the synthesized or routed netlist.
+* On the synthesized and the routed netlist the nine runs are made only by the
+  sign-off command's gatesim check (from three random starts and from all ones),
+  which passed in signoff-1 and signoff-2; CI makes them on the RTL alone, with
+  coverage and the mutants.
 * The specification fixes neither the order of tile reads nor the exact
   conflict and fill stall counts, so the bench checks only their bounds. Lane
   1's flag that another lane wants its bank changes only how refused cycles

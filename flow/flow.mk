@@ -122,14 +122,15 @@ final-image: finish
 	  openroad -no_init -exit $(FLOW_SCRIPTS)image.tcl
 
 # Clock insertion delay, skew and SRAM advance at both corners, on the tree's
-# database or a later one (CLOCK_STAGE=6_final)
+# database or a later one (CLOCK_STAGE=6_final); a miss at one corner still
+# lets the other run
 CLOCK_STAGE ?= 4_cts
 
 clock-report:
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 	  CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(FLOW_SDC)) CLOCK_CORNER=$$corner \
-	    $(call FLOW_RUN,$(abspath scripts/clock_report.tcl),$(CLOCK_STAGE)_clock_$$corner) || exit 1; \
-	done
+	    $(call FLOW_RUN,$(abspath scripts/clock_report.tcl),$(CLOCK_STAGE)_clock_$$corner) || status=1; \
+	done; exit $$status
 
 # Setup and hold in both modes at both corners (TIMING_STAGE=5_1_grt and so on)
 TIMING_STAGE ?= 6_final
