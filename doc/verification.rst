@@ -360,8 +360,12 @@ a second-choice bank grant forced in the allocator                     ``turnaro
 The forced grant gave wrong results, not only different timing. The three
 survivors over all modules are unit buffer 0's enable held high, one bit of
 lane 2's second-choice tile mask, and lane 1's flag that another lane wants
-its bank. The four control survivors lie in the lanes (three) and the reset
-sequencer.
+its bank. The four control survivors, as signoff-3 drew them, are lane 2's
+``head`` register with the constant of its reset condition inverted, lane 0's
+``hold_idle`` with the condition of its set inverted, search lane 1's affine
+``gradients_load`` stuck at 1 as the load condition of ``gen_d_ver_y``, and the
+reset sequencer's ``running`` with ``armed & !core_rst`` stuck at 0. They have
+not yet been studied case by case, and no run was added for them.
 
 To show that the checks can fail, the design was wrapped in a scratch build by
 a module that injects one fault at the ports. Each fault failed the runs

@@ -6,8 +6,8 @@ After the scan chains were ordered by clock leaf (commit 402666b), the own clock
 report on the routed database read a ``clk`` skew of 31.6 ps at SS, over its bar of
 30 ps, against 25.6 ps in route-1. The registers behind clock gates arrived latest
 (266.5 to 295.1 ps) and the earliest register sat on the free tree (263.5 ps). Two
-settings of the tree builder were tried from the same netlist and back-end scripts in
-a separate build, at 4 threads, and judged at the tree step.
+settings of the tree builder were tried on the netlist and back-end scripts of commit
+e497e13 in a separate build, at 4 threads, and judged at the tree step.
 
 ==================================  ===================  ===================  ======================
 Figure at the tree step             as landed            balance levels       max skew 15

@@ -5,9 +5,11 @@
 set advance_least 40.0
 set advance_most 80.0
 
-# Skew bound at every corner, in ps. With every register of a clock inside
-# 30 ps, each port register lies within 30 ps of the mean arrival that the
-# port budgets count from, which is what the sign-off allows at ASAP7.
+# Skew bound at every corner, in ps: the spread of the arrivals over every
+# register of a clock, gated or not, held to the bound that the tree is built
+# for (-max_skew 30). It is stricter than what the sign-off asks of the port
+# registers, each within 5% of the period (44.45 ps) of their mean arrival,
+# from which the port budgets count.
 set skew_most 30.0
 
 set corner $::env(CLOCK_CORNER)

@@ -1,0 +1,19 @@
+name,figure,value
+ame,bench_conflict_stall_cycles,778
+ame,bench_cycles,16239
+ame,bench_fill_stall_cycles,254
+ame,bench_round_turnaround_cycles,19
+ame,bench_sustained_rate_pct,88
+ame,cell_area_um2,15249.8
+ame,core_area_um2,59868
+ame,die_area_um2,62018.9
+ame,excepted_endpoints,536
+ame,exceptions,14
+ame,hold_slack_ns,0.00328
+ame,max_delays_ns,15.889
+ame,period_ns,0.889
+ame,power_mw,88.211
+ame,setup_slack_ns,0.029289
+ame,synth_cells,91062
+ame,timed_endpoints,71401
+ame,wire_length_um,1.18276e+06
