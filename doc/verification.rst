@@ -145,8 +145,9 @@ Run              What it drives                                                 
                  subblock vectors clipped at both ends of the range, the bandwidth fallback
                  in both models, ten fallback jobs that lane 2 decides (see below), a
                  candidate exactly at each rectangle edge against one 1/16 sample past it, a
-                 rectangle across the ring's wrap, and a job whose candidates are all
-                 rejected.
+                 rectangle across the ring's wrap, a job whose candidates are all
+                 rejected, and a job at v0x = -2^17 won by the neighbour that lane 1 scores
+                 right after its own step of v0x left the range (see below).
 ``framing``      Beats before any header, a header inside a job, wrong beat types, early and   R6, S1
                  missing ``job_last``, ``job_last`` on a header, a job with no unit
                  (unpaired), units of 1, 15, 17, 65, 64 and 144 beats, a unit ended by the
@@ -158,8 +159,10 @@ Run              What it drives                                                 
                  then two ring updates before them. The jobs after each reset read the tiles
                  filled around the reset edge. A third reset during a ring update, and a
                  fourth with ``test_mode`` at 1 in the middle of a job. Two resets while a
-                 running job holds off a fill stream into one bank, and pairing across a
-                 reset in both directions (see below).
+                 running job holds off a fill stream into one bank, pairing across a reset
+                 in both directions (see below), and two pulses of one and three cycles,
+                 shorter than the interface allows, each while one job runs and another
+                 waits.
 ``ring``         A 32x32 job during which two updates and a capture complete. A ring reset     R7, R8, R11,
                  alone, a shift on the first edge after a ring reset, an update raised with a  S3
                  capture, a ring reset two cycles after an update, one on the update's own
@@ -321,7 +324,7 @@ Results
 =======
 
 The last run of all nine on the RTL, built as the sign-off command builds
-it, gave the figures below. Together the runs took 3.5 s of simulator time.
+it, gave the figures below. Together the runs took 4.2 s of simulator time.
 
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
@@ -329,9 +332,9 @@ Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 ``workload``    pass    24       16,239   19          778        254       88.00%
 ``sizes``       pass    12       16,048   19          0          0
-``limits``      pass    22       13,880   19          93         0
+``limits``      pass    23       14,374   19          93         0
 ``framing``     pass    23       7,992    19          2          0
-``core_reset``  pass    26       26,475   19          7          0
+``core_reset``  pass    30       32,205   19          9          0
 ``ring``        pass    8        33,554   19          9          0
 ``fills``       pass    6        5,520    19          70         12
 ``turnaround``  pass    10       19,509   18          3,119      652
@@ -343,11 +346,13 @@ Stall counts are those of the final capture, so in ``core_reset`` and
 passed with every register and memory starting from ones, and from three
 random states, each with its own back-pressure seed.
 
-The sign-off command's design, bench and coverage checks passed on the same
-RTL and runs, and coverage reached all 1,337 lines and 586 branches. Its
-mutant check caught 27 of 30 mutants drawn over all modules (90%) and 16 of 20
-in control logic (80%). Before the lane-2 fallback jobs and the 32x32 jobs
-were added, the same draw gave 24 of 30 and 16 of 20.
+In bench-1, on the same RTL and on the runs as they stand here, the sign-off
+command's design, bench, coverage and gatesim checks passed, and coverage
+reached all 1,337 lines and 586 branches. Its mutant check caught 27 of 30
+mutants drawn over all modules (90%) and 17 of 20 in control logic (85%). In
+signoff-3, before the short reset pulses and the last ``limits`` job were
+added, the same draw gave 27 of 30 and 16 of 20, and before the lane-2
+fallback jobs and the 32x32 jobs it gave 24 of 30 and 16 of 20.
 
 =====================================================================  ==============
 Mutant caught by the new jobs                                          Run
@@ -360,12 +365,9 @@ a second-choice bank grant forced in the allocator                     ``turnaro
 The forced grant gave wrong results, not only different timing. The three
 survivors over all modules are unit buffer 0's enable held high, one bit of
 lane 2's second-choice tile mask, and lane 1's flag that another lane wants
-its bank. The four control survivors, as signoff-3 drew them, are lane 2's
-``head`` register with the constant of its reset condition inverted, lane 0's
-``hold_idle`` with the condition of its set inverted, search lane 1's affine
-``gradients_load`` stuck at 1 as the load condition of ``gen_d_ver_y``, and the
-reset sequencer's ``running`` with ``armed & !core_rst`` stuck at 0. They have
-not yet been studied case by case, and no run was added for them.
+its bank. The four control survivors of signoff-3 are discussed under
+Control survivors below. One of them now fails ``core_reset``, and bench-1
+caught it.
 
 To show that the checks can fail, the design was wrapped in a scratch build by
 a module that injects one fault at the ports. Each fault failed the runs
@@ -397,6 +399,90 @@ bench reports the first result that differs.
 A copy of the bench with the turnaround limit lowered below the measured value
 failed ``turnaround`` in the same way.
 
+Control survivors
+-----------------
+
+Each of the four control survivors of signoff-3 was applied by hand to a
+scratch copy of the RTL and run through all nine runs. The sign-off command's
+mutant check, repeated in bench-1 on the changed runs, caught the first and
+left the other three.
+
+===================================================================  =========================================
+Mutant                                                               Outcome
+===================================================================  =========================================
+reset sequencer, ``armed & !core_rst`` stuck at 0 in ``running``     fails ``core_reset`` (short pulses)
+lane 2, ``head`` reset to 1 instead of 0                             survives, lane outputs unchanged
+lane 0, ``hold_idle`` loaded under the inverted condition            survives, never read with another value
+search lane 1, ``gen_d_ver_y`` loaded in every cycle                 survives, differs only where not used
+===================================================================  =========================================
+
+With ``running`` reduced to ``rst_sync``, a reset pulse that leaves the
+synchronizer after fewer than four cycles closes the ports and opens them again
+without ever asserting ``core_rst``. The specification (section Core reset)
+says that such a pulse still resets the core, so ``core_reset`` now ends with
+pulses of one and three cycles. On the RTL the first transfers after them came
+9 and 7 cycles after ``rst_n`` rose. On the mutant the one-cycle pulse alone
+fails the run. The running and the waiting job both return their results from
+before the pulse and again after the resend (results 28 and 29 differ), and the
+next capture reads 6 jobs done where 4 are expected. The mutant passed all nine
+runs before the pulses were added.
+
+Lane 2's ``head`` points at the older of the lane's two fetch slots. The other
+slot registers are either reset with it (the loaded flags, pending masks,
+delays and resume points) or written when their slot is loaded and read only
+after that, and the lane treats the two slots alike in every expression.
+Starting with ``head`` at 1 therefore swaps the roles of slot 0 and slot 1
+until the next reset, and the lane's outputs do not change. A scratch build
+wrote lane 2's outputs in every cycle (``fp_ready``, both tile requests with
+their words, ``ready_next``, the unit buffer reads and the SATD sums). Over all
+nine runs the RTL and the mutant gave identical traces, while the slot that
+lane 2 asked for differed in 2,035 to 12,633 requests per run. The same trace
+comparison reports a difference when only the back-pressure seed changes. That
+the traces agree for any stimulus rests on the symmetry argument.
+
+Lane 0's ``hold_idle`` is read only while the lane's skid register holds a
+descriptor. The RTL loads ``fp_idle`` only in the cycle in which a descriptor
+goes into the skid register, and the mutant in every other cycle, so while the
+descriptor waits it holds the flag offered in the cycle before and then in
+later cycles. The two versions can differ only where the idle flag offered to
+the lane changes, and lane 0 is not offered an idle descriptor. A start batch
+always has a candidate in lane 0, a second start batch exists only for five or
+more candidates, and every round fills all four lanes. After a reset
+``fp_idle`` is 1 only until the first descriptor of a job is formed, and the
+skid register cannot fill before two descriptors have been taken. A monitor in
+a scratch build found no idle descriptor offered to lane 0 in any run, and no
+difference between the two versions in the 2,031 to 12,428 cycles per run in
+which the skid register was full. The same mutant placed in lane 3, which does
+get idle descriptors, failed ``sizes`` and ``framing``. For lane 0 the claim
+rests on the reading of the search controller above, which the monitor confirms
+for the nine runs.
+
+In search lane 1, ``gen_d_ver_y`` holds a derivative of the generating slot.
+The affine map is exact and linear, and every step or swap adds the matching
+difference, so between loads ``gen_d_ver_y`` already equals the map of the
+slot's control points. Reloading it in every cycle changes it only when those
+control points are not the candidate being walked. That happens when lane 1's
+step of v0x leaves the 18-bit range. The slot then holds v0x wrapped around,
+while the derivatives and sums continue from the true value. That candidate is
+rejected, so only the tiles it fetches change, and the specification does not
+fix the order of tile reads. At the swap to batch 1 the mutant adds the swap
+difference to the wrapped derivative, so the batch-1 candidate (v1x or v2x less
+the step) carries a wrong ``gen_d_ver_y`` for one cycle, until the next reload
+corrects it. In the four-parameter model a descriptor formed in that cycle
+could take the fallback vector by mistake. None is, because the lanes start one
+subblock every four cycles and hold the walk back, so the first descriptor of
+batch 1 comes three cycles after the swap. A monitor counted 400 swaps over the
+nine runs, all with that gap of three cycles. In the six-parameter model lane 1
+does not change v0y or v2y, which are all that ``gen_d_ver_y`` depends on.
+
+The last job of ``limits`` builds this case. Its start candidate sits at v0x =
+-2^17, and the round-1 winner is v1x - 4, scored by lane 1 right after its v0x
+- 4 was rejected. The generator checks that the result changes if that
+candidate's first subblock takes the unit-centre vector. The mutant passes the
+job with the same cycle count as the RTL. That no stimulus can bring the first
+descriptor of a batch forward by two cycles rests on the reasoning above and on
+the measured gaps.
+
 Not covered
 ===========
 
@@ -411,9 +497,9 @@ Not covered
   as the interface specification allows, so that case only shows that the core
   never takes the default or a mix. The same holds for the snapshot of a
   capture raised together with an update.
-* A core reset pulse shorter than the 8 cycles that the interface requires is
-  not driven, although the specification says that one which passes the
-  synchronizer still resets the core.
+* Core reset pulses shorter than the 8 cycles that the interface requires are
+  driven only twice, for one and three cycles, between clock edges and without
+  a ring reset or ``test_mode``.
 * Scan shift and the clock gates' test enable are held at 0 and are not
   exercised here. ``test_mode`` is raised only around one core reset.
 * On the synthesized and the routed netlist the nine runs are made only by the

@@ -790,6 +790,8 @@ module ame_tb;
   // Core reset, asserted and released either between clock edges or exactly on one. The ring
   // reset that may go with it follows the ring clock, since it is synchronous.
   task automatic core_reset(input int hold, input bit on_edge, input bit with_ring, input bit bypass);
+    if (hold < 4 && (with_ring || bypass))
+      error("a short core reset pulse is driven without a ring reset or test_mode");
     for (int port = 0; port < 4; port++)
       taken_in_reset[port] = 0;
     if (bypass) begin
@@ -804,6 +806,21 @@ module ame_tb;
     if (!on_edge)
       #(period_ns * 0.3);
     rst_n = 1'b0;
+
+    // A pulse shorter than the interface allows still resets the core once it passes the
+    // synchronizer, so the ports close as for a long one and the resend follows their closing.
+    if (hold < 4) begin
+      repeat (hold) @(negedge clk);
+      @(posedge clk);
+      if (!on_edge)
+        #(period_ns * 0.6);
+      rst_n = 1'b1;
+      repeat (5 - hold) @(negedge clk);
+      resend_request = 1'b1;
+      wait (!resend_request);
+      return;
+    end
+
     repeat (8) @(negedge clk);
     resend_request = 1'b1;
     wait (!resend_request);

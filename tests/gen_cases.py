@@ -721,6 +721,47 @@ def unclipped_vectors(cp, w, h, six):
     return vectors
 
 
+def first_subblock_at_centre(window, job, orig, victim):
+    """Search in which the victim candidate fetches its first subblock at the unit-centre vector."""
+    scorer = model.Scorer(window, job, orig)
+
+    def evaluate(cp):
+        if tuple(cp) != tuple(victim):
+            rejected, _, cost, fallback = scorer(cp)
+            return rejected, cost, fallback
+        _, vectors = model.subblock_vectors(cp, job.w, job.h, job.six)
+        mx, my = centre_sums(job, cp)
+        vectors[0] = (model.clip_mv(model.round_mv(mx)), model.clip_mv(model.round_mv(my)))
+        places = model.footprints(job, vectors)
+        if any(model.footprint_rejected(job, x0, y0) for x0, y0, _, _ in places):
+            return True, model.COST_NONE, False
+        satd = sum(model.subblock_satd(window.samples, x0, y0, fx, fy, block)
+                   for (x0, y0, fx, fy), block in zip(places, scorer.blocks))
+        return False, (satd + model.rate_cost(job.lam, cp, job.pred, job.six)) & model.COST_NONE, False
+
+    return model.run_search(job, evaluate, 4)
+
+
+def wrapped_step_winner(case, job):
+    """A four-parameter candidate at v0x = -2^17 whose subblocks all stay in the rectangle.
+
+    It is reached from v1x + 4, and its dVerY less 2^21, as 22 bits, would trip the fallback.
+    """
+    rng = case.rng
+    while True:
+        v0y = 16 * rng.randrange(-12, 30) + rng.randrange(16)
+        target = (VMIN, v0y, VMIN + rng.randrange(120, 380), v0y + rng.randrange(-200, 60), 0, 0)
+        start = shifted(target, (0, 0, 4, 0, 0, 0))
+        if rejected(case.window, job, target) or rejected(case.window, job, start):
+            continue
+        if model.subblock_vectors(target, 16, 16, False)[0] or model.subblock_vectors(start, 16, 16, False)[0]:
+            continue
+        params = model.affine_params(target, 16, 16, False)
+        bent = model.to_signed(model.to_unsigned(params[5] - (1 << 21), 22), 22)
+        if model.fallback_triggered(params[2], params[3], params[4], bent):
+            return target
+
+
 def fallback_base(rng, six, sum_x, sum_y):
     """A 16x16 fallback candidate whose unit-centre sums are 64 * sum_x and 64 * sum_y."""
     assert six or (sum_x + sum_y) % 2 == 0
@@ -946,6 +987,22 @@ def case_limits():
                    cands=[far, translation(-16 * 20, 0), translation(0, 16 * 40)])
     orig = predict(case.window, job, near)
     assert model.search(case.window, job, orig).all_rejected
+    case.queue(job, orig)
+    tag += 1
+
+    # Lane 1 scores v0x - 4 and then v1x - 4 in round 1, and forms the second from the first.
+    # At v0x = -2^17 the first leaves the range, and the second, which wins, must not carry
+    # anything over from the wrapped v0x.
+    job = make_job(tag, 8191, 40, rect=(0, 2, 16, 24), lam=64)
+    target = wrapped_step_winner(case, job)
+    job.cands = [shifted(target, (0, 0, 4, 0, 0, 0))]
+    job.pred = target
+    orig = predict(case.window, job, target)
+    trace = []
+    result = model.search(case.window, job, orig, 4, trace)
+    assert (1, 1) in [(entry[0], entry[1]) for entry in trace if entry[3]]
+    assert result.comps == target and result.start_index == 0, result
+    assert first_subblock_at_centre(case.window, job, orig, target).pack() != result.pack()
     case.queue(job, orig)
     tag += 1
     case.end(config=4)
@@ -1323,6 +1380,25 @@ def case_core_reset():
         case.window, second, second_orig, case.limit)
     case.send_unit(78, model.encode_orig(second_orig, 16, 16), gate=Gate(marks=mark))
     case.send_job(second, gate=Gate(marks=mark))
+
+    # Pulses of one and three cycles, below the interface's minimum, while one job runs and
+    # another waits. The specification still has them reset the core, so both jobs are resent
+    # and the counters start again from zero.
+    tag = 79
+    for hold in (1, 3):
+        case.step(OP_WAIT_RESULTS, case.results)
+        mark = case.mark()
+        for _ in range(2):
+            job, orig = four_round_job(case, tag, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+            case.queue(job, orig, gate=Gate(marks=mark))
+            tag += 1
+        case.step(OP_WAIT_JOBS, len(case.jobs))
+        case.step(OP_WAIT_CYCLES, 150)
+        case.step(OP_CORE_RESET, hold)
+        case.step(OP_WAIT_RESULTS, case.results)
+        case.step(OP_WAIT_RING, 12)
+        case.capture(CHECK_CONFIG | CHECK_IDLE, 2)
+        case.notes.append(f"core reset pulse of {hold} cycle{'s' if hold > 1 else ''} during job {tag - 2}")
     case.end(config=2)
     return case
 
