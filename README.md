@@ -14,10 +14,13 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 and east edges, the unit buffers at the south middle, the lanes and search logic
 between them.*
 
-**Status: SIGNOFF PASS** (28 checks passed, none failed, six not applicable).** The figures below come from run signoff-3, `make signoff
-SIGNOFF_ARGS=--record` at commit dd1c55b, unless a row names another run; the runs
-are described in `runs/`. Slack, power and IR drop rest on the SRAMs' typical-only
-views, so they are estimates.
+**Status: SIGNOFF PASS** (28 checks passed, none failed, six not applicable). The
+figures below come from run signoff-3, `make signoff SIGNOFF_ARGS=--record` at commit
+dd1c55b, unless a row names another run; the runs are described in `runs/`. Later
+commits changed the documents, a comment in the own clock report and the testbench
+(two runs gained cases), and the testbench checks were repeated on that testbench in
+run bench-1 (commit f0780e7); the RTL, constraints and flow are those of signoff-3.
+Slack, power and IR drop rest on the SRAMs' typical-only views, so they are estimates.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 12a6dad, the last commit that
 changed it, and every run from signoff-1 on is of that RTL. From here an RTL change
@@ -38,14 +41,15 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | Scan | nine chains, eight on `clk` balanced, one on `ring_clk` | 8 x 2,094 or 2,095 flops, 146 on `ring_clk`; flush passed on the routed netlist | signoff-3 |
 | Round turnaround | at most 20 cycles | 19 cycles (largest over the nine runs; table below) | signoff-3 (bench) |
 | Sustained rate, fill included | at least 85% of the conflict-free rate | 88.0% | signoff-3 (bench, test=workload) |
-| Coverage | 90% of lines and branches | 100% of lines and branches | signoff-3 |
-| Mutants | at least 85% over all modules, 70% in control logic | 27 of 30 (90%) over all modules, 16 of 20 (80%) in control logic | signoff-3 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | signoff-3, bench-1 |
+| Mutants | at least 85% over all modules, 70% in control logic | 27 of 30 (90%) over all modules, 17 of 20 (85%) in control logic | bench-1 |
 | Clock skew, latency | own bar: 30 ps over every register | sign-off: 28.4 ps skew, 280 ps latency at SS, port skew 12.9 ps; own report: 31.6 ps at SS (missed), 26.1 ps at FF | signoff-3 |
 | SRAM clock advance | about 60 ps ahead of the registers at SS | 56.7 to 69.7 ps (mean 60.9) at SS, 32.2 to 40.9 ps (mean 35.0) at FF | signoff-3 (own clock report) |
 | Power on the workload | | 88.2 mW (46.4 mW in the SRAMs, 1.43 mW leakage) | signoff-3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
 
-Round turnaround and rate in each testbench run (signoff-3, bench check):
+Round turnaround and rate in each testbench run (bench-1, which repeated the testbench
+checks after two runs gained cases; signoff-3 gave the same figures):
 
 | Run | workload | sizes | limits | framing | core_reset | ring | fills | turnaround | random |
 |---|---|---|---|---|---|---|---|---|---|
@@ -62,7 +66,7 @@ Closed:
 - Specification, interface specification and design review (`doc/`), reference model
   with its self-test, full RTL at LANES = 4, self-checking testbench with nine runs
   (all pass; coverage 100% of lines and branches; mutants caught 27 of 30 over all
-  modules and 16 of 20 in control logic).
+  modules and 17 of 20 in control logic in bench-1).
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, power grid with
   feed points where the block's M7 straps cross the chip's M8 straps, scan swap and
   stitching with a buffer on every scan port, placement, clock trees (SRAM clocks
@@ -95,24 +99,27 @@ Open:
   the SRAMs are black boxes with their LEF pins in both; the RTL comparison proved
   all but 887 of 53,131 compare points and ran the rest over random cycles, with
   `scan_en` at 0 and without the scan outputs; IR drop is static.
-- Hold slack at FF is +3.3 ps, thin against the 8 ps of uncertainty already in it.
+- Hold slack at FF is +3.3 ps, with the 8 ps of hold uncertainty already taken off.
 - The own clock report's bar on skew, 30 ps over every register of `clk`, is missed
-  at SS: the registers arrive from 263.4 to 295.0 ps, a spread of 31.6 ps (26.1 ps at FF). The latest registers are behind clock gates. Sign-off's `clocks`
-  check (port registers within 44.45 ps of their mean; port skew 12.9 ps) passes.
-  Two tree settings tried against it made things worse (run cts-1).
+  at SS: the registers arrive from 263.4 to 295.0 ps, a spread of 31.6 ps (26.1 ps at
+  FF), and the latest are behind clock gates. `make signoff` therefore ends with an
+  error after the sign-off run has passed. Sign-off's `clocks` check (port registers
+  within 44.45 ps of their mean; port skew 12.9 ps) passes. Two tree settings tried
+  against the miss made things worse (run cts-1).
 - After a job whose last phase is round 4, the next job starts about 16 cycles after
   the last read instead of at once (specification, Job to job).
 - The hand-off views are built but not yet read by a top level.
-- Three mutants over all modules and four in control logic survive (the bars are
-  met). The test plan (`doc/verification.rst`) says why the specification leaves the
-  three unobservable at the ports; the four control survivors are listed there but
-  not yet studied, and no run was added for them.
+- Three mutants over all modules and three in control logic survive (the bars are
+  met). The test plan (`doc/verification.rst`) says for each why it cannot be seen at
+  the ports under the specification; for the control survivors that rests partly on
+  reasoning and on scratch monitors that the repository does not repeat.
 - 91,062 cells after synthesis against the plan's 50,000 (the size check passes, and
   the placed count is under the limits file's ceiling of 100,000).
 
 ## Running
 
-The test command is `make ci` (what `.ci/run` calls after installing packages). Other
+The test command is `make ci` (what `.ci/run` calls after installing packages); on a
+clean clone at 8 threads it took about 25 minutes, of which the mutants take 9. Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan`,
 `make bench`, `make scan-flush`, `make xprop`, `make vt-mix`, `make cts`, `make route`,
 `make finish`, `make views`, `make clock-report`, `make timing-report`,
