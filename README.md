@@ -119,7 +119,8 @@ Open:
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls after installing packages); on a
-clean clone at 8 threads it took about 25 minutes, of which the mutants take 9. Other
+clean clone at 8 threads it took 18 and 25 minutes in two runs, of which the mutants
+take 8 to 9. Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan`,
 `make bench`, `make scan-flush`, `make xprop`, `make vt-mix`, `make cts`, `make route`,
 `make finish`, `make views`, `make clock-report`, `make timing-report`,
