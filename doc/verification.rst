@@ -483,6 +483,39 @@ job with the same cycle count as the RTL. That no stimulus can bring the first
 descriptor of a batch forward by two cycles rests on the reasoning above and on
 the measured gaps.
 
+Own checks on the layout
+========================
+
+Besides the sign-off command, a few own scripts check the layout. CI runs them
+on the placed design, and ``make signoff`` runs them again on the final layout.
+Each has been seen to fail on the input in the last column. The first,
+second, fourth and fifth were broken on purpose in a scratch folder, and the
+other two were real runs.
+
+==================  ========================================  ================================================
+Check               What it requires                          Bad input it was seen to fail on
+==================  ========================================  ================================================
+Chain trace         every scan flop on one chain, one clock   routed netlist with one SI pin moved onto
+                    a chain, each chain from its ``scan_in``  another chain's net (a fork, a cut chain, 1,906
+                    to its own ``scan_out``                   flops on no chain)
+Chain flush         a pattern shifted through every chain     routed netlist with one flop's SE tied low
+                    comes out whole                           (chain 6, 2,609 of 2,609 bits wrong)
+Four-state check    no control output unknown after both      routed netlist with ``scan_out`` counted as a
+                    resets                                    control output (unknown in 3,284 of 3,284
+                                                              samples)
+Vt mix              SLVT at most 28% of cells                 routed DEF with every LVT cell renamed to its
+                                                              SLVT twin (99.97%)
+Floorplan check     utilization, outline, banks, pin sides,   a copy with M5 as the top signal layer (8,952
+                    chains, routing and supply layers         nets above it)
+Clock report        skew at most 30 ps over every register,   the routed database of signoff-3 (31.6 ps at SS)
+                    SRAM advance 40 to 80 ps at SS
+==================  ========================================  ================================================
+
+The floorplan check also failed once on a real fault of its own. On the first
+routed DEF it followed the chains through buffers only, stopped at the
+inverters that repair puts on some shift paths, and reported four chains cut;
+it now follows inverters too.
+
 Not covered
 ===========
 
