@@ -14,13 +14,15 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 and east edges, the unit buffers at the south middle, the lanes and search logic
 between them.*
 
-**Status: SIGNOFF PASS** (28 checks passed, none failed, six not applicable). The
-figures below come from run signoff-3, `make signoff SIGNOFF_ARGS=--record` at commit
-dd1c55b, unless a row names another run; the runs are described in `runs/`. Later
+**Status: SIGNOFF PASS.** The figures below come from run signoff-3, `make signoff
+SIGNOFF_ARGS=--record` at commit dd1c55b (28 checks passed, none failed, six not
+applicable), unless a row names another run; the runs are described in `runs/`. Later
 commits changed the documents, a comment in the own clock report and the testbench
-(two runs gained cases), and the testbench checks were repeated on that testbench in
-run bench-1 (commit f0780e7); the RTL, constraints and flow are those of signoff-3.
-Slack, power and IR drop rest on the SRAMs' typical-only views, so they are estimates.
+(two runs gained cases, checked in bench-1), not the RTL, constraints or flow. Run
+signoff-4, `make signoff` at commit 7ca1c37, repeated the whole sign-off on that
+testbench: SIGNOFF PASS with 29 checks passed, the record check among them, and the
+same figures. Slack, power and IR drop rest on the SRAMs' typical-only views, so they
+are estimates.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit 12a6dad, the last commit that
 changed it, and every run from signoff-1 on is of that RTL. From here an RTL change
@@ -42,11 +44,11 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | Round turnaround | at most 20 cycles | 19 cycles (largest over the nine runs; table below) | signoff-3 (bench) |
 | Sustained rate, fill included | at least 85% of the conflict-free rate | 88.0% | signoff-3 (bench, test=workload) |
 | Coverage | 90% of lines and branches | 100% of lines and branches | signoff-3, bench-1 |
-| Mutants | at least 85% over all modules, 70% in control logic | 27 of 30 (90%) over all modules, 17 of 20 (85%) in control logic | bench-1 |
+| Mutants | at least 85% over all modules, 70% in control logic | 27 of 30 (90%) over all modules, 17 of 20 (85%) in control logic | bench-1, signoff-4 |
 | Clock skew, latency | own bar: 30 ps over every register | sign-off: 28.4 ps skew, 280 ps latency at SS, port skew 12.9 ps; own report: 31.6 ps at SS (missed), 26.1 ps at FF | signoff-3 |
 | SRAM clock advance | about 60 ps ahead of the registers at SS | 56.7 to 69.7 ps (mean 60.9) at SS, 32.2 to 40.9 ps (mean 35.0) at FF | signoff-3 (own clock report) |
 | Power on the workload | | 88.2 mW (46.4 mW in the SRAMs, 1.43 mW leakage) | signoff-3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-3, signoff-4 |
 
 Round turnaround and rate in each testbench run (bench-1, which repeated the testbench
 checks after two runs gained cases; signoff-3 gave the same figures):
