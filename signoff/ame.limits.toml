@@ -88,3 +88,15 @@ min = 85.0
 [[goal]]
 figure = "bench_max_round_turnaround_cycles"
 max = 20.0
+
+# Outline at 46% starting utilization for the RTL as frozen (die 283.2 x 219.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 62100.0
+
+# About 1.3:1, wider than tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
