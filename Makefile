@@ -79,11 +79,16 @@ equiv: $(EQUIV_DIR)/pass
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# A check of the placed DEF runs the flow up to placement first. A check given
+# another DEF takes it and the floorplan DEF as they stand, so that it can be
+# repeated on a copied or damaged layout without starting the flow.
+after_place = $(if $(filter $(PLACED_DEF),$(abspath $(1))),place)
+
 # Utilization and outline on the floorplan; banks, pin sides, chains and layers
 # on the placed DEF or a later one (FLOORPLAN_CHECK_DEF)
 FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
 
-check-floorplan: place
+check-floorplan: $(call after_place,$(FLOORPLAN_CHECK_DEF))
 	$(CHECK_FLOORPLAN_CMD)
 
 # Testbench on the RTL, with the lock, design.json, coverage and the mutants
@@ -131,7 +136,7 @@ xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 # Threshold-voltage mix of the placed design
 VT_DEF ?= $(PLACED_DEF)
 
-vt-mix: place
+vt-mix: $(call after_place,$(VT_DEF))
 	tclsh scripts/vt_mix.tcl $(VT_DEF)
 
 # Layout pictures for the README and the run records, drawn large and scaled down

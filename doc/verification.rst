@@ -516,6 +516,39 @@ routed DEF it followed the chains through buffers only, stopped at the
 inverters that repair puts on some shift paths, and reported four chains cut;
 it now follows inverters too.
 
+Faults repeated in sign-off
+---------------------------
+
+Four of these bad inputs are planted again in every whole sign-off run, as
+faults of the sign-off configuration (``signoff/ame.toml``). The sign-off
+command copies the project and its build, damages one routed file with
+``tests/faults/plant.py``, and runs the own check on the copy. The check must
+fail and print the words in the last column, and the same command must pass on
+an undamaged copy.
+
+==================  ===================================================  ========================
+Check               Planted in the routed layout                         Words
+==================  ===================================================  ========================
+Chain trace         the first SI pin of the netlist tied low             ``SCAN CHAINS FAIL``
+Chain flush         the SE pin of the first scan flop tied low           ``SCAN FLUSH FAIL``
+Vt mix              every LVT cell of the DEF renamed to its SLVT twin   ``VT MIX FAIL``
+Floorplan check     the first M7 segment of a signal net moved to M8     ``FAIL  routing_layers``
+==================  ===================================================  ========================
+
+Each check is given the damaged file through its make variable
+(``SCAN_NETLIST``, ``VT_DEF`` or ``FLOORPLAN_CHECK_DEF``). A check that is
+given any file other than the placed default takes it, and the floorplan DEF,
+as they stand, so no part of the flow runs in the copy. On the layout of
+signoff-3 the cut left chain 4 ending at the tied net with 2,084 of 16,899
+scan flops on no chain, the tied SE pin made all 2,609 bits of chain 4 wrong,
+the renamed cells came to 99.97% SLVT, and the moved segment put one net
+above M7. Together the four take about a minute and a half.
+
+The other two checks are not planted. The four-state check was shown to fail
+through a change to its own testbench, not to the design, and the clock
+report already misses its skew bar on the undamaged layout, so no fault could
+turn its pass into a failure.
+
 Not covered
 ===========
 
