@@ -639,24 +639,44 @@ Floorplan
 Size
 ----
 
-The first synthesis of the whole design gave 82,434 cells, 14,897 of them
-registers, and 24,677 um^2 of cell area at the slow corner with LVT and SLVT
-cells. This is well above the first estimate of 50,000 cells, and the
-floorplan below is derived from the measured figure. The figures come from
-that synthesis run, before scan insertion, and scan flops add area (below).
-Nearly all the cells are in two places.
+Synthesis gives 91,062 cells, 16,899 of them registers, and 13,135.6 um^2 of
+cell area at the slow corner, before scan insertion. The cells are LVT and
+SLVT apart from the 30 RVT clock gates, and the ten SRAMs come on top. The
+synthesis report's total of 25,962.9 um^2 also holds the SRAMs, at their
+Liberty area of 12,827.3 um^2, while the outline below takes the area of their
+abstracts. Nearly all the cells are in two places.
 
-=============  ============  ==================================================
-Part           Cells         Main contents
-=============  ============  ==================================================
-lane side      about 44,000  four 256-bit bank selects, footprint assembly,
-                             about 600 footprint flops per lane
-search side    about 34,000  per-lane affine generators and held slots, the
-                             incumbent, two job contexts, rate units
-=============  ============  ==================================================
+=============  ======  =========  ===============================================
+Part           Cells   Registers  Main contents
+=============  ======  =========  ===============================================
+lane side      43,583  7,067      four 256-bit bank selects, footprint assembly,
+                                  three 5 x 5 footprints of samples (600 flops)
+                                  per lane
+search side    42,641  6,971      per-lane affine generators and held slots, the
+                                  incumbent, the cost unit, two job contexts,
+                                  rate units
+job store      2,780   2,261      two jobs of up to eight candidates
+ring           1,258   408        configuration chain, shadow and staging
+                                  registers, counters and their hold register,
+                                  synchronizers
+unit buffers   709     184        original port and the buffers' control
+reset          20      8          reset synchronizer and sequence counter
+shared         71                 logic that feeds more than one part
+total          91,062  16,899
+=============  ======  =========  ===============================================
 
-The job store adds about 2,270 flops, which hold two jobs of up to eight
-candidates.
+Synthesis flattens the design, so only registers, clock gates and SRAMs keep
+their module path (``u_array`` for the lane side, ``u_search`` for the search
+side, ``u_job``, ``u_ring``, ``u_cu_store`` and ``u_reset``), and registers
+and clock gates are counted by it. Every other cell is counted with the part
+whose registers, clock gates or SRAM inputs it feeds, through any depth of
+logic. A cell that feeds more than one part goes to the part that drives it if
+that is one of them, and a cell that feeds only output ports goes to the part
+that drives it. The 71 cells that neither rule settles are listed as shared.
+Of the 74,133 cells without a module path, 73,860 feed a single part.
+
+The job store holds 2,261 flops, 1,058 in each of its two entries and 145 in
+its control, behind 20 clock gates.
 
 Main sizes
 ----------
@@ -668,7 +688,8 @@ bank, ``fakeram7_64x256``           33.25 x 46.8     macro abstract
 unit buffer, ``fakeram7_128x64``    16.72 x 21.6     macro abstract
 bank column                         33.25 x 189.36   four banks at a 47.52 um pitch
 channel at each bank face           30 wide          wires crossing the face, below
-core                                about 327 x 252  area at 46% and 1.3:1, before scan
+core                                278.91 x 214.65  area at 46% and 1.3:1, below
+die                                 283.23 x 218.97  core and a 2.16 um margin
 ==================================  ===============  =======================================
 
 Four banks stack to 187.2 um. Each bank is placed on a 2.16 um step, the
@@ -677,22 +698,31 @@ sits on the placement grid with its pins on M4 tracks. The bank pitch is then
 47.52 um and the column 189.36 um.
 
 The outline follows from the area. Utilization counts the cells and macros of
-the netlist over the core, and it starts at 46%. The macros take
-``8 x 1,556.1 + 2 x 361.2 = 13,171 um^2`` and the cells 24,677 um^2, so
-together 37,848 um^2 and a core of 82,278 um^2. At 1.3:1 that is 251.6 um
-high, 932 rows of 0.27 um, and 327.0 um wide. Each further 1,000 um^2 of cells
-adds about 3 um of height and 4 um of width. The bank column, at 189.36 um,
-leaves about 31 um free above and below it.
+the netlist over the core, and it starts at 46%. The flops become scan flops
+after the floorplan, so each one is counted at the area of its scan twin. For
+a one-drive flop that is 0.3645 instead of 0.2916 um^2, and the 16,899
+registers add ``16,899 x 0.0729 = 1,231.9 um^2``, which brings the cells to
+14,367.6 um^2. The macros take ``8 x 1,556.1 + 2 x 361.2 = 13,171.1 um^2``,
+so together 27,538.7 um^2 and a core of ``27,538.7 / 0.46 = 59,867 um^2``.
+At 1.3:1 that is 214.60 um high, rounded up to 795 rows of 0.27 um, or
+214.65 um. The width is ``59,867 / 214.65 = 278.90 um``, rounded up to 5,165
+sites of 0.054 um, or 278.91 um, and the aspect ratio is 1.299. The die adds
+2.16 um on each side, which must be a whole number of bank steps, and comes to
+283.23 x 218.97 um. Each further 1,000 um^2 of cells adds about 4 um of height
+and 5 um of width.
+
+The bank column, at 189.36 um, leaves 25.29 um of the core height. It is
+centred on whole bank steps, so 10.80 um stay free below it and 14.49 um
+above.
 
 The layout flow computes the outline by the same rule. It takes the core area
-from the cell and macro area at 46%, the height from 1.3:1 but never less than
-the bank column, rounded up to whole rows, and the width from the area,
-rounded up to whole sites. It warns if the result is narrower than 1.25:1. The
-column would only set the height below about 8,300 um^2 of cells. Because the
-flops become scan flops after the floorplan, the flow counts each flop at the
-area of its scan twin. For a one-drive flop that is 0.365 instead of
-0.292 um^2, which adds about 1,100 um^2 over 14,897 registers and brings the
-core to about 331 x 255 um.
+from the cell and macro area at 46%, with each flop at its scan twin's area,
+the height from 1.3:1 but never less than the bank column, rounded up to whole
+rows, and the width from the area, rounded up to whole sites. It warns if the
+result is narrower than 1.25:1. The column would only set the height below
+about 8,300 um^2 of cells. The floorplan stage then adds tie cells and a
+first timing repair, and the floorplan check measures 46.1% with the scan
+flops in place.
 
 Placement
 ---------
@@ -709,10 +739,10 @@ column's 4:1 selects sit on the inner edge of its channel, and on the west
 side the job, original and result port registers sit there too. The fill
 buffer sits under the north pins in the middle of the north edge and drives
 the write bus to both columns. The two unit buffers sit back to back in the
-middle of the south edge, below the bank columns, beside the search
-controller, the cost unit and the job store. The ring and the reset
-synchronizer sit in the south-west corner. Between the two channels about
-200 um of width remains (``327 - 2 x 33.25 - 2 x 30``).
+middle of the south edge, beside the search controller, the cost unit and the
+job store. The ring and the reset synchronizer sit in the south-west corner.
+Between the two channels about 152 um of width remains
+(``278.91 - 2 x 33.25 - 2 x 30 = 152.41``).
 
 Bank face channel
 -----------------
@@ -804,7 +834,7 @@ SRAM inputs
 
 The address, enable and write data must meet the SRAM's 50 ps setup with the
 SRAM clock 60 ps early, which leaves 889 - 60 - 27 - 50 = 752 ps. The longest
-such path is the fill write bus, about 330 um from the fill buffer to the
+such path is the fill write bus, about 280 um from the fill buffer to the
 south-west bank. For hold, the data must not change within 50 ps plus 8 ps of
 uncertainty after the SRAM clock. At FF the advance is only 35 ps, so the
 launching flop's clock-to-output and the wire must add at least 23 ps. A flop
