@@ -7,5 +7,10 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
 
+# laypnr stamps its name and version on the first line of each view. The
+# abstract and the Liberty views are committed, so the stamp is replaced by a
+# plain line: VIEW_STAMP FILES...
+VIEW_STAMP = sed -i -e '1s/generated-by: laypnr [^*]*[^ *]/Written by make views from the final layout/'
+
 # Equivalence: tools/equiv.sh NETLIST WORK_DIR STAGES_DIR RTL_FILES...
 EQUIV_CMD = tools/equiv.sh
