@@ -172,6 +172,6 @@ signoff: finish views
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models
+	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check
 
 FORCE:

@@ -6,6 +6,8 @@ Tenterden-AME documents
   floorplan and timing budgets
 * `Interface <interface.rst>`_: ports, beat formats, ring, resets and the
   outcome of requests that meet
+* `Integration <integration.rst>`_: abstract, power, clocks, budgets, use rules
+  and test for the engineer who places the block in the encoder core
 * `Verification <verification.rst>`_: testbench runs and what each covers
 * `Design review <design_review.rst>`_: failing cases found in the plan and
   their fixes

@@ -486,10 +486,12 @@ the measured gaps.
 Own checks on the layout
 ========================
 
-Besides the sign-off command, a few own scripts check the layout. CI runs them
-on the placed design, and ``make signoff`` runs them again on the final layout.
-Each has been seen to fail on the input in the last column. The first,
-second, fourth and fifth were broken on purpose in a scratch folder, and the
+Besides the sign-off command, a few own scripts check the layout. CI runs the
+first five on the placed design, and ``make signoff`` runs them again on the
+final layout with the clock report. The top check (``make top-check``) reads
+the hand-off views. Each has been seen to fail on the input in the last
+column. The first, second, fourth and fifth were broken on purpose in a scratch
+folder, the top check's input is written by ``scripts/bad_views.py``, and the
 other two were real runs.
 
 ==================  ========================================  ================================================
@@ -509,6 +511,11 @@ Floorplan check     utilization, outline, banks, pin sides,   a copy with M5 as 
                     chains, routing and supply layers         nets above it)
 Clock report        skew at most 30 ps over every register,   the routed database of signoff-3 (31.6 ps at SS)
                     SRAM advance 40 to 80 ps at SS
+Top check           every signal pin on its edge and layer,   views of signoff-4 with ``fill_valid`` moved to
+                    supply straps on M7, the same pins in     the east edge and ``job_valid``'s setup 500 ps
+                    the abstract and the Liberty, every port  longer at slow ("fill_valid on east M5, not
+                    within its budget (setup at slow, hold    north M5", "job_valid setup slack -267.5 ps",
+                    at fast)                                  TOP CHECK FAIL at both corners)
 ==================  ========================================  ================================================
 
 The floorplan check also failed once on a real fault of its own. On the first

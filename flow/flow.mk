@@ -149,9 +149,9 @@ timing-report:
 # Hand-off views
 FLOW_VIEWS = $(abspath $(FLOW_WORK))/views
 FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sdc \
-                    _slow.lib _fast.lib _slow.spef _fast.spef)
+                    _slow.lib _fast.lib _slow.spef _fast.spef _slow_latency.txt _fast_latency.txt)
 
-.PHONY: views final-image clock-report timing-report
+.PHONY: views final-image clock-report timing-report views-commit top-check
 views: finish $(FLOW_VIEW_FILES)
 
 $(FLOW_VIEWS):
@@ -169,11 +169,35 @@ $(FLOW_VIEWS)/model.sdc: $(FLOW_SDC) | $(FLOW_VIEWS)
 	sed '/^set_driving_cell/d' $< > $@
 
 # Each corner in a session of its own, so that no view takes another corner's
-# delays
-$(FLOW_VIEWS)/ame_%.lib $(FLOW_VIEWS)/ame_%.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/model.sdc \
-                                                  $(FLOW_SCRIPTS)views.tcl
+# delays. The abstract and the Liberty are committed, so their first line is
+# made plain (VIEW_STAMP).
+$(FLOW_VIEWS)/ame_%.lib $(FLOW_VIEWS)/ame_%.spef $(FLOW_VIEWS)/ame_%_latency.txt: \
+    $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/model.sdc $(FLOW_SCRIPTS)views.tcl
 	VIEW_CORNER=$* VIEW_DIR=$(FLOW_VIEWS) VIEW_SDC=$(FLOW_VIEWS)/model.sdc \
 	VIEW_FUNC_SDC=$(abspath $(FLOW_SDC)) VIEW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
 	  $(call FLOW_RUN,$(FLOW_SCRIPTS)views.tcl,7_views_$*)
+	$(VIEW_STAMP) $(FLOW_VIEWS)/ame_$*.lib $(if $(filter slow,$*),$(FLOW_VIEWS)/ame.lef)
 
 $(FLOW_VIEWS)/ame.lef $(FLOW_VIEWS)/ame_func.sdc $(FLOW_VIEWS)/ame_shift.sdc: $(FLOW_VIEWS)/ame_slow.lib
+
+# Committed copies of the views that a top reads. Renew them from the closing
+# run's build, after make views; sign-off compares them with the views it finds
+# built.
+COMMITTED_VIEWS = ame.lef ame_slow.lib ame_fast.lib ame_slow_latency.txt ame_fast_latency.txt
+
+views-commit: $(addprefix $(FLOW_VIEWS)/,$(COMMITTED_VIEWS))
+	mkdir -p views
+	cp $^ views/
+
+# A minimal top around one ame, from the abstract and the timing views alone:
+# pin edges and layers, and every port against its budget at both corners
+TOP_CHECK_VIEWS ?= $(FLOW_VIEWS)
+TOP_CHECK_DIR = $(abspath build/top_check)
+
+top-check: $(addprefix $(TOP_CHECK_VIEWS)/,$(COMMITTED_VIEWS))
+	mkdir -p $(TOP_CHECK_DIR)
+	status=0; for corner in slow fast; do \
+	  TOP_CHECK_CORNER=$$corner TOP_CHECK_VIEWS=$(abspath $(TOP_CHECK_VIEWS)) \
+	  TOP_CHECK_SDC=$(abspath $(FLOW_SDC)) TOP_CHECK_DIR=$(TOP_CHECK_DIR) \
+	    $(call FLOW_RUN,$(abspath scripts/top_check.tcl),top_check_$$corner) || status=1; \
+	done; exit $$status

@@ -19,11 +19,32 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name ame_$corner -cell_name ame $views/ame_$corner.lib
 
-# Constraints as the timer holds them, with the reference pins that the port
-# budgets count from
+# Constraints as the timer holds them, with the port drive and the reference
+# pins that the port budgets count from
+read_sdc $::env(VIEW_FUNC_SDC)
+
+# The model holds no register, so a top that reads it also needs the register
+# arrival that the budgets count from, early and late, with the port drive
+set latency [open $views/ame_${corner}_latency.txt w]
+puts $latency "# Mean register clock arrival after the clock edge at the ports of ame, early and late\
+ (ps, $corner, ports driven as the constraints say), written by make views"
+foreach clock {clk ring_clk} {
+  set early 0.0
+  set late 0.0
+  set registers 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
+      set early [expr { $early + [get_property $pin arrival_min_rise] }]
+      set late [expr { $late + [get_property $pin arrival_max_rise] }]
+      incr registers
+    }
+  }
+  puts $latency [format "%s %.1f %.1f" $clock [expr { $early / $registers }] [expr { $late / $registers }]]
+}
+close $latency
+
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/ame.lef
-  read_sdc $::env(VIEW_FUNC_SDC)
   write_sdc $views/ame_func.sdc
   read_sdc -mode shift $::env(VIEW_SHIFT_SDC)
   write_sdc -mode shift $views/ame_shift.sdc

@@ -110,7 +110,8 @@ Open:
   against the miss made things worse (run cts-1).
 - After a job whose last phase is round 4, the next job starts about 16 cycles after
   the last read instead of at once (specification, Job to job).
-- The hand-off views are built but not yet read by a top level.
+- The hand-off views are read only by a minimal top (`make top-check`, which passed on
+  the views of signoff-4's layout), not yet by the encoder core.
 - Three mutants over all modules and three in control logic survive (the bars are
   met). The test plan (`doc/verification.rst`) says for each why it cannot be seen at
   the ports under the specification; for the control survivors that rests partly on
@@ -126,7 +127,9 @@ take 8 to 9. Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan`,
 `make bench`, `make scan-flush`, `make xprop`, `make vt-mix`, `make cts`, `make route`,
 `make finish`, `make views`, `make clock-report`, `make timing-report`,
-`make final-checks` (the own checks on the final layout), `make readme-image` (the
+`make final-checks` (the own checks on the final layout), `make top-check` (a minimal
+top read from the views), `make views-commit` (renews the committed views in `views/`
+after a closing run), `make readme-image` (the
 pictures in `doc/images/`, which needs Pillow), and `make signoff` for the whole
 layout, the own checks and sign-off (`SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`). `THREADS` sets the thread count (4 by default; the recorded runs
@@ -146,8 +149,9 @@ which also says which tool runs each step.
 | `tb/`, `tests/` | testbench, its case generator and the generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout flow settings and hook scripts |
-| `scripts/` | own checks: floorplan, scan flush, four-state, Vt mix, clock report, CI steps |
+| `scripts/` | own checks: floorplan, scan flush, four-state, Vt mix, clock report, top check, CI steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, verification |
+| `doc/` | specification, interface, integration, design review, verification |
+| `views/` | abstract, Liberty and register arrival files that a top reads, copied from `make views` |
 | `runs/` | run table, records and the recorded sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
