@@ -94,6 +94,18 @@ reset, closing                 no transfer on any port once ``rst_n`` has been l
                                edges, until it rises
 reset, opening                 no transfer until ``rst_n`` has been high at four falling clock edges,
                                unless ``test_mode`` bypasses the synchronizer
+reset, port levels             the readies and ``result_valid`` low once ``rst_n`` has been low at four
+                               falling clock edges. After a reset of at least 8 cycles without
+                               ``test_mode``, the readies low until ``rst_n`` has been high at four
+                               falling edges and high at the fifth (or the sixth, for a release on a
+                               clock edge), and ``result_valid`` low through the sixth
+first open edge                after a reset marked for it, the job, original and fill ports each take
+                               the beat offered during the reset on the first edge at which they are open
+reset setting                  a reset marked quiet falls with no beat offered, no result waiting and
+                               every job sent already answered, and no beat is offered until it rises. A
+                               reset marked for a waiting result falls while ``result_valid`` is high
+                               and ``result_ready`` low
+chain readback                 the chain, rotated once, reads exactly the value the script gives
 unknown values                 no X or Z on ``result_valid`` or the readies after the first reset, on
                                ``result_data`` with ``result_valid``, or on ``ring_out`` out of ring reset
 ring status                    bits [7:4] read 0 after every capture
@@ -162,14 +174,19 @@ Run              What it drives                                                 
                  running job holds off a fill stream into one bank, pairing across a reset
                  in both directions (see below), and two pulses of one and three cycles,
                  shorter than the interface allows, each while one job runs and another
-                 waits.
+                 waits. Then a reset with nothing in flight, one during which a header, a
+                 unit and a fill beat wait at the closed ports, one while a result waits at
+                 the result port, and one followed by a ring update on the first
+                 ``ring_clk`` edge after it.
 ``ring``         A 32x32 job during which two updates and a capture complete. A ring reset     R7, R8, R11,
                  alone, a shift on the first edge after a ring reset, an update raised with a  S3
                  capture, a ring reset two cycles after an update, one on the update's own
                  edge and one during a capture, and both resets together. Two captures that
                  complete while the host shifts, one mid-job during a full rotation of the
-                 chain and one with ones shifted into the snapshot's bits. Each applied limit
-                 is read back and used by the next job.
+                 chain and one with ones shifted into the snapshot's bits. A ring reset while
+                 the host shifts and a job runs, and an update and a capture on the first
+                 edge after a ring reset. The chain is read back after two of the resets.
+                 Each applied limit is read back and used by the next job.
 ``fills``        A fill into the running job's rectangle, three times with different delays,   S4
                  and fills outside the running job's rectangle that later jobs read, one tile
                  written twice.
@@ -303,6 +320,176 @@ different words through the whole start phase. Each job starts on an idle
 engine, with bursts of fills outside the rectangle. The results must not
 depend on the order of reads, and the bench checks them as usual.
 
+Reset cases
+===========
+
+The core reset closes the job, original, fill and result ports. It also holds
+off the ring's update, because the reload that follows it keeps
+``update_busy`` set and a ``ring_update`` sampled then is ignored (interface
+specification, section Update and capture). The ring reset closes the ring's
+shift, update and capture. At every port that it closes, each reset is driven
+alone with nothing in flight (a), in mid-traffic (b), and with an access in
+the first cycle after it ends (c). Besides these, both resets act together at
+the start of every run and once more near the end of ``ring``.
+
+In the tables a case is named by its function or script flag in
+``tests/gen_cases.py``, and the last column gives the bench check (section
+Checks) or the expected result that it must meet. Every row was read back in
+the generated case files and in the bench log of the last run, from its core
+reset reports and its capture lines. A scratch build with a monitor on the
+ports confirmed the timing of the new ring cases. The ring reset during a
+shift fell 78 cycles after the header of job 8 and 374 cycles before its
+result, and the update and the capture after a ring reset were each sampled at
+the first ``ring_clk`` edge with ``ring_rst_n`` high.
+
+Core reset, all in ``core_reset``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 40 42
+
+   * - Port
+     - Case
+     - Covered by
+     - Checked by
+   * - job
+     - (a)
+     - ``RESET_QUIET``, the reset after the short pulses
+     - port levels (``job_ready`` low in reset, high at edge 5), the capture
+       after it (jobs done, candidates scored and fill beats 0) and the next
+       job's result
+   * -
+     - (b)
+     - ``mid_traffic``, whose two resets each cut a job after its header, and
+       the reset with job 255 stored
+     - closing and port levels, the resent jobs' results, no result for job 255
+   * -
+     - (c)
+     - ``RESET_FIRST_ACCESS``, a header offered while the port is closed
+     - first open edge (taken at edge 6), port levels, that job's result
+   * - original
+     - (a)
+     - ``RESET_QUIET``
+     - port levels and the next job's result
+   * -
+     - (b)
+     - ``mid_traffic``, whose resets each cut a unit, and the reset with unit
+       77 stored
+     - closing and port levels, the resent jobs' results, job 77 unpaired
+   * -
+     - (c)
+     - ``RESET_FIRST_ACCESS``, the unit's first beat offered while the port is
+       closed
+     - first open edge, and the result of the job paired with that unit
+   * - fill
+     - (a)
+     - ``RESET_QUIET``
+     - port levels, and the capture's fill beats at 0
+   * -
+     - (b)
+     - ``mid_traffic`` and ``fills_at_close``, beats taken on the last open
+       edges and beats still in the fill buffer
+     - closing and port levels, and the results of the later jobs that read
+       those tiles (the generator checks that losing any of them changes a
+       result)
+   * -
+     - (c)
+     - ``RESET_FIRST_ACCESS``, one tile offered while the port is closed
+     - first open edge, and the result of the next job but one, which reads
+       that tile (checked by the generator in the same way)
+   * - result
+     - (a)
+     - ``RESET_QUIET``
+     - port levels (``result_valid`` low in reset and until edge 6)
+   * -
+     - (b)
+     - ``RESET_RESULT_WAITING``, a result held at the port with
+       ``result_ready`` low when the reset falls
+     - reset setting, port levels, and the results, in which the withdrawn
+       result must come once, from the resent job
+   * -
+     - (c)
+     - ``RESET_FIRST_ACCESS`` with ``result_ready`` high from the first cycle
+     - port levels, since no result can be owed before a job has been taken
+   * - ring update
+     - (a)
+     - ``RESET_QUIET``
+     - the capture after it, in which the reload has brought back limit 2
+   * -
+     - (b)
+     - the reset that falls right after ``OP_RING_UPDATE`` (the third reset)
+     - the next two jobs, scored with the new limit 2, and the captures after
+       them
+   * -
+     - (c)
+     - ``RESET_RING_UPDATE``, an update with limit 1 sampled at the first
+       ``ring_clk`` edge after ``rst_n`` rises
+     - the capture and the next job, with limit 2 or 1 and never the default
+       (the design took 1)
+
+Ring reset, all in ``ring``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 40 42
+
+   * - Port
+     - Case
+     - Covered by
+     - Checked by
+   * - shift
+     - (a)
+     - ``OP_RING_RESET`` alone, followed by ``OP_RING_CHECK``
+     - chain readback (limit 4 and every other bit 0)
+   * -
+     - (b)
+     - ``RING_RESET_SHIFT``, the reset after four shifts of ones, with the
+       host shifting on through it while job 8 runs
+     - chain readback, the capture after it (limit 2) and the results of job 8
+       and the next job
+   * -
+     - (c)
+     - ``OP_RING_LOAD`` on the first edge after ``OP_RING_RESET``
+     - the captures that follow (limit 3 once the update is through) and the
+       next job's result
+   * - update
+     - (a)
+     - ``OP_RING_RESET`` alone
+     - chain readback (``update_busy`` 0), and limit 1 kept in the next
+       capture and the next job
+   * -
+     - (b)
+     - ``OP_RING_RESET`` two cycles after an update, and on the update's own
+       edge
+     - the captures and jobs after each (the new limit, then either limit, and
+       never the default)
+   * -
+     - (c)
+     - ``OP_RING_UPDATE`` on the first edge after ``OP_RING_RESET``, with 1
+       shifted in before the reset
+     - the capture and the next job, both with the default limit 4 that the
+       reset left in the chain
+   * - capture
+     - (a)
+     - ``OP_RING_RESET`` alone
+     - chain readback (``capture_busy`` 0) and the next capture's checks
+   * -
+     - (b)
+     - ``OP_RING_RESET`` two cycles after ``ring_capture``
+     - the capture that follows it, which must pass as usual
+   * -
+     - (c)
+     - a capture on the first edge after ``OP_RING_RESET``
+     - that capture's checks (limit 4, jobs done, candidates scored, fill
+       beats)
+
+Every case passed on the RTL, so there is no miss to list. Two of the rows are
+weaker than the others. The update at the first ``ring_clk`` edge after a core
+reset may meet the reload, so the bench accepts either limit there. The first
+open edge after a core reset released exactly on a clock edge is allowed one
+edge more, as the interface specification says, and only the second resets of
+``mid_traffic`` and ``fills_at_close`` are released that way.
+
 Running
 =======
 
@@ -324,7 +511,7 @@ Results
 =======
 
 The last run of all nine on the RTL, built as the sign-off command builds
-it, gave the figures below. Together the runs took 4.2 s of simulator time.
+it, gave the figures below. Together the runs took 5.3 s of simulator time.
 
 ==============  ======  =======  =======  ==========  =========  ========  ===========
 Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
@@ -334,8 +521,8 @@ Run             Result  Results  Cycles   Turnaround  Conflict   Fill      Rate
 ``sizes``       pass    12       16,048   19          0          0
 ``limits``      pass    23       14,374   19          93         0
 ``framing``     pass    23       7,992    19          2          0
-``core_reset``  pass    30       32,205   19          9          0
-``ring``        pass    8        33,554   19          9          0
+``core_reset``  pass    35       40,127   19          33         0
+``ring``        pass    11       46,059   19          34         0
 ``fills``       pass    6        5,520    19          70         12
 ``turnaround``  pass    10       19,509   18          3,119      652
 ``random``      pass    18       17,936   19          161        0
@@ -346,13 +533,16 @@ Stall counts are those of the final capture, so in ``core_reset`` and
 passed with every register and memory starting from ones, and from three
 random states, each with its own back-pressure seed.
 
-In bench-1, on the same RTL and on the runs as they stand here, the sign-off
-command's design, bench, coverage and gatesim checks passed, and coverage
-reached all 1,337 lines and 586 branches. Its mutant check caught 27 of 30
-mutants drawn over all modules (90%) and 17 of 20 in control logic (85%). In
-signoff-3, before the short reset pulses and the last ``limits`` job were
-added, the same draw gave 27 of 30 and 16 of 20, and before the lane-2
-fallback jobs and the 32x32 jobs it gave 24 of 30 and 16 of 20.
+On the runs as they stand here, with the reset cases, the sign-off command's
+design, bench, coverage and mutant checks passed. Coverage reached all 1,337
+lines and 586 branches, and the mutant check caught 27 of 30 mutants drawn
+over all modules (90%) and 17 of 20 in control logic (85%), with the same six
+survivors as in bench-1. Its gatesim check has not been run on these runs. In
+bench-1, before the reset cases, the same checks and gatesim passed with the
+same figures. In signoff-3, before the short reset pulses and the last
+``limits`` job were added, the same draw gave 27 of 30 and 16 of 20, and
+before the lane-2 fallback jobs and the 32x32 jobs it gave 24 of 30 and 16 of
+20.
 
 =====================================================================  ==============
 Mutant caught by the new jobs                                          Run
@@ -371,7 +561,7 @@ caught it.
 
 To show that the checks can fail, the design was wrapped in a scratch build by
 a module that injects one fault at the ports. Each fault failed the runs
-below and passed the others.
+below and passed the others, on the bench as it stood before the reset cases.
 
 =====================================================================  =====================================
 Fault                                                                  Runs that failed
@@ -395,6 +585,32 @@ during a shift were added. Case files with wrong expectations fail in the same
 way. With job 255 scored after the reset, job 77 scored against the unit stored
 before the reset, or the two R10 jobs keeping the start candidate's v2, the
 bench reports the first result that differs.
+
+The reset cases were checked in the same way, with a new wrapper, on the bench
+as it stands here. Each fault below failed the runs named and passed the
+others.
+
+=====================================================================  =====================================
+Fault                                                                  Runs that failed
+=====================================================================  =====================================
+``fill_ready`` high in a core reset while no fill beat waits           ``core_reset``, ``ring`` (port levels)
+``job_ready`` and the beat held back at the first open edge            all nine (port levels)
+a result waiting at a core reset kept on the port until taken          ``core_reset`` (port levels)
+the ring reset withheld while ``ring_shift`` is high                   ``ring`` (chain readback)
+``ring_update`` ignored on the first edge after a ring reset           ``ring`` (limit 2 read, 4 expected)
+``ring_capture`` ignored on the first edge after a ring reset          ``ring`` (limit 0 and no counts read)
+the ring reset withheld while shift, update and capture are low        ``ring`` (chain readback)
+=====================================================================  =====================================
+
+The first fault acts only after power-on, and the second after every core
+reset, power-on included. On the bench and runs as they stood before, the
+first six of these passed ``core_reset`` and ``ring``, and the second passed
+``workload`` too. The last failed ``ring`` there only at the reset of both
+domains near its end. Changed case files fail too. With the quiet flag moved to the reset that has a
+result waiting, the bench reports traffic in flight. With the waiting-result
+flag moved to the quiet reset, it reports that no result waits. With the
+header of the first-access case delayed by 40 cycles, so that it arrives after
+the reset, it reports that the job port took no beat at the first open edge.
 
 A copy of the bench with the turnaround limit lowered below the measured value
 failed ``turnaround`` in the same way.
@@ -569,7 +785,11 @@ Not covered
 * A ring reset on the same edge as its update accepts the old or the new limit,
   as the interface specification allows, so that case only shows that the core
   never takes the default or a mix. The same holds for the snapshot of a
-  capture raised together with an update.
+  capture raised together with an update, and for an update sampled at the
+  first ``ring_clk`` edge after a core reset, which may meet the reload.
+* The port levels after a core reset are judged only for resets of at least
+  8 cycles without ``test_mode``. No case makes a result transfer on the last
+  open edge of a core reset.
 * Core reset pulses shorter than the 8 cycles that the interface requires are
   driven only twice, for one and three cycles, between clock edges and without
   a ring reset or ``test_mode``.
@@ -577,8 +797,8 @@ Not covered
   exercised here. ``test_mode`` is raised only around one core reset.
 * On the synthesized and the routed netlist the nine runs are made only by the
   sign-off command's gatesim check (from three random starts and from all ones),
-  which passed in signoff-1 and signoff-2; CI makes them on the RTL alone, with
-  coverage and the mutants.
+  which passed in signoff-1 and signoff-2 and has not yet been run with the
+  reset cases; CI makes them on the RTL alone, with coverage and the mutants.
 * The specification fixes neither the order of tile reads nor the exact
   conflict and fill stall counts, so the bench checks only their bounds. Lane
   1's flag that another lane wants its bank changes only how refused cycles

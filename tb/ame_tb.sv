@@ -41,6 +41,16 @@ module ame_tb;
   localparam logic [7:0] OP_BOTH_RESET = 8'h0F;
   localparam logic [7:0] OP_WAIT_ORIGS = 8'h10;
   localparam logic [7:0] OP_RING_CAPTURE_SHIFT = 8'h11;
+  localparam logic [7:0] OP_RING_CHECK = 8'h12;
+  localparam logic [7:0] OP_WAIT_RESULT_VALID = 8'h13;
+
+  // Core reset flags
+  localparam int RESET_ON_EDGE = 1;
+  localparam int RESET_TEST_MODE = 2;
+  localparam int RESET_FIRST_ACCESS = 4;
+  localparam int RESET_RESULT_WAITING = 8;
+  localparam int RESET_QUIET = 16;
+  localparam int RESET_RING_UPDATE = 32;
 
   // Fill entry kinds
   localparam logic [1:0] FILL_TILE = 2'd0;
@@ -184,6 +194,13 @@ module ame_tb;
   int reset_high = 1000;
   int taken_in_reset [4] = '{0, 0, 0, 0};
   int first_after_reset [4] = '{-1, -1, -1, -1};
+  int low_span = 0;
+  bit bypass_span = 1'b0;
+  bit release_on_edge = 1'b0;
+  bit opened [3] = '{1'b0, 1'b0, 1'b0};
+  bit first_access_due = 1'b0;
+  bit quiet_due = 1'b0;
+  bit offered_in_reset = 1'b0;
   bit reset_report = 1'b0;
   logic [7:0] fill_refusals = '0;
   int fill_refused_at_reset = 0;
@@ -558,6 +575,59 @@ module ame_tb;
       error($sformatf("%s transfer before the core left reset", port));
   endtask
 
+  // The readies and result_valid are low from edge 3 after rst_n falls, which is the fourth
+  // falling edge here, and after a reset of the minimum length the readies are high again from
+  // edge 5 after it rises. A release on a clock edge may take the synchronizer one edge more.
+  task automatic check_reset_ports();
+    logic [2:0] readies;
+    readies = {fill_ready, orig_ready, job_ready};
+    if (!rst_n && reset_low >= 4 && (readies != 0 || result_valid))
+      error($sformatf("port open %0d cycles into a core reset (job, orig, fill ready %b, result_valid %b)",
+                      reset_low, {readies[0], readies[1], readies[2]}, result_valid));
+    if (!rst_n || low_span < 8 || bypass_span || reset_high > 6)
+      return;
+    if (result_valid)
+      error($sformatf("result_valid high %0d cycles after a core reset", reset_high));
+    if (reset_high <= 4 && readies != 0)
+      error($sformatf("port open %0d cycles after a core reset, before edge 5 (job, orig, fill ready %b)",
+                      reset_high, {readies[0], readies[1], readies[2]}));
+    for (int port = 0; port < 3; port++) begin
+      if (reset_high == 5)
+        opened[port] = readies[port];
+      else if (reset_high == 6 && !opened[port] && (!release_on_edge || !readies[port]))
+        error($sformatf("%s ready still low at edge %0d after a core reset", port_name(port),
+                        release_on_edge ? 6 : 5));
+    end
+  endtask
+
+  function automatic string port_name(input int port);
+    case (port)
+      0: return "job";
+      1: return "orig";
+      2: return "fill";
+      default: return "result";
+    endcase
+  endfunction
+
+  // After a reset flagged for it, the job, original and fill ports each take a beat, offered
+  // while they were closed, on the first edge at which they are open.
+  task automatic check_first_access();
+    for (int port = 0; port < 3; port++)
+      if (first_after_reset[port] != 6 && !(release_on_edge && first_after_reset[port] == 7))
+        error($sformatf("%s port took its first beat %0d cycles after a core reset, not at the first open edge",
+                        port_name(port), first_after_reset[port]));
+  endtask
+
+  function automatic bit ports_quiet();
+    logic [RESULT_W-1:0] entry;
+    if (job_valid || orig_valid || fill_valid || result_valid)
+      return 1'b0;
+    if (res_ptr >= result_count)
+      return 1'b1;
+    entry = result_mem[res_ptr + 1];
+    return job_ptr <= int'(entry[359:344]) && orig_ptr <= int'(entry[375:360]);
+  endfunction
+
   task automatic check_outputs();
     if ($isunknown({result_valid, job_ready, orig_ready, fill_ready}))
       error("unknown valid or ready after reset");
@@ -574,15 +644,25 @@ module ame_tb;
   always @(negedge clk) if (!halted) begin
     cycle = cycle + 1;
     if (rst_n) begin
+      if (reset_low > 0)
+        low_span = reset_low;
       reset_low = 0;
       reset_high = reset_high + 1;
     end else begin
+      if (reset_low == 0) begin
+        bypass_span = 1'b0;
+        offered_in_reset = 1'b0;
+      end
       reset_low = reset_low + 1;
       reset_high = 0;
+      offered_in_reset |= job_valid || orig_valid || fill_valid;
     end
+    if (test_mode && (!rst_n || reset_high <= 6))
+      bypass_span = 1'b1;
 
     if (checking) begin
       check_outputs();
+      check_reset_ports();
 
       if (job_fire) begin
         check_transfer("job");
@@ -603,6 +683,10 @@ module ame_tb;
         check_transfer("result");
         note_transfer(3);
         take_result(result_seen);
+      end
+      if (first_access_due && reset_high == 8) begin
+        check_first_access();
+        first_access_due = 1'b0;
       end
       if (reset_report && reset_high > 200) begin
         $display("core reset: after rst_n fell %0d job, %0d orig, %0d fill beats and %0d results transferred; first transfers %0d, %0d, %0d, %0d cycles after it rose; fill port held off in %0d of the 8 cycles before it fell",
@@ -769,9 +853,20 @@ module ame_tb;
     last_fill_stalls = int'(fill_stalls);
   endtask
 
-  task automatic ring_reset(input int hold, input bit with_update, input bit with_capture, input int gap);
+  // With with_shift the host shifts ones in for gap cycles and goes on shifting through the reset.
+  task automatic ring_reset(input int hold, input bit with_update, input bit with_capture, input int gap,
+                            input bit with_shift);
     logic seen;
     ring_align();
+    if (with_shift) begin
+      for (int i = 0; i < gap; i++)
+        ring_step(1'b1, 1'b1, 1'b0, 1'b0, seen);
+      ring_rst_n = 1'b0;
+      for (int i = 0; i < hold; i++)
+        ring_step(1'b1, 1'b1, 1'b0, 1'b0, seen);
+      ring_rst_n = 1'b1;
+      return;
+    end
     if ((with_update || with_capture) && gap == 0) begin
       ring_rst_n = 1'b0;
       ring_step(1'b0, 1'b0, with_update, with_capture, seen);
@@ -789,9 +884,15 @@ module ame_tb;
 
   // Core reset, asserted and released either between clock edges or exactly on one. The ring
   // reset that may go with it follows the ring clock, since it is synchronous.
-  task automatic core_reset(input int hold, input bit on_edge, input bit with_ring, input bit bypass);
+  task automatic core_reset(input int hold, input int flags, input bit with_ring);
+    bit on_edge;
+    bit bypass;
+    on_edge = (flags & RESET_ON_EDGE) != 0;
+    bypass = (flags & RESET_TEST_MODE) != 0;
     if (hold < 4 && (with_ring || bypass))
       error("a short core reset pulse is driven without a ring reset or test_mode");
+    if (hold < 8 && (flags & (RESET_FIRST_ACCESS | RESET_RING_UPDATE)) != 0)
+      error("a first-cycle access follows a core reset shorter than the minimum");
     for (int port = 0; port < 4; port++)
       taken_in_reset[port] = 0;
     if (bypass) begin
@@ -805,6 +906,12 @@ module ame_tb;
     @(posedge clk);
     if (!on_edge)
       #(period_ns * 0.3);
+    if ((flags & RESET_RESULT_WAITING) != 0 && !(result_valid && !result_ready))
+      error("no result waiting at the result port when the core reset falls");
+    if ((flags & RESET_QUIET) != 0 && !ports_quiet())
+      error("traffic in flight when a quiet core reset falls");
+    quiet_due = (flags & RESET_QUIET) != 0;
+    release_on_edge = on_edge;
     rst_n = 1'b0;
 
     // A pulse shorter than the interface allows still resets the core once it passes the
@@ -833,7 +940,21 @@ module ame_tb;
     @(posedge clk);
     if (!on_edge)
       #(period_ns * 0.6);
+    if (quiet_due && offered_in_reset)
+      error("a beat was offered during a quiet core reset");
+    quiet_due = 1'b0;
+    first_access_due = (flags & RESET_FIRST_ACCESS) != 0;
     rst_n = 1'b1;
+
+    // An update raised as the reset ends is sampled at the next ring_clk edge. The ring may
+    // already be busy with the reload and then ignores it.
+    if ((flags & RESET_RING_UPDATE) != 0) begin
+      ring_update = 1'b1;
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      ring_aligned = 1'b1;
+    end
 
     // The synchronizer saw the reset too, so test_mode may drop only once it has let go.
     if (bypass) begin
@@ -952,7 +1073,7 @@ module ame_tb;
       b = int'(step[39:24]);
       c = int'(step[55:40]);
       if (op != OP_RING_LOAD && op != OP_RING_SHIFT && op != OP_RING_UPDATE && op != OP_RING_CAPTURE
-          && op != OP_RING_RESET && op != OP_WAIT_RING && op != OP_RING_CAPTURE_SHIFT)
+          && op != OP_RING_RESET && op != OP_WAIT_RING && op != OP_RING_CAPTURE_SHIFT && op != OP_RING_CHECK)
         ring_aligned = 1'b0;
       case (op)
         OP_END: begin
@@ -973,7 +1094,7 @@ module ame_tb;
         OP_MARK:
           marks = marks + 1;
         OP_CORE_RESET:
-          core_reset(a, b[0], 1'b0, b[1]);
+          core_reset(a, b, 1'b0);
         OP_WAIT_FILLS:
           while (fills_done < a)
             @(negedge clk);
@@ -997,7 +1118,7 @@ module ame_tb;
         OP_RING_CAPTURE_SHIFT:
           ring_capture_check(b, a, c, int'(step[64 +: 16]));
         OP_RING_RESET:
-          ring_reset(a, b[0], b[1], c);
+          ring_reset(a, b[0], b[1], c, b[2]);
         OP_WAIT_RING:
           ring_idle(a);
         OP_PACING: begin
@@ -1005,10 +1126,18 @@ module ame_tb;
           fill_pct = b;
           ready_pct = c;
         end
+        OP_RING_CHECK: begin
+          ring_rotate();
+          if (chain_read !== step[64 +: CHAIN_BITS])
+            error($sformatf("chain read %h, expected %h", chain_read, step[64 +: CHAIN_BITS]));
+        end
+        OP_WAIT_RESULT_VALID:
+          while (!result_valid)
+            @(negedge clk);
         OP_WATCHDOG:
           watchdog_cycles = a * 1000;
         OP_BOTH_RESET:
-          core_reset(a, b[0], 1'b1, b[1]);
+          core_reset(a, b, 1'b1);
         default: begin
           $display("ERROR: unknown script step %0d", op);
           halt("BENCH FAIL");

@@ -44,6 +44,8 @@ OP_WATCHDOG = 0x0E
 OP_BOTH_RESET = 0x0F
 OP_WAIT_ORIGS = 0x10
 OP_RING_CAPTURE_SHIFT = 0x11
+OP_RING_CHECK = 0x12
+OP_WAIT_RESULT_VALID = 0x13
 
 # Capture checks
 CHECK_CONFIG = 1
@@ -54,6 +56,15 @@ CAPTURE_ROTATE = 128
 
 RESET_ON_EDGE = 1
 RESET_TEST_MODE = 2
+RESET_FIRST_ACCESS = 4
+RESET_RESULT_WAITING = 8
+RESET_QUIET = 16
+RESET_RING_UPDATE = 32
+
+RING_RESET_SHIFT = 4
+
+# Chain after a ring reset: round_limit 4, everything else zero
+CHAIN_DEFAULT = 4
 
 FILL_TILE = 0
 FILL_PATTERN = 1
@@ -1399,7 +1410,70 @@ def case_core_reset():
         case.step(OP_WAIT_RING, 12)
         case.capture(CHECK_CONFIG | CHECK_IDLE, 2)
         case.notes.append(f"core reset pulse of {hold} cycle{'s' if hold > 1 else ''} during job {tag - 2}")
-    case.end(config=2)
+
+    # A reset with nothing in flight. The ports close and open again, the counters read zero
+    # and the reload brings limit 2 back.
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_WAIT_RING, 12)
+    case.step(OP_CORE_RESET, 12, RESET_QUIET)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 2)
+    mark = case.mark()
+    job, orig = four_round_job(case, tag, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    case.queue(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+    tag += 1
+
+    # A header, a first original beat and a fill beat offered while the ports are closed must
+    # each be taken on the first open edge. The fill writes a tile that only the job after
+    # next reads.
+    case.step(OP_WAIT_RESULTS, case.results)
+    mark = case.mark()
+    early, early_orig = four_round_job(case, tag, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    reader, _ = four_round_job(case, tag + 1, 88 + rng.randrange(16), 30 + rng.randrange(60), right)
+    ahead = case.queue(early, early_orig, gate=Gate(marks=mark, delay=12), unit_gate=Gate(marks=mark, delay=12))
+    before = case.window.copy()
+    hot = sorted(footprint_addresses(reader, reader.cands[0]))
+    addr = hot[len(hot) // 2]
+    assert addr not in rect_addresses(early)
+    case.fill_tile(addr, rng.getrandbits(256), gate=Gate(marks=mark, results=ahead, delay=12))
+    case.step(OP_CORE_RESET, 30, RESET_FIRST_ACCESS)
+    orig = predict(case.window, reader, shifted(reader.cands[0], (3, -2, 1, 2, 0, 0)))
+    stale = case.window.copy()
+    stale.write_tile(addr, before.tiles[addr])
+    assert model.search(case.window, reader, orig, case.limit) != model.search(stale, reader, orig, case.limit)
+    case.queue(reader, orig)
+    case.notes.append(f"job {ahead}, its unit and fill beat {case.fill_beats - 1} offered during a core reset")
+    tag += 2
+
+    # A result waiting at the port when the reset falls is withdrawn, and the job is sent again
+    case.step(OP_WAIT_RESULTS, case.results)
+    mark = case.mark()
+    job, orig = four_round_job(case, tag, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    case.queue(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+    case.step(OP_PACING, 100, 100, 0)
+    case.step(OP_WAIT_RESULT_VALID)
+    case.step(OP_WAIT_CYCLES, 20)
+    case.step(OP_CORE_RESET, 12, RESET_RESULT_WAITING)
+    case.step(OP_PACING, 100, 100, 100)
+    tag += 1
+
+    # An update raised as the reset ends may be ignored while the reload runs, so the core ends
+    # with the old limit 2 or the new 1, and never with the default
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.ring_config(1)
+    case.step(OP_CORE_RESET, 12, RESET_RING_UPDATE)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_CONFIG_EITHER | CHECK_IDLE, 2, 1)
+    mark = case.mark()
+    job, orig = four_round_job(case, tag, 30 + rng.randrange(20), 30 + rng.randrange(60), left)
+    assert model.search(case.window, job, orig, 2) != model.search(case.window, job, orig, 1)
+    case.queue(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark), alt_limit=1)
+    case.step(OP_WAIT_RESULTS, case.results)
+
+    # Once the reload is over an update goes through as usual
+    case.ring_update()
+    case.limit = 1
+    case.end(config=1)
     return case
 
 
@@ -1442,9 +1516,10 @@ def case_ring():
 
     next_job(1)
 
-    # Ring reset alone: the core keeps round_limit 1
+    # Ring reset alone: the chain reads its default and the core keeps round_limit 1
     case.step(OP_RING_RESET, 2)
     case.step(OP_WAIT_RING, 4)
+    case.step(OP_RING_CHECK, wide=CHAIN_DEFAULT)
     next_job(1)
     case.capture(CHECK_CONFIG | CHECK_IDLE, 1)
 
@@ -1496,6 +1571,37 @@ def case_ring():
     case.step(OP_WAIT_RING, 12)
     case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
     next_job(4)
+
+    # Ring reset while the host shifts ones in and a job runs. The shifts during the reset are
+    # lost, the chain reads its default, and the core keeps round_limit 2.
+    case.ring_config(2)
+    case.ring_update()
+    mark = case.mark()
+    job, orig = four_round_job(case, case.results, 32 + rng.randrange(48), 32 + rng.randrange(48), rect, limit=4)
+    assert model.search(case.window, job, orig, 2) != model.search(case.window, job, orig, 4)
+    busy = case.queue(job, orig, gate=Gate(marks=mark), limit=2)
+    case.step(OP_WAIT_JOBS, len(case.jobs))
+    case.step(OP_WAIT_ORIGS, len(case.origs))
+    case.step(OP_WAIT_CYCLES, 20)
+    case.step(OP_RING_RESET, 2, RING_RESET_SHIFT, 4)
+    case.step(OP_RING_CHECK, wide=CHAIN_DEFAULT)
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 2)
+    next_job(2)
+    case.notes.append(f"ring reset during a shift while job {busy} runs")
+
+    # An update on the first edge after a ring reset sends the default, not the 1 shifted in
+    # before the reset
+    case.ring_config(1)
+    case.step(OP_RING_RESET, 2)
+    case.step(OP_RING_UPDATE)
+    case.step(OP_WAIT_RING, 12)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
+    next_job(4)
+
+    # A capture on the first edge after a ring reset
+    case.step(OP_RING_RESET, 2)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
     case.end(config=4)
     return case
 
