@@ -20,6 +20,7 @@ signoff-2       e497e13    sign-off        +27.7 (c)  0          +8.2    0      
 signoff-3       dd1c55b    sign-off        +29.3 (c)  0          +3.3    0           0      283.2 x 219.0
 bench-1         f0780e7    testbench
 signoff-4       7ca1c37    sign-off        +29.3 (c)  0          +3.3    0           0      283.2 x 219.0
+bench-2         112e4ca    testbench
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
@@ -30,7 +31,7 @@ of the tree builder at the tree step, in a separate build; neither was kept.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
-`signoff-4 <signoff-4.rst>`_.
+`signoff-4 <signoff-4.rst>`_, `bench-2 <bench-2.rst>`_.
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff`` runs with
 ``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-3, and each
