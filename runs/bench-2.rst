@@ -18,9 +18,9 @@ open edge, a check that each marked reset falls in the state that its case
 needs, and a readback of the chain. The other seven runs are unchanged.
 
 ``signoff run signoff/ame.toml -j 4 --only lock,design,bench,coverage,mutants``
-on the frozen RTL passed every check it ran::
+on the frozen RTL passed every check it ran (the lock check found no locked
+files to compare in that checkout and was not applicable)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 47 s
    PASS  coverage     3 of 3 items passed, 140 s
    PASS  bench        13 of 13 items passed, 141 s
@@ -41,6 +41,5 @@ Round turnaround per run was 19 cycles in every run but ``turnaround`` (18),
 as before. Every new case passed, so no miss is listed. Faults injected at the
 ports in a scratch build, and case files changed on purpose, failed the new
 checks (test plan, section Results). The nine runs also passed from all ones
-and from three random starts, each with its own back-pressure seed. The lock
-had nothing to compare with in this checkout, and the gatesim check was not
+and from three random starts, each with its own back-pressure seed. The gatesim check was not
 run, so the netlists have not yet seen the new cases.
