@@ -50,9 +50,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                                -no_inverters -max_skew 30
+include $(FLOW_DIR)/../tools/tree.mk
 export CTS_ROOT_BUFFER        = BUFx24_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE     = 60

@@ -28,16 +28,14 @@ proc output_iterm { inst } {
   return "NULL"
 }
 
-# Tree buffers ahead of any clock gate, which can feed an SRAM, with their
-# arrivals, and the mean arrival at the registers of the whole tree. The
-# SRAMs' own chains are left out.
-proc survey_tree { root_name } {
+# Mean arrival at the registers of the whole tree, the SRAMs' own chains left
+# out
+proc register_mean { root_name } {
   set root [[ord::get_db_block] findInst $root_name]
-  set taps [list [list $root [slow_arrival [iterm_pin [output_iterm $root]]]]]
   set registers {}
-  set pending [list [list [[output_iterm $root] getNet] 0]]
+  set pending [list [[output_iterm $root] getNet]]
   while { [llength $pending] > 0 } {
-    lassign [lindex $pending 0] net gated
+    set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -48,13 +46,9 @@ proc survey_tree { root_name } {
         continue
       }
       if { [is_tree_cell $inst] } {
-        set output [output_iterm $inst]
-        if { !$gated } {
-          lappend taps [list $inst [slow_arrival [iterm_pin $output]]]
-        }
-        lappend pending [list [$output getNet] $gated]
+        lappend pending [[output_iterm $inst] getNet]
       } elseif { [string match ICG* [[$inst getMaster] getName]] } {
-        lappend pending [list [[$inst findITerm GCLK] getNet] 1]
+        lappend pending [[$inst findITerm GCLK] getNet]
       } elseif { [[$iterm getMTerm] getName] == "CLK" } {
         lappend registers [slow_arrival [iterm_pin $iterm]]
       }
@@ -64,16 +58,15 @@ proc survey_tree { root_name } {
   foreach value $registers {
     set total [expr { $total + $value }]
   }
-  return [list [expr { $total / [llength $registers] }] $taps]
+  return [expr { $total / [llength $registers] }]
 }
 
-# Each SRAM is fed from a tree buffer ahead of any clock gate, since a lane's
-# gate would stop the banks. The taps near the middle are some 80 to 200 um
-# from the bank pins, so the feed is a chain of buffers about 50 um apart, the
-# last one beside the pin. The tap and chain length are those whose arrival
-# plus a guessed delay comes closest to the target. The guess is corrected by
-# the measured delay and the choice made again, and the best chain tried is
-# kept.
+# Each SRAM is fed by a chain of buffers from a branch of its own, which starts
+# at the root's input, ahead of every clock gate. The chain runs in a straight
+# line to a last buffer beside the pin, its stages at most 50 um apart. The
+# chain length is the one whose delay, guessed at first, brings the SRAM
+# closest to its target; the guess is corrected by the measured delay and the
+# choice made again, and the best chain tried is kept.
 proc remove_chain { chain } {
   set nets {}
   foreach inst $chain {
@@ -145,7 +138,7 @@ proc hang_sram { name taps target } {
       lassign $tap tap_inst tap_arrival
       lassign [[output_iterm $tap_inst] getAvgXY] found tap_x tap_y
       set least [expr { 1 + int((abs($tap_x - $last_x) + abs($tap_y - $pin_y)) / $stage_length) }]
-      for { set stages $least } { $stages <= $least + 3 } { incr stages } {
+      for { set stages $least } { $stages <= $least + 8 } { incr stages } {
         if { [lsearch -exact $tried [list $tap_inst $stages]] >= 0 } {
           continue
         }
@@ -182,9 +175,23 @@ proc hang_sram { name taps target } {
   return [list [$tap_inst getName] $stages $arrival]
 }
 
-# SRAMs onto the tree
+# Branch for the SRAM chains, fed from the root's input. Chains hung on tree
+# buffers loaded those branches and spread the registers' arrivals by 7 ps.
+set block [ord::get_db_block]
+set root_inst [$block findInst $::clock_root]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_root]
+$sram_root setLocation {*}[$root_inst getLocation]
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect [[$root_inst findITerm A] getNet]
+set sram_root_net [odb::dbNet_create $block sram_clock_root]
+$sram_root_net setSigType CLOCK
+[output_iterm $sram_root] connect $sram_root_net
+set_dont_touch [get_cells sram_clock_root]
+
+# SRAMs onto their branch
 estimate_parasitics -placement
-lassign [survey_tree $::clock_root] mean taps
+set mean [register_mean $::clock_root]
+set taps [list [list $sram_root [slow_arrival [iterm_pin [output_iterm $sram_root]]]]]
 set target [expr { $mean - $::env(SRAM_CLOCK_ADVANCE) }]
 puts [format "SRAM clocks: registers at %.1f ps on average at SS, SRAMs aimed at %.1f ps" $mean $target]
 foreach name $::sram_clock_pins {
@@ -241,7 +248,8 @@ repair_timing_helper
 
 # Repair reworks the tree a little and moves the registers' mean arrival, so
 # the SRAMs that left the tolerance are hung again and their paths repaired
-lassign [survey_tree $::clock_root] mean taps
+set mean [register_mean $::clock_root]
+set taps [list [list $sram_root [slow_arrival [iterm_pin [output_iterm $sram_root]]]]]
 set target [expr { $mean - $::env(SRAM_CLOCK_ADVANCE) }]
 set moved 0
 foreach name $::sram_clock_pins {

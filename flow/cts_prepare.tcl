@@ -1,8 +1,4 @@
-# Before the clock tree: clock wire model, SRAM clock pins off the net, root at the centre
-
-# The platform prices clock wires at an average of the layers. The trunks run
-# on M5, which has well under half that resistance.
-set_wire_rc -clock -layer M5
+# Before the clock tree: SRAM clock pins off the net, root at the centre
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

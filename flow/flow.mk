@@ -43,7 +43,7 @@ FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl mod
 FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
                %/timing_report.tcl $(FLOW_LATE_HOOKS), $(wildcard $(FLOW_SCRIPTS)*.tcl))
 
-$(FLOW_RESULTS)/settings.stamp: $(FLOW_CONFIG) $(FLOW_HOOKS) | $(FLOW_RESULTS)
+$(FLOW_RESULTS)/settings.stamp: $(FLOW_CONFIG) $(FLOW_SCRIPTS)../tools/tree.mk $(FLOW_HOOKS) | $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@
 

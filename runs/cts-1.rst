@@ -12,19 +12,19 @@ e497e13 in a separate build, at 4 threads, and judged at the tree step.
 ==================================  ===================  ===================  ======================
 Figure at the tree step             as landed            balance levels       max skew 15
 ==================================  ===================  ===================  ======================
-``-max_skew``                       30                   30                   15
-``-balance_levels``                 no                   yes                  no
+Skew bound of the tree (ps)         30                   30                   15
+Level balancing                     no                   yes                  no
 Tree latency at SS (builder)        284.5 to 305.0 ps    284.5 to 305.0 ps    333.4 to 343.4 ps
 Tree skew (builder)                 20.5 ps              20.5 ps              10.0 ps
 Hold endpoints, hold buffers        963, 1,401           963, 1,401           1,154, 2,452
 Worst setup in the tree's repair    met                  met                  -1.8 ps when stopped
 ==================================  ===================  ===================  ======================
 
-``-balance_levels`` changed nothing: the same tree and the same repair. A bound of 15
+Level balancing changed nothing: the same tree and the same repair. A bound of 15
 ps gave a tree 45 ps deeper, which took slack from the clock gates' enables (their
 gates sit high in the tree, so a deeper tree below them shortens their paths), and
 needed 75% more hold buffers; that trial was stopped in the tree step's repair, with
 the enable of a clock gate still 1.8 ps short. Neither was kept; the tree stays at
-``-max_skew 30``, and the own report's 30 ps bar on the spread over all registers
+a bound of 30 ps, and the own report's 30 ps bar on the spread over all registers
 stays missed by 1.6 ps (see the README). Sign-off's ``clocks`` check, which measures
 skew its own way, is not affected by that bar.

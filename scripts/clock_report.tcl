@@ -7,7 +7,7 @@ set advance_most 80.0
 
 # Skew bound at every corner, in ps: the spread of the arrivals over every
 # register of a clock, gated or not, held to the bound that the tree is built
-# for (-max_skew 30). It is stricter than what the sign-off asks of the port
+# for (tools/tree.mk). It is stricter than what the sign-off asks of the port
 # registers, each within 5% of the period (44.45 ps) of their mean arrival,
 # from which the port budgets count.
 set skew_most 30.0
