@@ -21,17 +21,20 @@ signoff-3       dd1c55b    sign-off        +29.3 (c)  0          +3.3    0      
 bench-1         f0780e7    testbench
 signoff-4       7ca1c37    sign-off        +29.3 (c)  0          +3.3    0           0      283.2 x 219.0
 bench-2         112e4ca    testbench
+cts-2           8c414d7    GDS             +12.2 (e)  0          +9.1    0                  283.2 x 219.0
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
 after the clock tree and routing, extracted by the flow, with hold at FF, for the
 netlist of 57d6921 and the back-end scripts of cdf0ec5. (c) is by the sign-off
 command, extracted, worst over both modes, with hold at FF. (d) compares two settings
-of the tree builder at the tree step, in a separate build; neither was kept.
+of the tree builder at the tree step, in a separate build; neither was kept. (e) is
+the flow's own report, one corner a session, extracted by the flow, for the kept trial
+of cts-2, built from the placement of signoff-3.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
-`signoff-4 <signoff-4.rst>`_, `bench-2 <bench-2.rst>`_.
+`signoff-4 <signoff-4.rst>`_, `bench-2 <bench-2.rst>`_, `cts-2 <cts-2.rst>`_.
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff`` runs with
 ``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-3, and each
