@@ -39,6 +39,7 @@ export PLACE_DENSITY         = 0.55
 export SCAN_CHAINS_CORE      = 8
 export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SPARE_PITCH           = 15.12
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/release_channels.tcl
 
 # Clock tree

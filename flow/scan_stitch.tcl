@@ -88,6 +88,9 @@ foreach entry [scan_chain_ports] {
   puts "Scan chain $index: [llength $chain] flops on $clock"
 }
 
+# Spare cells go in before the check, so that it covers them too
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 if { ![check_setup -verbose -unconstrained_endpoints] } {
   error "Scan chains leave endpoints unconstrained"
 }
