@@ -802,6 +802,67 @@ bank). Like the other SRAM figures they rest on the typical-only abstract
 model and are estimates. The cells' power is to be measured on the workload
 run at sign-off.
 
+Spare cells
+-----------
+
+The block carries spare gates, so that a late logic fix can be made by
+changing metal and vias alone. They stand in 154 groups, and each group is a
+run of eight LVT cells in one row, 2.54 um long, from west to east:
+
+========  ========================  =============================================
+Name      Cell                      Use
+========  ========================  =============================================
+``tie``   ``TIELOx1_ASAP7_75t_L``   holds every input of the group low
+``inv0``  ``INVx2_ASAP7_75t_L``     inverter
+``inv1``  ``INVx2_ASAP7_75t_L``     inverter, or the inverted select of the mux
+``nand``  ``NAND2x1_ASAP7_75t_L``   two-input NAND
+``nor``   ``NOR2x1_ASAP7_75t_L``    two-input NOR
+``aoi``   ``AOI22x1_ASAP7_75t_L``   AND-OR-invert, two pairs
+``mux``   ``AO22x1_ASAP7_75t_L``    2:1 mux, with ``inv1``
+``buf``   ``BUFx2_ASAP7_75t_L``     buffer
+========  ========================  =============================================
+
+That makes 1,078 spare gates and 154 tie cells, about 1.2% of the cells in
+the routed block. The kit has no mux cell, so a mux is made from the AO22
+(``Y = A1 A2 + B1 B2``) with the select on A1 and, through ``inv1``, on B1.
+
+The groups stand on a square grid of 15.12 um (56 rows, 280 sites), 18 points
+wide and 14 high and centred on the core, so the first point is at 13.095,
+11.205 um in die coordinates. Each point takes the nearest free run of sites
+within 3 um, on its own row or up to two rows away. A point on a macro or its halo, in a bank face
+channel or on the unit buffers finds no room and is left out, which drops 98
+of the 252 points. The ten middle columns are therefore filled from south to
+north, while the lowest and highest lines, below and above the bank columns,
+run across the whole width apart from the unit buffers.
+
+Every input of a group is on the output of its own ``TIELOx1``, the net
+``spare_C_L_low``, and every output is left open. The kit's tie cells are
+``TIEHIx1`` and ``TIELOx1``, and a low tie serves every gate because no
+output is used. The cells are named ``spare_C_L_NAME``, where C counts the
+grid columns from the west and L the lines from the south, both from 0.
+
+The groups go in after global placement, once the scan chains are stitched.
+They are fixed, so legalization places the logic around them. They are also
+marked dont_touch, which keeps repair, resizing and the removal of unloaded
+buffers after the clock tree away from them. No spare has a clock or a scan
+pin, so neither the clock tree nor the chains can pick one up. There are no
+spare flip-flops. A flop with its clock tied off is an unclocked register,
+which the constraint checks refuse, and the clock tree builder stops on a
+dont_touch flop. A fix that needs a new register cannot be made in metal.
+
+To use a group, a metal-only change must:
+
+* take the nearest group that has the gates it needs,
+* clear dont_touch on the cells it uses and on the group's tie net,
+* move each input it uses from the tie net to the new net and connect the
+  output, leaving every unused input on the tie,
+* cut the old connection that the fix replaces,
+* route the changed nets again and leave every cell where it stands.
+
+The layout after the change must hold the same cells in the same places as
+the released one, so that only wires and vias differ. Timing, equivalence
+with the corrected RTL, DRC and LVS are then run again on it.
+
 Timing budgets
 ==============
 
