@@ -420,8 +420,14 @@ encoder must fill the window again.
 Spare cells
 -----------
 
-**To be completed.** Spare cells are being added by another change. See the
-specification, Floorplan, Spare cells.
+The block carries 154 groups of spare gates for a fix in metal alone, on a
+15.12 um grid over the standard-cell rows. Each group holds two inverters, a
+NAND2, a NOR2, an AOI22, an AO22 that serves as a 2:1 mux with one of the
+inverters, and a buffer, all with their inputs on the group's own tie-low
+cell and their outputs open. They are named ``spare_C_L_NAME`` by grid column
+and line. There are no spare flip-flops. The specification (Floorplan, Spare
+cells) lists the cells, the grid and the steps that a metal-only change must
+follow.
 
 What was not checked
 ====================
