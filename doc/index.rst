@@ -11,3 +11,8 @@ Tenterden-AME documents
 * `Verification <verification.rst>`_: testbench runs and what each covers
 * `Design review <design_review.rst>`_: failing cases found in the plan and
   their fixes
+
+Outside this folder:
+
+* `Runs <../runs/index.rst>`_: the record of each run that decided something
+* `Tools <../tools/README.rst>`_: which tool runs each step, and their versions
