@@ -183,7 +183,7 @@ set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_C
 $sram_root setLocation {*}[$root_inst getLocation]
 $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect [[$root_inst findITerm A] getNet]
-set sram_root_net [odb::dbNet_create $block sram_clock_root]
+set sram_root_net [odb::dbNet_create $block sram_clock]
 $sram_root_net setSigType CLOCK
 [output_iterm $sram_root] connect $sram_root_net
 set_dont_touch [get_cells sram_clock_root]
