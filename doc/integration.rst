@@ -46,7 +46,7 @@ sign-off's rebuilt check then compares the two sets. Two builds of the views
 from the same final layout were equal byte for byte, so a difference means a
 changed layout, flow or tool.
 
-The figures below come from run signoff-4 (``runs/``), or from ``make
+The figures below come from run signoff-5 (``runs/``), or from ``make
 top-check`` on the views of that run's layout, where a table says so.
 
 Abstract
@@ -55,12 +55,12 @@ Abstract
 =============================  ===========================================  ===========
 Item                           Value                                        Run
 =============================  ===========================================  ===========
-outline (die)                  283.23 x 218.97 um                           signoff-4
-core                           278.91 x 214.65 um, 2.16 um inside the die   signoff-4
-origin                         lower-left corner of the outline (0, 0)      signoff-4
-orientation                    N (R0) only                                  signoff-4
-blocked                        M1 to M7 over the whole outline              signoff-4
-left to the top                M8 and M9                                    signoff-4
+outline (die)                  283.23 x 218.97 um                           signoff-5
+core                           278.91 x 214.65 um, 2.16 um inside the die   signoff-5
+origin                         lower-left corner of the outline (0, 0)      signoff-5
+orientation                    N (R0) only                                  signoff-5
+blocked                        M1 to M7 over the whole outline              signoff-5
+left to the top                M8 and M9                                    signoff-5
 =============================  ===========================================  ===========
 
 The abstract declares no symmetry, so the block is placed N only. A mirror
@@ -81,9 +81,9 @@ from the block's origin.
 ====== ===== ==== ========== =============== ==================  =========================
 Edge   Layer Pins Pitch (um) Positions (um)  Shape (um)          Run
 ====== ===== ==== ========== =============== ==================  =========================
-north  M5    267  0.192      115.980-167.052 0.024 x 0.096       signoff-4 (top check)
-west   M6    433  0.384      12.880-181.840  0.128 x 0.032       signoff-4 (top check)
-south  M5    29   0.384      19.596-264.012  0.024 x 0.096       signoff-4 (top check)
+north  M5    267  0.192      115.980-167.052 0.024 x 0.096       signoff-5 (top check)
+west   M6    433  0.384      12.880-181.840  0.128 x 0.032       signoff-5 (top check)
+south  M5    29   0.384      19.596-264.012  0.024 x 0.096       signoff-5 (top check)
 ====== ===== ==== ========== =============== ==================  =========================
 
 Each bus is contiguous. On the west edge the three port groups are 1.92 um
@@ -123,8 +123,8 @@ are the M7 straps of its own grid, which run the full height of the core.
 ====== ===== ====== ========== ========== ================ ==============  =========================
 Net    Layer Straps Width (um) Pitch (um) x (um)           y (um)          Run
 ====== ===== ====== ========== ========== ================ ==============  =========================
-VDD    M7    26     0.544      10.8       4.928-274.928    2.151-216.819   signoff-4 (top check)
-VSS    M7    26     0.544      10.8       4.160-274.160    2.151-216.819   signoff-4 (top check)
+VDD    M7    26     0.544      10.8       4.928-274.928    2.151-216.819   signoff-5 (top check)
+VSS    M7    26     0.544      10.8       4.160-274.160    2.151-216.819   signoff-5 (top check)
 ====== ===== ====== ========== ========== ================ ==============  =========================
 
 The chip's grid joins the block where its horizontal M8 straps cross these
@@ -141,14 +141,14 @@ The specification gives the block 3% of the supply as static drop on each net,
 ==============================================  ==============================  ===========
 Figure                                          Value                           Run
 ==============================================  ==============================  ===========
-static drop, VDD                                5.58 mV (0.80%), against 21 mV  signoff-4
-static drop, VSS                                7.21 mV (1.03%), against 21 mV  signoff-4
-worst point                                     unit buffer 0 (x 133.2 um)      signoff-4
-power on the workload, TT                       88.2 mW                         signoff-4
-of which in the SRAMs                           46.4 mW                         signoff-4
-of which in the clock network                   9.86 mW                         signoff-4
-of which leakage                                1.43 mW                         signoff-4
-workload length, energy                         14,453 ns, 1,275 nJ             signoff-4
+static drop, VDD                                5.58 mV (0.80%), against 21 mV  signoff-5
+static drop, VSS                                7.21 mV (1.03%), against 21 mV  signoff-5
+worst point                                     unit buffer 0 (x 133.2 um)      signoff-5
+power on the workload, TT                       88.8 mW                         signoff-5
+of which in the SRAMs                           46.4 mW                         signoff-5
+of which in the clock network                   10.2 mW                         signoff-5
+of which leakage                                1.47 mW                         signoff-5
+workload length, energy                         14,453 ns, 1,283 nJ             signoff-5
 ==============================================  ==============================  ===========
 
 The power figures come from the testbench's workload run (``test=workload``),
@@ -182,10 +182,10 @@ by a ``BUFx4_ASAP7_75t_L`` as the constraints assume.
 ============  ======  =========  =====  =====  =====  ======  ===========  ============================
 Clock         Corner  Registers  Least  Mean   Most   Spread  SRAMs ahead  Run
 ============  ======  =========  =====  =====  =====  ======  ===========  ============================
-``clk``       SS      16,753     263.4  279.0  295.0  31.6    56.7-69.7    signoff-4 (own clock report)
-``clk``       FF      16,753     159.9  174.4  186.0  26.1    32.2-40.9    signoff-4 (own clock report)
-``ring_clk``  SS      146        68.7   69.7   70.4   1.6                  signoff-4 (own clock report)
-``ring_clk``  FF      146        40.3   41.5   42.2   1.9                  signoff-4 (own clock report)
+``clk``       SS      16,753     272.0  282.2  294.0  22.0    50.6-63.4    signoff-5 (own clock report)
+``clk``       FF      16,753     167.6  175.0  184.4  16.8    29.4-37.7    signoff-5 (own clock report)
+``ring_clk``  SS      146        72.1   73.2   74.4   2.3                  signoff-5 (own clock report)
+``ring_clk``  FF      146        43.7   45.1   46.2   2.5                  signoff-5 (own clock report)
 ============  ======  =========  =====  =====  =====  ======  ===========  ============================
 
 All times are in ps. The SRAM clock pins are clocked ahead of the registers on
@@ -193,18 +193,18 @@ purpose, to give the bank read more time (specification, Timing budgets).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top should therefore balance its own registers on these ports to that
-arrival, so that they are clocked about 279 ps (SS) after the block's ``clk``
+arrival, so that they are clocked about 282 ps (SS) after the block's ``clk``
 pin. The latency files hold the figures that the views were written with,
 early and late, with the 5% on-chip variation in them.
 
 ============  =======================  =======================  ====================  ===========================
 Clock         SS early, late (ps)      FF early, late (ps)      Sign-off mean SS, FF  Run
 ============  =======================  =======================  ====================  ===========================
-``clk``       256.3, 301.6             161.2, 187.6             280.3, 175.7          signoff-4
-``ring_clk``  63.6, 75.8               38.1, 44.8               69.2, 41.3            signoff-4
+``clk``       259.9, 304.4             162.0, 188.0             284.4, 177.0          signoff-5
+``ring_clk``  67.0, 79.4               41.4, 48.8               72.8, 44.9            signoff-5
 ============  =======================  =======================  ====================  ===========================
 
-The first two columns are the latency files of signoff-4's layout, and the
+The first two columns are the latency files of signoff-5's layout, and the
 last is the sign-off's own measure of the same point. The Liberty views also
 carry the insertion as clock-tree arcs on ``clk`` (191 to 289 ps at SS for a
 sharp edge), but those run from the earliest SRAM clock pin to the latest
@@ -341,26 +341,26 @@ at fast. It reads the views in the build, or the committed ones with
 ``TOP_CHECK_VIEWS=views``, and its logs are
 ``build/flow/logs/asap7/ame/base/top_check_slow.log`` and ``top_check_fast.log``.
 
-On the views of signoff-4's layout the check passed at both corners. The worst
+On the views of signoff-5's layout the check passed at both corners. The worst
 port slack of each group compares with the block's flat sign-off as follows.
 
 =========  ========================  ========================  ========================  ========================
 Ports      Setup SS, top check       Setup SS, sign-off        Hold FF, top check        Hold FF, sign-off
 =========  ========================  ========================  ========================  ========================
-fill       36.7                      35.6                      4.3                       3.3
-job        216.8                     237.5                     5.7                       3.5
-orig       117.9                     142.4                     10.7                      8.5
-result     77.3                      85.9                      12.6                      10.4
-ring       4,653.2                   4,661.6                   12.1                      12.0
-scan       214.9                     224.8                     10.1                      10.8
-``rst_n``  701.5                     460.5
+fill       28.3                      27.9                      12.2                      12.0
+job        210.0                     213.1                     11.2                      11.3
+orig       123.4                     144.7                     28.4                      26.1
+result     39.8                      48.8                      34.1                      33.8
+ring       4,642.8                   4,656.8                   9.3                       9.6
+scan       180.6                     181.9                     11.1                      11.4
+``rst_n``  667.6                     418.1
 =========  ========================  ========================  ========================  ========================
 
-Slack is in ps, from signoff-4 (top check) and signoff-4 (sign-off). The views
-read up to 2.2 ps better than flat timing for hold and up to 1.1 ps better for
-setup. Hold at the block's ports is small (3.3 ps at FF), so a top must not
+Slack is in ps, from signoff-5 (top check on its views, and sign-off). The views
+read up to 2.3 ps better than flat timing for hold and up to 0.4 ps better for
+setup. Hold at the block's ports is small (9.3 ps at FF), so a top must not
 spend the margin that the views show, and its clock balance to the block must
-be within a few ps of the reference. The views read ``rst_n`` 241 ps better than
+be within a few ps of the reference. The views read ``rst_n`` 249 ps better than
 flat timing, because the model counts the register's clock arrival into that
 arc while the block's bound on the wire ignores it.
 
@@ -395,13 +395,13 @@ the ``clk`` registers and chain 8 the ``ring_clk`` registers.
 =======  ==================================  ============  ========  ===============  ===========
 Chain    Ports                               Clock         Flops     Output           Run
 =======  ==================================  ============  ========  ===============  ===========
-0 to 6   ``scan_in[k]``, ``scan_out[k]``     ``clk``       2,094     as shifted in    signoff-4
-7        ``scan_in[7]``, ``scan_out[7]``     ``clk``       2,095     inverted         signoff-4
-8        ``scan_in[8]``, ``scan_out[8]``     ``ring_clk``  146       as shifted in    signoff-4
+0 to 6   ``scan_in[k]``, ``scan_out[k]``     ``clk``       2,094     as shifted in    signoff-5
+7        ``scan_in[7]``, ``scan_out[7]``     ``clk``       2,095     inverted         signoff-5
+8        ``scan_in[8]``, ``scan_out[8]``     ``ring_clk``  146       as shifted in    signoff-5
 =======  ==================================  ============  ========  ===============  ===========
 
 The lengths and the inversion come from the chain trace and the flush of the
-routed netlist in signoff-4. A tester must expect chain 7's data inverted at
+routed netlist in signoff-5. A tester must expect chain 7's data inverted at
 ``scan_out[7]``, and the inversion can change with each layout.
 
 =============  ============  =============  ==========================================
@@ -433,10 +433,10 @@ What was not checked
 ====================
 
 * DRC ran on 128 of the die's 638 windows, which the sign-off command samples,
-  and 87,707 markers in 14 rules that stock blocks also break were not judged
-  (signoff-4).
+  and 87,093 markers in 14 rules that stock blocks also break were not judged
+  (signoff-5).
 * LVS traced metal and vias to the cells' pins, because the kit has no LVS
-  deck. No device was extracted (signoff-4).
+  deck. No device was extracted (signoff-5).
 * The SRAMs are black boxes with their LEF pins in DRC and LVS, and their
   timing and power come from a typical-only view.
 * IR drop is static, with ideal supplies at the assumed feed points. Dynamic

@@ -768,9 +768,10 @@ the renamed cells came to 99.97% SLVT, and the moved segment put one net
 above M7. Together the four take about a minute and a half.
 
 The other two checks are not planted. The four-state check was shown to fail
-through a change to its own testbench, not to the design, and the clock
-report already misses its skew bar on the undamaged layout, so no fault could
-turn its pass into a failure.
+through a change to its own testbench, not to the design. The clock report
+reads the router's database, which the planting script does not edit; it was
+seen to fail on a real miss, the routed layout of signoff-3 (31.6 ps at SS),
+and it passes on the layout of signoff-5 (22.0 ps).
 
 Not covered
 ===========

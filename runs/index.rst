@@ -22,6 +22,7 @@ bench-1         f0780e7    testbench
 signoff-4       7ca1c37    sign-off        +29.3 (c)  0          +3.3    0           0      283.2 x 219.0
 bench-2         112e4ca    testbench
 cts-2           8c414d7    GDS             +12.2 (e)  0          +9.1    0                  283.2 x 219.0
+signoff-5       9a5e8a1    sign-off        +27.9 (c)  0          +8.5    0           0      283.2 x 219.0
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
@@ -34,8 +35,9 @@ of cts-2, built from the placement of signoff-3.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
-`signoff-4 <signoff-4.rst>`_, `bench-2 <bench-2.rst>`_, `cts-2 <cts-2.rst>`_.
+`signoff-4 <signoff-4.rst>`_, `bench-2 <bench-2.rst>`_, `cts-2 <cts-2.rst>`_,
+`signoff-5 <signoff-5.rst>`_ (the closing run and release 1.0).
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff`` runs with
-``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-3, and each
+``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-5, and each
 later whole run is compared with it.

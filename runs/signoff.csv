@@ -4,16 +4,17 @@ ame,bench_cycles,16239
 ame,bench_fill_stall_cycles,254
 ame,bench_round_turnaround_cycles,19
 ame,bench_sustained_rate_pct,88
-ame,cell_area_um2,15249.8
+ame,cell_area_um2,15448.5
 ame,core_area_um2,59868
 ame,die_area_um2,62018.9
+ame,die_aspect,1.29346
 ame,excepted_endpoints,536
 ame,exceptions,14
-ame,hold_slack_ns,0.00328
+ame,hold_slack_ns,0.008519
 ame,max_delays_ns,15.889
 ame,period_ns,0.889
-ame,power_mw,88.211
-ame,setup_slack_ns,0.029289
+ame,power_mw,88.7996
+ame,setup_slack_ns,0.027924
 ame,synth_cells,91062
 ame,timed_endpoints,71401
-ame,wire_length_um,1.18276e+06
+ame,wire_length_um,1.18092e+06
