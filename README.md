@@ -148,8 +148,9 @@ Open:
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls after installing packages); on a
-clean clone at 8 threads it took 18 to 25 minutes in earlier runs, of which the mutants
-take 8 to 9. Other targets: `make synth`, `make place`, `make equiv`, `make early`,
+clean clone of 9a5e8a1 at 8 threads it passed in 17 minutes (18 to 25 in earlier
+runs): the testbench with coverage and mutants 8 minutes, the early sign-off check
+5, placement 2.5. Other targets: `make synth`, `make place`, `make equiv`, `make early`,
 `make check-floorplan`, `make bench`, `make scan-flush`, `make xprop`, `make vt-mix`,
 `make cts`, `make route`, `make finish`, `make views`, `make clock-report`,
 `make timing-report`, `make final-checks` (the own checks on the final layout),
