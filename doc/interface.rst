@@ -404,6 +404,17 @@ limit until a unit arrives. A paired unit whose length is not
 Tags let the encoder resynchronize after a core reset or a lost unit,
 provided it keeps fewer than 128 jobs in flight.
 
+From release 1.1 the next job can also pair with the second unit in the
+store while the current job is in its last phase (round 4, or the round at ``round_limit``),
+but only when the tags are equal, that unit is complete with the right length,
+and no result is waiting at the result port or behind it. The outcomes above
+are the same. Only a clean pairing can happen early, and every other outcome
+waits for the current job's final decision. What the encoder sees is that the
+next job's result can come sooner, about 16 cycles sooner for each such job,
+in job order as before. A unit buffer that holds the unit of an early-paired
+job is read from the pairing on, so both buffers are then taken until the
+current job's decision. The frozen 1.0 design pairs only at the decision.
+
 Fill port
 =========
 
@@ -623,7 +634,10 @@ Requests that meet
        not interact.
    * - A ring update during a job
      - The running job keeps its configuration. The new one applies from the
-       next job start after the core has copied it.
+       next job start after the core has copied it. A job that pairs during
+       the current job's last phase starts at that pairing, so it runs under
+       the value held then, even if the core copies a new one before the
+       current job's decision.
    * - A second ``ring_update`` while ``update_busy`` is set
      - Ignored. Each accepted update reaches the core whole.
    * - A ring capture during a job

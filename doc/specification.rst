@@ -416,22 +416,147 @@ Job to job
 
 The job store holds two jobs. When the last batch of a phase moves to the held
 slots, the next job's start candidates are loaded into the free generating
-slots, and their first descriptors are formed and held back. If the decision
-at the end of the phase starts another round, this work is dropped and done
-again after that round's last batch. If the decision ends the job, the current
-unit is released, the next job pairs with its unit, and the held descriptors go
-to the lanes. The next job's first read follows the final decision within
-three cycles, by cycle 16 of the table.
+slots, and the first descriptor of each lane is formed and held back (the job
+is parked). If the decision at the end of the phase starts another round, this
+work is dropped and done again after that round's last batch. What happens
+next depends on whether the phase can be followed by a round.
 
-This also holds after round 4, which is a known deviation. No round can follow
-round 4, so the next job could read straight after the last read of round 4.
-It cannot pair before the final decision, though, because the next unit only
-reaches the head of the unit store when the current unit is released, and the
-release comes with the decision. The next job therefore reads about 16 cycles
-after the last read of round 4, and a job that ends with round 4 pays one more
-gap than intended (section Throughput). A second view of the unit store,
-showing the tag, length and buffer of the unit behind the head, would let the
-next job pair during round 4 and remove the gap.
+Last phase
+~~~~~~~~~~
+
+A phase is the job's last when no decision can start another round after it.
+That is the case for round 4, and for the phase whose number equals the
+``round_limit`` applied to the job (the start phase at a limit of 0). For the
+six-parameter model every round up to the limit runs, so its last phase is
+known when the job starts. For the four-parameter model only round 4 or the
+round at the limit is certainly last. A four-parameter job can also end after
+round 1 or round 3, but whether it does is known only from the decision, so
+those phases are not last phases here. In every phase that is not a last phase
+the next job waits for the decision, as described under Pairing at the
+decision.
+
+Early pairing
+~~~~~~~~~~~~~
+
+The unit store shows the search a second view, of the unit behind the head:
+its tag, its length, its buffer and whether the unit is complete. The unit is
+complete once its buffer is marked full, which happens when ``orig_last`` (or
+the next ``orig_first``) closes it, so the length in the second view is final
+whenever the view shows a complete unit.
+
+The pairing window opens in the cycle after the last batch of a last phase
+moves to the held slots, and closes at the final decision. In every cycle of
+the window, the parked job tries the pairing rule against the second view. It
+pairs early only if all of these hold.
+
+* The tags are equal.
+* The unit is complete, and its length is the one that the job's size needs.
+* The result register and the pending result slot are both empty.
+* The configuration is valid, and the ports are not being closed by a reset.
+
+The test stays open for the whole window, because the parked descriptors are
+formed a few cycles after the move, and the next unit may complete later
+still. Every other outcome of the pairing rule (an older job, an older unit, a
+wrong length, a unit still arriving, a malformed next job, a result waiting at
+the port) is not acted on in the window. It is judged at the final decision as
+below, so no result is issued and no unit is dropped out of order.
+
+When the job pairs early, its held descriptors go to the lanes in the next
+cycle, and it takes the limit in force and its unit's buffer at that moment.
+It is in flight from then until its own final decision. The current job keeps
+its incumbent, round count, tag and model, and its decision can only end it.
+At that decision its result is written, its unit is released, and the early
+paired job takes over the scored-job registers (its header, predictor and
+candidates are still in the generating slots). The incumbent is cleared and
+the round count restarts in the same cycle. The unit that the job reads is now
+at the head of the unit store. No pairing test is made at this decision,
+because a job is in flight, so the job store's new head is never judged
+against the unit that is being read.
+
+Pairing at the decision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+If no job paired early, the decision that ends the job releases the current
+unit, and the next cycle judges the job store's head against the unit store's
+head by the pairing rule. If they pair, the held descriptors go to the lanes,
+and the next job's first read follows the final decision within three cycles,
+by cycle 16 of the round turnaround table. This is the path after every phase
+that is not a last phase, and after a last phase when the next job, its unit
+or an empty result slot were not there in time.
+
+Two jobs in the back end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After an early pairing the lanes fetch and score the next job's first
+subblocks while the cost unit, the comparison and the round control finish the
+current job. Each descriptor carries its unit buffer, so the lanes read the
+right unit for each subblock. The next job's first candidate sums reach the
+cost unit only after its first batch, at least 16 subblocks of four cycles
+(64 cycles) after its first read. The current job's comparison and decision
+come at cycles 12 and 13 after its last read, well before that. The next
+job's batches move to the held slots only after the current job's last batch
+has been compared.
+
+Results stay in job order. The early pairing needs both result slots empty, so
+the current job's result goes into the result register or the pending slot at
+its decision, and the next job's result comes at its own decision, at least
+64 cycles later, behind it. With ``result_ready`` held low through both
+decisions, the two results fill the two slots. A third job then pairs only at
+its decision, once the pending slot is free.
+
+Resets and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset during the overlap drops both jobs and both units without
+results, as a core reset drops stored jobs and units in every other state.
+The pairing window and the early-paired state are cleared with the rest of
+the search.
+
+A ring update applies at a job boundary, and for an early-paired job the
+boundary is its early pairing. The job runs under the limit held in the core
+in the cycle in which it pairs, even if the core copies a new value before the
+current job's decision. A copy in the same cycle as the pairing applies from
+the following job. The current job keeps the limit that it started with. A
+ring reset does not touch the core's configuration, so it changes nothing in
+the overlap.
+
+Next-job gap
+~~~~~~~~~~~~
+
+The lanes read the original samples of a subblock from the unit buffer in
+the first and third cycles of its four compute cycles, so within a job two
+unit reads follow each other two cycles apart. The next-job gap is the number
+of cycles from the current job's last unit read to the next job's first unit
+read. It is measured wherever the current job ended in a last phase and the
+next job and its unit were waiting in time for early pairing.
+
+Early pairing leaves time to fetch the next job's first footprint before it is
+needed. The last batch moves to the held slots when its last descriptor has
+been formed, which is at least two subblocks ahead of the compute, since each
+lane holds two fetch slots and a skid register. The next job is loaded in the
+cycle after the move, its first descriptor is formed two cycles later once
+the lanes have taken the current job's last one, it pairs in the following
+cycle, and it goes to the lanes in the cycle after that. It then enters the
+fetch slot freed by the current job's second-to-last subblock and has two
+subblock periods (8 cycles) for its two or four tile reads. Without bank
+conflicts the footprint is complete when the current job's last subblock
+ends, the compute runs on, and the gap is 2 cycles, as inside a job. A
+conflict or a fill refusal can hold one tile back by a cycle, and the lanes
+then wait for it in lock step as they do inside a job. We allow two such
+cycles, so the bound on the next-job gap is 4 cycles.
+
+In the frozen 1.0 design (below) the same gap was 18 to 20 cycles on the
+workload.
+
+Release 1.0 behaviour
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design of release 1.0 has no second view and no early pairing. The
+decision that ends a job releases the current unit, and only then can the next
+job pair, so the next job reads about 16 cycles after the last read after
+every phase, round 4 included. That is a known deviation from the rule above.
+A job that ends with round 4 pays one more turnaround than intended, and its
+ceiling is lower (section Throughput).
 
 Throughput
 ==========
@@ -447,34 +572,43 @@ accepted to the last result transferred. On the workload (16x16
 units, eight unrelated start candidates, early-ending and four-round searches,
 64 fill beats a job) the rate must reach 85%.
 
-For a 16x16 unit each phase is two batches of 64 cycles, 128 read cycles,
-followed by a 16-cycle turnaround.
+For a 16x16 unit each phase is two batches of 64 cycles, 128 read cycles.
+A phase that a round can follow is followed by a 16-cycle turnaround. After a
+last phase the next job, when it pairs early, keeps the lanes computing, and
+its gap (section Job to job) adds at most 2 cycles to the 2 that separate
+subblocks inside a job, which we count as no gap here.
 
 ==========================================  ==========  ===============  ========
 Job                                         Read        Gaps             Ceiling
 ==========================================  ==========  ===============  ========
-ends after round 3 (three or four phases)   128 each    16 after each    88.9%
-ends after round 4, five phases             640         5 x 16           88.9%
-ends after round 4, round 2 skipped         512         4 x 16           88.9%
+four-parameter, ends after round 1 or 3     128 each    16 after each    88.9%
+ends after round 4, five phases             640         4 x 16           90.9%
+ends after round 4, round 2 skipped         512         3 x 16           91.4%
+ends at a limit of 2 (three phases)         384         2 x 16           92.3%
 ==========================================  ==========  ===============  ========
 
-Every phase pays the turnaround, including the last one of a job, because the
-next job waits for the final decision. The ceiling is therefore 128/144
-(88.9%) for every 16x16 job. Had the next job read straight after round 4 (see
-Job to job), five phases would share four gaps, and the ceiling of a
-five-phase job would be 640/704 (90.9%). What lies between the ceiling and 85%
-remains for bank conflicts, fill refusals and pipeline fill at job start. That
-is 3.9 points, about 7 cycles a phase, so about 20 cycles on a three-phase job
-and 33 on a five-phase job. The third footprint and the any-order fetch exist
-to keep conflicts inside this. A 32x32 unit spends 512 read cycles per phase,
-so its ceiling is 512/528 (97%).
+A four-parameter job that ends after round 1 or round 3 ends by a decision
+that could have started another round, so the next job waits for it, and the
+ceiling of that job stays at 128/144 (88.9%). The ceilings hold only where the
+next job and its unit arrive in time and no result waits at the port.
+
+In the frozen 1.0 design every phase pays the turnaround, the last one
+included, because the next job always waits for the final decision. Its
+ceiling is 128/144 (88.9%) for every 16x16 job.
+
+What lies between the ceiling and 85% remains for bank conflicts, fill
+refusals and pipeline fill at job start. At the 1.0 ceiling that is 3.9
+points, about 7 cycles a phase, so about 20 cycles on a three-phase job and 33
+on a five-phase job. The third footprint and the any-order fetch exist to keep
+conflicts inside this. A 32x32 unit spends 512 read cycles per phase, so its
+ceiling is 512/528 (97%) in 1.0 and higher after a last phase.
 
 The rate on the workload is to be measured by the testbench and estimated by
 the reference model's throughput script. For 4Kp30 the engine must finish one
 16x16 search per 1,157 cycles (3840 x 2160 / 256 units x 30 frames a second at
 1.125 GHz). The longest 16x16 search (eight candidates and four rounds) reads
-for 640 cycles and takes 720 cycles at the ceiling, 62% of that budget, or 753
-cycles (65%) at 85%.
+for 640 cycles and takes 704 cycles at its ceiling (720 in 1.0), 61% of that
+budget, or 753 cycles (65%) at 85%.
 
 Clocks and modes
 ================
