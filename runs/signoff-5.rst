@@ -42,8 +42,13 @@ time::
    N/A   levels       no macro is a hardened block with a gds and no netlist
    SIGNOFF PASS ame: 31 passed; not applicable: frozen, antenna, levels
 
-All 104 figures of the two reports are equal but the simulator's run time, and
-``signoff/pending`` was empty for both.
+All 104 figures of the two reports are equal but the simulator's run time. The
+sign-off command found no pending row of its own keys for either run. The list
+was not empty, though: it still held the project's own row
+``clock_skew_registers`` from signoff-3, which commit a535e5e meant to remove
+but did not. The sign-off command does not judge rows with the project's own
+keys, so neither verdict depended on it. The row is removed after this run,
+since the own clock report passes (22.0 ps at SS and 16.8 ps at FF).
 
 ``make top-check`` on the views of this layout passed at both corners (729 of
 729 pins on their edge and layer, every port within its budget).
