@@ -133,6 +133,42 @@ xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 	$(SIM_CMD) xprop_tb $(XPROP_DIR)/netlist.f $(CELL_MODELS) scripts/xprop_tb.v $(XPROP_NETLIST) \
 	  $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/netlist.log
 
+# Lockstep of mutants that the bench leaves alive, outside CI: each mutant's
+# copy of the RTL runs beside the unchanged copy, under a wrapper named after the
+# top that the bench drives, and a run fails at the first clock edge where an
+# output of the two differs. LOCKSTEP_DESIGN names the design description whose
+# RTL, bench and runs are taken (a patched copy's, say), LOCKSTEP_ROOT the folder
+# the bench runs from and reads its case files in, and LOCKSTEP_MUTANTS the
+# patches in tests/mutants. The probes that a patch names count the edges at
+# which a signal inside holds two different known values, to show that the
+# mutant is reached.
+LOCKSTEP_DESIGN ?= design.json
+LOCKSTEP_ROOT ?= .
+LOCKSTEP_MUTANTS ?= lane2_head lane0_hold_idle search1_d_ver_y
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["top"])')
+
+.PHONY: lockstep
+lockstep: $(CELL_MODELS)/done
+	status=0; for mutant in $(LOCKSTEP_MUTANTS); do \
+	  work=$(abspath $(LOCKSTEP_DIR))/$$mutant; \
+	  python3 scripts/lockstep.py $(LOCKSTEP_DESIGN) tests/mutants/$$mutant.patch $$work; \
+	  for run in $$work/runs/*.f; do \
+	    log=$${run%.f}.log; start=$$SECONDS; \
+	    if (cd $(LOCKSTEP_ROOT) && $(abspath $(SIM_CMD)) $(LOCKSTEP_BENCH) $$run $(abspath $(CELL_MODELS)) \
+	          $$(cat $$work/sources.txt) $(abspath $(SIM_MODELS))) > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log && grep -q '^LOCKSTEP PASS' $$log; then \
+	      verdict=pass; \
+	    else \
+	      verdict=FAIL; status=1; \
+	    fi; \
+	    printf '%-16s %-16s %-8s %4d s  %s\n' $$mutant $$(basename $$run .f) $$verdict $$((SECONDS - start)) \
+	      "$$(grep -m1 '^LOCKSTEP' $$log || echo "no verdict, see $$log")"; \
+	    sed -n 's/^probe /    probe /p' $$log; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "LOCKSTEP FAIL"; else echo "LOCKSTEP PASS"; fi; exit $$status
+
 # Threshold-voltage mix of the placed design
 VT_DEF ?= $(PLACED_DEF)
 

@@ -302,13 +302,19 @@ the SRAMs.
 Views by corner and mode
 ------------------------
 
-The Liberty views model the ``func`` mode only, with ``scan_en`` and
-``test_mode`` at 0, so those two ports have no arcs. They were written from the
-block's constraints without the port drive, and their arcs already hold the
-block's derates. A top that reads them must not derate the instance again
-(``set_timing_derate -cell_delay 1.0`` on it). The ``shift`` mode, and any path
-where the top needs more accuracy than the views give, is timed flat from
-``ame.v``, the SPEF of the corner and ``ame_shift.sdc`` or ``ame_func.sdc``.
+The Liberty views come in both modes at both corners: ``ame_slow.lib`` and
+``ame_fast.lib`` for ``func``, ``ame_shift_slow.lib`` and ``ame_shift_fast.lib``
+for ``shift``. Each was written in a session of its own from that mode's
+constraints without the port drive, and its arcs already hold the block's
+derates, so a top must not derate the instance again
+(``set_timing_derate -cell_delay 1.0`` on it). Both modes hold ``scan_en`` and
+``test_mode`` constant, so those two ports have no arcs in any view. In the
+shift views ``rst_n`` also has a hold arc, since with ``test_mode`` at 1 it acts
+on ``clk`` directly. Both modes use the same latency files, because shift runs
+on the same clock tree, and on signoff-5's layout its register arrival equalled
+the func arrival to 0.1 ps. Paths where the top needs more accuracy than the
+views give are timed flat from ``ame.v``, the SPEF of the corner and
+``ame_shift.sdc`` or ``ame_func.sdc``.
 Setup is judged at SS and hold at FF, as in the block's sign-off.
 
 Constraints at the top
@@ -337,9 +343,24 @@ them. Input delays count from the late arrival for setup and from the early
 one for hold, and output delays the other way round. It then checks the pin
 edges and layers, the supply straps, that the Liberty views and the abstract
 name the same pins, and every port against its budget, setup at slow and hold
-at fast. It reads the views in the build, or the committed ones with
+at fast. It does this in both modes, with ``ame_shift.sdc`` and the shift views
+for ``shift``. It reads the views in the build, or the committed ones with
 ``TOP_CHECK_VIEWS=views``, and its logs are
-``build/flow/logs/asap7/ame/base/top_check_slow.log`` and ``top_check_fast.log``.
+``build/flow/logs/asap7/ame/base/top_check_slow.log`` and ``top_check_fast.log``,
+and ``top_check_shift_slow.log`` and ``top_check_shift_fast.log`` for shift.
+
+In the shift mode on the views of signoff-5's layout the check passed at both
+corners, with the worst port slack (ps) below. ``scan_en`` and ``test_mode`` are
+held constant by both modes' constraints, so their 2.5 ns budget is timed by
+no view and by no sign-off run.
+
+=========  =====  =====  =====  ======  =====  =====  =========
+Shift      fill   job    orig   result  ring   scan   ``rst_n``
+=========  =====  =====  =====  ======  =====  =====  =========
+Setup SS   2217   2221   2134   2096    2143   2237   1562
+Hold FF    12.2   11.2   28.4   34.1    9.3    11.1   33.0
+=========  =====  =====  =====  ======  =====  =====  =========
+
 
 On the views of signoff-5's layout the check passed at both corners. The worst
 port slack of each group compares with the block's flat sign-off as follows.
@@ -441,8 +462,9 @@ What was not checked
   timing and power come from a typical-only view.
 * IR drop is static, with ideal supplies at the assumed feed points. Dynamic
   drop and electromigration were not analysed.
-* The Liberty views cover the ``func`` mode only. Capture with ``test_mode`` at
-  1 is timed in neither mode, and shift is timed flat only.
+* Capture with ``test_mode`` at 1 is timed in neither mode, and ``scan_en``
+  and ``test_mode`` themselves are timed by no view, since both modes hold them
+  constant.
 * The top check is a minimal top. It has no top-level wiring or parasitics, and
   no router has reached the pins from outside the block.
 

@@ -627,9 +627,9 @@ left the other three.
 Mutant                                                               Outcome
 ===================================================================  =========================================
 reset sequencer, ``armed & !core_rst`` stuck at 0 in ``running``     fails ``core_reset`` (short pulses)
-lane 2, ``head`` reset to 1 instead of 0                             survives, lane outputs unchanged
-lane 0, ``hold_idle`` loaded under the inverted condition            survives, never read with another value
-search lane 1, ``gen_d_ver_y`` loaded in every cycle                 survives, differs only where not used
+lane 2, ``head`` reset to 1 instead of 0                             survives, outputs equal in lockstep
+lane 0, ``hold_idle`` loaded under the inverted condition            survives, outputs equal in lockstep
+search lane 1, ``gen_d_ver_y`` loaded in every cycle                 survives, outputs equal in lockstep
 ===================================================================  =========================================
 
 With ``running`` reduced to ``rst_sync``, a reset pulse that leaves the
@@ -643,61 +643,76 @@ before the pulse and again after the resend (results 28 and 29 differ), and the
 next capture reads 6 jobs done where 4 are expected. The mutant passed all nine
 runs before the pulses were added.
 
-Lane 2's ``head`` points at the older of the lane's two fetch slots. The other
-slot registers are either reset with it (the loaded flags, pending masks,
-delays and resume points) or written when their slot is loaded and read only
-after that, and the lane treats the two slots alike in every expression.
-Starting with ``head`` at 1 therefore swaps the roles of slot 0 and slot 1
-until the next reset, and the lane's outputs do not change. A scratch build
-wrote lane 2's outputs in every cycle (``fp_ready``, both tile requests with
-their words, ``ready_next``, the unit buffer reads and the SATD sums). Over all
-nine runs the RTL and the mutant gave identical traces, while the slot that
-lane 2 asked for differed in 2,035 to 12,633 requests per run. The same trace
-comparison reports a difference when only the back-pressure seed changes. That
-the traces agree for any stimulus rests on the symmetry argument.
+The other three change registers whose effect the specification does not
+expose at the ports, so no test there can kill them, and we keep evidence
+instead. ``make lockstep`` (outside CI) runs each of them beside the frozen
+RTL. It copies the RTL named in ``design.json`` twice, applies the mutant's
+patch from ``tests/mutants`` to the second copy and renames the modules of both
+copies apart. A generated wrapper named ``ame`` holds the two copies, drives
+both from the testbench's inputs and hands the first copy's outputs to the
+testbench, which runs unchanged. One picosecond after every edge of ``clk`` and
+``ring_clk`` the wrapper compares all seven outputs of the two copies in the
+four-state simulator, so an unknown also counts as a difference, and the run
+stops at the first edge where any of them differ. All nine runs are repeated
+with their own plusargs and the ``clk`` period, and a run passes only if the
+testbench passes and the outputs stayed equal. Each patch also names probes,
+signals inside the mutated instance whose copies are counted wherever they hold
+two different known values, to show that the run reaches the mutant.
 
-Lane 0's ``hold_idle`` is read only while the lane's skid register holds a
-descriptor. The RTL loads ``fp_idle`` only in the cycle in which a descriptor
-goes into the skid register, and the mutant in every other cycle, so while the
-descriptor waits it holds the flag offered in the cycle before and then in
-later cycles. The two versions can differ only where the idle flag offered to
-the lane changes, and lane 0 is not offered an idle descriptor. A start batch
-always has a candidate in lane 0, a second start batch exists only for five or
-more candidates, and every round fills all four lanes. After a reset
-``fp_idle`` is 1 only until the first descriptor of a job is formed, and the
-skid register cannot fill before two descriptors have been taken. A monitor in
-a scratch build found no idle descriptor offered to lane 0 in any run, and no
-difference between the two versions in the 2,031 to 12,428 cycles per run in
-which the skid register was full. The same mutant placed in lane 3, which does
-get idle descriptors, failed ``sizes`` and ``framing``. For lane 0 the claim
-rests on the reading of the search controller above, which the monitor confirms
-for the nine runs.
+==========================================  ================  =================================================
+Mutant                                      Probe             Edges at which the probe differs
+==========================================  ================  =================================================
+lane 2, ``head`` reset to 1                 ``head``          12,010 to 100,280 in every run
+lane 0, ``hold_idle`` inverted load         ``hold_idle``     8,933 (``core_reset``), 3,957 (``ring``), none
+                                                              in the other seven
+lane 0, same mutant                         ``source_idle``   none in any run
+search lane 1, ``gen_d_ver_y`` every cycle  ``gen_d_ver_y``   8,595 (``core_reset``), 3,951 (``ring``),
+                                                              340 (``limits``), none in the other six
+==========================================  ================  =================================================
 
-In search lane 1, ``gen_d_ver_y`` holds a derivative of the generating slot.
-The affine map is exact and linear, and every step or swap adds the matching
-difference, so between loads ``gen_d_ver_y`` already equals the map of the
-slot's control points. Reloading it in every cycle changes it only when those
-control points are not the candidate being walked. That happens when lane 1's
-step of v0x leaves the 18-bit range. The slot then holds v0x wrapped around,
-while the derivatives and sums continue from the true value. That candidate is
-rejected, so only the tiles it fetches change, and the specification does not
-fix the order of tile reads. At the swap to batch 1 the mutant adds the swap
-difference to the wrapped derivative, so the batch-1 candidate (v1x or v2x less
-the step) carries a wrong ``gen_d_ver_y`` for one cycle, until the next reload
-corrects it. In the four-parameter model a descriptor formed in that cycle
-could take the fallback vector by mistake. None is, because the lanes start one
-subblock every four cycles and hold the walk back, so the first descriptor of
-batch 1 comes three cycles after the swap. A monitor counted 400 swaps over the
-nine runs, all with that gap of three cycles. In the six-parameter model lane 1
-does not change v0y or v2y, which are all that ``gen_d_ver_y`` depends on.
+For each mutant the outputs were equal at all 367,478 ``clk`` edges and 32,691
+``ring_clk`` edges of the nine runs. The three mutants take about 70 seconds
+together. To show that the comparison can fail, the same target runs the caught
+reset-sequencer mutant (``make lockstep LOCKSTEP_MUTANTS=reset_running``). It
+fails ``core_reset`` at the first one-cycle reset pulse, where ``job_ready`` and
+``fill_ready`` stay high in the mutant, and passes the other eight runs. The
+target takes the design description (``LOCKSTEP_DESIGN``) and the folder the
+testbench runs from (``LOCKSTEP_ROOT``), so the same check runs on a patched
+copy of the RTL.
 
-The last job of ``limits`` builds this case. Its start candidate sits at v0x =
--2^17, and the round-1 winner is v1x - 4, scored by lane 1 right after its v0x
-- 4 was rejected. The generator checks that the result changes if that
-candidate's first subblock takes the unit-centre vector. The mutant passes the
-job with the same cycle count as the RTL. That no stimulus can bring the first
-descriptor of a batch forward by two cycles rests on the reasoning above and on
-the measured gaps.
+Lane 2's ``head`` points at the older of the lane's two fetch slots. The lane
+treats the two slots alike in every expression, and the other slot registers
+are either reset with ``head`` or written before they are read. Starting with
+``head`` at 1 therefore swaps the roles of the slots until the next reset,
+which the probe shows for most of every run.
+
+Lane 0's ``hold_idle`` is read only through ``source_idle``, while the skid
+register holds a descriptor. The mutant loads it in every cycle in which the
+RTL does not, so the copies hold different known values only after a core
+reset, while the offered ``fp_idle`` is still 1. Lane 0 is never offered an
+idle descriptor. A start batch always has a candidate in lane 0, a second start
+batch exists only for five or more candidates, and every round fills all four
+lanes. The skid register also cannot fill before two descriptors have been
+taken. ``source_idle`` never differed.
+
+In search lane 1, ``gen_d_ver_y`` already equals the map of the slot's control
+points between loads, because the affine map is exact and linear. Reloading it
+in every cycle changes it only in two cases: where the RTL carries a stale
+value across a reset (``core_reset`` and ``ring``), and where lane 1's step of
+v0x leaves the 18-bit range, which the last job of ``limits`` builds (340
+edges). That candidate is rejected, and the specification does not fix the
+order of tile reads. At the swap to batch 1 the mutant's derivative is wrong
+for one cycle, and the first descriptor of a batch comes three cycles after the
+swap, so it is never used.
+
+These runs show only that, for these nine stimuli, every output of each mutant
+equalled the RTL's at every clock edge, and that each mutant was reached in the
+runs named above. They are not a proof for every stimulus. That no input makes
+the outputs differ still rests on three arguments: the symmetry of the two
+slots for lane 2, that lane 0 is never offered an idle descriptor, and that no
+stimulus brings the first descriptor of a batch within two cycles of a swap in
+lane 1. For lane 0 and search lane 1, only the runs with core resets, and
+``limits``, reach the difference at all.
 
 Own checks on the layout
 ========================

@@ -41,7 +41,7 @@ $(FLOW_RESULTS):
 # them starts it again from the first database
 FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl modes.tcl)
 FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
-               %/timing_report.tcl $(FLOW_LATE_HOOKS), $(wildcard $(FLOW_SCRIPTS)*.tcl))
+               %/timing_report.tcl %/eco*.tcl $(FLOW_LATE_HOOKS), $(wildcard $(FLOW_SCRIPTS)*.tcl))
 
 $(FLOW_RESULTS)/settings.stamp: $(FLOW_CONFIG) $(FLOW_SCRIPTS)../tools/tree.mk $(FLOW_HOOKS) | $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
@@ -146,21 +146,30 @@ timing-report:
 	  done; \
 	done
 
-# Hand-off views
-FLOW_VIEWS = $(abspath $(FLOW_WORK))/views
+# Hand-off views, of the final layout in VIEWS_RESULTS into VIEWS_DIR. By
+# default that is this flow's own layout, which make views finishes first; a
+# layout in another results folder (an ECO's) is taken as it stands.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DIR ?= $(FLOW_WORK)/views
+VIEW_LAYOUT = $(abspath $(VIEWS_RESULTS))
+FLOW_VIEWS = $(abspath $(VIEWS_DIR))
 FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sdc \
-                    _slow.lib _fast.lib _slow.spef _fast.spef _slow_latency.txt _fast_latency.txt)
+                    _slow.lib _fast.lib _slow.spef _fast.spef _slow_latency.txt _fast_latency.txt \
+                    _shift_slow.lib _shift_fast.lib)
+
+# Logs of views from another layout go beside them, not over this flow's
+VIEW_LOGS = $(if $(filter-out $(abspath $(FLOW_WORK))/views,$(FLOW_VIEWS)),LOG_DIR=$(FLOW_VIEWS)/logs)
 
 .PHONY: views final-image clock-report timing-report views-commit top-check
-views: finish $(FLOW_VIEW_FILES)
+views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(FLOW_VIEW_FILES)
 
 $(FLOW_VIEWS):
 	mkdir -p $@
 
-$(FLOW_VIEWS)/ame.gds: $(FLOW_RESULTS)/6_final.gds | $(FLOW_VIEWS)
+$(FLOW_VIEWS)/ame.gds: $(VIEW_LAYOUT)/6_final.gds | $(FLOW_VIEWS)
 	cp $< $@
 
-$(FLOW_VIEWS)/ame.v: $(FLOW_RESULTS)/6_final.v | $(FLOW_VIEWS)
+$(FLOW_VIEWS)/ame.v: $(VIEW_LAYOUT)/6_final.v | $(FLOW_VIEWS)
 	cp $< $@
 
 # The timing models are written from constraints without the drive of the
@@ -168,36 +177,58 @@ $(FLOW_VIEWS)/ame.v: $(FLOW_RESULTS)/6_final.v | $(FLOW_VIEWS)
 $(FLOW_VIEWS)/model.sdc: $(FLOW_SDC) | $(FLOW_VIEWS)
 	sed '/^set_driving_cell/d' $< > $@
 
-# Each corner in a session of its own, so that no view takes another corner's
-# delays. The abstract and the Liberty are committed, so their first line is
-# made plain (VIEW_STAMP).
+$(FLOW_VIEWS)/model_shift.sdc: $(FLOW_SHIFT_SDC) | $(FLOW_VIEWS)
+	sed '/^set_driving_cell/d' $< > $@
+
+VIEW_SDCS = VIEW_FUNC_SDC=$(abspath $(FLOW_SDC)) VIEW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC))
+
+# Each corner and mode in a session of its own, so that no view takes another
+# corner's delays. The abstract and the Liberty are committed, so their first
+# line is made plain (VIEW_STAMP).
 $(FLOW_VIEWS)/ame_%.lib $(FLOW_VIEWS)/ame_%.spef $(FLOW_VIEWS)/ame_%_latency.txt: \
-    $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/model.sdc $(FLOW_SCRIPTS)views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(FLOW_VIEWS) VIEW_SDC=$(FLOW_VIEWS)/model.sdc \
-	VIEW_FUNC_SDC=$(abspath $(FLOW_SDC)) VIEW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
-	  $(call FLOW_RUN,$(FLOW_SCRIPTS)views.tcl,7_views_$*)
+    $(VIEW_LAYOUT)/6_final.odb $(FLOW_VIEWS)/model.sdc $(FLOW_SCRIPTS)views.tcl
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_DIR=$(FLOW_VIEWS) VIEW_DB=$(VIEW_LAYOUT)/6_final.odb \
+	VIEW_SDC=$(FLOW_VIEWS)/model.sdc $(VIEW_SDCS) \
+	  $(call FLOW_RUN,$(FLOW_SCRIPTS)views.tcl,7_views_$*) $(VIEW_LOGS)
 	$(VIEW_STAMP) $(FLOW_VIEWS)/ame_$*.lib $(if $(filter slow,$*),$(FLOW_VIEWS)/ame.lef)
+
+# Shift views, for a top that times scan shift across the block. They take the
+# register arrival of the func views. The shorter stem makes this rule, not the
+# one above, build ame_shift_slow.lib.
+$(FLOW_VIEWS)/ame_shift_%.lib: \
+    $(VIEW_LAYOUT)/6_final.odb $(FLOW_VIEWS)/model_shift.sdc $(FLOW_SCRIPTS)views.tcl
+	VIEW_CORNER=$* VIEW_MODE=shift VIEW_DIR=$(FLOW_VIEWS) VIEW_DB=$(VIEW_LAYOUT)/6_final.odb \
+	VIEW_SDC=$(FLOW_VIEWS)/model_shift.sdc $(VIEW_SDCS) \
+	  $(call FLOW_RUN,$(FLOW_SCRIPTS)views.tcl,7_views_shift_$*) $(VIEW_LOGS)
+	$(VIEW_STAMP) $(FLOW_VIEWS)/ame_shift_$*.lib
 
 $(FLOW_VIEWS)/ame.lef $(FLOW_VIEWS)/ame_func.sdc $(FLOW_VIEWS)/ame_shift.sdc: $(FLOW_VIEWS)/ame_slow.lib
 
 # Committed copies of the views that a top reads. Renew them from the closing
 # run's build, after make views; sign-off compares them with the views it finds
 # built.
-COMMITTED_VIEWS = ame.lef ame_slow.lib ame_fast.lib ame_slow_latency.txt ame_fast_latency.txt
+COMMITTED_VIEWS = ame.lef ame_slow.lib ame_fast.lib ame_slow_latency.txt ame_fast_latency.txt \
+                  ame_shift_slow.lib ame_shift_fast.lib
 
 views-commit: $(addprefix $(FLOW_VIEWS)/,$(COMMITTED_VIEWS))
 	mkdir -p views
 	cp $^ views/
 
 # A minimal top around one ame, from the abstract and the timing views alone:
-# pin edges and layers, and every port against its budget at both corners
+# pin edges and layers, and every port against its budget in both modes at
+# both corners
 TOP_CHECK_VIEWS ?= $(FLOW_VIEWS)
 TOP_CHECK_DIR = $(abspath build/top_check)
 
 top-check: $(addprefix $(TOP_CHECK_VIEWS)/,$(COMMITTED_VIEWS))
 	mkdir -p $(TOP_CHECK_DIR)
-	status=0; for corner in slow fast; do \
-	  TOP_CHECK_CORNER=$$corner TOP_CHECK_VIEWS=$(abspath $(TOP_CHECK_VIEWS)) \
-	  TOP_CHECK_SDC=$(abspath $(FLOW_SDC)) TOP_CHECK_DIR=$(TOP_CHECK_DIR) \
-	    $(call FLOW_RUN,$(abspath scripts/top_check.tcl),top_check_$$corner) || status=1; \
+	status=0; for mode in func shift; do \
+	  sdc=$(abspath $(FLOW_SDC)); log=top_check; \
+	  if [ $$mode = shift ]; then sdc=$(abspath $(FLOW_SHIFT_SDC)); log=top_check_shift; fi; \
+	  for corner in slow fast; do \
+	    TOP_CHECK_CORNER=$$corner TOP_CHECK_MODE=$$mode TOP_CHECK_VIEWS=$(abspath $(TOP_CHECK_VIEWS)) \
+	    TOP_CHECK_SDC=$$sdc TOP_CHECK_DIR=$(TOP_CHECK_DIR) \
+	      $(call FLOW_RUN,$(abspath scripts/top_check.tcl),$${log}_$$corner) || status=1; \
+	  done; \
 	done; exit $$status
+

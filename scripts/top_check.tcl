@@ -1,6 +1,9 @@
-# Minimal top around one ame, read from the abstract and timing views at one corner
+# Minimal top around one ame, read from the abstract and timing views at one corner in one mode
 
 set corner $::env(TOP_CHECK_CORNER)
+set mode $::env(TOP_CHECK_MODE)
+set library [expr { $mode == "func" ? "ame_$corner" : "ame_${mode}_$corner" }]
+set condition [expr { $mode == "func" ? $corner : "$corner in the $mode mode" }]
 set views $::env(TOP_CHECK_VIEWS)
 set work $::env(TOP_CHECK_DIR)
 set margin 10.0
@@ -41,14 +44,15 @@ read_lef $views/ame.lef
 foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib_file
 }
-read_liberty $views/ame_$corner.lib
+read_liberty $views/$library.lib
 
 set master [[ord::get_db] findMaster ame]
 if { $master == "NULL" } {
   error "the abstract in $views has no macro ame"
 }
 
-# Register arrival, early and late, from which the budgets count
+# Register arrival, early and late, from which the budgets count. Both modes
+# share the func views' file, since shift runs on the same clock tree.
 set reference [dict create]
 set latency_file [open $views/ame_${corner}_latency.txt]
 foreach line [split [read $latency_file] "\n"] {
@@ -229,7 +233,7 @@ foreach mterm [$master getMTerms] {
   }
 }
 set lib_pins {}
-foreach lib_pin [get_lib_pins ame_$corner/ame/*] {
+foreach lib_pin [get_lib_pins $library/ame/*] {
   lappend lib_pins [get_name $lib_pin]
 }
 set only_lef [lmap name $lef_pins { expr { $name in $lib_pins ? [continue] : $name } }]
@@ -314,9 +318,10 @@ foreach entry $port_delays {
   }
 }
 
-# Ports against their budgets: setup is judged at slow and hold at fast.
-# rst_n has no hold check, since it feeds only its synchronizer.
-set no_hold {rst_n}
+# Ports against their budgets: setup is judged at slow and hold at fast. In
+# the func mode rst_n has no hold check, since it feeds only its synchronizer.
+# In shift it acts directly on clk and is timed like the other inputs.
+set no_hold [expr { $mode == "func" ? {rst_n} : {} }]
 set judged [expr { $corner == "slow" ? "max" : "min" }]
 set groups [dict create]
 set missed {}
@@ -344,7 +349,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 
-puts [format "Ports at %s, worst slack in ps" $corner]
+puts "Ports at $condition, worst slack in ps"
 puts [format "%-8s %10s %-18s %10s %-18s" group setup port hold port]
 dict for {group worst} $groups {
   set row [list $group]
@@ -369,9 +374,12 @@ result timed [expr { [llength $untimed] == 0 }] \
 foreach entry [lrange $untimed 0 9] {
   puts "      $entry has no path"
 }
+if { [llength $constants] > 0 } {
+  puts "      held by the constraints: [join [lsort -unique $constants] {, }]"
+}
 
 if { $failures > 0 } {
-  puts "TOP CHECK FAIL at $corner ($failures missed)"
+  puts "TOP CHECK FAIL at $condition ($failures missed)"
   exit 1
 }
-puts "TOP CHECK PASS at $corner"
+puts "TOP CHECK PASS at $condition"
