@@ -3,6 +3,10 @@
 # Synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES...
 SYNTH_CMD = gatesyn tools/synth.tcl
 
+# Logic of a functional ECO in the spare cells' types:
+# tools/eco_logic.tcl OUT_NETLIST TOP SOURCE
+ECO_LOGIC_CMD = gatesyn tools/eco_logic.tcl
+
 # Layout: the stock flow and our own layout scripts run on this binary
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
