@@ -20,7 +20,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci \
+.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src \
         final-checks signoff clean FORCE
 
 all: synth
@@ -206,6 +206,43 @@ signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
 	exit $$status
+
+# Release 1.1 sources: a copy of the frozen RTL, models, testbench and case
+# generator under build/eco1, with the patches in eco/ applied in name order.
+# The copy's design.json names the copy's files, and its cases are generated
+# by the copy's generator.
+ECO_DIR := build/eco1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(RTL_FILES) $(shell find tb model sim -type f) tests/gen_cases.py \
+               tests/cases/vvc_subblock_vectors.txt
+
+$(ECO_DIR)/inputs.sha: $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_DIR)/src
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_DIR)/src < $$patch || exit 1; \
+	done
+	python3 $(ECO_DIR)/src/tests/gen_cases.py --out $(ECO_DIR)/src/tests/cases
+	cp tests/cases/vvc_subblock_vectors.txt $(ECO_DIR)/src/tests/cases/
+	python3 scripts/eco_design.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $@
+
+eco-src: $(ECO_DIR)/design.json
+
+# Logic that the ECO adds to the 1.0 netlist, synthesized into the spare
+# cells' types for the layout's netlist stage
+ECO_LOGIC_NETLIST := $(abspath $(ECO_DIR)/layout/eco1_logic.v)
+
+$(ECO_DIR)/layout/inputs.sha: flow/eco1_logic.v tools/eco_logic.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LOGIC_NETLIST): $(ECO_DIR)/layout/inputs.sha
+	$(ECO_LOGIC_CMD) $@ ame_eco1_logic flow/eco1_logic.v 2>&1 | tee $(ECO_DIR)/layout/eco1_logic.log
+	@test -s $@
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check
