@@ -10,7 +10,11 @@
 set start_db $::env(ECO_START_DB)
 set logic_netlist $::env(ECO_LOGIC_NETLIST)
 set results $::env(ECO_RESULTS)
-set spare_reach [expr { [info exists ::env(ECO_SPARE_REACH)] ? $::env(ECO_SPARE_REACH) : 40.0 }]
+# A gate takes a spare only within this distance (um) of where it wants to be.
+# At 40 um the far spares strung the logic into long wires, and setup missed by
+# 20 ps at SS on cur_holds_head and the job store's entry flags; spares are fixed,
+# so repair could not mend that. At 15 um timing closes.
+set spare_reach [expr { [info exists ::env(ECO_SPARE_REACH)] ? $::env(ECO_SPARE_REACH) : 15.0 }]
 
 read_db $start_db
 set block [ord::get_db_block]
