@@ -18,6 +18,8 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
+# The bench reads its cases from the project root unless a run names another folder
+bench["plusargs"] = [f"{run} +cases={moved('tests/cases')}" for run in bench["plusargs"]]
 design["model"] = moved(design["model"])
 
 with open(target, "w") as out:
