@@ -21,6 +21,7 @@ define stamp
 endef
 
 .PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src \
+        bench-eco eco-synth final-checks-eco \
         final-checks signoff clean FORCE
 
 all: synth
@@ -91,10 +92,9 @@ FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
 check-floorplan: $(call after_place,$(FLOORPLAN_CHECK_DEF))
 	$(CHECK_FLOORPLAN_CMD)
 
-# Testbench on the RTL, with the lock, design.json, coverage and the mutants
+# Testbench on the frozen 1.0 RTL, with the lock and design.json
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 # Own checks beside sign-off
 include tools/sim.mk
@@ -110,7 +110,7 @@ $(CELL_MODELS)/done: scripts/cell_models.sh
 	touch $@
 
 # Scan shift through every chain of the stitched netlist
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 
 scan-flush: $(SCAN_NETLIST) $(CELL_MODELS)/done
@@ -122,14 +122,15 @@ scan-flush: $(SCAN_NETLIST) $(CELL_MODELS)/done
 # No control output unknown after reset, in the RTL and a netlist: the
 # synthesized one, or a stitched one (XPROP_STITCHED = 1), on which scan_out is
 # test data and left out, since the chains end on data flops without a reset
-XPROP_DIR := build/xprop
+XPROP_DIR ?= build/xprop
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_RTL ?= $(RTL_FILES)
 XPROP_STITCHED ?= 0
 
 xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 	mkdir -p $(XPROP_DIR)
 	$(if $(filter 1,$(XPROP_STITCHED)),echo +stitched,true) > $(XPROP_DIR)/netlist.f
-	$(SIM_CMD) xprop_tb - $(CELL_MODELS) scripts/xprop_tb.v $(RTL_FILES) $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/rtl.log
+	$(SIM_CMD) xprop_tb - $(CELL_MODELS) scripts/xprop_tb.v $(XPROP_RTL) $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/rtl.log
 	$(SIM_CMD) xprop_tb $(XPROP_DIR)/netlist.f $(CELL_MODELS) scripts/xprop_tb.v $(XPROP_NETLIST) \
 	  $(SIM_MODELS) 2>&1 | tee $(XPROP_DIR)/netlist.log
 
@@ -182,7 +183,7 @@ readme-image: layout-image final-image
 
 # Every CI step in turn, counted
 ci:
-	scripts/run_steps.sh bench place equiv early check-floorplan scan-flush xprop vt-mix
+	scripts/run_steps.sh bench bench-eco place equiv early check-floorplan scan-flush xprop vt-mix
 
 # The own checks again on the final layout: scan flush and four-state
 # simulation on the final netlist, Vt mix, floorplan and pin sides on the final
@@ -195,16 +196,19 @@ final-checks: finish
 	FLOORPLAN_CHECK_DEF=$(FINAL_DEF) CLOCK_STAGE=6_final \
 	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
 
-# Whole layout, hand-off views, the own checks and sign-off. SIGNOFF_ARGS takes
+# Whole layout of 1.0, the ECO of 1.1, the hand-off views (the ECO layout's),
+# the own checks on both layouts and sign-off of both. SIGNOFF_ARGS takes
 # --record for a run whose figures go to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-# A miss in the own checks does not stop the sign-off run, and fails the target
-# after it.
-signoff: finish views
+# A miss in the own checks does not stop the sign-off runs, and fails the target
+# after them.
+signoff: finish eco eco-synth views
 	status=0; $(MAKE) --no-print-directory final-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
+	$(MAKE) --no-print-directory final-checks-eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
 # Release 1.1 sources: a copy of the frozen RTL, models, testbench and case
@@ -233,6 +237,39 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha
 
 eco-src: $(ECO_DIR)/design.json
 
+# Testbench on the release 1.1 RTL (the patched copy), with coverage and the
+# mutants
+ECO_SIGNOFF_CONFIG := signoff/ame_eco1.toml
+
+bench-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/bench-eco1
+
+# The patched RTL synthesized as 1.0's was, for the ECO's equivalence check
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DIR)/design.json $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_RTL_FILES))
+
+$(ECO_SYNTH_DIR)/ame.v: $(ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(ECO_SYNTH_DIR) $(FUNC_SDC) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	@test -s $@
+
+eco-synth: $(ECO_SYNTH_DIR)/ame.v
+
+# The own checks on the ECO's final layout, with the patched RTL for the
+# four-state check
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
+
+final-checks-eco: eco eco-src
+	SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/scan-eco1 XPROP_NETLIST=$(ECO_FINAL_NETLIST) \
+	XPROP_STITCHED=1 XPROP_DIR=build/xprop-eco1 XPROP_RTL="$(ECO_RTL_FILES)" VT_DEF=$(ECO_FINAL_DEF) \
+	FLOORPLAN_CHECK_DEF=$(ECO_FINAL_DEF) CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_STAGE=6_final CLOCK_LOG=eco1_6_final \
+	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
+
 # Logic that the ECO adds to the 1.0 netlist, synthesized into the spare
 # cells' types for the layout's netlist stage
 ECO_LOGIC_NETLIST := $(abspath $(ECO_DIR)/layout/eco1_logic.v)
@@ -245,6 +282,7 @@ $(ECO_LOGIC_NETLIST): $(ECO_DIR)/layout/inputs.sha
 	@test -s $@
 
 clean:
-	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check
+	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check \
+	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep
 
 FORCE:

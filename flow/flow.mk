@@ -4,6 +4,8 @@ FLOW_CONFIG    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
 FLOW_SCRIPTS   := $(dir $(FLOW_CONFIG))
 FLOW_WORK      ?= build/flow
 FLOW_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ame/base
+ECO_VARIANT     = eco1
+ECO_RESULTS     = $(abspath $(FLOW_WORK))/results/asap7/ame/$(ECO_VARIANT)
 FLOW_NETLIST   ?= build/synth/ame.v
 FLOW_SDC       ?= constraints/ame_func.sdc
 FLOW_SHIFT_SDC ?= constraints/ame_shift.sdc
@@ -43,7 +45,13 @@ FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl mod
 FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
                %/timing_report.tcl %/eco*.tcl $(FLOW_LATE_HOOKS), $(wildcard $(FLOW_SCRIPTS)*.tcl))
 
-$(FLOW_RESULTS)/settings.stamp: $(FLOW_CONFIG) $(FLOW_SCRIPTS)../tools/tree.mk $(FLOW_HOOKS) | $(FLOW_RESULTS)
+#
+# Settings and hooks count by their content, as the stage stamps of the top
+# Makefile do, so that a fresh checkout of the same files starts nothing again.
+$(FLOW_RESULTS)/settings.sha: $(FLOW_CONFIG) $(FLOW_SCRIPTS)../tools/tree.mk $(FLOW_HOOKS) FORCE | $(FLOW_RESULTS)
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_RESULTS)/settings.stamp: $(FLOW_RESULTS)/settings.sha
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	touch $@
 
@@ -88,7 +96,10 @@ place: floorplan $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_route_check.ok
 FLOW_LATE = $(FLOW_MAKE) CORNERS="slow fast" FLOW_FUNC_SDC=$(abspath $(FLOW_SDC)) \
   FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC))
 
-$(FLOW_RESULTS)/late_settings.stamp: $(FLOW_LATE_HOOKS) | $(FLOW_RESULTS)
+$(FLOW_RESULTS)/late_settings.sha: $(FLOW_LATE_HOOKS) FORCE | $(FLOW_RESULTS)
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(FLOW_RESULTS)/late_settings.stamp: $(FLOW_RESULTS)/late_settings.sha
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
@@ -125,11 +136,13 @@ final-image: finish
 # database or a later one (CLOCK_STAGE=6_final); a miss at one corner still
 # lets the other run
 CLOCK_STAGE ?= 4_cts
+CLOCK_RESULTS ?= $(FLOW_RESULTS)
+CLOCK_LOG ?= $(CLOCK_STAGE)
 
 clock-report:
 	status=0; for corner in slow fast; do \
-	  CLOCK_DB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(FLOW_SDC)) CLOCK_CORNER=$$corner \
-	    $(call FLOW_RUN,$(abspath scripts/clock_report.tcl),$(CLOCK_STAGE)_clock_$$corner) || status=1; \
+	  CLOCK_DB=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(FLOW_SDC)) CLOCK_CORNER=$$corner \
+	    $(call FLOW_RUN,$(abspath scripts/clock_report.tcl),$(CLOCK_LOG)_clock_$$corner) || status=1; \
 	done; exit $$status
 
 # Setup and hold in both modes at both corners (TIMING_STAGE=5_1_grt and so on)
@@ -146,10 +159,11 @@ timing-report:
 	  done; \
 	done
 
-# Hand-off views, of the final layout in VIEWS_RESULTS into VIEWS_DIR. By
-# default that is this flow's own layout, which make views finishes first; a
-# layout in another results folder (an ECO's) is taken as it stands.
-VIEWS_RESULTS ?= $(FLOW_RESULTS)
+# Hand-off views, of the final layout in VIEWS_RESULTS into VIEWS_DIR. From
+# release 1.1 that is the ECO's layout, which make views builds first; with
+# VIEWS_RESULTS set to the 1.0 results they are the 1.0 layout's, and a layout
+# in any other folder is taken as it stands.
+VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR ?= $(FLOW_WORK)/views
 VIEW_LAYOUT = $(abspath $(VIEWS_RESULTS))
 FLOW_VIEWS = $(abspath $(VIEWS_DIR))
@@ -161,7 +175,8 @@ FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sd
 VIEW_LOGS = $(if $(filter-out $(abspath $(FLOW_WORK))/views,$(FLOW_VIEWS)),LOG_DIR=$(FLOW_VIEWS)/logs)
 
 .PHONY: views final-image clock-report timing-report views-commit top-check
-views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(FLOW_VIEW_FILES)
+views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),eco) \
+       $(FLOW_VIEW_FILES)
 
 $(FLOW_VIEWS):
 	mkdir -p $@
@@ -239,8 +254,6 @@ top-check: $(addprefix $(TOP_CHECK_VIEWS)/,$(COMMITTED_VIEWS))
 # again only when the content of its inputs changes (the stamp of the top
 # Makefile). The netlist stage starts from the saved 1.0 database, which is
 # never written. ECO_ROUTE_CORES sets the threads of the routing stage alone.
-ECO_VARIANT      = eco1
-ECO_RESULTS      = $(abspath $(FLOW_WORK))/results/asap7/ame/$(ECO_VARIANT)
 ECO_REPORTS      = $(abspath $(FLOW_WORK))/reports/asap7/ame/$(ECO_VARIANT)
 ECO_START        = $(FLOW_RESULTS)/6_final.odb
 ECO_NETLIST_TCL ?= $(FLOW_SCRIPTS)eco1_netlist.tcl
@@ -265,6 +278,9 @@ ECO_RUN = $(ECO_MAKE) NUM_CORES=$(3) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
 $(ECO_RESULTS):
 	mkdir -p $@
+
+# The ECO starts from the finished 1.0 layout
+$(ECO_START): finish
 
 # Netlist. Its settings go into a file that changes only with them, so that
 # the stamp follows them too.
