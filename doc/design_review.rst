@@ -179,3 +179,82 @@ check that covers the case.
        accepted before the job's header, and the rectangle stays protected
        until that job's result has transferred.
      - ``test=fills`` and the interface specification
+
+Release 1.1
+===========
+
+The change of release 1.1, which lets the next job pair during a job's last
+phase (specification, Job to job), was reviewed in the same way before any
+design work, from the requirements and the plan of the change. The findings are
+E1 to E5. Writing the specification from the plan gave one more, E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A result is lost under result port back-pressure. Job N-1's result
+       waits in the result register with ``result_ready`` low and the pending
+       slot empty, job N+1 pairs early, N's decision fills the pending slot,
+       and N+1's decision (a four-candidate job at limit 0, about 80 cycles
+       later) overwrites it. N's tag is never returned.
+     - serious
+     - Early pairing only while both result slots are empty. Otherwise the
+       next job pairs at the final decision as in 1.0.
+     - ``test=overlap``: short jobs at limit 0 with ``result_ready`` held low
+       across a last phase, and with it high one cycle in 50; every tag
+       returned once, in order
+   * - E2
+     - The head check after the current job's decision drops the early-paired
+       job's unit. N (tag 7) is in round 4, N+1 (tag 8) pairs early with unit
+       8, and N+2 (tag 9) becomes the head job. At N's decision unit 7 is
+       released, unit 8 becomes the head unit, and a head check sees d = 255
+       and drops unit 8 while N+1 reads it.
+     - serious
+     - An early-paired job is in flight until its own final decision, so no
+       pairing test is made at the current job's decision.
+     - ``test=overlap``: three jobs and units queued back to back through a
+       round-4 phase, results equal to the model's
+   * - E3
+     - The second view pairs with a unit that is still arriving. While unit 8
+       is open in its buffer, its tag is written but the length is the
+       previous unit's, so N+1 pairs and reads unwritten words, and a 32-beat
+       unit for a 16x16 job is scored instead of made malformed.
+     - minor
+     - The second view shows whether the unit is complete, and early pairing
+       requires it.
+     - ``test=overlap``: the next unit's beats still arriving before, during
+       and after the window; a 32-beat and a 15-beat unit behind a 16x16 job
+   * - E4
+     - The pairing test is made only in the cycle in which the last batch
+       moves, before the next job's first descriptor is formed and parked
+       about four cycles later, so early pairing never happens.
+     - minor
+     - The test stays open from the move until the final decision.
+     - ``next_job_gap_cycles`` within the bound on ``test=workload`` and
+       ``test=overlap`` (goal of the ECO's sign-off configuration)
+   * - E5
+     - New scan flops unbalance a chain. The change needs registers of its
+       own; stitched into one chain they make it longer than the other seven,
+       and the chain check fails.
+     - minor
+     - At most one new flop on each chain, on a chain that serves its clock
+       leaf.
+     - The chain check and the scan flush on the ECO layout (``make
+       final-checks-eco``)
+   * - E6
+     - The plan counts the next-job gap from the current job's last tile read
+       to the next job's first. After an early pairing the next job's first
+       footprint is fetched while the current job's last ones still are, so
+       its first tile read can come before the current job's last one, and a
+       gap on tile reads says nothing about idle lanes.
+     - minor
+     - The specification counts the gap on unit-buffer reads, which the lanes
+       make as they start computing a subblock, two cycles apart inside a
+       job. Its bound is 4 cycles.
+     - ``next_job_gap_cycles`` (testbench, from the unit-buffer reads)
