@@ -825,3 +825,111 @@ Not covered
   is not read. The specification does not say that a unit buffer holds its
   read data between reads, and no result changed, so that mutant survives as
   well.
+
+Release 1.1
+===========
+
+Release 1.1 lets the next job pair during a job's last phase (specification,
+Job to job). The frozen bench, cases and model stay as they are, and the bench
+of 1.1 is a patch in ``eco/`` that ``make eco-src`` applies to a copy of the
+sources under ``build/eco1/src``, together with the patched RTL and model. The
+copy's generator writes the copy's cases, and each run reads them through
+``+cases=``.
+
+What changes in the bench
+-------------------------
+
+* The reference model and its throughput estimate take the last-phase rule and
+  the early pairing (both result slots empty, the limit taken at the pairing).
+  Each expected result also says whether it ended in a last phase and whether
+  the next job could pair early.
+* The unit buffers' model of 1.1 (``sim/fakeram7_128x64.v`` in the copy)
+  publishes each instance's read count in a package that the bench reads, so
+  the bench sees unit reads without reaching into the design, in RTL and in
+  netlists alike. The bench checks that every scored job reads its unit twice
+  per subblock, all from one buffer, and that no read is left over.
+* ``FIGURE next_job_gap_cycles`` is the largest number of cycles from a job's
+  last unit read to the next job's first, over the boundaries after a last
+  phase where the next job's beats and its unit's beats had all been
+  accepted, and no earlier result waited at the port, by the middle of the
+  current job's last batch. Each such gap above the specification's bound of
+  4 cycles fails the run.
+* Three runs are added, so the bench has twelve.
+
+======================  =============================================================================
+Run                     What it drives
+======================  =============================================================================
+``overlap``             E2 (three jobs and units back to back through round 4, both models); E1
+                        (short jobs at limit 0 with ``result_ready`` low for 900 cycles, then high
+                        one cycle in 50); ``result_ready`` falling after an early pairing and staying
+                        low through both decisions; E3 (the next unit arriving one beat in three,
+                        complete before, early in, late in and after the window; a 32-beat and a
+                        15-beat unit behind a 16x16 job); a last phase followed by a job whose unit
+                        comes after the decision, an older unit, an older job, a malformed job and a
+                        wrong length; E4 (next jobs whose four start lanes want one bank, with 0 to
+                        3 fill beats into that bank at the boundary)
+``early_limits``        chains of three four-parameter and three six-parameter jobs under every
+                        limit from 0 to 4, and 7; four-parameter jobs that end before a last phase;
+                        all-rejected jobs
+``overlap_resets``      two core resets while the next job has paired early, one after it has read
+                        its unit and one a cycle earlier, each with a header, a unit and a fill beat
+                        at the first open edge; a ring reset in the overlap with a shift on the
+                        first ``ring_clk`` edge after it; three ring updates copied between the
+                        early pairing and the decision, each with a capture on the first edge after
+======================  =============================================================================
+
+Results of 1.1
+--------------
+
+The sign-off command's bench check on the patched copy (run bench-3, the bench
+as committed here) gave the figures below.
+
+==================  ======  =======  ==========  ==============  =========  ========
+Run                 Result  Cycles   Turnaround  Next-job gap    Conflict   Fill
+                                                                 stalls     stalls
+==================  ======  =======  ==========  ==============  =========  ========
+``workload``        pass    16,093   19          3               770        255
+``sizes``           pass    15,902   19          2               0          0
+``limits``          pass    14,183   19          3               92         0
+``framing``         pass    7,992    19          none measured   2          0
+``core_reset``      pass    39,790   19          2               33         0
+``ring``            pass    46,059   19          none measured   34         0
+``fills``           pass    5,486    19          2               59         12
+``turnaround``      pass    19,509   18          none measured   3,119      652
+``random``          pass    17,801   19          2               166        0
+``overlap``         FAIL    39,374   19          6               870        6
+``early_limits``    pass    42,520   19          3               523        0
+``overlap_resets``  FAIL    33,868   19          5               142        0
+==================  ======  =======  ==========  ==============  =========  ========
+
+The workload's rate is 88.94% (88.00% in 1.0), and the throughput script
+estimates a gain of 1.0 point on a job mix like the bench's, against 0.94
+measured. The nine runs of 1.0 pass with their checks unchanged, and only their
+cycle counts moved. The frozen 1.0 RTL fails the gap check in every run that
+measures a gap (16 to 20 cycles), so the check can fail.
+
+Two runs fail, and they stand as misses in the pending list. In ``overlap``,
+three fill beats into the bank that the next job's four first footprints want
+hold those footprints back a cycle each at the boundary, and the gap is 6.
+Zero to two fill beats gave 2, 3 and 4. In ``overlap_resets`` bank conflicts
+among the four lanes alone gave 5, and a run of workload-style traffic showed
+one such gap in about 150 boundaries. The specification's derivation allowed
+two cycles of such stalls, but nothing in the allocator or the fill rule holds
+them to two, so the bound is wrong as stated or the boundary footprints need
+priority. Until that is settled the sign-off command measures neither
+coverage nor the mutants on the patched copy, since both need every run to
+pass. On a scratch copy of the bench with the gap limit at 6, which is not
+kept, all 1,365 lines and 607 branches were reached, and the mutant check
+caught 28 of 30 over all modules and 17 of 20 in control logic. The survivors
+were the five of 1.0 outside the changed logic, and unit buffer 0's enable held
+high, a survivor of 1.0, is now caught by the read count.
+
+Faults were also planted by hand in a scratch copy of the new pairing logic.
+Pairing early with a result waiting, pairing with an incomplete unit, skipping
+the length check, judging the head job at the decision after an early pairing,
+taking the limit at the decision, treating only round 4 as a last phase and
+treating round 3 as one were each caught. Dropping the pending-slot,
+``port_rst`` or configuration-valid term from the pairing condition was not
+caught. In the first case the result register is then also full, and the
+other two cannot hold in a last phase of a scored job, so we read them as
+redundant, which the runs do not prove.
