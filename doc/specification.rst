@@ -545,6 +545,15 @@ conflict or a fill refusal can hold one tile back by a cycle, and the lanes
 then wait for it in lock step as they do inside a job. We allow two such
 cycles, so the bound on the next-job gap is 4 cycles.
 
+That allowance is not guaranteed by the design, which is a known miss of
+release 1.1. Neither the allocator nor the fill rule (a fill refused once wins
+its bank in the next cycle) holds the stalls at a job boundary to two cycles.
+Three fill beats into the bank that the next job's first footprints want gave
+a gap of 6, and bank conflicts among the four lanes alone gave 5 (test plan,
+Release 1.1). Either the bound must be derived again from the allocator's and
+the fill rule's worst case, or the next job's first footprints need priority
+at the boundary.
+
 In the frozen 1.0 design (below) the same gap was 18 to 20 cycles on the
 workload.
 
