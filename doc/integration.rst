@@ -9,9 +9,17 @@ on ``ring_clk`` and nine scan chains. The ports and their protocols are in the
 `interface specification <interface.rst>`_, and the design itself is in the
 `specification <specification.rst>`_.
 
-A top reads the abstract, the two Liberty views and two small files with the
+A top reads the abstract, the Liberty views and two small files with the
 register clock arrival. These are committed under ``views/``, and the rest of
 the hand-off stays in the build.
+
+From release 1.1 the views are those of the ECO layout (run eco-1), which is
+the 1.0 layout with 173 cells added and no pin, cell or outline of 1.0 moved.
+The abstract is the same file as 1.0's, the register arrival moved by 0.1 ps,
+and ``make top-check`` passes on the new views in both modes at both corners.
+The figures below come from the 1.0 layout (signoff-5) unless they name eco-1,
+and the ECO changes none of the pins, straps or budgets that they describe.
+Release 1.1 is not signed off yet (README).
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +33,9 @@ the hand-off stays in the build.
      - ``views/`` and the build
    * - ``ame_slow.lib``, ``ame_fast.lib``
      - timing model in the ``func`` mode, SS 0.63 V 100 C and FF 0.77 V 0 C
+     - ``views/`` and the build
+   * - ``ame_shift_slow.lib``, ``ame_shift_fast.lib``
+     - timing model in the ``shift`` mode at the same corners
      - ``views/`` and the build
    * - ``ame_slow_latency.txt``, ``ame_fast_latency.txt``
      - mean register clock arrival, early and late, at each corner
