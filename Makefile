@@ -139,7 +139,8 @@ xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 # top that the bench drives, and a run fails at the first clock edge where an
 # output of the two differs. LOCKSTEP_DESIGN names the design description whose
 # RTL, bench and runs are taken (a patched copy's, say), LOCKSTEP_ROOT the folder
-# the bench runs from and reads its case files in, and LOCKSTEP_MUTANTS the
+# the bench runs from and reads its case files in, LOCKSTEP_MODELS the SRAM
+# models (the copy's, for release 1.1), and LOCKSTEP_MUTANTS the
 # patches in tests/mutants. The probes that a patch names count the edges at
 # which a signal inside holds two different known values, to show that the
 # mutant is reached.
@@ -147,6 +148,7 @@ LOCKSTEP_DESIGN ?= design.json
 LOCKSTEP_ROOT ?= .
 LOCKSTEP_MUTANTS ?= lane2_head lane0_hold_idle search1_d_ver_y
 LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_MODELS ?= $(SIM_MODELS)
 LOCKSTEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["top"])')
 
 .PHONY: lockstep
@@ -157,7 +159,7 @@ lockstep: $(CELL_MODELS)/done
 	  for run in $$work/runs/*.f; do \
 	    log=$${run%.f}.log; start=$$SECONDS; \
 	    if (cd $(LOCKSTEP_ROOT) && $(abspath $(SIM_CMD)) $(LOCKSTEP_BENCH) $$run $(abspath $(CELL_MODELS)) \
-	          $$(cat $$work/sources.txt) $(abspath $(SIM_MODELS))) > $$log 2>&1 \
+	          $$(cat $$work/sources.txt) $(abspath $(LOCKSTEP_MODELS))) > $$log 2>&1 \
 	        && grep -q '^BENCH PASS' $$log && grep -q '^LOCKSTEP PASS' $$log; then \
 	      verdict=pass; \
 	    else \

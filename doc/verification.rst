@@ -676,9 +676,14 @@ together. To show that the comparison can fail, the same target runs the caught
 reset-sequencer mutant (``make lockstep LOCKSTEP_MUTANTS=reset_running``). It
 fails ``core_reset`` at the first one-cycle reset pulse, where ``job_ready`` and
 ``fill_ready`` stay high in the mutant, and passes the other eight runs. The
-target takes the design description (``LOCKSTEP_DESIGN``) and the folder the
-testbench runs from (``LOCKSTEP_ROOT``), so the same check runs on a patched
-copy of the RTL.
+target takes the design description (``LOCKSTEP_DESIGN``), the folder the
+testbench runs from (``LOCKSTEP_ROOT``) and the SRAM models
+(``LOCKSTEP_MODELS``), so that the same check can run on a patched copy. With
+the bench of release 1.1 it does not run yet: every run stops at once with no
+unit buffer counting its reads, since the 1.1 model of the unit SRAM reports
+to a package that the simulator meets only after the bench in the lockstep's
+file order. The survivors have therefore not been run in lockstep on the
+patched RTL.
 
 Lane 2's ``head`` points at the older of the lane's two fetch slots. The lane
 treats the two slots alike in every expression, and the other slot registers

@@ -150,6 +150,7 @@ includes = [f"+incdir+{Path(folder).resolve()}" for folder in design["inc"] + be
 (out / "runs").mkdir()
 for plusargs in bench["plusargs"]:
     words = includes + plusargs.split() + [f"+period_ns={design['clocks'][0]['period_ns']}"]
-    name = ",".join(word.lstrip("+") for word in plusargs.split())
+    # A run is named after its plusargs, with any folder in them flattened
+    name = ",".join(word.lstrip("+") for word in plusargs.split()).replace("/", "_")
     (out / "runs" / f"{name}.f").write_text("".join(f"{word}\n" for word in words))
 print(f"{out}: {len(files)} files in each copy, {len(outputs)} outputs compared, {len(bench['plusargs'])} runs")
