@@ -23,7 +23,7 @@ signoff-4       7ca1c37    sign-off        +29.3 (c)  0          +3.3    0      
 bench-2         112e4ca    testbench
 cts-2           8c414d7    GDS             +12.2 (e)  0          +9.1    0                  283.2 x 219.0
 signoff-5       9a5e8a1    sign-off        +27.9 (c)  0          +8.5    0           0      283.2 x 219.0
-signoff-6       6b4ba67    sign-off (f)                                                      283.2 x 219.0
+signoff-6       6b4ba67    sign-off (f)    +27.9 (c)  0          +8.5    0           0      283.2 x 219.0
 bench-3         7761bde    testbench (g)
 eco-1           99cf737    sign-off (h)    +27.2 (c)  0          +8.5    0           0      283.2 x 219.0
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
@@ -34,9 +34,8 @@ netlist of 57d6921 and the back-end scripts of cdf0ec5. (c) is by the sign-off
 command, extracted, worst over both modes, with hold at FF. (d) compares two settings
 of the tree builder at the tree step, in a separate build; neither was kept. (e) is
 the flow's own report, one corner a session, extracted by the flow, for the kept trial
-of cts-2, built from the placement of signoff-3. (f) stopped for want of memory
-before DRC, the mutants, the faults, the goals and the record, on the build of
-signoff-5. (g) is the bench of release 1.1 on the patched RTL, by the sign-off command.
+of cts-2, built from the placement of signoff-3. (f) is a sign-off run at 6b4ba67 on
+the build of signoff-5, once stopped for want of memory and then made again alone. (g) is the bench of release 1.1 on the patched RTL, by the sign-off command.
 (h) is the ECO layout of release 1.1 on the routed database of signoff-5.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,

@@ -1,5 +1,5 @@
 =================================================
-signoff-6: release 1.0 at 6b4ba67, stopped
+signoff-6: release 1.0 at 6b4ba67
 =================================================
 
 Commit 9a5e8a1, which first named release 1.0, does not pass its own ``make
@@ -24,7 +24,17 @@ not applicable (frozen, lock, antenna)::
          equiv, lvs, electrical, parasitics, slack, corners, bench, macros, power,
          exceptions, constrained, clocks, sdc, gatesim, rtl, ir, routing
 
-``drc``, ``mutants``, ``faults``, ``goals`` and ``record`` were not reached, and
-``record`` is the check that 9a5e8a1 fails. So this run does not show that
-6b4ba67 passes, and release 1.0 is not yet named at a commit whose own sign-off
-has been seen to pass. The next step is this run again, alone.
+``drc``, ``mutants``, ``faults``, ``goals`` and ``record`` were not reached.
+
+The same run was then made again alone, at eight threads, in 56 minutes::
+
+   PASS  drc          3 of 3 items
+   PASS  mutants      2 of 2 items
+   PASS  goals        5 of 5 items
+   PASS  faults       4 of 4 items
+   PASS  record       21 of 21 items
+   SIGNOFF PASS ame: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``record`` compared the 21 figures of signoff-5 that 6b4ba67 holds and passed,
+where 9a5e8a1 fails it. Release 1.0 is therefore named at 6b4ba67. The own
+checks were not repeated; they passed on this build in signoff-5.

@@ -32,16 +32,15 @@ they stand open with it. The release run (`make signoff SIGNOFF_ARGS=--record` f
 clean checkout, then `--release`) has not been made. The figures below come from eco-1
 and its own checks unless a row names another run.
 
-**Release 1.0** is the layout of run signoff-5 and stays buildable: the frozen RTL,
-testbench and flow scripts are unchanged, `make finish` rebuilds its routed database,
-and `make signoff` signs it off (`signoff/ame.toml`) before it applies the ECO. Its
-name belongs to the first commit whose own `make signoff` passes, and that is not
-9a5e8a1, which this README named before: there that run ends with SIGNOFF FAIL on
+**Release 1.0 is signed off at commit 6b4ba67** (tag `release-1.0`), the layout of run
+signoff-5. It stays buildable: the frozen RTL, testbench and flow scripts are
+unchanged, `make finish` rebuilds its routed database, and `make signoff` signs it off
+(`signoff/ame.toml`) before it applies the ECO. Commit 9a5e8a1, which this README
+named before, is not the release: its own `make signoff` ends with SIGNOFF FAIL on
 `record`, because the recorded figures (`runs/signoff.csv`) were committed only
 afterwards, in 6b4ba67, which changes documents and run records alone. A whole
-sign-off run at 6b4ba67 on the same build (signoff-6) passed 25 checks and was then
-stopped for want of memory before DRC, the mutants, the faults and the record, so
-6b4ba67 has not yet been seen to pass, and release 1.0 stays unnamed until it has.
+sign-off run at 6b4ba67 on the build of signoff-5 (signoff-6) ended with SIGNOFF PASS,
+30 checks passed, the record among them (21 of 21).
 
 **Changes from 1.0 at the ports.** No port, pin or pin order changed, and the abstract
 is the same file. After a job whose last phase is round 4 or the round at
@@ -104,7 +103,8 @@ Closed:
   and, as patches in `eco/`, for 1.1. The specification states the early-pairing rule
   and the 1.0 behaviour beside it; the design review holds E1 to E6 with the test or
   run that covers each.
-- Release 1.0 (signoff-5), buildable unchanged beside 1.1.
+- Release 1.0 (signoff-5), named at 6b4ba67, whose own sign-off passed (signoff-6),
+  and buildable unchanged beside 1.1.
 - The ECO machinery: `make eco-src` (patched copy), `make eco` (netlist change by
   query, placement without moving a 1.0 cell, scan and clock hook-up, repair of the
   touched paths, incremental routing), `make eco-synth`, `make final-checks-eco`, and
@@ -132,8 +132,6 @@ Open:
 - The release run of 1.1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout,
   the figures committed, then `signoff run signoff/ame_eco1.toml --release`) has not
   been made, and `make signoff` has not yet run whole with the ECO.
-- Release 1.0's own `make signoff` at 6b4ba67 has not been seen to pass (run
-  signoff-6 stopped before DRC, the mutants, the faults and the record).
 - 100,955 placed logic cells on the ECO layout (100,782 in 1.0) against the limits
   file's ceiling of 100,000. The size check, which judges the synthesized netlist
   (91,922 cells), passes.
