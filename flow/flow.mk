@@ -42,8 +42,11 @@ $(FLOW_RESULTS):
 # The flow does not follow its own settings and hooks, so a change to any of
 # them starts it again from the first database
 FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl modes.tcl)
+# The ECO's scripts start from the routed database and are left out by name,
+# since a pattern of filter-out takes only one wildcard.
 FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
-               %/timing_report.tcl %/eco*.tcl $(FLOW_LATE_HOOKS), $(wildcard $(FLOW_SCRIPTS)*.tcl))
+               %/timing_report.tcl $(wildcard $(FLOW_SCRIPTS)eco*.tcl) $(FLOW_LATE_HOOKS), \
+               $(wildcard $(FLOW_SCRIPTS)*.tcl))
 
 #
 # Settings and hooks count by their content, as the stage stamps of the top
