@@ -186,7 +186,9 @@ Release 1.1
 The change of release 1.1, which lets the next job pair during a job's last
 phase (specification, Job to job), was reviewed in the same way before any
 design work, from the requirements and the plan of the change. The findings are
-E1 to E5. Writing the specification from the plan gave one more, E6.
+E1 to E5. Writing the specification from the plan gave one more, E6, and the
+testbench of the first version of the change found two more, E7 and E8 (run
+eco-1).
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,27 @@ E1 to E5. Writing the specification from the plan gave one more, E6.
        make as they start computing a subblock, two cycles apart inside a
        job. Its bound is 4 cycles.
      - ``next_job_gap_cycles`` (testbench, from the unit-buffer reads)
+   * - E7
+     - A fill holds the next job's first footprint back at the boundary. Three
+       fill beats into the bank that the four lanes' first footprints want are
+       each refused once and then forced, so that bank serves the lanes only
+       every other cycle, and the next-job gap is 6 against the bound of 4.
+     - serious
+     - The fill head is not forced while a job is early paired, so in the
+       overlap it writes only a bank that no lane asks for. It may then wait
+       for the overlap (about 20 cycles).
+     - ``test=overlap`` (0 to 3 fill beats into that bank at the boundary),
+       ``next_job_gap_cycles`` at most 4 on every run
+   * - E8
+     - Lanes whose footprints lie in the same banks collide in every cycle.
+       Each footprint asked first for its top-left tile and then for the next
+       one in turn, so two lanes with footprints in the same banks asked for
+       the same bank in every cycle and one was refused each time; at a job
+       boundary that gave a gap of 5.
+     - serious
+     - A footprint that takes the slot freed by a start begins at the tile in
+       the bank of the lane's index modulo 4, so four-tile footprints taken at
+       one start begin, and stay while none is refused, in four different
+       banks.
+     - ``test=overlap_resets``, ``next_job_gap_cycles`` at most 4 on every
+       run, and the workload's conflict stalls (770 before, 612 after)

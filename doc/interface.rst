@@ -266,7 +266,10 @@ orig    a beat every other cycle, because each beat is written as two words
         (``orig_ready`` is low in the cycle after each accepted beat). A first
         beat waits while both unit buffers are taken.
 fill    one beat a cycle while the two-entry fill buffer has room, and the
-        buffer's head waits at most one cycle for its bank
+        buffer's head waits at most one cycle for its bank. From release 1.1
+        the head waits longer while two jobs overlap after an early pairing
+        (about 20 cycles), since it then writes only a bank that no lane asks
+        for; ``fill_ready`` stays low while both entries are full.
 ======  ===========================================================================
 
 The order between ports is free. A job may arrive before or after its unit,

@@ -141,6 +141,19 @@ spare read cycles of two-tile footprints absorb conflicts. Any outstanding
 tile of the footprint being assembled may be fetched next, so the order of
 reads is free.
 
+From release 1.1 a footprint that takes the fetch slot freed by a start asks
+first, from the next cycle on, for its tile in the bank whose number modulo 4
+is the lane's index (of a two-tile footprint, the one of its two tiles at or
+just before that bank), and then for the others in turn. The lanes start in
+lock step and take their next footprints at the same start, so four-tile
+footprints begin in four different banks, and stay in four different banks
+for as long as no lane is refused. In the frozen 1.0 design every footprint
+began at its top-left tile, so lanes whose footprints lay in the same banks
+asked for the same bank in every cycle, and all but one were refused each time.
+On the workload the new start order took the cycles with a conflict stall from
+770 to 612 and the sustained rate from 88.94% to 89.71% (runs eco-1 and
+bench-4).
+
 Each cycle a lane names two of its outstanding tiles, a first and a second
 choice, taken in turn from the tiles it still needs. The allocator gives each
 bank to the first lane that asks for it in a priority order that rotates every
@@ -162,6 +175,12 @@ fill write that was refused once wins its bank in the next cycle, and the
 lanes are refused that bank for that cycle. The head entry therefore waits at
 most one cycle for its bank, and fills cannot refuse a lane in two cycles in
 a row. Fills are written in arrival order.
+
+From release 1.1 the head is never forced while a job is early paired
+(section Job to job), so in the overlap of two jobs a fill is written only to
+a bank that no lane asks for, and no fill refuses a lane. The head may then
+wait for the whole overlap, about 20 cycles (21 at most on the testbench's
+runs), with the fill port's ready low once both entries are full.
 
 The allocator reports each cycle in which a lane is refused by another lane
 (a conflict stall) or by a fill write (a fill stall), and the ring counts
@@ -538,21 +557,30 @@ cycle after the move, its first descriptor is formed two cycles later once
 the lanes have taken the current job's last one, it pairs in the following
 cycle, and it goes to the lanes in the cycle after that. It then enters the
 fetch slot freed by the current job's second-to-last subblock and has two
-subblock periods (8 cycles) for its two or four tile reads. Without bank
-conflicts the footprint is complete when the current job's last subblock
-ends, the compute runs on, and the gap is 2 cycles, as inside a job. A
-conflict or a fill refusal can hold one tile back by a cycle, and the lanes
-then wait for it in lock step as they do inside a job. We allow two such
-cycles, so the bound on the next-job gap is 4 cycles.
+subblock periods (8 cycles) for its two or four tile reads, one a cycle.
 
-That allowance is not guaranteed by the design, which is a known miss of
-release 1.1. Neither the allocator nor the fill rule (a fill refused once wins
-its bank in the next cycle) holds the stalls at a job boundary to two cycles.
-Three fill beats into the bank that the next job's first footprints want gave
-a gap of 6, and bank conflicts among the four lanes alone gave 5 (test plan,
-Release 1.1). Either the bound must be derived again from the allocator's and
-the fill rule's worst case, or the next job's first footprints need priority
-at the boundary.
+Two things can hold one of these tiles back: a fill and another lane. No fill
+can, because the fill head is not forced while a job is early paired (section
+Fetch and allocation), so a fill then takes only a bank that no lane asks for.
+The four lanes take the next job's first footprints at the same start, and
+each begins in the bank of its own index modulo 4, so four-tile footprints are
+asked in four different banks in every cycle while no lane is refused. A lane
+can still be refused where a two-tile footprint shares a bank with another
+lane's, or where a lane still has a tile of the current job's last footprint
+outstanding. Without a refusal the footprint is complete when the current
+job's last subblock ends, the compute runs on, and the gap is 2 cycles, as
+inside a job. A refusal holds one tile back by a cycle, and the lanes then
+wait for it in lock step as they do inside a job. We allow two such cycles,
+so the bound on the next-job gap is 4 cycles.
+
+The allowance of two refusal cycles rests on the argument above, not on a
+proof over every placement of the four footprints; the testbench checks the
+bound on every gap that it measures. With both measures the largest gap was
+2 cycles on every run of the testbench except the workload, where it was 3
+(run bench-4). Without them, in the first version of release 1.1, three fill
+beats into the bank of the next job's first footprints gave a gap of 6, and
+two lanes whose footprints lay in the same banks, asking for the same bank in
+every cycle, gave 5 (run eco-1).
 
 In the frozen 1.0 design (below) the same gap was 18 to 20 cycles on the
 workload.
@@ -566,6 +594,8 @@ job pair, so the next job reads about 16 cycles after the last read after
 every phase, round 4 included. That is a known deviation from the rule above.
 A job that ends with round 4 pays one more turnaround than intended, and its
 ceiling is lower (section Throughput).
+It also starts every footprint at its top-left tile and forces a refused
+fill in any cycle (section Fetch and allocation).
 
 Throughput
 ==========
