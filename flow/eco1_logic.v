@@ -72,6 +72,23 @@ module ame_eco1_logic (
   input  wire [3:0] winner_d,
   input  wire [2:0] load_cur_d,
 
+  // Lanes: start, fetch slots, skid register and the pointers where each slot
+  // resumes its requests; the descriptor registers of the search that feed them
+  input  wire [3:0]  lane_start_qn,
+  input  wire [7:0]  lane_loaded_qn,
+  input  wire [3:0]  lane_head_qn,
+  input  wire [3:0]  lane_hold_valid_qn,
+  input  wire [3:0]  lane_fp_ready_qn,
+  input  wire [11:0] lane_hold_x_qn,
+  input  wire [3:0]  lane_hold_y2_qn,
+  input  wire [3:0]  fp_full_qn,
+  input  wire [11:0] fp_x_qn,
+  input  wire [3:0]  fp_y2_qn,
+  input  wire [15:0] lane_from_d,
+
+  // Fill buffer: the bank that the head forces next cycle
+  input  wire [7:0]  write_force_d,
+
   output wire       score_busy_n,
   output wire [2:0] rounds_done_n,
   output wire       round_improved_n,
@@ -89,7 +106,9 @@ module ame_eco1_logic (
   output wire [3:0] winner_n,
   output wire [2:0] load_cur_n,
   output wire       pair_open_d,
-  output wire       early_paired_d
+  output wire       early_paired_d,
+  output wire [15:0] lane_from_n,
+  output wire [7:0]  write_force_n
 );
 
   // Register values
@@ -159,6 +178,32 @@ module ame_eco1_logic (
   assign job_head_n       = (take_early & !head_count2) ? !job_head : job_head_d;
   assign job_full_n[0]    = job_full_d[0] & !(pop_early & !job_head);
   assign job_full_n[1]    = job_full_d[1] & !(pop_early & job_head);
+
+  // Lanes. A footprint that takes the slot freed by a start (a load with no free
+  // slot, into the head slot) resumes at the quadrant whose bank is the lane's
+  // index modulo 4; that slot is not asked in the cycle of the start, so its
+  // pointer is 0 and the quadrant is ORed in. Bits per lane: from1, from0.
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      wire       start      = !lane_start_qn[lane];
+      wire       full       = !lane_loaded_qn[2*lane] & !lane_loaded_qn[2*lane + 1];
+      wire       hold_valid = !lane_hold_valid_qn[lane];
+      wire       take_fp    = !fp_full_qn[lane] & fp_hold_qn & !lane_fp_ready_qn[lane];
+      wire       pop_load   = !core_rst & start & full & (hold_valid | take_fp);
+      wire       head       = !lane_head_qn[lane];
+      wire [2:0] x          = hold_valid ? ~lane_hold_x_qn[3*lane +: 3] : ~fp_x_qn[3*lane +: 3];
+      wire       y2         = hold_valid ? !lane_hold_y2_qn[lane] : !fp_y2_qn[lane];
+      wire [1:0] bank       = {x[2] ^ y2, x[1]};
+      wire [1:0] residue    = lane[1:0] - bank;
+      wire [1:0] quadrant   = x[0] ? residue : {residue[1], 1'b0};
+      assign lane_from_n[4*lane +: 2]     = lane_from_d[4*lane +: 2] | ({2{pop_load & !head}} & quadrant);
+      assign lane_from_n[4*lane + 2 +: 2] = lane_from_d[4*lane + 2 +: 2] | ({2{pop_load & head}} & quadrant);
+    end
+  endgenerate
+
+  // Fill: no forced write while a job is early paired
+  assign write_force_n = write_force_d & {8{early_paired_qn}};
 
 endmodule
 

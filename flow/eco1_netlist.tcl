@@ -134,6 +134,26 @@ foreach entry {0 1} {
 map_input rst_n [port_net rst_n]
 map_input test_mode [port_net test_mode]
 
+# Lanes and the search's descriptor registers that feed them
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set prefix u_array.u_lane$lane
+  map_input "lane_start_qn\[$lane\]" [qn $prefix.start]
+  map_input "lane_head_qn\[$lane\]" [qn $prefix.head]
+  map_input "lane_hold_valid_qn\[$lane\]" [qn $prefix.hold_valid]
+  map_input "lane_fp_ready_qn\[$lane\]" [qn $prefix.fp_ready]
+  map_input "lane_hold_y2_qn\[$lane\]" [qn "$prefix.hold_y\[2\]"]
+  map_input "fp_full_qn\[$lane\]" [qn "u_search.fp_full\[$lane\]"]
+  map_input "fp_y2_qn\[$lane\]" [qn "u_search.g_lane\[$lane\].u_affine.fp_y\[2\]"]
+  foreach slot {0 1} {
+    map_input "lane_loaded_qn\[[expr { 2 * $lane + $slot }]\]" [qn "$prefix.slot_loaded\[$slot\]"]
+  }
+  foreach bit {2 3 4} {
+    set index [expr { 3 * $lane + $bit - 2 }]
+    map_input "lane_hold_x_qn\[$index\]" [qn "$prefix.hold_x\[$bit\]"]
+    map_input "fp_x_qn\[$index\]" [qn "u_search.g_lane\[$lane\].u_affine.fp_x\[$bit\]"]
+  }
+}
+
 # Load enable of the scored job's registers and clear of the incumbent. In the
 # 1.0 netlist these registers load where score_busy is low, but synthesis and
 # repair have spread that condition over several nets: a gate of score_busy and
@@ -311,6 +331,25 @@ foreach {port reg width} {
   for { set bit 0 } { $bit < $width } { incr bit } {
     map_cut $port $reg $bit
   }
+}
+
+# Where each lane's fetch slots resume their requests (from0, from1), and the
+# fill head's forced bank
+proc map_cut_as { port index reg } {
+  global port_map
+  lassign [cut_d $reg] old new
+  dict set port_map "${port}_d\[$index\]" $old
+  dict set port_map "${port}_n\[$index\]" $new
+}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  foreach slot {0 1} {
+    foreach bit {0 1} {
+      map_cut_as lane_from [expr { 4 * $lane + 2 * $slot + $bit }] "u_array.u_lane$lane.from$slot\[$bit\]"
+    }
+  }
+}
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  map_cut write_force u_array.u_fill.write_force $bit
 }
 
 # New registers, named as synthesis names them

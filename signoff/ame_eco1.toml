@@ -25,6 +25,7 @@ except = [
   "u_search.fp_buf_q", "u_search.cur_*", "u_search.u_cost.winner*", "u_search.u_cost.best_key*",
   "u_job.head_ptr", "u_job.full*",
   "u_search.best_comps[3]",
+  "u_array.u_lane*.from0*", "u_array.u_lane*.from1*", "u_array.u_fill.write_force*",
 ]
 reason = "the two new registers join the clock tree and two scan chains, and the registers whose next state the change rewrites, with the two chain neighbours that now shift from a new register, differ in logic"
 
