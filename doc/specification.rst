@@ -147,7 +147,9 @@ is the lane's index (of a two-tile footprint, the one of its two tiles at or
 just before that bank), and then for the others in turn. The lanes start in
 lock step and take their next footprints at the same start, so four-tile
 footprints begin in four different banks, and stay in four different banks
-for as long as no lane is refused. In the frozen 1.0 design every footprint
+for as long as no lane is refused. While the slot ahead of it still has a tile
+outstanding, the new footprint is offered only as a second choice, and then
+from its top-left tile. In the frozen 1.0 design every footprint
 began at its top-left tile, so lanes whose footprints lay in the same banks
 asked for the same bank in every cycle, and all but one were refused each time.
 On the workload the new start order took the cycles with a conflict stall from

@@ -679,11 +679,14 @@ fails ``core_reset`` at the first one-cycle reset pulse, where ``job_ready`` and
 target takes the design description (``LOCKSTEP_DESIGN``), the folder the
 testbench runs from (``LOCKSTEP_ROOT``) and the SRAM models
 (``LOCKSTEP_MODELS``), so that the same check can run on a patched copy. With
-the bench of release 1.1 it does not run yet: every run stops at once with no
-unit buffer counting its reads, since the 1.1 model of the unit SRAM reports
-to a package that the simulator meets only after the bench in the lockstep's
-file order. The survivors have therefore not been run in lockstep on the
-patched RTL.
+the bench of release 1.1 it does not run yet. That bench checks at start-up
+that exactly two unit buffers count their reads, while the lockstep wrapper
+holds four, and in this simulator the bench's start-up check runs before the
+models have counted themselves, so every run stops at once (putting the models
+first in the file list did not change that). Two of the three mutant patches
+would also need copies for the 1.1 lane, whose instances already take a
+parameter. The survivors have therefore not been run in lockstep on the
+patched RTL, where the mutant check finds the same three.
 
 Lane 2's ``head`` points at the older of the lane's two fetch slots. The lane
 treats the two slots alike in every expression, and the other slot registers
@@ -872,7 +875,9 @@ Run                     What it drives
                         15-beat unit behind a 16x16 job); a last phase followed by a job whose unit
                         comes after the decision, an older unit, an older job, a malformed job and a
                         wrong length; E4 (next jobs whose four start lanes want one bank, with 0 to
-                        3 fill beats into that bank at the boundary)
+                        3 fill beats into that bank at the boundary); single jobs at limit 0 with
+                        forced fills into one bank, so that a lane refused the last tile of its head
+                        footprint wins its second choice in the footprint behind it
 ``early_limits``        chains of three four-parameter and three six-parameter jobs under every
                         limit from 0 to 4, and 7; four-parameter jobs that end before a last phase;
                         all-rejected jobs
@@ -886,48 +891,67 @@ Run                     What it drives
 Results of 1.1
 --------------
 
-The sign-off command's bench check on the patched copy (run bench-3, the bench
-as committed here) gave the figures below.
+The sign-off command's bench check on the patched copy (run bench-4, at
+commit 41862fd) gave the figures below.
 
 ==================  ======  =======  ==========  ==============  =========  ========
 Run                 Result  Cycles   Turnaround  Next-job gap    Conflict   Fill
                                                                  stalls     stalls
 ==================  ======  =======  ==========  ==============  =========  ========
-``workload``        pass    16,093   19          3               770        255
+``workload``        pass    15,970   19          3               612        281
 ``sizes``           pass    15,902   19          2               0          0
-``limits``          pass    14,183   19          3               92         0
-``framing``         pass    7,992    19          none measured   2          0
-``core_reset``      pass    39,790   19          2               33         0
-``ring``            pass    46,059   19          none measured   34         0
-``fills``           pass    5,486    19          2               59         12
-``turnaround``      pass    19,509   18          none measured   3,119      652
-``random``          pass    17,801   19          2               166        0
-``overlap``         FAIL    39,374   19          6               870        6
-``early_limits``    pass    42,520   19          3               523        0
-``overlap_resets``  FAIL    33,868   19          5               142        0
+``limits``          pass    14,183   19          2               69         0
+``framing``         pass    7,992    19          none measured   8          0
+``core_reset``      pass    39,790   19          2               4          0
+``ring``            pass    46,048   19          none measured   17         0
+``fills``           pass    5,486    19          2               59         48
+``turnaround``      pass    18,835   18          none measured   1,782      1,041
+``random``          pass    17,823   19          2               163        0
+``overlap``         pass    39,217   19          2               509        0
+``early_limits``    pass    42,498   19          2               399        0
+``overlap_resets``  pass    33,868   19          2               107        0
 ==================  ======  =======  ==========  ==============  =========  ========
 
-The workload's rate is 88.94% (88.00% in 1.0), and the throughput script
-estimates a gain of 1.0 point on a job mix like the bench's, against 0.94
-measured. The nine runs of 1.0 pass with their checks unchanged, and only their
-cycle counts moved. The frozen 1.0 RTL fails the gap check in every run that
-measures a gap (16 to 20 cycles), so the check can fail.
+The workload's rate is 89.71% (88.00% in 1.0). The nine runs of 1.0 pass with
+their checks unchanged, and only their cycle counts moved. The frozen 1.0 RTL
+fails the gap check in every run that measures a gap (16 to 20 cycles), so the
+check can fail. Coverage reached all 1,368 lines and 613 branches. The mutant
+check caught 28 of 30 over all modules (one more proved equivalent and one set
+aside by its rule) and 17 of 20 in control logic.
 
-Two runs fail, and they stand as misses in the pending list. In ``overlap``,
-three fill beats into the bank that the next job's four first footprints want
-hold those footprints back a cycle each at the boundary, and the gap is 6.
-Zero to two fill beats gave 2, 3 and 4. In ``overlap_resets`` bank conflicts
-among the four lanes alone gave 5, and a run of workload-style traffic showed
-one such gap in about 150 boundaries. The specification's derivation allowed
-two cycles of such stalls, but nothing in the allocator or the fill rule holds
-them to two, so the bound is wrong as stated or the boundary footprints need
-priority. Until that is settled the sign-off command measures neither
-coverage nor the mutants on the patched copy, since both need every run to
-pass. On a scratch copy of the bench with the gap limit at 6, which is not
-kept, all 1,365 lines and 607 branches were reached, and the mutant check
-caught 28 of 30 over all modules and 17 of 20 in control logic. The survivors
-were the five of 1.0 outside the changed logic, and unit buffer 0's enable held
-high, a survivor of 1.0, is now caught by the read count.
+The first version of the change (run bench-3, at 7761bde) failed two runs.
+In ``overlap`` three fill beats into the bank that the next job's four first
+footprints wanted were each refused once and then forced, so that bank served
+the lanes only every other cycle and the gap was 6 (zero to two beats gave 2,
+3 and 4). In ``overlap_resets`` two lanes whose footprints lay in the same four
+banks asked for the same bank in every cycle, one of them was refused each
+time, and the gap was 5. Both are fixed in the design (design review, E7 and
+E8): the fill head is not forced while a job is early paired, and a footprint
+that takes the slot freed by a start begins in the bank of the lane's index
+modulo 4. The second change also took the workload's conflict stalls from 770
+to 612 and its rate from 88.94% to 89.71%.
+
+The two survivors over all modules survived in 1.0 too, and both are in the
+lanes' choice logic. One bit of lane 2's second-choice tile mask is used only
+in the outcome where a second choice is granted while no slot still wants a
+tile, and that outcome cannot occur, because the refused first choice stays
+outstanding; a probe in a scratch copy counted no such cycle in any run. Lane
+1's flag that its other slot wants tiles only withholds a second choice, so the
+lane fetches that tile a cycle later and every result is the same; only a
+cycle-exact expectation would see it.
+
+A third survivor appeared with the new start order and is now caught. In lane 2
+the quadrant recorded for a second choice taken from the other slot was forced
+to 3. Four runs caught it with 1.0's fetch order, but with the new one no run
+left lane 2 fetching its head footprint when the slot behind it asked. Twelve
+single jobs at the end of ``overlap``, each with forced fills into the bank of
+lane 2's second tile, now refuse lane 2 the last tile of its head footprint so
+that its second choice wins, and the mutant's wrong tile changes five results.
+The kill depends on that timing, so it must be checked again after any change
+to the fetch.
+
+The control survivors are the three of 1.0 (section Control survivors, and the
+lockstep run).
 
 Faults were also planted by hand in a scratch copy of the new pairing logic.
 Pairing early with a result waiting, pairing with an incomplete unit, skipping

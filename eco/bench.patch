@@ -570,7 +570,7 @@
      return case
  
  
-@@ -1814,6 +1871,386 @@
+@@ -1814,6 +1871,420 @@
      return case
  
  
@@ -769,6 +769,40 @@
 +            case.fill_burst(((bank - column) % 8) // 2 << 4 | column, k, 64, gate=Gate(marks=mark, results=ahead))
 +        case.step(OP_WAIT_RESULTS, case.results)
 +        tag += 2
++
++    # Single jobs at limit 0 with fill bursts into one bank. Outside the overlap a refused fill
++    # is forced in the next cycle, so a lane loses its tile in that bank and may win its second
++    # choice, the first tile of the footprint behind its head. The bank is that of the tile
++    # below and right of the top-left tile of candidate 2's first footprint. Lane 2 scores
++    # candidate 2, the exact match, so a tile that it puts into the wrong quadrant changes the
++    # result.
++    case.ring_config(0)
++    case.ring_update()
++    case.limit = 0
++    case.capture(CHECK_CONFIG | CHECK_IDLE, 0)
++    mark = case.mark()
++    for k in range(12):
++        job = make_job(tag, 8 + rng.randrange(48), 8 + rng.randrange(80), rect=rect)
++        while True:
++            job.cands = translation_cands(case, job, 3, spread=rng.choice((3, 6, 10)))
++            job.pred = job.cands[2]
++            orig = predict(case.window, job, job.pred)
++            if model.search(case.window, job, orig, 0).start_index == 2:
++                break
++        ahead = case.results
++        case.queue_scored(job, orig, gate=Gate(results=ahead, marks=mark), unit_gate=Gate(marks=mark))
++        header = len(case.jobs) - len(job.beats())
++        bank = (bank_of_first_footprint(job, job.cands[2]) + 3) % 8
++        column = 12 + (bank & 1)
++        for burst in range(12):
++            gate = Gate(jobs=header + 1, results=ahead, delay=rng.randrange(8)) if burst == 0 else None
++            case.fill_burst(((bank - column) % 8) // 2 << 4 | column, 8, 64, gate=gate)
++        tag += 1
++    case.step(OP_WAIT_RESULTS, case.results)
++    case.ring_config(4)
++    case.ring_update()
++    case.limit = 4
++    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
 +    case.end(config=4, gaps=True)
 +    return case
 +
@@ -957,7 +991,7 @@
  CASES = {
      "workload": case_workload,
      "sizes": case_sizes,
-@@ -1824,6 +2261,9 @@
+@@ -1824,6 +2295,9 @@
      "fills": case_fills,
      "turnaround": case_turnaround,
      "random": case_random,

@@ -26,6 +26,7 @@ signoff-5       9a5e8a1    sign-off        +27.9 (c)  0          +8.5    0      
 signoff-6       6b4ba67    sign-off (f)    +27.9 (c)  0          +8.5    0           0      283.2 x 219.0
 bench-3         7761bde    testbench (g)
 eco-1           99cf737    sign-off (h)    +27.2 (c)  0          +8.5    0           0      283.2 x 219.0
+bench-4         41862fd    testbench (i)
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
@@ -36,7 +37,9 @@ of the tree builder at the tree step, in a separate build; neither was kept. (e)
 the flow's own report, one corner a session, extracted by the flow, for the kept trial
 of cts-2, built from the placement of signoff-3. (f) is a sign-off run at 6b4ba67 on
 the build of signoff-5, once stopped for want of memory and then made again alone. (g) is the bench of release 1.1 on the patched RTL, by the sign-off command.
-(h) is the ECO layout of release 1.1 on the routed database of signoff-5.
+(h) is the ECO layout of release 1.1 on the routed database of signoff-5. (i) is the
+bench of release 1.1 with the lanes' start order and the fill's yield, by the sign-off
+command's function checks (``make bench-eco``); its figures are in the test plan.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
