@@ -131,7 +131,21 @@ foreach entry {0 1} {
   map_input "job_h32_qn\[$entry\]" [qn "u_job.g_entry\[$entry\].header_q\[50\]"]
   map_input "job_count2_qn\[$entry\]" [qn "u_job.g_entry\[$entry\].header_q\[2\]"]
 }
-map_input rst_n [port_net rst_n]
+# rst_n is taken behind its port buffer, since a port must meet a buffer first
+proc buffered_port_net { name } {
+  foreach iterm [[port_net $name] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          return [$out getNet]
+        }
+      }
+    }
+  }
+  error "ECO: no buffer behind port $name"
+}
+map_input rst_n [buffered_port_net rst_n]
 map_input test_mode [port_net test_mode]
 
 # Lanes and the search's descriptor registers that feed them
