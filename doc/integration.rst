@@ -13,13 +13,15 @@ A top reads the abstract, the Liberty views and two small files with the
 register clock arrival. These are committed under ``views/``, and the rest of
 the hand-off stays in the build.
 
-From release 1.1 the views are those of the ECO layout (run eco-1), which is
-the 1.0 layout with 173 cells added and no pin, cell or outline of 1.0 moved.
-The abstract is the same file as 1.0's, the register arrival moved by 0.1 ps,
-and ``make top-check`` passes on the new views in both modes at both corners.
-The figures below come from the 1.0 layout (signoff-5) unless they name eco-1,
-and the ECO changes none of the pins, straps or budgets that they describe.
-Release 1.1 is not signed off yet (README).
+From release 1.1 the views are those of the ECO layout (run signoff-7), which
+is the 1.0 layout with 226 logic cells added and no pin, cell or outline of 1.0
+moved. The abstract is the same file as 1.0's, the register arrival moved by
+0.1 ps, and ``make top-check`` passes on the new views in both modes at both
+corners. The figures below come from the 1.0 layout (signoff-5) unless they
+name another run, and the ECO changes none of the pins, straps or budgets that
+they describe. While two jobs overlap after an early pairing, about 20 cycles,
+the fill buffer's head is not forced into a bank, so ``fill_ready`` can stay
+low for that long (interface specification, Transfers).
 
 .. list-table::
    :header-rows: 1

@@ -891,8 +891,10 @@ Run                     What it drives
 Results of 1.1
 --------------
 
-The sign-off command's bench check on the patched copy (run bench-4, at
-commit 41862fd) gave the figures below.
+The sign-off command's bench check on the patched copy in the release run
+(signoff-7, at 60124f3) gave the figures below. Run bench-4, at 41862fd, gave
+the same except in ``overlap``, which did not yet hold the forced-fill case
+(39,217 cycles, 509 conflict and no fill stalls).
 
 ==================  ======  =======  ==========  ==============  =========  ========
 Run                 Result  Cycles   Turnaround  Next-job gap    Conflict   Fill
@@ -907,7 +909,7 @@ Run                 Result  Cycles   Turnaround  Next-job gap    Conflict   Fill
 ``fills``           pass    5,486    19          2               59         48
 ``turnaround``      pass    18,835   18          none measured   1,782      1,041
 ``random``          pass    17,823   19          2               163        0
-``overlap``         pass    39,217   19          2               509        0
+``overlap``         pass    47,205   19          2               529        89
 ``early_limits``    pass    42,498   19          2               399        0
 ``overlap_resets``  pass    33,868   19          2               107        0
 ==================  ======  =======  ==========  ==============  =========  ========
