@@ -181,8 +181,9 @@ a row. Fills are written in arrival order.
 From release 1.1 the head is never forced while a job is early paired
 (section Job to job), so in the overlap of two jobs a fill is written only to
 a bank that no lane asks for, and no fill refuses a lane. The head may then
-wait for the whole overlap, about 20 cycles (21 at most on the testbench's
-runs), with the fill port's ready low once both entries are full.
+wait for the whole overlap, from the early pairing to the current job's
+decision (about 20 cycles), with the fill port's ready low once both entries
+are full.
 
 The allocator reports each cycle in which a lane is refused by another lane
 (a conflict stall) or by a fill write (a fill stall), and the ring counts

@@ -12,25 +12,26 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 
 *Routed layout of release 1.0 (run signoff-5): the window banks stand in two columns
 against the west and east edges, the unit buffers at the south middle, the lanes and
-search logic between them. Release 1.1 adds 173 cells to it (run eco-1).*
+search logic between them. Release 1.1 adds 226 logic cells to it (run signoff-7).*
 
-**Release 1.1 is not signed off.** Release 1.1 lets the next job pair with its unit
-during a job's last phase, so that it starts reading without waiting for the final
-decision (specification, Job to job). It is a functional ECO on the routed 1.0
-database: the RTL and test changes are patches in `eco/`, applied by `make eco-src` to
-a copy under `build/eco1`, and `make eco` changes the netlist by query, places,
-repairs and routes the change. Its whole sign-off run, `signoff run
-signoff/ame_eco1.toml` (run eco-1, at commit 99cf737), passed 27 checks, among them
-every check of the layout and timing, the equivalence with the patched RTL, the frozen
-1.0 database, the faults and the goals. It ended SIGNOFF FAIL on `record`, because no
-figures of the ECO are recorded yet (the release run's step, now a pending row), with
-one miss of the testbench open in `signoff/pending`: in two of its twelve runs the
-next job's first unit read comes 5 and 6 cycles after the current job's last, against
-the specification's bound of 4, under bank conflicts and refused fills at the job
-boundary, and coverage, the mutants and gate simulation need every run to pass, so
-they stand open with it. The release run (`make signoff SIGNOFF_ARGS=--record` from a
-clean checkout, then `--release`) has not been made. The figures below come from eco-1
-and its own checks unless a row names another run.
+**Release 1.1 is signed off at commit 6245bf7** (runs signoff-7 and eco-2). Release
+1.1 lets the next job pair with its unit during a job's last phase, so that it starts
+reading without waiting for the final decision, and it starts each lane's footprints
+in the bank of the lane's index and keeps fills from forcing a bank while two jobs
+overlap (specification, Job to job and Fetch and allocation). It is a functional ECO
+on the routed 1.0 database: the RTL and test changes are patches in `eco/`, applied by
+`make eco-src` to a copy under `build/eco1`, and `make eco` changes the netlist by
+query, places, repairs and routes the change. `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of 60124f3 (signoff-7, at eight threads) ended with SIGNOFF PASS
+for `ame`, the own checks passed on both layouts, and `ame-eco1` passed 30 checks and
+failed `record` only because the pending list still held the row for the figures that
+this run wrote (its last step ran again by hand on the same build after a stopped
+earlier start had left files in its output folder; the record says how). Commit
+6245bf7 holds those figures and an empty pending list, and `signoff run
+signoff/ame_eco1.toml --release` on the same build at 6245bf7 ended with SIGNOFF PASS,
+32 checks passed, the record among them (22 of 22). A clean `make signoff` of 6245bf7
+itself has not been run; its build is that of 60124f3. The figures below come from
+signoff-7 unless a row names another run.
 
 **Release 1.0 is signed off at commit 6b4ba67** (tag `release-1.0`), the layout of run
 signoff-5. It stays buildable: the frozen RTL, testbench and flow scripts are
@@ -46,8 +47,9 @@ sign-off run at 6b4ba67 on the build of signoff-5 (signoff-6) ended with SIGNOFF
 is the same file. After a job whose last phase is round 4 or the round at
 `round_limit`, the next job's result can come about 16 cycles sooner, in job order as
 before, and a job that pairs early runs under the `round_limit` held at its pairing.
-The Liberty views and the register arrival files are those of the ECO layout (the
-register arrival moved by 0.1 ps).
+While two jobs overlap (about 20 cycles) the fill buffer's head waits for a bank that
+no lane asks for, so `fill_ready` can stay low that long. The Liberty views and the
+register arrival files are those of the ECO layout.
 
 **Hand-off.** `make views` builds the hand-off views of the ECO layout under
 `build/flow/views/`: GDS, abstract (LEF), Liberty of the `func` and `shift` modes at
@@ -64,77 +66,78 @@ signoff-1 on is of that RTL. Release 1.1's RTL is `rtl/` with `eco/rtl.patch` ap
 
 ## Targets and measured results
 
-The 1.1 column is the ECO layout (run eco-1, with its own checks and the bench of
-bench-3), the 1.0 column the closing run signoff-5.
+The 1.1 column is the ECO layout in the release run (signoff-7, with its own checks),
+the 1.0 column the closing run signoff-5, which signoff-7 reproduced.
 
-| Target | Specification | 1.1 (eco-1) | 1.0 (signoff-5) |
+| Target | Specification | 1.1 (signoff-7) | 1.0 (signoff-5) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 889 ps, no negative slack | setup +27.2 ps (func, SS, extracted) | setup +27.9 ps |
+| Core clock at SS 0.63 V 100 C | 889 ps, no negative slack | setup +25.5 ps (func, SS, extracted) | setup +27.9 ps |
 | Hold at FF | no negative slack | +8.5 ps (func and shift) | +8.5 ps |
-| Cells | about 50,000 planned (limits file: 100,000, its ceiling twice the plan) | 91,912 synthesized from the patched RTL; 100,955 placed logic cells after the ECO, spare cells apart (over the ceiling, see Open) | 91,062 synthesized; 100,782 placed logic cells |
-| Spare cells | groups of small gates for a metal-only change, about 1% of the cells | 79 taken by the ECO, 999 left | 1,078 gates in 154 groups |
+| Cells | about 50,000 planned (limits file: 100,000, its ceiling twice the plan) | 90,396 synthesized from the patched RTL; 101,008 placed cells outside the spare groups, and 165 spare cells now in use (over the ceiling, see Open) | 91,062 synthesized; 100,782 placed logic cells |
+| Spare cells | groups of small gates for a metal-only change, about 1% of the cells | 165 taken by the ECO, 913 left | 1,078 gates in 154 groups |
 | Die area, aspect | at most 62,100 um2; 1.25 to 1.35 | 62,019 um2, 1.293 (unchanged, frozen) | the same |
 | Pin edges, routing layers | fill north; job, original, result west; ring, scan south; signals M1 to M7 | met (pins frozen; 0 router violations, routing, DRC and LVS passed) | met |
-| Vt mix | SLVT at most 28% of cells | 6.64% of 102,187 cells | 6.55% of 102,014 |
+| Vt mix | SLVT at most 28% of cells | 6.64% of 102,240 cells | 6.55% of 102,014 |
 | Static IR drop | 3% per rail | 1.03% on the worse rail, from the same feed points | 1.03% (VSS), 0.80% (VDD) |
 | Scan | nine chains, eight on `clk` within one flop, one on `ring_clk` | 8 x 2,094 or 2,095 flops, 146 on `ring_clk`; flush passed on the ECO netlist | the same, 16,899 flops |
 | Round turnaround | at most 20 cycles | 19 (largest over the twelve runs) | 19 over nine runs |
-| Sustained rate, fill included | at least 85% of the conflict-free rate; ECO goal: at least 88.0% | 88.94% | 88.00% |
-| Next-job gap after a last phase | at most 4 cycles (specification, Job to job) | 3 on the workload; 6 and 5 in two directed runs (miss, see Open) | 18 to 20 (no early pairing) |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | open: need every run to pass; on a scratch copy with the gap limit at 6, 100% and 28 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 |
-| Clock skew, latency | own bar: 30 ps over every register of `clk` | own report: 22.4 ps at SS, 16.8 ps at FF; sign-off: 23.3 ps skew, 285 ps latency at SS, port skew 10.5 ps | own report 22.0 and 16.8 ps; sign-off 22.7 ps, 284 ps, 10.5 ps |
-| SRAM clock advance | about 60 ps ahead of the registers at SS | 50.6 to 63.4 ps at SS | 50.6 to 63.4 ps |
-| Power on the workload | | 89.0 mW (46.5 mW in the SRAMs, 10.3 mW in the clock network, 1.47 mW leakage) | 88.8 mW |
-| Frozen 1.0 database | only what the change needs | 173 cells added, 0 removed, resized or moved, 431 nets rerouted; frozen check passed | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; open bench, coverage, mutants, gatesim (the next-job gap); failed record (no figures of `ame-eco1` recorded yet, now a pending row) | SIGNOFF PASS, and with `--release` |
+| Sustained rate, fill included | at least 85% of the conflict-free rate; ECO goal: at least 88.0% | 89.71% | 88.00% |
+| Next-job gap after a last phase | at most 4 cycles (specification, Job to job) | 3 on the workload, 2 in every other run that measures it | 18 to 20 (no early pairing) |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100%; 28 of 30, 17 of 20 | 100%; 27 of 30, 17 of 20 |
+| Clock skew, latency | own bar: 30 ps over every register of `clk` | own report: 22.5 ps at SS, 16.7 ps at FF; sign-off: 23.3 ps skew, 285 ps latency at SS, port skew 10.4 ps | own report 22.0 and 16.8 ps; sign-off 22.7 ps, 284 ps, 10.5 ps |
+| SRAM clock advance | about 60 ps ahead of the registers at SS | 50.5 to 63.3 ps at SS | 50.6 to 63.4 ps |
+| Power on the workload | | 89.1 mW (46.5 mW in the SRAMs, 10.3 mW in the clock network, 1.47 mW leakage) | 88.8 mW |
+| Frozen 1.0 database | only what the change needs | 226 logic cells added, 0 removed, resized or moved, 678 nets rerouted; frozen check passed | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` at 6245bf7 (32 passed); the release run's own verdict was FAIL on `record` alone, see above | SIGNOFF PASS, and with `--release` |
 
 The bench's figures of each run are in the test plan (`doc/verification.rst`, Release
 1.1). Sign-off checks that had nothing to judge: `antenna` (the ASAP7 LEFs hold no
 antenna rules), `levels` (one flat level; the only macros are the kit's SRAMs), and,
-in the 1.0 configuration, `frozen` (that layout is built from the RTL). In eco-1
-`record` compared nothing, because `runs/signoff.csv` holds no figures of `ame-eco1`
-yet; the release run writes them.
+in the 1.0 configuration, `frozen` (that layout is built from the RTL).
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface specification, integration notes and design review
   (`doc/`), reference model, RTL at LANES = 4 and a self-checking testbench, for 1.0
-  and, as patches in `eco/`, for 1.1. The specification states the early-pairing rule
-  and the 1.0 behaviour beside it; the design review holds E1 to E6 with the test or
-  run that covers each.
+  and, as patches in `eco/`, for 1.1. The specification states the early-pairing rule,
+  the lanes' start order and the fill's yield in the overlap, with the 1.0 behaviour
+  beside them; the design review holds E1 to E8 with the test or run that covers each.
 - Release 1.0 (signoff-5), named at 6b4ba67, whose own sign-off passed (signoff-6),
-  and buildable unchanged beside 1.1.
+  buildable unchanged beside 1.1; signoff-7 rebuilt it from a clean checkout with the
+  same figures.
+- Release 1.1 (signoff-7, named at 6245bf7): the next-job gap is 2 cycles in eleven runs
+  and 3 on the workload, within the bound of 4; the workload's rate is 89.71%; every
+  sign-off check and own check passed on the ECO layout.
 - The ECO machinery: `make eco-src` (patched copy), `make eco` (netlist change by
   query, placement without moving a 1.0 cell, scan and clock hook-up, repair of the
   touched paths, incremental routing), `make eco-synth`, `make final-checks-eco`, and
   `signoff/ame_eco1.toml` with its `[frozen]` table and goals.
-- On the ECO layout: equivalence with the resynthesized patched RTL, the frozen check,
-  setup and hold in both modes at both corners, electrical, clocks, crossings, power,
-  IR drop, routing, LVS, Vt mix, scan flush through every chain, the four-state check,
-  the floorplan check and the clock report.
 - Shift-mode timing views at both corners, committed and compared; `make top-check`
   reads both modes and passes on the ECO views.
-- The three surviving control mutants of 1.0 have a repeatable lockstep run
-  (`make lockstep`, outside CI); the test plan says what it shows and what it does not.
-- CI (`make ci`): the 1.0 bench, the 1.1 bench with coverage and the mutants (open, see
-  below), the 1.0 flow through global placement, equivalence of the placed netlist
-  with the RTL, the early sign-off check, the floorplan check, the scan flush, the
-  four-state check and the Vt mix.
+- The three surviving control mutants of 1.0 have a repeatable lockstep run on the 1.0
+  RTL (`make lockstep`, outside CI); the test plan says what it shows and what it does
+  not. The survivor that the new start order left in lane 2 is caught by a case of
+  `overlap`.
+- CI (`make ci`): the 1.0 bench, the 1.1 bench with coverage and the mutants, the 1.0
+  flow through global placement, equivalence of the placed netlist with the RTL, the
+  early sign-off check, the floorplan check, the scan flush, the four-state check and
+  the Vt mix.
 
 Open:
-- Release 1.1 is not signed off. The next-job gap exceeds the specification's bound
-  of 4 cycles in two directed runs (6 with three refused fills at the boundary, 5 with
-  bank conflicts alone), and coverage, the mutants and gate simulation stand open with
-  that miss (`signoff/pending`, test plan Release 1.1). A new bound derived from the
-  allocator's and the fill rule's worst case, or priority for the next job's first
-  footprints, would close it; no fix has been tried.
-- The release run of 1.1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout,
-  the figures committed, then `signoff run signoff/ame_eco1.toml --release`) has not
-  been made, and `make signoff` has not yet run whole with the ECO.
-- 100,955 placed logic cells on the ECO layout (100,782 in 1.0) against the limits
-  file's ceiling of 100,000. The size check, which judges the synthesized netlist
-  (91,922 cells), passes.
+- A clean `make signoff` of 6245bf7, the release commit, has not been run. It differs
+  from 60124f3, whose clean run is signoff-7, only in the recorded figures, the
+  pending list and documents, and the `--release` run judged that build against
+  6245bf7's figures.
+- The bound of 4 cycles on the next-job gap rests on an argument about the lanes'
+  start order and the fill's yield, not on a proof over every placement of the four
+  footprints (specification, Next-job gap); the testbench checks it on every gap.
+- `make lockstep` does not yet run with the 1.1 bench, which expects exactly two
+  counting unit buffers at start-up, so the control survivors have no lockstep run on
+  the 1.1 RTL (the mutant check finds the same three).
+- 101,008 placed cells outside the spare groups on the ECO layout (100,782 in 1.0), and 165 spare cells now in use, against the limits
+  file's ceiling of 100,000. The size check, which judges the synthesized netlist,
+  passes.
 - What the sign-off checks leave out, by their own notes: DRC samples windows, LVS
   traces metal and vias only (no LVS deck), the SRAMs are black boxes with typical-only
   views, part of the RTL comparison rests on random cycles, IR drop is static.
@@ -149,9 +152,9 @@ Open:
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls after installing packages); on a
-clean clone of 549c360 at 4 threads it passed in 16 minutes, 9 steps: the 1.0 bench
-39 s, the 1.1 bench with coverage and the mutants 3.5 minutes (SIGNOFF OPEN, as the
-pending list says), placement 3, the early sign-off check about 5. Other targets:
+clean clone of 5574107 at 4 threads, beside a whole sign-off run, it passed in 25
+minutes, 9 steps: the 1.0 bench 39 s, the 1.1 bench with coverage and the mutants 13
+minutes, placement 3, the early sign-off check 7. Other targets:
 `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan`,
 `make bench`, `make bench-eco`, `make scan-flush`, `make xprop`, `make vt-mix`,
 `make cts`, `make route`, `make finish` (the 1.0 layout), `make eco-src` (the 1.1
