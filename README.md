@@ -152,9 +152,9 @@ Open:
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls after installing packages); on a
-clean clone of 5574107 at 4 threads, beside a whole sign-off run, it passed in 25
-minutes, 9 steps: the 1.0 bench 39 s, the 1.1 bench with coverage and the mutants 13
-minutes, placement 3, the early sign-off check 7. Other targets:
+clean clone of c6bb4fb at 8 threads it passed in 18 minutes, 9 steps: the 1.0 bench
+29 s, the 1.1 bench with coverage and the mutants 8 minutes, placement 2, the early
+sign-off check 6. Other targets:
 `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan`,
 `make bench`, `make bench-eco`, `make scan-flush`, `make xprop`, `make vt-mix`,
 `make cts`, `make route`, `make finish` (the 1.0 layout), `make eco-src` (the 1.1
