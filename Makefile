@@ -138,24 +138,33 @@ xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 # copy of the RTL runs beside the unchanged copy, under a wrapper named after the
 # top that the bench drives, and a run fails at the first clock edge where an
 # output of the two differs. LOCKSTEP_DESIGN names the design description whose
-# RTL, bench and runs are taken (a patched copy's, say), LOCKSTEP_ROOT the folder
-# the bench runs from and reads its case files in, LOCKSTEP_MODELS the SRAM
-# models (the copy's, for release 1.1), and LOCKSTEP_MUTANTS the
-# patches in tests/mutants. The probes that a patch names count the edges at
-# which a signal inside holds two different known values, to show that the
-# mutant is reached.
+# RTL, bench and runs are taken, LOCKSTEP_ROOT the folder the bench runs from
+# and reads its case files in, LOCKSTEP_MODELS the SRAM models (the mutant runs
+# on renamed copies of them), and LOCKSTEP_MUTANTS the patches in
+# tests/mutants. The probes that a patch names count the edges at which a signal
+# inside holds two different known values, to show that the mutant is reached.
+# make lockstep-eco runs the survivors of release 1.1 on its patched RTL.
 LOCKSTEP_DESIGN ?= design.json
 LOCKSTEP_ROOT ?= .
 LOCKSTEP_MUTANTS ?= lane2_head lane0_hold_idle search1_d_ver_y
-LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_MODELS ?= $(SIM_MODELS)
 LOCKSTEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["top"])')
+
+ECO_LOCKSTEP_MUTANTS := eco1_lane2_target_second eco1_lane1_other_wants eco1_lane2_head \
+                        eco1_lane0_hold_idle eco1_search1_d_ver_y
+
+.PHONY: lockstep lockstep-eco
+lockstep-eco: eco-src
+	$(MAKE) lockstep LOCKSTEP_DESIGN=$(ECO_DIR)/design.json LOCKSTEP_DIR=build/lockstep-eco1 \
+	  LOCKSTEP_MODELS="sim/fakeram7_64x256.v $(ECO_DIR)/src/sim/fakeram7_128x64.v" \
+	  LOCKSTEP_MUTANTS="$(ECO_LOCKSTEP_MUTANTS)"
 
 .PHONY: lockstep
 lockstep: $(CELL_MODELS)/done
 	status=0; for mutant in $(LOCKSTEP_MUTANTS); do \
 	  work=$(abspath $(LOCKSTEP_DIR))/$$mutant; \
-	  python3 scripts/lockstep.py $(LOCKSTEP_DESIGN) tests/mutants/$$mutant.patch $$work; \
+	  python3 scripts/lockstep.py $(LOCKSTEP_DESIGN) tests/mutants/$$mutant.patch $$work $(LOCKSTEP_MODELS); \
 	  for run in $$work/runs/*.f; do \
 	    log=$${run%.f}.log; start=$$SECONDS; \
 	    if (cd $(LOCKSTEP_ROOT) && $(abspath $(SIM_CMD)) $(LOCKSTEP_BENCH) $$run $(abspath $(CELL_MODELS)) \
@@ -285,6 +294,6 @@ $(ECO_LOGIC_NETLIST): $(ECO_DIR)/layout/inputs.sha
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check \
-	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep
+	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep build/lockstep-eco1
 
 FORCE:

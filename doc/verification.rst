@@ -678,15 +678,11 @@ fails ``core_reset`` at the first one-cycle reset pulse, where ``job_ready`` and
 ``fill_ready`` stay high in the mutant, and passes the other eight runs. The
 target takes the design description (``LOCKSTEP_DESIGN``), the folder the
 testbench runs from (``LOCKSTEP_ROOT``) and the SRAM models
-(``LOCKSTEP_MODELS``), so that the same check can run on a patched copy. With
-the bench of release 1.1 it does not run yet. That bench checks at start-up
-that exactly two unit buffers count their reads, while the lockstep wrapper
-holds four, and in this simulator the bench's start-up check runs before the
-models have counted themselves, so every run stops at once (putting the models
-first in the file list did not change that). Two of the three mutant patches
-would also need copies for the 1.1 lane, whose instances already take a
-parameter. The survivors have therefore not been run in lockstep on the
-patched RTL, where the mutant check finds the same three.
+(``LOCKSTEP_MODELS``), so that the same check runs on the patched copy of
+release 1.1 (``make lockstep-eco``, section Release 1.1). The mutant copy runs
+on its own copies of the SRAM models, with their modules and packages renamed,
+so that the bench of 1.1, which counts the reads of the unit buffers it finds,
+sees only the two of the unmutated copy.
 
 Lane 2's ``head`` points at the older of the lane's two fetch slots. The lane
 treats the two slots alike in every expression, and the other slot registers
@@ -863,6 +859,12 @@ What changes in the bench
   current job's last batch. Each such gap above the specification's bound of
   4 cycles fails the run.
 * Three runs are added, so the bench has twelve.
+* The check that exactly two unit buffers count their reads runs once the
+  power-on reset has been applied. The models number themselves in initial
+  blocks, which a simulator may run after the bench's own. The project's
+  simulator did, so until the check moved the bench of 1.1 passed only in
+  Verilator, which the sign-off command uses, and stopped at once in the
+  project's simulator. The sign-off runs were not affected.
 
 ======================  =============================================================================
 Run                     What it drives
@@ -936,11 +938,10 @@ to 612 and its rate from 88.94% to 89.71%.
 The two survivors over all modules survived in 1.0 too, and both are in the
 lanes' choice logic. One bit of lane 2's second-choice tile mask is used only
 in the outcome where a second choice is granted while no slot still wants a
-tile, and that outcome cannot occur, because the refused first choice stays
-outstanding; a probe in a scratch copy counted no such cycle in any run. Lane
-1's flag that its other slot wants tiles only withholds a second choice, so the
-lane fetches that tile a cycle later and every result is the same; only a
-cycle-exact expectation would see it.
+tile, and we argue that this outcome cannot occur, because the refused first
+choice stays outstanding. Lane 1's flag that its other slot wants tiles only
+withholds a second choice, so the lane fetches that tile a cycle later and
+every result is the same.
 
 A third survivor appeared with the new start order and is now caught. In lane 2
 the quadrant recorded for a second choice taken from the other slot was forced
@@ -952,8 +953,45 @@ that its second choice wins, and the mutant's wrong tile changes five results.
 The kill depends on that timing, so it must be checked again after any change
 to the fetch.
 
-The control survivors are the three of 1.0 (section Control survivors, and the
-lockstep run).
+The control survivors are the three of 1.0 (section Control survivors).
+
+``make lockstep-eco`` (outside CI) runs all five survivors beside the patched
+RTL over the twelve runs, as ``make lockstep`` does for 1.0. The patches in
+``tests/mutants`` whose names begin with ``eco1_`` are the sign-off command's
+mutants written for the 1.1 lane, whose instances already take the lane index
+as a parameter, so the index selects the mutated lane.
+
+================================================  ==============================  ==================================
+Mutant                                            Outputs in lockstep             Edges at which the probe differs
+================================================  ==============================  ==================================
+lane 2, second-choice mask shifted one quadrant   equal in all twelve runs        ``second_mask``: none in any run
+lane 1, other slot's want stuck at 0              differ in ``fills``,            ``second``: 25 to 400 in every run
+                                                  ``overlap`` and ``workload``
+lane 2, ``head`` reset to 1                       equal in all twelve runs        ``head``: 11,936 to 103,021 in
+                                                                                  every run
+lane 0, ``hold_idle`` inverted load               equal in all twelve runs        ``hold_idle``: 8,933
+                                                                                  (``core_reset``), 3,957 (``ring``),
+                                                                                  192 (``overlap_resets``)
+search lane 1, ``gen_d_ver_y`` every cycle        equal in all twelve runs        8,595 (``core_reset``), 3,951
+                                                                                  (``ring``), 340 (``limits``)
+================================================  ==============================  ==================================
+
+Equal means equal at all 611,363 ``clk`` edges and 54,392 ``ring_clk`` edges
+of the twelve runs. Each mutant takes about 30 seconds.
+
+The lane 2 mask mutant was never reached, since its probe held one value in
+both copies at every edge, so for it the runs add nothing to the argument
+above. The lane 1 mutant is reached in every run and moves the ports' timing
+in three of them: ``fill_ready`` differs at ``clk`` edge 3,473 of
+``workload`` and edge 82,995 of ``overlap``, and in ``fills`` the ring's
+captured stall counts differ (``ring_out`` at ``ring_clk`` edge 815). Its
+results stay equal, and the bench, which checks results, bounds and figures
+but no exact cycle, passes. This is an open weakness of the bench. Killing the
+mutant needs a cycle-exact expectation of the fetch, which neither the
+specification nor the model gives, so ``make lockstep-eco`` fails on it, and it
+stays in the target as a listed miss. The three control survivors behave on
+the patched RTL as on 1.0, and the runs show no more for them than section
+Control survivors says.
 
 Faults were also planted by hand in a scratch copy of the new pairing logic.
 Pairing early with a result waiting, pairing with an incomplete unit, skipping

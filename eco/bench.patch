@@ -333,18 +333,20 @@
      if (check_rate) begin
        rate = 0.0;
        if (rate_end_cycle > rate_start_cycle)
-@@ -1055,6 +1239,10 @@
-     if ($value$plusargs("seed=%d", seed))
-       void'($urandom(seed));
-     load_cases();
+@@ -1062,6 +1246,12 @@
+     repeat (3) @(negedge ring_clk);
+     ring_rst_n = 1'b1;
+     repeat (16) @(negedge clk);
++
++    // The unit buffers number themselves in initial blocks, which may run after this one
 +    if (fakeram7_128x64_reads::instances != 2) begin
 +      $display("ERROR: %0d unit buffers count their reads, 2 expected", fakeram7_128x64_reads::instances);
 +      halt("BENCH FAIL");
 +    end
- 
-     // Power-on reset of both domains. Outputs are judged only after it has acted.
-     rst_n = 1'b0;
-@@ -1073,7 +1261,8 @@
+     checking = 1'b1;
+     #(period_ns * 0.3);
+     rst_n = 1'b1;
+@@ -1073,7 +1263,8 @@
        b = int'(step[39:24]);
        c = int'(step[55:40]);
        if (op != OP_RING_LOAD && op != OP_RING_SHIFT && op != OP_RING_UPDATE && op != OP_RING_CAPTURE
@@ -354,7 +356,7 @@
          ring_aligned = 1'b0;
        case (op)
          OP_END: begin
-@@ -1081,7 +1270,7 @@
+@@ -1081,7 +1272,7 @@
              @(negedge clk);
            repeat (4) @(negedge clk);
            ring_capture_check((b[1] ? 3 : 2) | (b[2] ? 64 : 0), c, 0, 0);
@@ -363,7 +365,7 @@
          end
          OP_WAIT_RESULTS:
            while (res_ptr < a)
-@@ -1134,6 +1323,11 @@
+@@ -1134,6 +1325,11 @@
          OP_WAIT_RESULT_VALID:
            while (!result_valid)
              @(negedge clk);

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sources of a mutant's lockstep run beside the RTL: lockstep.py DESIGN_JSON PATCH OUT_DIR"""
+"""Sources of a mutant's lockstep run beside the RTL: lockstep.py DESIGN_JSON PATCH OUT_DIR [MODEL ...]"""
 import json
 import re
 import shutil
@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 design_file, patch, out = Path(sys.argv[1]), Path(sys.argv[2]).resolve(), Path(sys.argv[3])
+models = [Path(name) for name in sys.argv[4:]]
 design = json.loads(design_file.read_text())
 top = design["top"]
 files = [Path(name) for name in design["files"]]
@@ -20,6 +21,20 @@ if out.exists():
 probes = re.findall(r"^Probe: (\S+)$", patch.read_text().split("\n--- ", 1)[0], re.M)
 
 
+def defined(paths, kind):
+    names = set()
+    for path in paths:
+        names.update(re.findall(rf"^\s*{kind}\s+(\w+)", path.read_text(), re.M))
+    return names
+
+
+# The mutant gets its own copy of the SRAM models, modules and packages renamed,
+# so that a testbench that counts the reads of the memories it finds sees only
+# the reference's.
+model_modules = defined(models, "module")
+model_packages = defined(models, "package")
+
+
 def copy(side):
     """The RTL under OUT_DIR/SIDE/rtl, patched for the mutant, with each module renamed SIDE_NAME"""
     folder = out / side
@@ -30,12 +45,17 @@ def copy(side):
         subprocess.run(["patch", "--batch", "--forward", "--no-backup-if-mismatch", "-p1", "-d", str(folder),
                         "-i", str(patch)], check=True)
     copies = [folder / "rtl" / name.name for name in files]
-    modules = set()
-    for path in copies:
-        modules.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+    modules = defined(copies, "module")
     if top not in modules:
         sys.exit(f"{design_file}: no module {top} in its files")
-    pattern = re.compile(r"\b(" + "|".join(sorted(modules)) + r")\b")
+    renamed = modules
+    if side == "mutant" and models:
+        (folder / "models").mkdir()
+        for name in models:
+            shutil.copy(name, folder / "models" / name.name)
+        copies += [folder / "models" / name.name for name in models]
+        renamed = modules | model_modules | model_packages
+    pattern = re.compile(r"\b(" + "|".join(sorted(renamed)) + r")\b")
     for path in copies:
         path.write_text(pattern.sub(side + r"_\1", path.read_text()))
     return copies
