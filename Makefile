@@ -198,14 +198,14 @@ ci:
 
 # The own checks again on the final layout: scan flush and four-state
 # simulation on the final netlist, Vt mix, floorplan and pin sides on the final
-# DEF, and the clock report on the final database
+# DEF, and the clock report and the scan enable's timing on the final database
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 final-checks: finish
 	SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) XPROP_STITCHED=1 VT_DEF=$(FINAL_DEF) \
 	FLOORPLAN_CHECK_DEF=$(FINAL_DEF) CLOCK_STAGE=6_final \
-	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
+	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing
 
 # Whole layout of 1.0, the ECO of 1.1, the hand-off views (the ECO layout's),
 # the own checks on both layouts and sign-off of both. SIGNOFF_ARGS takes
@@ -279,7 +279,8 @@ final-checks-eco: eco eco-src
 	SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/scan-eco1 XPROP_NETLIST=$(ECO_FINAL_NETLIST) \
 	XPROP_STITCHED=1 XPROP_DIR=build/xprop-eco1 XPROP_RTL="$(ECO_RTL_FILES)" VT_DEF=$(ECO_FINAL_DEF) \
 	FLOORPLAN_CHECK_DEF=$(ECO_FINAL_DEF) CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_STAGE=6_final CLOCK_LOG=eco1_6_final \
-	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
+	SCAN_ENABLE_RESULTS=$(ECO_RESULTS) SCAN_ENABLE_LOG=eco1_6_final \
+	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing
 
 # Logic that the ECO adds to the 1.0 netlist, synthesized into the spare
 # cells' types for the layout's netlist stage

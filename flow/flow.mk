@@ -148,6 +148,19 @@ clock-report:
 	    $(call FLOW_RUN,$(abspath scripts/clock_report.tcl),$(CLOCK_LOG)_clock_$$corner) || status=1; \
 	done; exit $$status
 
+# Scan enable against its shift budget at both corners, on the final database
+# of 1.0 or another layout's (SCAN_ENABLE_RESULTS)
+SCAN_ENABLE_RESULTS ?= $(FLOW_RESULTS)
+SCAN_ENABLE_LOG ?= 6_final
+
+scan-enable-timing:
+	status=0; for corner in slow fast; do \
+	  SCAN_ENABLE_DB=$(SCAN_ENABLE_RESULTS)/6_final.odb SCAN_ENABLE_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
+	  SCAN_ENABLE_CORNER=$$corner \
+	    $(call FLOW_RUN,$(abspath scripts/scan_enable_timing.tcl),$(SCAN_ENABLE_LOG)_scan_enable_$$corner) \
+	    || status=1; \
+	done; exit $$status
+
 # Setup and hold in both modes at both corners (TIMING_STAGE=5_1_grt and so on)
 TIMING_STAGE ?= 6_final
 
@@ -177,7 +190,7 @@ FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sd
 # Logs of views from another layout go beside them, not over this flow's
 VIEW_LOGS = $(if $(filter-out $(abspath $(FLOW_WORK))/views,$(FLOW_VIEWS)),LOG_DIR=$(FLOW_VIEWS)/logs)
 
-.PHONY: views final-image clock-report timing-report views-commit top-check
+.PHONY: views final-image clock-report scan-enable-timing timing-report views-commit top-check
 views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),eco) \
        $(FLOW_VIEW_FILES)
 
