@@ -10,7 +10,7 @@ shift 3
 
 # A compilation unit a file keeps the RTL's default_nettype none out of the
 # kit's cell models, and the RTL, which sets no time unit, then gets one here
-options=(--top "$top" -sfcu --timescale 1ns/1ps -nospecify --threads "${SIM_THREADS:-4}")
+options=(--top "$top" -sfcu --timescale 1ns/1ps -nospecify --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}")
 if [ "$args_file" != "-" ]; then
   options+=(-f "$args_file")
 fi
