@@ -572,7 +572,7 @@
      return case
  
  
-@@ -1814,6 +1871,420 @@
+@@ -1814,6 +1871,466 @@
      return case
  
  
@@ -612,13 +612,59 @@
 +    def unit_of(job, orig):
 +        return model.encode_orig(orig, job.w, job.h)
 +
++    # The next job's unit completing at every cycle around the current job's decision. The
++    # start phase is the last at limit 0, and round 1 at limit 1. The next job waits from the
++    # start, and its unit begins DELAY cycles after the current job's sixteenth read from the
++    # end, so that it completes before, in and after the cycle of the decision. The sweep comes
++    # first, where the count of reads that it waits for is exact, and its tags run up to 6 so
++    # that the jobs below follow them in order. It draws from a generator of its own, which
++    # leaves the jobs below as they were without it.
++    whole = (0, 0, 16, 32)
++    tag = 71
++    case.rng = random.Random(case.seed + 1000)
++    for limit in (0, 1):
++        case.ring_config(limit)
++        case.ring_update()
++        case.limit = limit
++        case.capture(CHECK_CONFIG | CHECK_IDLE, limit)
++        for delay in range(48):
++            case.step(OP_WAIT_RESULTS, case.results)
++            mark = case.mark()
++            if limit == 0:
++                current = make_job(tag, 40, 40, rect=whole)
++                current.cands = translation_cands(case, current, 8)
++                current.pred = current.cands[0]
++                current_orig = predict(case.window, current, current.pred)
++            else:
++                current, current_orig = four_round_job(case, tag, 40, 40, whole)
++            last = case.queue_scored(current, current_orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
++            following = make_job(tag + 1, 56, 48, rect=whole)
++            following.cands = translation_cands(case, following, 4)
++            following.pred = following.cands[1]
++            following_orig = predict(case.window, following, following.pred)
++            case.send_job(following)
++            case.wait_reads(last - 16)
++            mark = case.mark()
++            case.send_unit(following.tag, model.encode_orig(following_orig, 16, 16),
++                           gate=Gate(marks=mark, delay=delay))
++            case.expect_reads(following, following_orig)
++            case.step(OP_WAIT_RESULTS, case.results)
++            tag += 2
++    case.rng = rng
++    case.step(OP_WAIT_RESULTS, case.results)
++    case.ring_config(4)
++    case.ring_update()
++    case.limit = 4
++    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
++    limit_back = case.mark()
++
 +    # Three jobs and units back to back through round 4. Job 8 pairs early with unit 8 while job 7
 +    # runs round 4, and job 9 becomes the head job. At the decision of job 7 unit 8 is the head
 +    # unit, read by job 8, and must not be judged against job 9 (d = 255).
 +    for tags, six in (((7, 8, 9), False), ((10, 11, 12), True)):
 +        for tag in tags:
 +            job, orig = long_job(tag, six)
-+            case.queue_scored(job, orig)
++            case.queue_scored(job, orig, gate=Gate(marks=limit_back))
 +
 +    # Short jobs at limit 0 with result_ready low. The first result waits in the result register
 +    # through the second job's only phase, so the third job must not pair early: its result
@@ -993,7 +1039,7 @@
  CASES = {
      "workload": case_workload,
      "sizes": case_sizes,
-@@ -1824,6 +2295,9 @@
+@@ -1824,6 +2341,9 @@
      "fills": case_fills,
      "turnaround": case_turnaround,
      "random": case_random,

@@ -275,7 +275,7 @@
  
    reg [2:0]  next_round_q;
  
-@@ -265,8 +279,19 @@
+@@ -265,8 +279,21 @@
      end
    end
  
@@ -283,10 +283,12 @@
 +  // a clean pairing is taken early, with both result slots empty so that the two results
 +  // queue in order; every other outcome waits for the decision as before. The parked job is
 +  // the head job, since nothing pops while a job is scored.
++  // Not in the decision's own cycle: the decision hands over only to a job that had paired
++  // before it, and a pairing in that cycle would start a job that the decision ends unscored.
 +  wire next_equal  = next_unit_avail & (next_unit_tag == head_tag);
 +  wire next_len_ok = next_unit_len == unit_need;
-+  wire pair_early  = pair_open & parked & head_valid & next_equal & next_len_ok & cfg_valid
-+                   & !result_valid & !pend_valid & !port_rst;
++  wire pair_early  = pair_open & !finish_now & parked & head_valid & next_equal & next_len_ok
++                   & cfg_valid & !result_valid & !pend_valid & !port_rst;
 +  wire handover    = finish_now & early_paired;
 +  assign overlap   = early_paired;
 +
@@ -296,7 +298,7 @@
  
    // Descriptor flow
    wire [3:0] fp_accept = fp_full & ~{4{fp_hold}} & fp_ready;
-@@ -304,6 +329,8 @@
+@@ -304,6 +331,8 @@
  
    // Next state of the slot flags
    wire       next_gen_busy  = step_now | (!discard & (spec_load | (move ? !gen_last : gen_busy)));
@@ -305,7 +307,7 @@
    wire       next_gen_spec  = !commit & !step_now & !discard & (spec_load | gen_spec);
    wire       next_gen_last  = !step_now & (discard ? gen_last : spec_load ? !head_count[2] : move | gen_last);
    wire [2:0] next_gen_phase = step_now ? next_round_q : (spec_load & !discard) ? 3'd0 : gen_phase;
-@@ -338,6 +365,27 @@
+@@ -338,6 +367,27 @@
      end
    end
  
@@ -333,7 +335,7 @@
    // Rectangle bounds on the footprint offset (mv >> 4) of the subblock being walked. The
    // lanes compare against these instead of adding the offset to the position first.
    wire [11:0] rect_last_x = gen_rect_x + gen_rect_w;
-@@ -433,7 +481,7 @@
+@@ -433,7 +483,7 @@
      .gen_load      (gen_load),
      .rate_due      (rate_due),
      .move          (move),
@@ -342,7 +344,7 @@
      .satd_valid    (satd_valid),
      .satd          (satd),
      .held_lose     (held_reject | held_idle),
-@@ -494,7 +542,8 @@
+@@ -494,7 +544,8 @@
    end
  
    // The scored job follows the generating job until a commit, so the wide load does not
@@ -352,7 +354,7 @@
    always @(posedge clk) begin
      if (rst) begin
        cur_tag    <= 8'd0;
-@@ -510,9 +559,7 @@
+@@ -510,9 +561,7 @@
        cur_rect_h <= 5'd0;
        cur_count  <= 3'd0;
        cur_pred   <= 108'd0;
@@ -363,7 +365,7 @@
        cur_tag    <= gen_tag;
        cur_x      <= gen_x;
        cur_y      <= gen_y;
-@@ -526,8 +573,20 @@
+@@ -526,8 +575,20 @@
        cur_rect_h <= gen_rect_h;
        cur_count  <= gen_count;
        cur_pred   <= gen_pred;
@@ -386,7 +388,7 @@
      end
    end
  
-@@ -570,10 +629,10 @@
+@@ -570,10 +631,10 @@
          gen_last  <= 1'b1;
        end
  
@@ -399,7 +401,7 @@
          cur_holds_head <= head_count[2];
        else if (batch_start)
          cur_holds_head <= 1'b0;
-@@ -643,6 +702,9 @@
+@@ -643,6 +704,9 @@
        if (commit)
          fp_hold <= 1'b0;
      end
@@ -409,7 +411,7 @@
    end
  
    always @(posedge clk) begin
-@@ -658,7 +720,9 @@
+@@ -658,7 +722,9 @@
          fp_idle_q <= gen_idle;
        end
  
@@ -420,7 +422,7 @@
          fp_buf_q <= unit_buf;
        else if (walk_load & !gen_spec)
          fp_buf_q <= cur_buf;
-@@ -754,7 +818,7 @@
+@@ -754,7 +820,7 @@
          score_busy     <= 1'b1;
          rounds_done    <= 3'd0;
          round_improved <= 1'b0;
@@ -429,7 +431,7 @@
          score_busy <= 1'b0;
        end
  
-@@ -765,6 +829,12 @@
+@@ -765,6 +831,12 @@
  
        if (step_now & (held_phase != 3'd0))
          rounds_done <= rounds_done + 3'd1;

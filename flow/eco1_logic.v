@@ -141,7 +141,7 @@ module ame_eco1_logic (
   wire [6:0] unit_need = (head_w32 & head_h32) ? 7'd64 : (head_w32 | head_h32) ? 7'd32 : 7'd16;
 
   // Early pairing and handover
-  wire pair_early = pair_open & !gen_spec_qn & !fp_hold_qn & head_valid & next_avail
+  wire pair_early = pair_open & !finish_now & !gen_spec_qn & !fp_hold_qn & head_valid & next_avail
                   & (next_tag == head_tag) & (next_len == unit_need) & reload_pending_qn
                   & result_valid_qn & pend_valid_qn & !port_rst;
   wire handover   = finish_now & early_paired;
