@@ -81,6 +81,24 @@ source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -global_routing
 repair_timing_helper
 
+# scan_en reaches the first stage of the reset synchronizer without a buffer,
+# and under its shift budget (min 0 at the mean register arrival) that pin
+# missed hold by 35 ps at SS and 11 ps at FF on the 1.0 layout. Three BUFx2 in
+# front of that pin alone add about 60 ps at SS and 35 ps at FF. The pin and
+# the port's net are freed for the insertion only.
+set hold_sink [$block findInst {u_reset.u_rst_sync.stage1$_DFF_P_}]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+$hold_sink setDoNotTouch false
+$scan_en_net setDoNotTouch false
+set hold_at [$hold_sink getLocation]
+for { set stage 1 } { $stage <= 3 } { incr stage } {
+  insert_buffer -load_pins [get_pins {u_reset.u_rst_sync.stage1$_DFF_P_/SE}] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name eco_scan_en_hold$stage -net_name eco_scan_en_hold$stage \
+    -location [list [ord::dbu_to_microns [lindex $hold_at 0]] [ord::dbu_to_microns [lindex $hold_at 1]]]
+}
+$hold_sink setDoNotTouch true
+$scan_en_net setDoNotTouch true
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -24,7 +24,7 @@ except = [
   "u_search.step_lane*", "u_search.finish_now", "u_search.gen_spec", "u_search.fp_hold",
   "u_search.fp_buf_q", "u_search.cur_*", "u_search.u_cost.winner*", "u_search.u_cost.best_key*",
   "u_job.head_ptr", "u_job.full*",
-  "u_search.g_lane[2].u_affine.held_first_x[7]", "u_search.g_lane[3].u_affine.gen_first_x[8]",
+  "u_search.best_first_x[16]", "u_job.g_entry[0].header_q[51]",
   "u_array.u_lane*.from0*", "u_array.u_lane*.from1*", "u_array.u_fill.write_force*",
 ]
 reason = "the two new registers join the clock tree and two scan chains, and the registers whose next state the change rewrites, with the two chain neighbours that now shift from a new register, differ in logic"
