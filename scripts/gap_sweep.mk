@@ -1,0 +1,40 @@
+# Next-job gap sweep on the release 1.1 RTL, outside CI and sign-off
+
+# Included after the ECO and cell-model rules of the Makefile, because the
+# prerequisites below name their variables.
+GAP_SWEEP_SEEDS ?= 48
+GAP_SWEEP_JOBS ?= 96
+
+# Runs side by side, each with its own simulator threads
+GAP_SWEEP_RUNS ?= 2
+GAP_SWEEP_SIM_THREADS ?= 1
+GAP_SWEEP_TIMEOUT ?= 600
+GAP_SWEEP_DIR ?= build/gap_sweep
+GAP_SWEEP_CASES := $(GAP_SWEEP_DIR)/cases
+GAP_SWEEP_LOGS := $(GAP_SWEEP_DIR)/runs
+GAP_SWEEP_MODELS := sim/fakeram7_64x256.v $(ECO_DIR)/src/sim/fakeram7_128x64.v
+GAP_SWEEP_NAMES = $(addprefix gap_sweep_,$(shell seq 1 $(GAP_SWEEP_SEEDS)))
+GAP_SWEEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DIR)/design.json"))["bench"]["top"])')
+GAP_SWEEP_FILES = $(shell python3 -c 'import json; design = json.load(open("$(ECO_DIR)/design.json")); \
+                    print(" ".join(design["bench"]["files"] + design["files"]))')
+
+.PHONY: gap-sweep gap-sweep-runs
+gap-sweep: eco-src $(CELL_MODELS)/done
+	rm -rf $(GAP_SWEEP_CASES) $(GAP_SWEEP_LOGS)
+	python3 scripts/gap_sweep.py write --generator $(ECO_DIR)/src/tests --out $(GAP_SWEEP_CASES) \
+	  --seeds $(GAP_SWEEP_SEEDS) --jobs $(GAP_SWEEP_JOBS) --processes $(GAP_SWEEP_RUNS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(GAP_SWEEP_RUNS) gap-sweep-runs
+	python3 scripts/gap_sweep.py report --cases $(GAP_SWEEP_CASES) --runs $(GAP_SWEEP_LOGS)
+
+gap-sweep-runs: $(GAP_SWEEP_NAMES:%=$(GAP_SWEEP_LOGS)/%.status)
+
+# Each run keeps the simulator's exit status and its seconds, and the report
+# judges them with the log
+$(GAP_SWEEP_LOGS)/%.status:
+	@mkdir -p $(@D)
+	@printf '+test=%s\n+cases=%s\n+period_ns=0.889\n' $* $(GAP_SWEEP_CASES) > $(@D)/$*.f
+	@start=$$SECONDS; status=0; \
+	SIM_THREADS=$(GAP_SWEEP_SIM_THREADS) timeout $(GAP_SWEEP_TIMEOUT) $(SIM_CMD) $(GAP_SWEEP_BENCH) $(@D)/$*.f \
+	  $(CELL_MODELS) $(GAP_SWEEP_FILES) $(GAP_SWEEP_MODELS) > $(@D)/$*.log 2>&1 || status=$$?; \
+	echo "$$status $$((SECONDS - start))" > $@; \
+	echo "$* finished in $$((SECONDS - start)) s, exit status $$status"
