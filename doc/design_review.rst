@@ -284,3 +284,58 @@ eco-1).
        banks.
      - ``test=overlap_resets``, ``next_job_gap_cycles`` at most 4 on every
        run, and the workload's conflict stalls (770 before, 612 after)
+
+Release 1.1.1
+=============
+
+Three more faults came up after release 1.1: E9 and E10 from a sweep of the
+next-job gap outside the sign-off runs (``make gap-sweep``), E11 from a new own
+check of the scan enable (``make scan-enable-timing``). Release 1.1.1 fixes E9
+and E11 on the ECO layout. E10 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E9
+     - The next job pairs in the cycle of the current job's decision. Its unit
+       completes in exactly that cycle, so the pairing test passes while the
+       decision, which hands over only to a job that had paired before,
+       closes the scoring. The next job is then scored with a cleared
+       incumbent and with the registers of the job behind it. In the new case
+       the results after a delay of 6 cycles came back wrong at limits 0 and 1,
+       and the engine stopped transferring. Release 1.1 has this fault.
+     - serious
+     - No early pairing in the decision's own cycle. The next job then pairs
+       at the decision, as in 1.0.
+     - ``test=overlap``: the next unit completing at each of 48 cycles around
+       the decision, at limits 0 and 1 (fails on the 1.1 RTL at results 13 and
+       109, passes on 1.1.1)
+   * - E10
+     - A lane that finishes the current job's last footprint late is refused
+       its next first footprint. Its last footprint was refused twice, so the
+       other lanes had moved on to their second footprints in the same banks,
+       which keep their priority, and the late lane was refused three more
+       times. The next-job gap was 5 against the bound of 4, in 3 of 4,151
+       gaps of the sweep, all after a job at limit 0.
+     - minor
+     - Open. The specification states 4 as the target and gives the sweep's
+       figures. A fix would rank a lane's head footprint ahead of other lanes'
+       footprints behind their heads in the allocator.
+     - ``make gap-sweep`` (fails on three of its 48 runs, run gap-1)
+   * - E11
+     - ``scan_en`` reaches the first stage of the reset synchronizer without a
+       buffer. Under its shift budget, changing no earlier than the mean
+       register arrival, that pin misses hold by 35 ps at SS and 11 ps at FF on
+       the 1.0 and 1.1 layouts. Both modes hold ``scan_en`` constant, so no
+       check timed it.
+     - minor
+     - Three ``BUFx2`` in front of that pin, added by the ECO's repair stage.
+       The 1.0 layout keeps the miss.
+     - ``make scan-enable-timing``, an own check on the ECO layout (and run by
+       hand on the 1.0 layout, where it fails)

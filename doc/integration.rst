@@ -477,7 +477,11 @@ What was not checked
   drop and electromigration were not analysed.
 * Capture with ``test_mode`` at 1 is timed in neither mode, and ``scan_en``
   and ``test_mode`` themselves are timed by no view, since both modes hold them
-  constant.
+  constant. An own check (``make scan-enable-timing``) times ``scan_en`` against
+  its shift budget on the final layout. It passes from release 1.1.1 and fails
+  on the 1.0 layout, where ``scan_en`` must reach the reset synchronizer's
+  first stage at least 35 ps after the mean register arrival at SS (11 ps at
+  FF). ``test_mode`` is taken as static through a test.
 * The top check is a minimal top. It has no top-level wiring or parasitics, and
   no router has reached the pins from outside the block.
 

@@ -468,8 +468,8 @@ whenever the view shows a complete unit.
 
 The pairing window opens in the cycle after the last batch of a last phase
 moves to the held slots, and closes at the final decision. In every cycle of
-the window, the parked job tries the pairing rule against the second view. It
-pairs early only if all of these hold.
+the window before the decision's own cycle, the parked job tries the pairing
+rule against the second view. It pairs early only if all of these hold.
 
 * The tags are equal.
 * The unit is complete, and its length is the one that the job's size needs.
@@ -478,7 +478,14 @@ pairs early only if all of these hold.
 
 The test stays open for the whole window, because the parked descriptors are
 formed a few cycles after the move, and the next unit may complete later
-still. Every other outcome of the pairing rule (an older job, an older unit, a
+still. It is not made in the cycle of the decision. The decision hands over
+only to a job that paired in an earlier cycle, so a job that paired in the
+decision's cycle would be started and then ended unscored. Release 1.1 made the
+test in that cycle too. Where the next unit completed in exactly that cycle,
+the next job's result came back wrong and the engine stopped transferring
+(design review, E9). The result register emptying in that cycle would do the
+same by the logic, though no run has shown it. From release 1.1.1 such a job
+pairs at the decision as below. Every other outcome of the pairing rule (an older job, an older unit, a
 wrong length, a unit still arriving, a malformed next job, a result waiting at
 the port) is not acted on in the window. It is judged at the final decision as
 below, so no result is issued and no unit is dropped out of order.
@@ -576,11 +583,23 @@ inside a job. A refusal holds one tile back by a cycle, and the lanes then
 wait for it in lock step as they do inside a job. We allow two such cycles,
 so the bound on the next-job gap is 4 cycles.
 
-The allowance of two refusal cycles rests on the argument above, not on a
-proof over every placement of the four footprints; the testbench checks the
-bound on every gap that it measures. With both measures the largest gap was
-2 cycles on every run of the testbench except the workload, where it was 3
-(run bench-4). Without them, in the first version of release 1.1, three fill
+The allowance of two refusal cycles rests on the argument above, and the
+argument does not hold in every placement. Only the compute runs in lock step.
+A lane that finishes the current job's last footprint late begins its next
+first footprint after the other lanes have moved on to their second ones, and
+those ask for the same banks at the same priority, so the late lane can be
+refused three cycles in a row. It also no longer starts in step with the
+others, so the four different banks of the start order are lost. A sweep of
+48 streams of early-paired jobs under every ``round_limit``, both models and
+all unit sizes (``make gap-sweep``, run gap-1) measured 4,151 gaps: 4,071 of
+2 cycles, 71 of 3, 6 of 4 and 3 of 5. All three gaps of 5 follow a job at
+limit 0, two with the first footprints stacked in one bank at other words.
+The bound of 4 is therefore the design's target, not a guarantee. Every run
+of the testbench meets it, with a largest gap of 2 cycles except on the
+workload, where it is 3 (runs bench-4 and signoff-7), and it is missed by one
+cycle in those three gaps of the sweep (design review, E10). Meeting it in
+every placement would need the allocator to rank a lane's head footprint
+ahead of other lanes' footprints behind their heads. Without them, in the first version of release 1.1, three fill
 beats into the bank of the next job's first footprints gave a gap of 6, and
 two lanes whose footprints lay in the same banks, asking for the same bank in
 every cycle, gave 5 (run eco-1).

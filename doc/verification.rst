@@ -956,7 +956,9 @@ to the fetch.
 The control survivors are the three of 1.0 (section Control survivors).
 
 ``make lockstep-eco`` (outside CI) runs all five survivors beside the patched
-RTL over the twelve runs, as ``make lockstep`` does for 1.0. The patches in
+RTL over the twelve runs, as ``make lockstep`` does for 1.0. The figures below
+are of the 1.1.1 RTL and its bench (section Release 1.1.1). On the 1.1 RTL the
+outcomes were the same, over 611,363 ``clk`` edges. The patches in
 ``tests/mutants`` whose names begin with ``eco1_`` are the sign-off command's
 mutants written for the 1.1 lane, whose instances already take the lane index
 as a parameter, so the index selects the mutated lane.
@@ -965,9 +967,9 @@ as a parameter, so the index selects the mutated lane.
 Mutant                                            Outputs in lockstep             Edges at which the probe differs
 ================================================  ==============================  ==================================
 lane 2, second-choice mask shifted one quadrant   equal in all twelve runs        ``second_mask``: none in any run
-lane 1, other slot's want stuck at 0              differ in ``fills``,            ``second``: 25 to 400 in every run
+lane 1, other slot's want stuck at 0              differ in ``fills``,            ``second``: 25 to 309 in every run
                                                   ``overlap`` and ``workload``
-lane 2, ``head`` reset to 1                       equal in all twelve runs        ``head``: 11,936 to 103,021 in
+lane 2, ``head`` reset to 1                       equal in all twelve runs        ``head``: 11,936 to 210,893 in
                                                                                   every run
 lane 0, ``hold_idle`` inverted load               equal in all twelve runs        ``hold_idle``: 8,933
                                                                                   (``core_reset``), 3,957 (``ring``),
@@ -976,15 +978,15 @@ search lane 1, ``gen_d_ver_y`` every cycle        equal in all twelve runs      
                                                                                   (``ring``), 340 (``limits``)
 ================================================  ==============================  ==================================
 
-Equal means equal at all 611,363 ``clk`` edges and 54,392 ``ring_clk`` edges
+Equal means equal at all 710,419 ``clk`` edges and 63,208 ``ring_clk`` edges
 of the twelve runs. Each mutant takes about 30 seconds.
 
 The lane 2 mask mutant was never reached, since its probe held one value in
 both copies at every edge, so for it the runs add nothing to the argument
 above. The lane 1 mutant is reached in every run and moves the ports' timing
 in three of them: ``fill_ready`` differs at ``clk`` edge 3,473 of
-``workload`` and edge 82,995 of ``overlap``, and in ``fills`` the ring's
-captured stall counts differ (``ring_out`` at ``ring_clk`` edge 815). Its
+``workload``, and in ``fills`` and ``overlap`` the ring's captured stall
+counts differ (``ring_out`` at ``ring_clk`` edges 815 and 3,371). Its
 results stay equal, and the bench, which checks results, bounds and figures
 but no exact cycle, passes. This is an open weakness of the bench. Killing the
 mutant needs a cycle-exact expectation of the fetch, which neither the
@@ -1002,3 +1004,93 @@ treating round 3 as one were each caught. Dropping the pending-slot,
 caught. In the first case the result register is then also full, and the
 other two cannot hold in a last phase of a scored job, so we read them as
 redundant, which the runs do not prove.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 corrects the early pairing of 1.1 (design review, E9) and the
+scan enable's hold at the reset synchronizer (E11). Its bench is that of 1.1
+with one more part in ``overlap``, and three checks run outside CI.
+
+Results of 1.1.1
+----------------
+
+The sign-off command's function checks on the 1.1.1 copy (``make bench-eco``
+at d1a1ce0, run bench-5) gave the figures of 1.1 in eleven runs. In
+``overlap`` the late-unit part added 96 pairs of jobs: 96,711 cycles, a largest
+turnaround of 19, 31 gaps measured with a largest of 2, 1,810 conflict and 95
+fill stalls. The workload's rate is 89.71% and its largest gap 3, as in 1.1.
+Coverage reached all 1,368 lines and 613 branches, and the mutant check caught
+28 of 30 over all modules and 17 of 20 in control logic, with the same five
+survivors as 1.1.
+
+Late units
+----------
+
+``overlap`` now begins with 96 pairs of jobs at limits 0 and 1. In each pair
+the next job waits from the start, and its unit begins a number of cycles
+after the current job's sixteenth read from the end, 0 to 47 in turn, so that
+the unit completes before, in and after the cycle of the current job's
+decision. The part comes first, where the count of reads that it waits for is
+exact, and it draws from a random generator of its own, so the jobs after it
+are those of 1.1. On the 1.1 RTL it fails at delay 6 at both limits: results
+13 and 109, the next jobs of those pairs, come back all rejected with the
+largest cost where the model scores them, and after the second the engine
+stops transferring (no transfer for 40,000 cycles). On the 1.1.1 RTL it
+passes. None of the twelve runs of 1.1 had failed on it.
+
+Next-job gap sweep
+------------------
+
+``make gap-sweep`` writes 48 streams of 96 jobs each and runs the bench on
+them, two at a time (about three minutes). Every job ends in a last phase,
+under limits 0 to 4, both models, all four unit sizes and one to eight
+candidates, and the next job and its unit are sent early enough to be waiting.
+Half the jobs walk the first footprints of the four lanes over every bank,
+column offset and bank step between lanes (512 combinations). The others stack
+the footprints in one bank at different words, place them in the banks of the
+previous job's last footprints, cluster them or scatter them. At limit 0 the
+current job's last batch is placed against the next job's first footprints,
+fill bursts are timed against the last unit reads, and the result port is
+paced at 100, 60, 25 or 8%. The target fails when a run lacks ``BENCH PASS``,
+measures no gap, or when a log cannot be read or disagrees with its own count.
+
+On the 1.1.1 RTL (run gap-1) it measured 4,151 gaps at 4,368 boundaries built
+for one. 217 were not measured, most of them behind result back-pressure,
+which the bench's rule for a gap excludes.
+
+=====  ======  =====
+Gap    Count   Share
+=====  ======  =====
+2      4,071   98.1%
+3      71      1.7%
+4      6       0.1%
+5      3       0.1%
+=====  ======  =====
+
+The three gaps of 5 fail three of the 48 runs, so the target fails, and it
+stays so as a listed miss (design review, E10). Each follows a job at limit 0.
+In ``gap_sweep_11`` lane 3's four-tile last footprint was refused twice by
+lane 2, so its subblock started late, and its next first footprint, in bank 3,
+was then refused three more times by lanes 1 and 2, two of them fetching their
+second footprints. The other two are of the same kind. Fill bursts made no
+difference to the spread. The sweep judges only the boundaries where the
+bench's conditions for a gap hold, and it says nothing of placements that it
+did not draw. It was written after the RTL and by a different hand from the
+bench, so it is no independent test of the bench either.
+
+Scan enable timing
+------------------
+
+``make scan-enable-timing`` reads the final database with the shift
+constraints, removes the case analysis on ``scan_en`` and requires every path
+from the port, to the scan flops' select pins and the clock gates' test
+enables, to meet setup and hold at each corner in a session of its own, with
+the port's budget (2.5 ns late, 0 early, from the mean register arrival). It
+fails on no path found or on any negative slack. On the 1.0 layout it fails:
+one endpoint of 16,785, ``u_reset.u_rst_sync.stage1`` SE, misses hold by 35 ps
+at SS and 11 ps at FF, while setup holds 554 ps. The ECO of 1.1.1 puts three
+buffers in front of that pin, and the check passes on its layout (worst hold
+26.9 ps at SS and 20.5 ps at FF in the trial of run eco-3). The 1.0 layout is
+frozen and keeps the miss, so the check runs among the own checks of the ECO
+layout only.
