@@ -1010,13 +1010,15 @@ Release 1.1.1
 
 Release 1.1.1 corrects the early pairing of 1.1 (design review, E9) and the
 scan enable's hold at the reset synchronizer (E11). Its bench is that of 1.1
-with one more part in ``overlap``, and three checks run outside CI.
+with one more part in ``overlap``. Two checks run outside CI (the gap sweep and
+the lockstep run of the survivors), and one more own check joins those of the
+ECO layout (the scan enable's timing).
 
 Results of 1.1.1
 ----------------
 
 The sign-off command's function checks on the 1.1.1 copy (``make bench-eco``
-at d1a1ce0, run bench-5) gave the figures of 1.1 in eleven runs. In
+at 201dfc2, run bench-5) gave the figures of 1.1 in eleven runs. In
 ``overlap`` the late-unit part added 96 pairs of jobs: 96,711 cycles, a largest
 turnaround of 19, 31 gaps measured with a largest of 2, 1,810 conflict and 95
 fill stalls. The workload's rate is 89.71% and its largest gap 3, as in 1.1.
