@@ -24,17 +24,17 @@ ame-eco1,bench_fill_stall_cycles,281
 ame-eco1,bench_next_job_gap_cycles,3
 ame-eco1,bench_round_turnaround_cycles,19
 ame-eco1,bench_sustained_rate_pct,89.71
-ame-eco1,cell_area_um2,15469.8
+ame-eco1,cell_area_um2,15472.6
 ame-eco1,core_area_um2,59868
 ame-eco1,die_area_um2,62018.9
 ame-eco1,die_aspect,1.29346
 ame-eco1,excepted_endpoints,538
 ame-eco1,exceptions,14
-ame-eco1,hold_slack_ns,0.008513
+ame-eco1,hold_slack_ns,0.008504
 ame-eco1,max_delays_ns,15.889
 ame-eco1,period_ns,0.889
-ame-eco1,power_mw,89.0967
-ame-eco1,setup_slack_ns,0.025455
-ame-eco1,synth_cells,90396
+ame-eco1,power_mw,89.0923
+ame-eco1,setup_slack_ns,0.027121
+ame-eco1,synth_cells,90509
 ame-eco1,timed_endpoints,71410
-ame-eco1,wire_length_um,1.19234e+06
+ame-eco1,wire_length_um,1.19087e+06
