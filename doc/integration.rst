@@ -13,11 +13,12 @@ A top reads the abstract, the Liberty views and two small files with the
 register clock arrival. These are committed under ``views/``, and the rest of
 the hand-off stays in the build.
 
-From release 1.1 the views are those of the ECO layout (run signoff-7), which
-is the 1.0 layout with 226 logic cells added and no pin, cell or outline of 1.0
-moved. The abstract is the same file as 1.0's, the register arrival moved by
-0.1 ps, and ``make top-check`` passes on the new views in both modes at both
-corners. The figures below come from the 1.0 layout (signoff-5) unless they
+From release 1.1 the views are those of the ECO layout. In release 1.1.1 (run
+signoff-9) that is the 1.0 layout with 249 logic cells added and no pin, cell
+or outline of 1.0 moved. The abstract is the same file as 1.0's, the register
+arrival files are those of 1.1, and ``make top-check`` passes on the new views
+in both modes at both corners. Release 1.1 must not be used (design review,
+E9). The figures below come from the 1.0 layout (signoff-5) unless they
 name another run, and the ECO changes none of the pins, straps or budgets that
 they describe. While two jobs overlap after an early pairing, about 20 cycles,
 the fill buffer's head is not forced into a bank, so ``fill_ready`` can stay
@@ -365,7 +366,8 @@ and ``top_check_shift_slow.log`` and ``top_check_shift_fast.log`` for shift.
 In the shift mode on the views of signoff-5's layout the check passed at both
 corners, with the worst port slack (ps) below. ``scan_en`` and ``test_mode`` are
 held constant by both modes' constraints, so their 2.5 ns budget is timed by
-no view and by no sign-off run.
+no view and by no sign-off run. The own check ``make scan-enable-timing`` times
+``scan_en`` on the layout (section What was not checked).
 
 =========  =====  =====  =====  ======  =====  =====  =========
 Shift      fill   job    orig   result  ring   scan   ``rst_n``

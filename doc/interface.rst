@@ -416,7 +416,9 @@ waits for the current job's final decision. What the encoder sees is that the
 next job's result can come sooner, about 16 cycles sooner for each such job,
 in job order as before. A unit buffer that holds the unit of an early-paired
 job is read from the pairing on, so both buffers are then taken until the
-current job's decision. The frozen 1.0 design pairs only at the decision.
+current job's decision. A next unit that completes only in the cycle of the
+current job's decision is paired at the decision, from release 1.1.1. The
+frozen 1.0 design pairs only at the decision.
 
 Fill port
 =========

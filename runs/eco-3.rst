@@ -63,7 +63,12 @@ latter at the synchronizer's pin itself, and 556 ps of setup.
 Verdicts
 ========
 
-The release run signoff-9 judged this layout.
+The record run signoff-9 judged this layout: every check of ``ame-eco1``
+passed, with +27.1 ps of setup at SS (+25.5 ps in 1.1) and +8.5 ps of hold at
+FF, 89.1 mW on the workload, 1.03% of IR drop and 102,263 placed cells. The
+equivalence check proved the final netlist equal to the patched RTL
+resynthesized (90,509 cells), and the frozen check passed with the figures
+above.
 
 Not checked here
 ================
