@@ -11,6 +11,8 @@ Tenterden-AME documents
 * `Verification <verification.rst>`_: testbench runs and what each covers
 * `Design review <design_review.rst>`_: failing cases found in the plan and
   their fixes
+* `Release notes <release_notes.rst>`_: each release, its commit, the runs
+  that made its figures and its known misses
 
 Outside this folder:
 

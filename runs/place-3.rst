@@ -41,7 +41,8 @@ made, and the placed WNS moved by 30 to 40 ps between them, so this figure carri
 that much noise. The trial-netlist target was placed WNS within 5% of the period
 (-44 ps or better). Clock tree, routing and hold at the fast corner were not run.
 
-A Yosys quirk met on the way: with the blend written as a helper function called on
-zero-padded arguments, the sign-off command's mutant check wrote a Verilog netlist with
-constants on the left of an assignment and could not build its bench. The blend is now
-written as one expression in each filter function, and the mutant check builds.
+A synthesis quirk was met on the way. With the blend written as a separate function
+called on zero-padded arguments, the sign-off command's mutant check wrote a Verilog
+netlist with constants on the left of an assignment and could not build its bench. The
+blend is now written as one expression in each filter function, and the mutant check
+builds.
