@@ -20,8 +20,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src \
-        bench-eco eco-synth final-checks-eco \
+.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src eco2-src \
+        bench-eco bench-eco2 eco-synth final-checks-eco \
         final-checks signoff clean FORCE
 
 all: synth
@@ -192,9 +192,11 @@ readme-image: layout-image final-image
 	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_placed.png doc/images/ame_placed.png
 	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_final.png doc/images/ame_routed.png
 
-# Every CI step in turn, counted
+# Every CI step in turn, counted: the release 1.2 RTL's bench, coverage and
+# mutants, and the checks that guard the frozen 1.0 build. The 1.0 and 1.1.1
+# benches run in their sign-off runs (make signoff).
 ci:
-	scripts/run_steps.sh bench bench-eco place equiv early check-floorplan scan-flush xprop vt-mix
+	scripts/run_steps.sh bench-eco2 place equiv early check-floorplan scan-flush xprop vt-mix
 
 # The own checks again on the final layout: scan flush and four-state
 # simulation on the final netlist, Vt mix, floorplan and pin sides on the final
@@ -210,7 +212,8 @@ final-checks: finish
 	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
 
 # Whole layout of 1.0, the ECO of 1.1, the hand-off views (the ECO layout's),
-# the own checks on both layouts and sign-off of both. SIGNOFF_ARGS takes
+# the own checks on both layouts and sign-off of both, and the next-job gap
+# sweep on the release 1.2 RTL, whose layout is not built yet. SIGNOFF_ARGS takes
 # --record for a run whose figures go to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -221,6 +224,7 @@ signoff: finish eco eco-synth views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory final-checks-eco || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory gap-sweep-eco2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
@@ -250,6 +254,28 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha
 
 eco-src: $(ECO_DIR)/design.json
 
+# Release 1.2 sources: the same inputs with the patches of eco/ and then those
+# of eco2/ applied, under build/eco2. make eco-src still gives the 1.1.1 copy.
+ECO2_DIR := build/eco2
+ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco2/*.patch))
+
+$(ECO2_DIR)/inputs.sha: $(ECO_SOURCES) $(ECO2_PATCHES) scripts/eco_design.py FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/inputs.sha
+	rm -rf $(ECO2_DIR)/src
+	mkdir -p $(ECO2_DIR)/src
+	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO2_DIR)/src
+	for patch in $(ECO2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO2_DIR)/src < $$patch || exit 1; \
+	done
+	python3 $(ECO2_DIR)/src/tests/gen_cases.py --out $(ECO2_DIR)/src/tests/cases
+	cp tests/cases/vvc_subblock_vectors.txt $(ECO2_DIR)/src/tests/cases/
+	python3 scripts/eco_design.py $(ECO2_DIR)/src/design.json $(ECO2_DIR)/src $@
+
+eco2-src: $(ECO2_DIR)/design.json
+
 # Testbench on the release 1.1 RTL (the patched copy), with coverage and the
 # mutants
 ECO_SIGNOFF_CONFIG := signoff/ame_eco1.toml
@@ -257,6 +283,13 @@ ECO_SIGNOFF_CONFIG := signoff/ame_eco1.toml
 bench-eco: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench-eco1
+
+# Testbench on the release 1.2 RTL, with coverage and the mutants
+ECO2_SIGNOFF_CONFIG := signoff/ame_eco2.toml
+
+bench-eco2: eco2-src
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/bench-eco2
 
 # The patched RTL synthesized as 1.0's was, for the ECO's equivalence check
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
@@ -297,7 +330,8 @@ $(ECO_LOGIC_NETLIST): $(ECO_DIR)/layout/inputs.sha
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check \
-	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep build/lockstep-eco1
+	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep build/lockstep-eco1 build/eco2 build/gap_sweep \
+	  build/gap_sweep-eco2
 
 FORCE:
 
