@@ -324,10 +324,11 @@ and E11 on the ECO layout. E10 is open.
        times. The next-job gap was 5 against the bound of 4, in 3 of 4,151
        gaps of the sweep, all after a job at limit 0.
      - minor
-     - Open. The specification states 4 as the target and gives the sweep's
-       figures. A fix would rank a lane's head footprint ahead of other lanes'
-       footprints behind their heads in the allocator.
-     - ``make gap-sweep`` (fails on three of its 48 runs, run gap-1)
+     - Open in 1.1.1, whose bound of 4 stays missed in those gaps (the miss
+       stands in ``signoff/pending``). Release 1.2 keeps the lanes apart while
+       two jobs overlap, and its bound is 2 (see M1).
+     - ``make gap-sweep`` (fails on three of its 48 runs, run gap-1); on the
+       1.2 RTL every gap is 2 (``make gap-sweep-eco2``, run gap-2)
    * - E11
      - ``scan_en`` reaches the first stage of the reset synchronizer without a
        buffer. Under its shift budget, changing no earlier than the mean
@@ -339,3 +340,63 @@ and E11 on the ECO layout. E10 is open.
        The 1.0 layout keeps the miss.
      - ``make scan-enable-timing``, an own check on the ECO layout (and run by
        hand on the 1.0 layout, where it fails)
+
+Release 1.2
+===========
+
+The plan for release 1.2 first fixed E10 by ranking head-slot requests first
+in the allocator, as a metal-only change. Its review found three faults in
+that plan. The fix that was built instead changes the lanes' fetch order
+while two jobs overlap (specification, Fetch and allocation) and leaves the
+allocator as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Head-first priority does not bound the gap. The next job's four first
+       footprints are four-tile, all in banks 0 to 3 at words 0, 1, 6 and 4,
+       and lanes 1 and 2 finish the current job's last footprint one cycle
+       late. Every head mark is 0 in the cycle before the start and in the
+       start cycle, so the rotating order alone refuses lanes 2 and 3, then
+       lanes 1 and 3, and after the start late and on-time lanes meet by
+       rotation again. The last first tile arrives at cycle 9 instead of 6, a
+       gap of 5 as in 1.1.1. Lanes resume at the same quadrant and step
+       through the same banks together.
+     - serious
+     - While two jobs overlap, each slot starts at the bank of the lane's
+       index plus the allocator's count, modulo 4, and a first choice is only
+       the tile there. First choices of lanes never meet in a bank. Three
+       other orders were judged first and rejected (run gap-2).
+     - The next-job gap sweep on the 1.2 RTL with this case and the three
+       gap-5 streams of gap-1 among its streams, every gap 2 (run gap-2), and
+       the testbench's directed cases for them
+   * - M2
+     - The order function misses the address path. The head mark goes through
+       spare gates and 80 to 90 um of wire, and the result must drive every
+       load of the allocator's priority register, so it reaches the bank
+       address gate about 100 ps after the request against 27 ps of slack.
+     - serious
+     - The allocator is not touched. The change sits in front of the lanes'
+       request and start registers, whose slack was estimated on the 1.1.1
+       layout (38.8 ps at SS for the worst of them, ``make eco2-estimate``,
+       run gap-2). It needs logic inside the synthesized choice cones, for
+       which no spare gates are within reach, so it is made as a functional
+       ECO.
+     - Timing of the 1.2 layout at both corners, against the estimate (not
+       yet built)
+   * - M3
+     - A metal-only script stops at the first input it moves, since the spare
+       group's tie net is dont_touch and a pin cannot be taken off such a net.
+     - minor
+     - The ECO scripts' spare-gate step already clears dont_touch on the tie
+       net before it moves an input, as well as on the gate and the tie cell
+       (from the first ECO of release 1.1).
+     - Run eco-3, whose ECO took 157 spare gates that way; the 1.2 ECO (not
+       yet built)

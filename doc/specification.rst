@@ -189,6 +189,43 @@ The allocator reports each cycle in which a lane is refused by another lane
 (a conflict stall) or by a fill write (a fill stall), and the ring counts
 them.
 
+From release 1.2 the lanes keep apart while two jobs overlap, from the early
+pairing to the current job's decision. In that window each fetch slot starts
+its search, in every cycle, at the quadrant whose bank number modulo 4 is the
+lane's index plus the allocator's priority count, modulo 4. The count steps
+by one every cycle, so the start quadrant does too. A lane's first choice is
+then only the tile at its held slot's start quadrant, or failing that the
+tile at the other slot's start quadrant. When the held slot has no tile
+there, its first outstanding tile goes as the second choice instead, and the
+lane may have no first choice at all in that cycle. A descriptor that arrives
+for a free slot still asks for its top-left tile straight from the port. The
+banks of a footprint are four (or two) consecutive banks, so they differ
+modulo 4, and in any cycle the first choices of different lanes lie in banks
+that differ modulo 4. No lane's first choice from a slot is then refused by
+another lane's, however late it took its footprint, and none is refused by a
+fill, which does not force a bank during the overlap. Outside the overlap the
+release 1.1.1 order above holds unchanged. Shared reads, the allocator, the
+second pass, the fill buffer and the stall counts are as before.
+
+For example, take four four-tile footprints in banks 0 to 3 and a count of 2.
+Lane 0 asks for bank 2, lane 1 for bank 3, lane 2 for bank 0 and lane 3 for
+bank 1, and in the next cycle every lane moves on by one bank. A lane that has
+already read its tile in the bank it is due to ask for, for example through a
+second choice, skips that cycle as a first choice rather than taking another
+lane's bank.
+
+The order was chosen among four candidates with the next-job gap sweep and
+the workload (run gap-2). Starting each slot at the count's bank in every
+cycle but still asking for the next outstanding tile when that one was read
+left one gap of 5 and lowered the rate to 89.65%. Keeping lanes apart at all
+times gave gaps of 2 everywhere but lowered the rate to 88.1%. That loss was
+not traced. Outside the overlap fills are forced, and a tile whose bank a
+fill takes then waits up to four cycles for its bank to come round again.
+Keeping apart only in the overlap, where fills yield, gave gaps of 2
+everywhere and left the workload's rate at 89.71%, and a version of it that
+only masked the first choice lost 12 cycles on the workload (89.65%).
+
+
 Search
 ======
 
@@ -566,43 +603,66 @@ lane holds two fetch slots and a skid register. The next job is loaded in the
 cycle after the move, its first descriptor is formed two cycles later once
 the lanes have taken the current job's last one, it pairs in the following
 cycle, and it goes to the lanes in the cycle after that. It then enters the
-fetch slot freed by the current job's second-to-last subblock and has two
-subblock periods (8 cycles) for its two or four tile reads, one a cycle.
+fetch slot freed by the current job's second-to-last subblock, and from then
+on the lanes keep apart (section Fetch and allocation).
 
-Two things can hold one of these tiles back: a fill and another lane. No fill
-can, because the fill head is not forced while a job is early paired (section
-Fetch and allocation), so a fill then takes only a bank that no lane asks for.
-The four lanes take the next job's first footprints at the same start, and
-each begins in the bank of its own index modulo 4, so four-tile footprints are
-asked in four different banks in every cycle while no lane is refused. A lane
-can still be refused where a two-tile footprint shares a bank with another
-lane's, or where a lane still has a tile of the current job's last footprint
-outstanding. Without a refusal the footprint is complete when the current
-job's last subblock ends, the compute runs on, and the gap is 2 cycles, as
-inside a job. A refusal holds one tile back by a cycle, and the lanes then
-wait for it in lock step as they do inside a job. We allow two such cycles,
-so the bound on the next-job gap is 4 cycles.
+The next-job gap is at most 2 cycles, the same as between two subblocks of a
+job. Let the current job's last subblock start its compute at cycle T. The
+lock step starts it only when every lane's last footprint has been complete
+for three cycles (the read, select and shift stages), so no lane asks for a
+tile of it after cycle T - 3. The next job's first footprint was loaded at
+the start of the second-to-last subblock, at T - 4 or earlier, and asks from
+the cycle after, so from T - 2 at the latest each lane's first choice goes to
+that footprint whenever it has a tile in the bank that the lane is due to ask
+for. Its two or four tiles lie in banks that differ modulo 4, the due bank
+steps through all four residues in any four consecutive cycles, and in the
+overlap no first choice from a slot is refused. The footprint is therefore
+complete by cycle T + 1, and the next job's first subblock starts at T + 4,
+when the compute is free. Its first unit read then
+follows the current job's last one by 2 cycles, as inside a job. The
+argument needs the next job and its unit to be waiting in time (the
+conditions under which the gap is measured) and holds for every placement of
+the footprints. A lane that took its descriptor into a free slot asks for
+that footprint's top-left tile from the port outside the order, which the
+argument does not cover. It happens only when the descriptor arrives late,
+and the next job is then not waiting in time.
 
-The allowance of two refusal cycles rests on the argument above, and the
-argument does not hold in every placement. Only the compute runs in lock step.
-A lane that finishes the current job's last footprint late begins its next
-first footprint after the other lanes have moved on to their second ones, and
-those ask for the same banks at the same priority, so the late lane can be
-refused three cycles in a row. It also no longer starts in step with the
-others, so the four different banks of the start order are lost. A sweep of
-48 streams of early-paired jobs under every ``round_limit``, both models and
-all unit sizes (``make gap-sweep``, run gap-1) measured 4,151 gaps: 4,071 of
-2 cycles, 71 of 3, 6 of 4 and 3 of 5. All three gaps of 5 follow a job at
-limit 0, two with the first footprints stacked in one bank at other words.
-The bound of 4 is therefore the design's target, not a guarantee. Every run
-of the testbench meets it, with a largest gap of 2 cycles except on the
-workload, where it is 3 (runs bench-4 and signoff-7), and it is missed by one
-cycle in those three gaps of the sweep (design review, E10). Meeting it in
-every placement would need the allocator to rank a lane's head footprint
-ahead of other lanes' footprints behind their heads. Without them, in the first version of release 1.1, three fill
-beats into the bank of the next job's first footprints gave a gap of 6, and
-two lanes whose footprints lay in the same banks, asking for the same bank in
-every cycle, gave 5 (run eco-1).
+The sweep of 48 streams of early-paired jobs under every ``round_limit``, both
+models and all unit sizes (``make gap-sweep``), with the worked case of
+design review M1 among its streams, measured every gap at 2 cycles on the
+release 1.2 RTL (run gap-2). It is an own check of the release 1.2 sign-off.
+
+Release 1.1.1 behaviour
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1.1 has no order during the overlap beyond its start order (section
+Fetch and allocation), and its bound was 4 cycles, on this argument. No fill
+can hold a tile back, because the fill head is not forced while a job is early
+paired. The four lanes take the next job's first footprints at the same start,
+and each begins in the bank of its own index modulo 4, so four-tile footprints
+are asked in four different banks in every cycle while no lane is refused. A
+lane can still be refused where a two-tile footprint shares a bank with
+another lane's, or where a lane still has a tile of the current job's last
+footprint outstanding. Without a refusal the footprint is complete when the
+current job's last subblock ends, and the gap is 2 cycles. A refusal holds one
+tile back by a cycle, and two such cycles were allowed.
+
+The argument went wrong in assuming that the lanes stay in step. Only the
+compute runs in lock step. A lane that finishes the current job's last
+footprint late begins its next first footprint after the other lanes have
+moved on, and a slot that is not the lane's first choice has its start
+pointer cleared every cycle, so several lanes resume at the same quadrant and
+step through the same banks together. The rotating order then refuses all but
+one of them in every cycle, and a late lane can be refused three cycles in a
+row. The sweep on the 1.1.1 RTL (run gap-1) measured 4,151 gaps: 4,071 of 2
+cycles, 71 of 3, 6 of 4 and 3 of 5, and the bound of 4 is missed in those
+three (design review, E10). Ranking head-footprint requests first in the
+allocator does not help, because every head mark is 0 in the cycle before a
+start and in the start cycle (design review, M1). Every run of the 1.1.1
+testbench meets 4, with a largest gap of 3 on the workload (runs bench-4 and
+signoff-7). Without the start order, in the first version of release 1.1,
+three fill beats into the bank of the next job's first footprints gave a gap
+of 6, and two lanes whose footprints lay in the same banks gave 5 (run eco-1).
 
 In the frozen 1.0 design (below) the same gap was 18 to 20 cycles on the
 workload.
