@@ -161,6 +161,14 @@ scan-enable-timing:
 	    || status=1; \
 	done; exit $$status
 
+# Slack into the lanes' choice registers of the routed 1.1.1 layout, and their
+# cones, ahead of the release 1.2 change (one corner a session)
+eco2-estimate: eco
+	for corner in slow fast; do \
+	  ESTIMATE_DB=$(ECO_RESULTS)/6_final.odb ESTIMATE_SDC=$(abspath $(FLOW_SDC)) ESTIMATE_CORNER=$$corner \
+	    $(call FLOW_RUN,$(FLOW_SCRIPTS)eco2_estimate.tcl,eco2_estimate_$$corner) || exit 1; \
+	done
+
 # Setup and hold in both modes at both corners (TIMING_STAGE=5_1_grt and so on)
 TIMING_STAGE ?= 6_final
 
@@ -190,7 +198,7 @@ FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sd
 # Logs of views from another layout go beside them, not over this flow's
 VIEW_LOGS = $(if $(filter-out $(abspath $(FLOW_WORK))/views,$(FLOW_VIEWS)),LOG_DIR=$(FLOW_VIEWS)/logs)
 
-.PHONY: views final-image clock-report scan-enable-timing timing-report views-commit top-check
+.PHONY: views final-image clock-report scan-enable-timing timing-report eco2-estimate views-commit top-check
 views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),eco) \
        $(FLOW_VIEW_FILES)
 
