@@ -1,4 +1,5 @@
-# Next-job gap sweep on the release 1.1 RTL, outside CI and sign-off
+# Next-job gap sweep, outside CI: on the release 1.1.1 RTL (make gap-sweep) and
+# on the release 1.2 RTL (make gap-sweep-eco2, an own check of the 1.2 sign-off)
 
 # Included after the ECO and cell-model rules of the Makefile, because the
 # prerequisites below name their variables.
@@ -9,22 +10,31 @@ GAP_SWEEP_JOBS ?= 96
 GAP_SWEEP_RUNS ?= 2
 GAP_SWEEP_SIM_THREADS ?= 1
 GAP_SWEEP_TIMEOUT ?= 600
+
+# The patched copy whose RTL, bench and case generator the sweep runs
+GAP_SWEEP_COPY ?= $(ECO_DIR)
+GAP_SWEEP_COPY_TARGET ?= eco-src
 GAP_SWEEP_DIR ?= build/gap_sweep
 GAP_SWEEP_CASES := $(GAP_SWEEP_DIR)/cases
 GAP_SWEEP_LOGS := $(GAP_SWEEP_DIR)/runs
-GAP_SWEEP_MODELS := sim/fakeram7_64x256.v $(ECO_DIR)/src/sim/fakeram7_128x64.v
+GAP_SWEEP_MODELS := sim/fakeram7_64x256.v $(GAP_SWEEP_COPY)/src/sim/fakeram7_128x64.v
 GAP_SWEEP_NAMES = $(addprefix gap_sweep_,$(shell seq 1 $(GAP_SWEEP_SEEDS)))
-GAP_SWEEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DIR)/design.json"))["bench"]["top"])')
-GAP_SWEEP_FILES = $(shell python3 -c 'import json; design = json.load(open("$(ECO_DIR)/design.json")); \
+GAP_SWEEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(GAP_SWEEP_COPY)/design.json"))["bench"]["top"])')
+GAP_SWEEP_FILES = $(shell python3 -c 'import json; design = json.load(open("$(GAP_SWEEP_COPY)/design.json")); \
                     print(" ".join(design["bench"]["files"] + design["files"]))')
 
-.PHONY: gap-sweep gap-sweep-runs
-gap-sweep: eco-src $(CELL_MODELS)/done
+.PHONY: gap-sweep gap-sweep-eco2 gap-sweep-runs
+gap-sweep: $(GAP_SWEEP_COPY_TARGET) $(CELL_MODELS)/done
 	rm -rf $(GAP_SWEEP_CASES) $(GAP_SWEEP_LOGS)
-	python3 scripts/gap_sweep.py write --generator $(ECO_DIR)/src/tests --out $(GAP_SWEEP_CASES) \
+	python3 scripts/gap_sweep.py write --generator $(GAP_SWEEP_COPY)/src/tests --out $(GAP_SWEEP_CASES) \
 	  --seeds $(GAP_SWEEP_SEEDS) --jobs $(GAP_SWEEP_JOBS) --processes $(GAP_SWEEP_RUNS)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(GAP_SWEEP_RUNS) gap-sweep-runs
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(GAP_SWEEP_RUNS) gap-sweep-runs \
+	  GAP_SWEEP_COPY=$(GAP_SWEEP_COPY) GAP_SWEEP_DIR=$(GAP_SWEEP_DIR)
 	python3 scripts/gap_sweep.py report --cases $(GAP_SWEEP_CASES) --runs $(GAP_SWEEP_LOGS)
+
+gap-sweep-eco2:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gap-sweep GAP_SWEEP_COPY=$(ECO2_DIR) \
+	  GAP_SWEEP_COPY_TARGET=eco2-src GAP_SWEEP_DIR=build/gap_sweep-eco2
 
 gap-sweep-runs: $(GAP_SWEEP_NAMES:%=$(GAP_SWEEP_LOGS)/%.status)
 
