@@ -21,7 +21,7 @@ define stamp
 endef
 
 .PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src eco2-src \
-        bench-eco bench-eco2 eco-synth final-checks-eco \
+        bench-eco bench-eco2 eco-synth eco2-synth final-checks-eco \
         final-checks signoff clean FORCE
 
 all: synth
@@ -304,6 +304,20 @@ $(ECO_SYNTH_DIR)/ame.v: $(ECO_SYNTH_DIR)/inputs.sha
 	@test -s $@
 
 eco-synth: $(ECO_SYNTH_DIR)/ame.v
+
+# The release 1.2 RTL synthesized the same way, for its ECO and equivalence check
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DIR)/design.json"))["files"]))')
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+
+$(ECO2_SYNTH_DIR)/inputs.sha: $(ECO2_DIR)/design.json $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO2_RTL_FILES))
+
+$(ECO2_SYNTH_DIR)/ame.v: $(ECO2_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO2_SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(ECO2_SYNTH_DIR) $(FUNC_SDC) $(ECO2_RTL_FILES) 2>&1 | tee $(ECO2_SYNTH_DIR)/synth.log
+	@test -s $@
+
+eco2-synth: $(ECO2_SYNTH_DIR)/ame.v
 
 # The own checks on the ECO's final layout, with the patched RTL for the
 # four-state check

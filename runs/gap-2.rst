@@ -1,0 +1,124 @@
+=====================================
+gap-2: the fetch order of release 1.2
+=====================================
+
+Release 1.1.1 misses its next-job gap bound of 4 cycles in three gaps of the
+sweep (run gap-1, design review E10). This run chose the fetch order of release
+1.2 before any layout work. Each candidate was written into the lane RTL on top
+of the 1.1.1 sources and judged on the next-job gap sweep and on the workload
+run of the 1.1.1 testbench. The chosen order was then written up as
+``eco2/rtl.patch`` (commit c561e76), and its room for a layout change was
+estimated on the routed 1.1.1 database.
+
+Sweep and workload
+==================
+
+The sweep is ``make gap-sweep`` with its defaults: 48 streams of 96
+early-paired jobs (seeds 1 to 48), built by the case generator of the copy
+under test, run four at a time in the project's simulator. The candidates ran
+in scratch copies made by ``make gap-sweep`` with ``ECO_DIR``, ``ECO_PATCHES``
+and ``GAP_SWEEP_DIR`` pointed at them, with the 1.1.1 testbench (bound 4). The
+workload figures come from the bench's ``test=workload`` run on the same copy.
+
+First, the 1.1.1 RTL was swept again. It gave exactly the figures of gap-1:
+4,151 gaps, 4,071 of 2 cycles, 71 of 3, 6 of 4 and 3 of 5, the gaps of 5 in
+``gap_sweep_2`` (result 93), ``gap_sweep_11`` (result 50) and ``gap_sweep_47``
+(result 71). Each stream took 4 to 7 seconds.
+
+Candidates
+==========
+
+==========================================  ============================  ========  =======  =========  ======
+Order                                       Gaps (2 / 3 / 4 / 5)          Rate (%)  Cycles   Conflict   Fill
+==========================================  ============================  ========  =======  =========  ======
+1.1.1 (start order at a start only)         4,071 / 71 / 6 / 3            89.71     15,969   612        281
+C1: start at the count's bank, any time     4,034 / 110 / 8 / 1           89.65     15,981   672        263
+C2: apart at all times                      4,149 / 0 / 0 / 0 (a)         88.09     16,228   2          194
+C3s: apart in the overlap, first masked     4,152 / 0 / 0 / 0             89.65     15,981   587        273
+C3: apart in the overlap (chosen)           4,151 / 0 / 0 / 0             89.71     15,969   589        275
+==========================================  ============================  ========  =======  =========  ======
+
+Rate, cycles and the conflict and fill stall counts are those of the workload
+run. (a) C2 failed four of the 48 streams on the bench's check that a stream
+built to cause conflicts counts some, since it leaves almost none. A first
+version of C2 that also sent a descriptor arriving in a free slot as a second
+choice only gave 4,149 gaps of 2 and a rate of 88.14%, with no conflict stall
+at all, and failed that check on every stream.
+
+C1 is the plan's order as first written. Each slot's search starts, in every
+cycle, at the quadrant whose bank is the lane's index plus the allocator's
+priority count, modulo 4, but the lane still asks for the next outstanding
+tile when that one is read. It removed the three gaps of 5 of 1.1.1 and made
+one in ``gap_sweep_15`` (result 43, limit 0, four-tile first footprints all in
+bank 4, two-tile last footprints in banks 4 and 6). A trace of the lanes'
+requests and grants around that boundary showed how. Lane 1 was late on its
+last footprint and took bank 6 from lane 3's first choice. Lane 3 then read
+its bank-7 tile through its second choice, so in the next two cycles the tile
+due at its count was gone and it asked for its next one, in bank 4. That was
+lane 0's due bank, and lane 3 came first in the rotating order both times.
+Lane 0 read nothing of its first footprint before the start. The lanes stay
+apart only while every one of them asks for its due tile.
+
+C2 asks as a first choice only for the tile at the slot's start quadrant, held
+slot first, and offers the held slot's first outstanding tile as the second
+choice. First choices of lanes then never meet, and every gap was 2. The rate
+fell by 1.6 points. That loss was not traced. A lane without its due tile has
+only a second choice, and a tile whose bank a forced fill takes waits up to
+four cycles for its bank to come round.
+
+C3 applies C2's order only while two jobs overlap, from the early pairing to
+the current job's decision, the window in which fills yield, and keeps 1.1.1's
+order outside it. A descriptor taken into a free slot keeps its first choice
+from the port. Every gap was 2, and the workload ran in exactly 1.1.1's cycles.
+With C3 the twelve runs of the 1.1.1 bench all passed, with a next-job gap of
+2 in every run that measures one.
+
+C3s was tried as the smallest change at the registers: the count-based start
+during the overlap, and the request register masked to the lane's due banks.
+It met the gap but lost 12 cycles on the workload. Exempting a descriptor
+taken into a free slot from the mask did not change that.
+
+Room for the change on the 1.1.1 layout
+=======================================
+
+``make eco2-estimate`` reads the routed 1.1.1 database (``make eco``, rebuilt
+from the frozen 1.0 inputs at 8 threads) with the functional constraints, one
+corner a session, and reports the worst path into the D pins of each group of
+the lanes' choice registers.
+
+================  ============  ============  ============  ============
+Lane              0             1             2             3
+================  ============  ============  ============  ============
+request           121.1         125.0         45.7          102.4
+request_addr      107.0         136.4         38.8          131.9
+second            70.0          40.6          42.4          42.4
+second_addr       82.1          61.8          51.9          57.1
+request_mask      123.3         88.5          119.2         133.6
+second_mask       102.1         85.4          94.8          98.9
+from0 / from1     91.1 / 80.5   77.5 / 47.1   65.6 / 62.1   95.9 / 85.5
+================  ============  ============  ============  ============
+
+The table gives setup slack at SS in ps. The slot and quadrant registers of both choices had 93.4 ps or more. Hold at FF is at least 40.9 ps on
+every group (lane 3's second choice), and at SS at least 85 ps. The worst paths
+start at the skid register (``hold_valid``), the start pointers and the core
+reset, not at the grant. The fan-in cones of these registers hold 5,330
+combinational cells. Within 40 um of each lane's request registers lie 50 to
+70 tied spare gates, with only one to five NAND2 and four to nine NOR2 among
+them, and 5 to 9 within 15 um.
+
+C3 changes the selects inside the choice logic, which is built once for each
+grant outcome and has no nets of its own left in the synthesized netlist, so
+it cannot be reached from the registers' pins. The change is well over a
+hundred gates a lane, against those 50 to 70 spares. The 1.2 RTL synthesizes
+to 91,327 cells against 90,519 for 1.1.1 (``make eco2-synth``, ``make
+eco-synth``, 4 threads). The change is therefore a functional ECO of the
+lanes' choice logic, and a metal-only change was not attempted. C3s, the one
+candidate that fits in spare gates at the registers, lowers the rate.
+
+Not run
+=======
+
+The layout change itself, and every sign-off of release 1.2, are not done in
+this run. The throughput model was not yet extended with the lanes' two
+choices when the candidates were judged, so the order was chosen on the RTL,
+not on the model first.
