@@ -325,8 +325,9 @@ and E11 on the ECO layout. E10 is open.
        gaps of the sweep, all after a job at limit 0.
      - minor
      - Open in 1.1.1, whose bound of 4 stays missed in those gaps (the miss
-       stands in ``signoff/pending``). Release 1.2 keeps the lanes apart while
-       two jobs overlap, and its bound is 2 (see M1).
+       stands in ``signoff/pending``). In release 1.2 the lanes keep apart
+       while two jobs overlap and they hold the next job's first footprints,
+       and the bound is 2 (see M1).
      - ``make gap-sweep`` (fails on three of its 48 runs, run gap-1); on the
        1.2 RTL every gap is 2 (``make gap-sweep-eco2``, run gap-2)
    * - E11
@@ -347,8 +348,8 @@ Release 1.2
 The plan for release 1.2 first fixed E10 by ranking head-slot requests first
 in the allocator, as a metal-only change. Its review found three faults in
 that plan. The fix that was built instead changes the lanes' fetch order
-while two jobs overlap (specification, Fetch and allocation) and leaves the
-allocator as it was.
+while two jobs overlap and the lanes hold the next job's first footprints
+(specification, Fetch and allocation), and leaves the allocator as it was.
 
 .. list-table::
    :header-rows: 1
@@ -370,10 +371,11 @@ allocator as it was.
        gap of 5 as in 1.1.1. Lanes resume at the same quadrant and step
        through the same banks together.
      - serious
-     - While two jobs overlap, each slot starts at the bank of the lane's
-       index plus the allocator's count, modulo 4, and a first choice is only
-       the tile there. First choices of lanes never meet in a bank. Three
-       other orders were judged first and rejected (run gap-2).
+     - While two jobs overlap and a slot holds the next job's first
+       footprint, a lane asks a first choice only in the bank of its index
+       plus the allocator's count, modulo 4, and each slot starts its search
+       there. First choices of lanes never meet in a bank. Four other orders
+       were judged and rejected (run gap-2).
      - The next-job gap sweep on the 1.2 RTL with this case and the three
        gap-5 streams of gap-1 among its streams, every gap 2 (run gap-2), and
        the testbench's directed cases for them
@@ -383,12 +385,11 @@ allocator as it was.
        load of the allocator's priority register, so it reaches the bank
        address gate about 100 ps after the request against 27 ps of slack.
      - serious
-     - The allocator is not touched. The change sits in front of the lanes'
-       request and start registers, whose slack was estimated on the 1.1.1
-       layout (38.8 ps at SS for the worst of them, ``make eco2-estimate``,
-       run gap-2). It needs logic inside the synthesized choice cones, for
-       which no spare gates are within reach, so it is made as a functional
-       ECO.
+     - The allocator is not touched. The change sits at the D pins of the
+       lanes' first-choice bank registers and start pointers, whose setup
+       slack on the 1.1.1 layout is at least 45.7 and 47.1 ps at SS
+       (``make eco2-estimate``, run gap-2). Its 331 gates are more than the
+       spare gates within reach, so it is made as a functional ECO.
      - Timing of the 1.2 layout at both corners, against the estimate (not
        yet built)
    * - M3

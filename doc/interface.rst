@@ -270,9 +270,9 @@ fill    one beat a cycle while the two-entry fill buffer has room, and the
         the head waits longer while two jobs overlap after an early pairing
         (about 20 cycles), since it then writes only a bank that no lane asks
         for; ``fill_ready`` stays low while both entries are full. From
-        release 1.2 the lanes ask for other banks during that overlap
+        release 1.2 the lanes ask for other banks in part of that overlap
         (specification, Fetch and allocation), so the cycles in which the
-        head is written, and those with ``fill_ready`` low, differ from
+        head is written, and those with ``fill_ready`` low, can differ from
         1.1.1's.
 ======  ===========================================================================
 
@@ -503,13 +503,12 @@ Candidates scored counts the busy lane slots of each batch, rejected
 candidates included, and so also counts neighbours that were rejected for
 leaving the 18-bit range. A conflict stall cycle is a cycle in which some lane's
 tile request is refused because another lane holds the bank, and a fill stall
-cycle is one in which a fill write took it. From release 1.2 a lane's first
-choice from a fetch slot is never refused by another lane while two jobs
-overlap (only a descriptor taken into a free slot asks outside that order),
-so the conflict
-stall count of the same stream of jobs is lower than in 1.1.1 (589 against
-612 cycles on the workload, run gap-2), and the fill stall count can differ
-too (275 against 281). The round turnaround is defined
+cycle is one in which a fill write took it. From release 1.2 no lane's first choice
+is refused by another lane while the lanes keep apart, during the overlap of
+two jobs (specification, Fetch and allocation), so the conflict stall count of
+the same stream of jobs is lower than in 1.1.1 (599 against 612 cycles on the
+workload, run gap-2), and the fill stall count can differ too (280 against
+281). The round turnaround is defined
 in the specification (section Round turnaround). The counters start from zero at a core reset and wrap at
 their width, and the turnaround saturates at 255.
 

@@ -189,42 +189,42 @@ The allocator reports each cycle in which a lane is refused by another lane
 (a conflict stall) or by a fill write (a fill stall), and the ring counts
 them.
 
-From release 1.2 the lanes keep apart while two jobs overlap, from the early
-pairing to the current job's decision. In that window each fetch slot starts
-its search, in every cycle, at the quadrant whose bank number modulo 4 is the
-lane's index plus the allocator's priority count, modulo 4. The count steps
-by one every cycle, so the start quadrant does too. A lane's first choice is
-then only the tile at its held slot's start quadrant, or failing that the
-tile at the other slot's start quadrant. When the held slot has no tile
-there, its first outstanding tile goes as the second choice instead, and the
-lane may have no first choice at all in that cycle. A descriptor that arrives
-for a free slot still asks for its top-left tile straight from the port. The
-banks of a footprint are four (or two) consecutive banks, so they differ
-modulo 4, and in any cycle the first choices of different lanes lie in banks
-that differ modulo 4. No lane's first choice from a slot is then refused by
-another lane's, however late it took its footprint, and none is refused by a
-fill, which does not force a bank during the overlap. Outside the overlap the
-release 1.1.1 order above holds unchanged. Shared reads, the allocator, the
-second pass, the fill buffer and the stall counts are as before.
+From release 1.2 a lane keeps apart from the other lanes while two jobs
+overlap, from the early pairing to the current job's decision, and one of its
+fetch slots holds the first footprint of a candidate, which in that window is
+always the next job's. In every such cycle the lane has a due bank: the banks
+whose number modulo 4 equals the lane's index plus the allocator's priority
+count of the cycle in which the request is asked, modulo 4. Each
+slot's search starts at the quadrant of its due bank, and the lane's first
+choice is asked only if it lies in a due bank. When the held slot's tile there
+has already been read, the first choice falls elsewhere and is not asked in
+that cycle, while the second choice is asked as before. The count steps by one
+every cycle, so the due bank does too. The banks of a footprint are four (or
+two) consecutive banks, which differ modulo 4, and in any cycle the due banks
+of different lanes differ modulo 4. While every lane keeps apart, no first
+choice is refused by another lane's, however late it took its footprint, and
+none is refused by a fill, which does not force a bank during the overlap.
+Outside that window the release 1.1.1 order above holds unchanged. Shared
+reads, the allocator, the second pass, the fill buffer and the stall counts
+are as before.
 
 For example, take four four-tile footprints in banks 0 to 3 and a count of 2.
 Lane 0 asks for bank 2, lane 1 for bank 3, lane 2 for bank 0 and lane 3 for
 bank 1, and in the next cycle every lane moves on by one bank. A lane that has
-already read its tile in the bank it is due to ask for, for example through a
-second choice, skips that cycle as a first choice rather than taking another
-lane's bank.
+already read its tile in its due bank, for example through a second choice,
+asks no first choice in that cycle rather than take another lane's bank.
 
-The order was chosen among four candidates with the next-job gap sweep and
+The order was chosen among five candidates with the next-job gap sweep and
 the workload (run gap-2). Starting each slot at the count's bank in every
 cycle but still asking for the next outstanding tile when that one was read
 left one gap of 5 and lowered the rate to 89.65%. Keeping lanes apart at all
-times gave gaps of 2 everywhere but lowered the rate to 88.1%. That loss was
-not traced. Outside the overlap fills are forced, and a tile whose bank a
-fill takes then waits up to four cycles for its bank to come round again.
-Keeping apart only in the overlap, where fills yield, gave gaps of 2
-everywhere and left the workload's rate at 89.71%, and a version of it that
-only masked the first choice lost 12 cycles on the workload (89.65%).
-
+times, with the held slot's first outstanding tile as the second choice, gave
+gaps of 2 everywhere but lowered the rate to 88.1%. That loss was not traced.
+Keeping apart in the whole overlap gave gaps of 2 everywhere, at 89.71% with
+that second choice and at 89.65% without it. Keeping apart only while a slot
+holds the next job's first footprint, without that second choice, gave gaps of
+2 everywhere and 89.71%. It needs logic only in front of the request and start
+registers, so it is the order of release 1.2.
 
 Search
 ======
@@ -604,7 +604,7 @@ cycle after the move, its first descriptor is formed two cycles later once
 the lanes have taken the current job's last one, it pairs in the following
 cycle, and it goes to the lanes in the cycle after that. It then enters the
 fetch slot freed by the current job's second-to-last subblock, and from then
-on the lanes keep apart (section Fetch and allocation).
+on the lane keeps apart (section Fetch and allocation).
 
 The next-job gap is at most 2 cycles, the same as between two subblocks of a
 job. Let the current job's last subblock start its compute at cycle T. The
@@ -613,19 +613,17 @@ for three cycles (the read, select and shift stages), so no lane asks for a
 tile of it after cycle T - 3. The next job's first footprint was loaded at
 the start of the second-to-last subblock, at T - 4 or earlier, and asks from
 the cycle after, so from T - 2 at the latest each lane's first choice goes to
-that footprint whenever it has a tile in the bank that the lane is due to ask
-for. Its two or four tiles lie in banks that differ modulo 4, the due bank
-steps through all four residues in any four consecutive cycles, and in the
-overlap no first choice from a slot is refused. The footprint is therefore
+that footprint whenever it has a tile in the lane's due bank. Its two or four
+tiles lie in banks that differ modulo 4, the due bank steps through all four
+residues in any four consecutive cycles, and while every lane keeps apart no
+first choice is refused. The footprint is therefore
 complete by cycle T + 1, and the next job's first subblock starts at T + 4,
 when the compute is free. Its first unit read then
 follows the current job's last one by 2 cycles, as inside a job. The
 argument needs the next job and its unit to be waiting in time (the
-conditions under which the gap is measured) and holds for every placement of
-the footprints. A lane that took its descriptor into a free slot asks for
-that footprint's top-left tile from the port outside the order, which the
-argument does not cover. It happens only when the descriptor arrives late,
-and the next job is then not waiting in time.
+conditions under which the gap is measured), so that every lane holds the next
+job's first footprint from T - 4 on, and it holds for every placement of the
+footprints.
 
 The sweep of 48 streams of early-paired jobs under every ``round_limit``, both
 models and all unit sizes (``make gap-sweep``), with the worked case of

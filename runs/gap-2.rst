@@ -7,7 +7,7 @@ sweep (run gap-1, design review E10). This run chose the fetch order of release
 1.2 before any layout work. Each candidate was written into the lane RTL on top
 of the 1.1.1 sources and judged on the next-job gap sweep and on the workload
 run of the 1.1.1 testbench. The chosen order was then written up as
-``eco2/rtl.patch`` (commit c561e76), and its room for a layout change was
+``eco2/rtl.patch``, and its room for a layout change was
 estimated on the routed 1.1.1 database.
 
 Sweep and workload
@@ -28,22 +28,19 @@ First, the 1.1.1 RTL was swept again. It gave exactly the figures of gap-1:
 Candidates
 ==========
 
-==========================================  ============================  ========  =======  =========  ======
-Order                                       Gaps (2 / 3 / 4 / 5)          Rate (%)  Cycles   Conflict   Fill
-==========================================  ============================  ========  =======  =========  ======
-1.1.1 (start order at a start only)         4,071 / 71 / 6 / 3            89.71     15,969   612        281
-C1: start at the count's bank, any time     4,034 / 110 / 8 / 1           89.65     15,981   672        263
-C2: apart at all times                      4,149 / 0 / 0 / 0 (a)         88.09     16,228   2          194
-C3s: apart in the overlap, first masked     4,152 / 0 / 0 / 0             89.65     15,981   587        273
-C3: apart in the overlap (chosen)           4,151 / 0 / 0 / 0             89.71     15,969   589        275
-==========================================  ============================  ========  =======  =========  ======
+==========================================  ====================  ========  =======  ========  ====
+Order                                       Gaps 2 / 3 / 4 / 5    Rate (%)  Cycles   Conflict  Fill
+==========================================  ====================  ========  =======  ========  ====
+1.1.1 (start order at a start only)         4,071 / 71 / 6 / 3    89.71     15,969   612       281
+C1: start at the count's bank, any time     4,034 / 110 / 8 / 1   89.65     15,981   672       263
+C2: apart at all times                      4,149 / 0 / 0 / 0     88.09     16,228   2         194
+C3: apart in the whole overlap              4,151 / 0 / 0 / 0     89.71     15,969   589       275
+C3s: as C3, first choice masked only        4,152 / 0 / 0 / 0     89.65     15,981   587       273
+C4: masked, while a slot holds a first      4,151 / 0 / 0 / 0     89.71     15,969   599       280
+==========================================  ====================  ========  =======  ========  ====
 
 Rate, cycles and the conflict and fill stall counts are those of the workload
-run. (a) C2 failed four of the 48 streams on the bench's check that a stream
-built to cause conflicts counts some, since it leaves almost none. A first
-version of C2 that also sent a descriptor arriving in a free slot as a second
-choice only gave 4,149 gaps of 2 and a rate of 88.14%, with no conflict stall
-at all, and failed that check on every stream.
+run. C4 is the order of release 1.2.
 
 C1 is the plan's order as first written. Each slot's search starts, in every
 cycle, at the quadrant whose bank is the lane's index plus the allocator's
@@ -60,23 +57,37 @@ Lane 0 read nothing of its first footprint before the start. The lanes stay
 apart only while every one of them asks for its due tile.
 
 C2 asks as a first choice only for the tile at the slot's start quadrant, held
-slot first, and offers the held slot's first outstanding tile as the second
-choice. First choices of lanes then never meet, and every gap was 2. The rate
-fell by 1.6 points. That loss was not traced. A lane without its due tile has
-only a second choice, and a tile whose bank a forced fill takes waits up to
-four cycles for its bank to come round.
+slot first and then the other, and offers the held slot's first outstanding
+tile as the second choice. First choices of lanes then never meet, and every
+gap was 2, but the rate fell by 1.6 points. That loss was not traced. C2 also
+failed four of the 48 streams on the bench's check that a stream built to
+cause conflicts counts some, since it leaves almost none. A first version of
+C2 that also sent a descriptor arriving in a free slot as a second choice
+only gave 4,149 gaps of 2 and 88.14%, with no conflict stall at all, and
+failed that check on every stream.
 
 C3 applies C2's order only while two jobs overlap, from the early pairing to
-the current job's decision, the window in which fills yield, and keeps 1.1.1's
-order outside it. A descriptor taken into a free slot keeps its first choice
-from the port. Every gap was 2, and the workload ran in exactly 1.1.1's cycles.
-With C3 the twelve runs of the 1.1.1 bench all passed, with a next-job gap of
-2 in every run that measures one.
+the current job's decision, the window in which fills yield. Every gap was 2
+and the workload ran in exactly 1.1.1's cycles. But C3 changes the selects
+inside the choice logic, which is built once for each grant outcome and has no
+nets of its own in the synthesized netlist, so a change to the layout would
+have to rebuild that logic.
 
-C3s was tried as the smallest change at the registers: the count-based start
-during the overlap, and the request register masked to the lane's due banks.
-It met the gap but lost 12 cycles on the workload. Exempting a descriptor
-taken into a free slot from the mask did not change that.
+C3s keeps only what can be done at the registers: the start pointers follow
+the count during the overlap, and the first-choice bank register is masked to
+the lane's due banks. It met the gap but lost 12 cycles on the workload.
+Exempting a descriptor taken into a free slot from the mask changed nothing,
+and leaving the order at the next job's first start, through the compute
+pipeline's flags, lost 23 cycles (89.60%).
+
+C4 is C3s in a shorter window: while two jobs overlap and one of the lane's
+slots holds the first footprint of a candidate, which in the overlap is the
+next job's. Every gap was 2 and the workload ran in 1.1.1's cycles. The start
+pointers take the order from the slots of the next cycle, so that a footprint
+loaded at a start asks its due tile at once. A version that took it from the
+current slots passed the sweep and the workload with the same figures, so the
+sweep does not tell the two apart. With C4 the twelve runs of the 1.1.1 bench
+all passed, with a next-job gap of 2 in every run that measures one.
 
 Room for the change on the 1.1.1 layout
 =======================================
@@ -98,22 +109,23 @@ second_mask       102.1         85.4          94.8          98.9
 from0 / from1     91.1 / 80.5   77.5 / 47.1   65.6 / 62.1   95.9 / 85.5
 ================  ============  ============  ============  ============
 
-The table gives setup slack at SS in ps. The slot and quadrant registers of both choices had 93.4 ps or more. Hold at FF is at least 40.9 ps on
-every group (lane 3's second choice), and at SS at least 85 ps. The worst paths
+The table gives setup slack at SS in ps. The slot and quadrant registers of
+both choices had 93.4 ps or more. Hold at FF is at least 40.9 ps on every group (lane 3's second choice), and at SS at least 85 ps. The worst paths
 start at the skid register (``hold_valid``), the start pointers and the core
 reset, not at the grant. The fan-in cones of these registers hold 5,330
 combinational cells. Within 40 um of each lane's request registers lie 50 to
 70 tied spare gates, with only one to five NAND2 and four to nine NOR2 among
 them, and 5 to 9 within 15 um.
 
-C3 changes the selects inside the choice logic, which is built once for each
-grant outcome and has no nets of its own left in the synthesized netlist, so
-it cannot be reached from the registers' pins. The change is well over a
-hundred gates a lane, against those 50 to 70 spares. The 1.2 RTL synthesizes
-to 91,327 cells against 90,519 for 1.1.1 (``make eco2-synth``, ``make
-eco-synth``, 4 threads). The change is therefore a functional ECO of the
-lanes' choice logic, and a metal-only change was not attempted. C3s, the one
-candidate that fits in spare gates at the registers, lowers the rate.
+C4 changes only the D pins of each lane's first-choice bank register
+(``request``, at least 45.7 ps of setup slack at SS) and start pointers
+(``from0``, ``from1``, at least 47.1 ps), from register outputs and D nets.
+Its logic (``flow/r12_logic.v``), synthesized into the spare groups' cell
+types, has 331 gates: 125 NOR2, 93 inverters, 65 NAND2 and 48 AO22. The four
+lanes' request registers lie within about 30 um of each other, so their 50 to
+70 spares within 40 um are largely the same gates, and far fewer than 331. The
+change is therefore made as a functional ECO like that of 1.1.1: each gate
+takes a free spare of its type within 15 um, or else a new cell.
 
 Not run
 =======
