@@ -21,7 +21,7 @@ define stamp
 endef
 
 .PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src eco2-src \
-        bench-eco bench-eco2 eco-synth eco2-synth final-checks-eco \
+        bench-eco bench-eco2 eco-synth eco2-synth final-checks-eco final-checks-eco2 \
         final-checks signoff clean FORCE
 
 all: synth
@@ -211,20 +211,21 @@ final-checks: finish
 	FLOORPLAN_CHECK_DEF=$(FINAL_DEF) CLOCK_STAGE=6_final \
 	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
 
-# Whole layout of 1.0, the ECO of 1.1, the hand-off views (the ECO layout's),
-# the own checks on both layouts and sign-off of both, and the next-job gap
-# sweep on the release 1.2 RTL, whose layout is not built yet. SIGNOFF_ARGS takes
+# Whole layout of 1.0, the ECOs of 1.1.1 and 1.2, the hand-off views (the 1.2
+# layout's), and on each of the three layouts the own checks and sign-off. The
+# 1.2 layout's own checks include the next-job gap sweep. SIGNOFF_ARGS takes
 # --record for a run whose figures go to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 # A miss in the own checks does not stop the sign-off runs, and fails the target
 # after them.
-signoff: finish eco eco-synth views
+signoff: finish eco eco2 eco-synth eco2-synth views
 	status=0; $(MAKE) --no-print-directory final-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory final-checks-eco || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory gap-sweep-eco2 || status=1; \
+	$(MAKE) --no-print-directory final-checks-eco2 || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
@@ -331,6 +332,18 @@ final-checks-eco: eco eco-src
 	SCAN_ENABLE_RESULTS=$(ECO_RESULTS) SCAN_ENABLE_LOG=eco1_6_final \
 	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing
 
+# The own checks on the release 1.2 layout, with its RTL for the four-state
+# check, and the next-job gap sweep on that RTL
+ECO2_FINAL_NETLIST = $(ECO2_RESULTS)/6_final.v
+ECO2_FINAL_DEF = $(ECO2_RESULTS)/6_final.def
+
+final-checks-eco2: eco2 eco2-src
+	SCAN_NETLIST=$(ECO2_FINAL_NETLIST) SCAN_DIR=build/scan-eco2 XPROP_NETLIST=$(ECO2_FINAL_NETLIST) \
+	XPROP_STITCHED=1 XPROP_DIR=build/xprop-eco2 XPROP_RTL="$(ECO2_RTL_FILES)" VT_DEF=$(ECO2_FINAL_DEF) \
+	FLOORPLAN_CHECK_DEF=$(ECO2_FINAL_DEF) CLOCK_RESULTS=$(ECO2_RESULTS) CLOCK_STAGE=6_final CLOCK_LOG=eco2_6_final \
+	SCAN_ENABLE_RESULTS=$(ECO2_RESULTS) SCAN_ENABLE_LOG=eco2_6_final \
+	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing gap-sweep-eco2
+
 # Logic that the ECO adds to the 1.0 netlist, synthesized into the spare
 # cells' types for the layout's netlist stage
 ECO_LOGIC_NETLIST := $(abspath $(ECO_DIR)/layout/eco1_logic.v)
@@ -342,10 +355,20 @@ $(ECO_LOGIC_NETLIST): $(ECO_DIR)/layout/inputs.sha
 	$(ECO_LOGIC_CMD) $@ ame_eco1_logic flow/eco1_logic.v 2>&1 | tee $(ECO_DIR)/layout/eco1_logic.log
 	@test -s $@
 
+# Logic that the release 1.2 ECO adds, synthesized like the first ECO's
+R12_LOGIC_NETLIST := $(abspath build/eco2/layout/r12_logic.v)
+
+build/eco2/layout/inputs.sha: flow/r12_logic.v tools/eco_logic.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(R12_LOGIC_NETLIST): build/eco2/layout/inputs.sha
+	$(ECO_LOGIC_CMD) $@ ame_r12_logic flow/r12_logic.v 2>&1 | tee build/eco2/layout/r12_logic.log
+	@test -s $@
+
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check \
 	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep build/lockstep-eco1 build/eco2 build/gap_sweep \
-	  build/gap_sweep-eco2
+	  build/gap_sweep-eco2 build/scan-eco2 build/xprop-eco2
 
 FORCE:
 

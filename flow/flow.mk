@@ -6,6 +6,7 @@ FLOW_WORK      ?= build/flow
 FLOW_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ame/base
 ECO_VARIANT     = eco1
 ECO_RESULTS     = $(abspath $(FLOW_WORK))/results/asap7/ame/$(ECO_VARIANT)
+ECO2_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ame/eco2
 FLOW_NETLIST   ?= build/synth/ame.v
 FLOW_SDC       ?= constraints/ame_func.sdc
 FLOW_SHIFT_SDC ?= constraints/ame_shift.sdc
@@ -42,10 +43,11 @@ $(FLOW_RESULTS):
 # The flow does not follow its own settings and hooks, so a change to any of
 # them starts it again from the first database
 FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl modes.tcl)
-# The ECO's scripts start from the routed database and are left out by name,
+# The ECOs' scripts start from the routed database and are left out by name,
 # since a pattern of filter-out takes only one wildcard.
 FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
-               %/timing_report.tcl $(wildcard $(FLOW_SCRIPTS)eco*.tcl) $(FLOW_LATE_HOOKS), \
+               %/timing_report.tcl $(wildcard $(FLOW_SCRIPTS)eco*.tcl $(FLOW_SCRIPTS)r12_*.tcl) \
+               $(FLOW_LATE_HOOKS), \
                $(wildcard $(FLOW_SCRIPTS)*.tcl))
 
 #
@@ -184,10 +186,10 @@ timing-report:
 	done
 
 # Hand-off views, of the final layout in VIEWS_RESULTS into VIEWS_DIR. From
-# release 1.1 that is the ECO's layout, which make views builds first; with
-# VIEWS_RESULTS set to the 1.0 results they are the 1.0 layout's, and a layout
-# in any other folder is taken as it stands.
-VIEWS_RESULTS ?= $(ECO_RESULTS)
+# release 1.2 that is its ECO's layout, which make views builds first; with
+# VIEWS_RESULTS set to the 1.0 or 1.1.1 results they are that layout's, and a
+# layout in any other folder is taken as it stands.
+VIEWS_RESULTS ?= $(ECO2_RESULTS)
 VIEWS_DIR ?= $(FLOW_WORK)/views
 VIEW_LAYOUT = $(abspath $(VIEWS_RESULTS))
 FLOW_VIEWS = $(abspath $(VIEWS_DIR))
@@ -200,6 +202,7 @@ VIEW_LOGS = $(if $(filter-out $(abspath $(FLOW_WORK))/views,$(FLOW_VIEWS)),LOG_D
 
 .PHONY: views final-image clock-report scan-enable-timing timing-report eco2-estimate views-commit top-check
 views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),eco) \
+       $(if $(filter $(ECO2_RESULTS),$(VIEW_LAYOUT)),eco2) \
        $(FLOW_VIEW_FILES)
 
 $(FLOW_VIEWS):
@@ -282,6 +285,9 @@ ECO_REPORTS      = $(abspath $(FLOW_WORK))/reports/asap7/ame/$(ECO_VARIANT)
 ECO_START        = $(FLOW_RESULTS)/6_final.odb
 ECO_NETLIST_TCL ?= $(FLOW_SCRIPTS)eco1_netlist.tcl
 ECO_LOGIC       ?= $(abspath build/eco1/layout/eco1_logic.v)
+ECO_REPAIR_TCL  ?= $(FLOW_SCRIPTS)eco3_repair.tcl
+ECO_ROUTE_TCL   ?= $(FLOW_SCRIPTS)eco4_route.tcl
+ECO_BASE_DEF    ?= $(FLOW_RESULTS)/6_final.def
 ECO_ROUTE_CORES ?= $(FLOW_CORES)
 
 # A gate of the new logic takes a spare cell only within this reach (um). At
@@ -333,24 +339,24 @@ $(addprefix $(ECO_RESULTS)/,eco2_place.odb eco2_place.txt eco2_fillers.txt) &: $
 
 # Timing repair on the touched paths, both modes at both corners
 $(ECO_RESULTS)/eco3_repair.sha: $(addprefix $(ECO_RESULTS)/,eco1_1_netlist.txt eco2_place.odb eco2_place.txt) \
-                                $(addprefix $(FLOW_SCRIPTS),eco3_repair.tcl eco_lib.tcl modes.tcl) \
+                                $(ECO_REPAIR_TCL) $(addprefix $(FLOW_SCRIPTS),eco_lib.tcl modes.tcl) \
                                 $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_RESULTS)/eco3_repair.odb $(ECO_RESULTS)/eco3_repair.txt &: $(ECO_RESULTS)/eco3_repair.sha
 	rm -f $(ECO_RESULTS)/eco3_repair.odb
-	$(call ECO_RUN,$(FLOW_SCRIPTS)eco3_repair.tcl,eco3_repair,$(FLOW_CORES))
+	$(call ECO_RUN,$(ECO_REPAIR_TCL),eco3_repair,$(FLOW_CORES))
 	test -s $(ECO_RESULTS)/eco3_repair.odb
 
 # Routing of the touched nets and fill, into the flow's last database
 $(ECO_RESULTS)/eco4_route.sha: $(addprefix $(ECO_RESULTS)/,eco1_1_netlist.txt eco2_place.txt eco2_fillers.txt \
                                  eco3_repair.odb eco3_repair.txt) \
-                               $(addprefix $(FLOW_SCRIPTS),eco4_route.tcl eco_lib.tcl) $(FLOW_SDC) FORCE
+                               $(ECO_ROUTE_TCL) $(addprefix $(FLOW_SCRIPTS),eco_lib.tcl) $(FLOW_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_RESULTS)/eco4_route.sha
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(call ECO_RUN,$(FLOW_SCRIPTS)eco4_route.tcl,eco4_route,$(ECO_ROUTE_CORES))
+	$(call ECO_RUN,$(ECO_ROUTE_TCL),eco4_route,$(ECO_ROUTE_CORES))
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 
 # Final report and GDS by the flow's own steps
@@ -368,13 +374,13 @@ $(addprefix $(ECO_RESULTS)/6_final,.odb .def .v .spef .gds) &: $(ECO_RESULTS)/ec
 ECO_RECORDS = $(addprefix $(ECO_RESULTS)/,eco1_1_netlist.txt eco2_place.txt eco3_repair.txt)
 ECO_LOGS    = $(abspath $(FLOW_WORK))/logs/asap7/ame/$(ECO_VARIANT)
 
-$(ECO_REPORTS)/eco5_report.sha: $(addprefix $(ECO_RESULTS)/6_final,.odb .def) $(FLOW_RESULTS)/6_final.def \
+$(ECO_REPORTS)/eco5_report.sha: $(addprefix $(ECO_RESULTS)/6_final,.odb .def) $(ECO_BASE_DEF) \
                                 $(ECO_RECORDS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
                                 $(addprefix $(FLOW_SCRIPTS),eco_figures.py eco_image.tcl eco_lib.tcl timing_report.tcl) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO_REPORTS)/eco5_figures.txt: $(ECO_REPORTS)/eco5_report.sha
-	python3 $(FLOW_SCRIPTS)eco_figures.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def | tee $@
+	python3 $(FLOW_SCRIPTS)eco_figures.py $(ECO_BASE_DEF) $(ECO_RESULTS)/6_final.def | tee $@
 
 $(ECO_REPORTS)/eco5_timing.txt: $(ECO_REPORTS)/eco5_report.sha
 	for mode in func shift; do \
@@ -407,3 +413,15 @@ $(ECO_REPORTS)/eco5_layout.png $(ECO_REPORTS)/eco5_change.png &: $(ECO_REPORTS)/
 eco-report: $(addprefix $(ECO_REPORTS)/,eco5_figures.txt eco5_timing.txt eco5_layout.png eco5_change.png)
 
 eco: $(ECO_RESULTS)/6_final.gds eco-report
+
+# Release 1.2: the same stages in the flow variant eco2, from the routed 1.1.1
+# layout, with netlist, repair and routing scripts of their own. Placement is
+# the first ECO's.
+ECO2_ARGS = ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS)/6_final.odb ECO_BASE_DEF=$(ECO_RESULTS)/6_final.def \
+  ECO_NETLIST_TCL=$(FLOW_SCRIPTS)r12_netlist.tcl ECO_REPAIR_TCL=$(FLOW_SCRIPTS)r12_repair.tcl \
+  ECO_ROUTE_TCL=$(FLOW_SCRIPTS)r12_route.tcl \
+  ECO_LOGIC=$(abspath build/eco2/layout/r12_logic.v)
+
+.PHONY: eco2
+eco2: eco $(abspath build/eco2/layout/r12_logic.v)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco $(ECO2_ARGS)

@@ -12,13 +12,15 @@ def = "build/flow/results/asap7/ame/eco2/6_final.def"
 gds = "build/flow/results/asap7/ame/eco2/6_final.gds"
 
 # The 1.2 layout against the routed 1.1.1 layout. No cell of 1.1.1 moves, and
-# ports, pins, outline and the clock tree stay as they were. The change rewrites
-# the lanes' choice logic, so it is a functional ECO and the base layers change.
+# ports, pins, outline, the clock tree and every register's logic but the
+# rewritten ones stay as they were. The change needs new cells, so it is a
+# functional ECO and the base layers change.
 [frozen]
 start = "build/flow/results/asap7/ame/eco1/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the lanes' choice logic is rebuilt in new cells in front of their request, mask and start registers"
+except = ["u_array.u_lane*.request[*", "u_array.u_lane*.from0*", "u_array.u_lane*.from1*"]
+reason = "each lane's first-choice bank register and start pointers take new logic at their D pins"
 
 [[macro]]
 name = "fakeram7_64x256"
