@@ -374,7 +374,7 @@ while two jobs overlap and the lanes hold the next job's first footprints
      - While two jobs overlap and a slot holds the next job's first
        footprint, a lane asks a first choice only in the bank of its index
        plus the allocator's count, modulo 4, and each slot starts its search
-       there. First choices of lanes never meet in a bank. Four other orders
+       there. First choices of lanes never meet in a bank. Five other orders
        were judged and rejected (run gap-2).
      - The next-job gap sweep on the 1.2 RTL with this case and the three
        gap-5 streams of gap-1 among its streams, every gap 2 (run gap-2), and
@@ -388,7 +388,7 @@ while two jobs overlap and the lanes hold the next job's first footprints
      - The allocator is not touched. The change sits at the D pins of the
        lanes' first-choice bank registers and start pointers, whose setup
        slack on the 1.1.1 layout is at least 45.7 and 47.1 ps at SS
-       (``make eco2-estimate``, run gap-2). Its 331 gates are more than the
+       (``make eco2-estimate``, run gap-2). Its 292 gates are more than the
        spare gates within reach, so it is made as a functional ECO.
      - Timing of the 1.2 layout at both corners, against the estimate (not
        yet built)

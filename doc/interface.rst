@@ -506,7 +506,7 @@ tile request is refused because another lane holds the bank, and a fill stall
 cycle is one in which a fill write took it. From release 1.2 no lane's first choice
 is refused by another lane while the lanes keep apart, during the overlap of
 two jobs (specification, Fetch and allocation), so the conflict stall count of
-the same stream of jobs is lower than in 1.1.1 (599 against 612 cycles on the
+the same stream of jobs is lower than in 1.1.1 (596 against 612 cycles on the
 workload, run gap-2), and the fill stall count can differ too (280 against
 281). The round turnaround is defined
 in the specification (section Round turnaround). The counters start from zero at a core reset and wrap at

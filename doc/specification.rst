@@ -214,7 +214,7 @@ bank 1, and in the next cycle every lane moves on by one bank. A lane that has
 already read its tile in its due bank, for example through a second choice,
 asks no first choice in that cycle rather than take another lane's bank.
 
-The order was chosen among five candidates with the next-job gap sweep and
+The order was chosen among six candidates with the next-job gap sweep and
 the workload (run gap-2). Starting each slot at the count's bank in every
 cycle but still asking for the next outstanding tile when that one was read
 left one gap of 5 and lowered the rate to 89.65%. Keeping lanes apart at all
@@ -224,7 +224,9 @@ Keeping apart in the whole overlap gave gaps of 2 everywhere, at 89.71% with
 that second choice and at 89.65% without it. Keeping apart only while a slot
 holds the next job's first footprint, without that second choice, gave gaps of
 2 everywhere and 89.71%. It needs logic only in front of the request and start
-registers, so it is the order of release 1.2.
+registers, so it is the order of release 1.2. Each start pointer takes the
+base of the footprint that its slot holds in the next cycle, and with the
+current base instead the workload lost 23 cycles.
 
 Search
 ======

@@ -37,10 +37,11 @@ C2: apart at all times                      4,149 / 0 / 0 / 0     88.09     16,2
 C3: apart in the whole overlap              4,151 / 0 / 0 / 0     89.71     15,969   589       275
 C3s: as C3, first choice masked only        4,152 / 0 / 0 / 0     89.65     15,981   587       273
 C4: masked, while a slot holds a first      4,151 / 0 / 0 / 0     89.71     15,969   599       280
+C5: as C4, pointers switched by the slots   4,152 / 0 / 0 / 0     89.71     15,969   596       280
 ==========================================  ====================  ========  =======  ========  ====
 
 Rate, cycles and the conflict and fill stall counts are those of the workload
-run. C4 is the order of release 1.2.
+run. C5 is the order of release 1.2.
 
 C1 is the plan's order as first written. Each slot's search starts, in every
 cycle, at the quadrant whose bank is the lane's index plus the allocator's
@@ -89,6 +90,15 @@ current slots passed the sweep and the workload with the same figures, so the
 sweep does not tell the two apart. With C4 the twelve runs of the 1.1.1 bench
 all passed, with a next-job gap of 2 in every run that measures one.
 
+C5 is that other version, and the order of release 1.2. In the first trial of
+the layout change C4 missed setup at SS by 31 ps into the start pointers,
+through the next cycle's slot number, which comes late from the descriptor
+intake. C5 switches the pointers with the current slots and writes the start
+quadrant as an OR over the one-hot base of the next cycle, which leaves the
+late base two gate levels from the pointer. Pointers that also took the
+current base lost 23 cycles on the workload (89.60%), so the base stays the
+next cycle's.
+
 Room for the change on the 1.1.1 layout
 =======================================
 
@@ -117,13 +127,13 @@ combinational cells. Within 40 um of each lane's request registers lie 50 to
 70 tied spare gates, with only one to five NAND2 and four to nine NOR2 among
 them, and 5 to 9 within 15 um.
 
-C4 changes only the D pins of each lane's first-choice bank register
+C5 changes only the D pins of each lane's first-choice bank register
 (``request``, at least 45.7 ps of setup slack at SS) and start pointers
 (``from0``, ``from1``, at least 47.1 ps), from register outputs and D nets.
 Its logic (``flow/r12_logic.v``), synthesized into the spare groups' cell
-types, has 331 gates: 125 NOR2, 93 inverters, 65 NAND2 and 48 AO22. The four
+types, has 292 gates (331 for C4). The four
 lanes' request registers lie within about 30 um of each other, so their 50 to
-70 spares within 40 um are largely the same gates, and far fewer than 331. The
+70 spares within 40 um are largely the same gates, and far fewer than 292. The
 change is therefore made as a functional ECO like that of 1.1.1: each gate
 takes a free spare of its type within 15 um, or else a new cell.
 
