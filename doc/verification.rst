@@ -1096,3 +1096,71 @@ buffers in front of that pin, and the check passes on its layout (worst hold
 26.9 ps at SS and 20.5 ps at FF in the trial of run eco-3). The 1.0 layout is
 frozen and keeps the miss, so the check runs among the own checks of the ECO
 layout only.
+
+Release 1.2
+===========
+
+Release 1.2 keeps the lanes apart while two jobs overlap and a slot holds the
+next job's first footprint (specification, Fetch and allocation), and its
+next-job gap bound is 2 cycles (specification, Next-job gap). The bench of
+release 1.2 is that of 1.1.1 with the changes below, kept as ``eco2/bench.patch``.
+
+* The next-job gap check uses the bound of 2.
+* A result entry can mark its job as one whose gap must be measured, and the
+  bench fails if none was measured before that job.
+* A script step starts traffic in a chosen slot of the allocator's rotating
+  priority, counted from the last core reset. An illegal slot fails the run.
+* The ``overlap`` run gains four directed cases, each run in all four slots:
+  the worked case of design review M1, and the boundaries of ``gap_sweep_11``
+  (result 50, with its fill burst), ``gap_sweep_2`` (result 93) and
+  ``gap_sweep_47`` (result 71), where 1.1.1 gave gaps of 5. Every copy must
+  measure its gap.
+* Lane turns. One eight-candidate start phase at limit 0 with 40 fill bursts
+  runs four times, each time with the candidates one lane on, the job and its
+  fills one tile column (one bank) on and the start one priority slot on. The
+  fetch rule treats the lanes alike but for the start bank and the priority,
+  which move with them, so every turn must take its fill beats and make its
+  unit reads in the same cycles as the first and count the same stalls. The
+  expected values come from another lane of the same RTL, so a fault common
+  to all four lanes is not caught. The check holds only outside the overlap
+  and at limit 0, where round neighbours play no part; at limit 4 it fails on
+  the correct RTL, because the neighbours do not rotate with the lanes.
+
+=====================================  ================  ================
+Directed case                          1.1.1 gaps        1.2 gaps
+=====================================  ================  ================
+M1 worked case (results 267 to 273)    5, 5, 3, 3        2, 2, 2, 2
+``gap_sweep_11``, result 50            4, 5, 5, 5        2, 2, 2, 2
+``gap_sweep_2``, result 93             2, 2, 3, 5        2, 2, 2, 2
+``gap_sweep_47``, result 71            5, 3, 5, 5        2, 2, 2, 2
+=====================================  ================  ================
+
+The 1.1.1 gaps were taken with a scratch copy of the bench that does not stop
+after eight errors; the bench itself fails ``overlap`` on the 1.1.1 RTL at
+results 267 to 281, and ``workload`` with a gap of 3. In the M1 case the 1.1.1
+trace shows lanes 1 and 2 one cycle late in two of the four slots, as the
+review describes, and lane 1 two cycles late in the other two, where the gap
+is 3.
+
+Results of 1.2
+--------------
+
+``make bench-eco2`` (the sign-off command's function checks on the 1.2 copy):
+all twelve runs pass in 9.6 s of simulation, with a next-job gap of 2 in every
+run that measures one (``bench_next_job_gap_cycles`` and
+``bench_max_next_job_gap_cycles`` both 2), a workload rate of 89.71%, a round
+turnaround of 19, 596 conflict and 280 fill stall cycles. Coverage reached all
+1,378 lines and 621 branches. The mutant check caught 29 of 30 and 17 of 20.
+Lane 1's other-slot flag stuck at 0, which survived on 1.1.1 and moved the
+ports' timing, now fails the lane turns in each of its three grant outcomes
+("turn 1 counted 48 conflict and 47 fill stalls, the first turn 47 and 46").
+The four survivors are those of 1.1.1 (lane 2's second-choice mask bit, lane
+2's head reset, lane 0's ``hold_idle``, search lane 1's ``gen_d_ver_y``); run
+in lockstep beside the 1.2 RTL on the new bench, all outputs stayed equal over
+738,913 ``clk`` and 65,744 ``ring_clk`` edges of the twelve runs for each.
+
+The next-job gap sweep on the 1.2 RTL (``make gap-sweep-eco2``, own check of
+the 1.2 layout's sign-off) runs the 48 streams of 1.1.1 and the M1 case as a
+49th stream; every one of its gaps is 2 cycles (run gap-2 for the order's
+choice, and the own checks of each sign-off run of 1.2). On the 1.1.1 RTL the
+sweep still fails as in gap-1, and that miss stands in ``signoff/pending``.
