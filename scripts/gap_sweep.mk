@@ -18,7 +18,8 @@ GAP_SWEEP_DIR ?= build/gap_sweep
 GAP_SWEEP_CASES := $(GAP_SWEEP_DIR)/cases
 GAP_SWEEP_LOGS := $(GAP_SWEEP_DIR)/runs
 GAP_SWEEP_MODELS := sim/fakeram7_64x256.v $(GAP_SWEEP_COPY)/src/sim/fakeram7_128x64.v
-GAP_SWEEP_NAMES = $(addprefix gap_sweep_,$(shell seq 1 $(GAP_SWEEP_SEEDS)))
+# The seeded streams and the worked case of design review M1
+GAP_SWEEP_NAMES = $(addprefix gap_sweep_,$(shell seq 1 $(GAP_SWEEP_SEEDS)) m1)
 GAP_SWEEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(GAP_SWEEP_COPY)/design.json"))["bench"]["top"])')
 GAP_SWEEP_FILES = $(shell python3 -c 'import json; design = json.load(open("$(GAP_SWEEP_COPY)/design.json")); \
                     print(" ".join(design["bench"]["files"] + design["files"]))')

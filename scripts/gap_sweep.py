@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Next-job gap sweep of release 1.1, which writes streams of early-paired jobs and sums up the bench logs."""
+"""Next-job gap sweep, which writes streams of early-paired jobs, sums up the bench logs, and runs the
+throughput model on the same streams."""
 
 import argparse
 import importlib
@@ -7,6 +8,7 @@ import multiprocessing
 import os
 import re
 import sys
+import time
 from collections import Counter
 from dataclasses import dataclass
 
@@ -55,9 +57,9 @@ class Spot:
 class Geometry:
     """Rectangle of every job in a case, and the two tile columns left to the fills."""
 
-    def __init__(self, rng):
-        self.fill_column = rng.randrange(16)
-        self.rect = (self.fill_column + 2, rng.randrange(32), 14, 32)
+    def __init__(self, rng, fill_column=None, rect_y=None):
+        self.fill_column = rng.randrange(16) if fill_column is None else fill_column
+        self.rect = (self.fill_column + 2, rng.randrange(32) if rect_y is None else rect_y, 14, 32)
 
     def tile_range(self, w, h, offset, column, row):
         """Tiles at which a spot may sit, where offset is its place in the unit and the unit is translated."""
@@ -185,15 +187,34 @@ def bend(rng, cp):
 
 
 class Sweep:
+    aim_fills = True
+
     def __init__(self, seed, jobs):
-        self.case = gen.Case(f"gap_sweep_{seed}", seed)
+        self.case = gen.Case(self.case_name(seed), seed)
         self.rng = self.case.rng
-        self.geometry = Geometry(self.rng)
+        self.geometry = self.make_geometry()
         self.jobs = jobs
         self.walk_start = seed * ((jobs + 1) // 2)
         self.tag = self.rng.randrange(256)
         self.rows = []
         self.plans = {}
+
+        # What the model needs of each job, and the fill bursts with the unit reads they wait for
+        self.built = []
+        self.bursts = []
+
+    @staticmethod
+    def case_name(seed):
+        return f"gap_sweep_{seed}"
+
+    def make_geometry(self):
+        return Geometry(self.rng)
+
+    def limits(self):
+        """round_limit of each segment, so that every limit and both models meet in each case."""
+        limits = [0, 1, 2, 3, 4]
+        self.rng.shuffle(limits)
+        return limits
 
     def plan(self, index, size, previous):
         """First-batch spots of job index and the kind of plan. Every other job takes the next step
@@ -316,9 +337,8 @@ class Sweep:
         case = self.case
         case.fill_pattern(gen.wave(rng), 0, 0, 16, 32)
 
-        # Segments of one limit each, so that every limit and both models meet in each case
-        limits = [0, 1, 2, 3, 4]
-        rng.shuffle(limits)
+        # Segments of one limit each
+        limits = self.limits()
         bounds = [round(self.jobs * part / len(limits)) for part in range(len(limits) + 1)]
         cycles = 2000
         index = 0
@@ -333,7 +353,9 @@ class Sweep:
             case.limit = limit
             case.capture(gen.CHECK_CONFIG | gen.CHECK_IDLE, limit)
             pace = 100 if limit == 0 else rng.choice((100, 100, 100, 80))
-            case.step(gen.OP_PACING, pace, rng.choice((100, 100, 60)), rng.choice((100, 60, 25, 8)))
+            fill_pace = rng.choice((100, 100, 60))
+            ready_pace = rng.choice((100, 60, 25, 8))
+            case.step(gen.OP_PACING, pace, fill_pace, ready_pace)
             mark = case.mark()
             boundaries = []
             previous = {}
@@ -362,6 +384,8 @@ class Sweep:
                                   "count": len(job.cands), "plan": plan, "walk": walk,
                                   "first": spots_label(firsts), "last": spots_label(previous), "fill": "-"})
                 boundaries.append((last_read, firsts, lasts))
+                self.built.append({"job": job, "trace": trace, "limit": limit, "wait": position == 0,
+                                   "ready": ready_pace})
                 previous = lasts
                 self.tag = (self.tag + 1) & 255
                 index += 1
@@ -369,7 +393,7 @@ class Sweep:
             # Fill bursts into the banks of the next job's first footprints, or of the current
             # job's last ones, timed against the current job's last unit reads
             segment_rows = self.rows[-len(boundaries):]
-            for number, (last_read, _, lasts) in enumerate(boundaries[:-1]):
+            for number, (last_read, _, lasts) in enumerate(boundaries[:-1] if self.aim_fills else []):
                 if rng.random() < 0.45:
                     continue
                 firsts = boundaries[number + 1][1]
@@ -382,15 +406,18 @@ class Sweep:
                 delay = rng.randrange(8)
                 case.wait_reads(max(0, last_read - lead))
                 fill_mark = case.mark()
-                case.fill_burst((row & 31) << 4 | (column & 15), beats, 64,
-                                gate=gen.Gate(marks=fill_mark, delay=delay))
+                addr = (row & 31) << 4 | (column & 15)
+                case.fill_burst(addr, beats, 64, gate=gen.Gate(marks=fill_mark, delay=delay))
+                self.bursts.append({"reads": max(0, last_read - lead), "delay": delay, "percent": fill_pace,
+                                    "addrs": [(addr + 64 * beat) & 511 for beat in range(beats)]})
                 segment_rows[number + 1]["fill"] = f"{bank}x{beats}-{lead}+{delay}"
                 cycles += 4 * beats
         case.step(gen.OP_WAIT_RESULTS, case.results)
 
         # Watchdog, first in the script once the length is known
         case.script.insert(0, gen.OP_WATCHDOG | (cycles * 3 // 1000 + 20) << 8)
-        case.end(config=case.limit, gaps=True, stalls=True)
+        # Without aimed fills a case is not built to cause fill stalls, so the bench checks none
+        case.end(config=case.limit, gaps=True, stalls=self.aim_fills)
         assert len(case.jobs) <= 4096 and len(case.origs) <= 8192 and len(case.fills) <= 4096
         assert case.results <= 1024 and len(case.script) <= 1024, case.name
 
@@ -409,18 +436,65 @@ class Sweep:
         return entries
 
 
+# Worked case of design review M1
+
+WORKED_SEED = 1001
+WORKED_TILES = ((16, 0), (24, 0), (18, 3), (20, 2))
+
+
+class WorkedSweep(Sweep):
+    """Every job's four first footprints are four-tile, in banks 0 to 3 at words 0, 1, 6 and 4, and
+    every job before them ends at limit 0 with a last batch of four placed against them, so that
+    lanes finish their last footprints at different times. No fill is aimed at the boundaries."""
+
+    aim_fills = False
+
+    def __init__(self, jobs):
+        super().__init__(WORKED_SEED, jobs)
+
+    @staticmethod
+    def case_name(seed):
+        return "gap_sweep_m1"
+
+    def make_geometry(self):
+        # Fill columns 12 and 13 leave tile columns 14 to 27 and every row to the jobs
+        return Geometry(self.rng, fill_column=12, rect_y=0)
+
+    def limits(self):
+        return [0]
+
+    def shape(self, limit, beats):
+        return (16, 16), 8
+
+    def plan(self, index, size, previous):
+        rng = self.rng
+        spots = [Spot(8 * tx + rng.randrange(4, 8), 4 * ty + rng.randrange(4)) for tx, ty in WORKED_TILES]
+        return spots, "m1", "-"
+
+
+def make_sweep(stream, jobs):
+    return WorkedSweep(jobs) if stream == "m1" else Sweep(stream, jobs)
+
+
+def make_name(stream):
+    return WorkedSweep.case_name(stream) if stream == "m1" else Sweep.case_name(stream)
+
+
+def streams(args):
+    return list(range(args.first_seed, args.first_seed + args.seeds)) + ["m1"]
+
+
 def write_case(arguments):
-    generator, out, seed, jobs = arguments
+    generator, out, stream, jobs = arguments
     load_generator(generator)
-    sweep = Sweep(seed, jobs)
+    sweep = make_sweep(stream, jobs)
     sweep.build()
     sweep.write(os.path.join(out, sweep.case.name))
     return f"{sweep.case.name}: {jobs} jobs, {sweep.case.fill_beats} fill beats, {len(sweep.case.script)} steps"
 
 
 def write(args):
-    seeds = range(args.first_seed, args.first_seed + args.seeds)
-    work = [(args.generator, args.out, seed, args.jobs) for seed in seeds]
+    work = [(args.generator, args.out, stream, args.jobs) for stream in streams(args)]
     with multiprocessing.Pool(args.processes) as pool:
         for line in pool.imap(write_case, work):
             print(line)
@@ -483,9 +557,13 @@ def read_manifest(folder):
     return rows
 
 
+def case_order(name):
+    suffix = name.rsplit("_", 1)[1]
+    return (0, int(suffix), "") if suffix.isdigit() else (1, 0, suffix)
+
+
 def report(args):
-    names = sorted((name for name in os.listdir(args.cases) if name.startswith("gap_sweep_")),
-                   key=lambda name: int(name.rsplit("_", 1)[1]))
+    names = sorted((name for name in os.listdir(args.cases) if name.startswith("gap_sweep_")), key=case_order)
     if not names:
         print(f"GAP SWEEP FAIL: no case folders in {args.cases}")
         return 1
@@ -559,6 +637,130 @@ def report(args):
     return 0
 
 
+# Model runs
+
+def model_stream(arguments):
+    """Gaps of one stream on the throughput model, once for each shift of the groups' start, or the
+    reason the stream could not be run."""
+    generator, stream, jobs, rule, shifts = arguments
+    began = time.time()
+    try:
+        load_generator(generator)
+        throughput = importlib.import_module("throughput")
+        sweep = make_sweep(stream, jobs)
+        sweep.build()
+        plans = []
+        for entry in sweep.built:
+            plan = throughput.plan_job(entry["job"], entry["trace"], entry["limit"], wait=entry["wait"])
+            plan.result_ready = entry["ready"]
+            plans.append(plan)
+        runs = []
+        for shift in shifts:
+            bursts = [throughput.Burst(burst["reads"], burst["delay"], burst["addrs"], burst["percent"])
+                      for burst in sweep.bursts]
+            engine = throughput.Engine(plans, throughput.BurstFills(bursts, seed=sweep.case.seed), rule=rule,
+                                       seed=sweep.case.seed, group_pause=throughput.GROUP_PAUSE + shift)
+            counters = engine.run()
+            runs.append({"shift": shift, "gaps": counters.job_gaps, "cycles": counters.last_transfer,
+                         "late": counters.late_pairings})
+        return sweep.case.name, sweep.rows, runs, None, time.time() - began
+    except Exception as error:
+        name = make_name(stream)
+        return name, [], [], f"{type(error).__name__}: {error}", time.time() - began
+
+
+def model_report(args):
+    try:
+        shifts = sorted({int(shift) for shift in args.shifts.split(",")})
+    except ValueError:
+        shifts = []
+    if not shifts or min(shifts) < 0:
+        print(f"GAP SWEEP FAIL: --shifts must name cycle counts of 0 or more, not {args.shifts}")
+        return 1
+    print(f"Model of the {args.rule} rule, groups of jobs started "
+          + ", ".join(str(shift) for shift in shifts) + " cycles later than the model's own pause")
+    work = [(args.generator, stream, args.jobs, args.rule, shifts) for stream in streams(args)]
+    failures = 0
+    runs_total = 0
+    built = 0
+    late = 0
+    distribution = Counter()
+    worst = Counter()
+    groups = {"the limit of the job before the gap": {}, "the plan of the first footprints": {},
+              "a fill burst aimed at the boundary": {}}
+    largest = []
+    print(f"{'Stream':<16} {'Shift':>5} {'Gaps':>5} {'Largest':>8} {'Cycles':>8} {'Seconds':>8}  Verdict")
+    with multiprocessing.Pool(args.processes) as pool:
+        for name, rows, runs, problem, seconds in pool.imap(model_stream, work):
+            if problem is not None:
+                failures += 1
+                print(f"{name:<16} {'-':>5} {'-':>5} {'-':>8} {'-':>8} {seconds:>8.0f}  FAIL: {problem}")
+                continue
+            built += sum(1 for row in rows if row["last"] != "-")
+            by_result = {row["result"]: row for row in rows}
+            boundary_worst = {}
+            for run in runs:
+                runs_total += 1
+                late += run["late"]
+                gaps = sorted(run["gaps"].items())
+                top = max((gap for _, gap in gaps), default=None)
+                verdict = "pass"
+                if not gaps:
+                    verdict = "FAIL: no gap measured"
+                elif top > args.bound:
+                    verdict = f"FAIL: gap of {top} cycles, bound {args.bound}"
+                failures += verdict != "pass"
+                print(f"{name:<16} {run['shift']:>5} {len(gaps):>5} {top if top is not None else '-':>8} "
+                      f"{run['cycles']:>8} {seconds:>8.0f}  {verdict}")
+                for result, gap in gaps:
+                    distribution[gap] += 1
+                    boundary_worst[result] = max(gap, boundary_worst.get(result, 0))
+                    row = by_result.get(result, {})
+                    keys = (by_result.get(result - 1, {}).get("limit", "?"), row.get("plan", "?"),
+                            "no" if row.get("fill", "-") == "-" else "yes")
+                    for group, key in zip(groups.values(), keys):
+                        group.setdefault(key, Counter())[gap] += 1
+                    largest.append((gap, name, result, run["shift"], row))
+            for gap in boundary_worst.values():
+                worst[gap] += 1
+
+    total = sum(distribution.values())
+    print()
+    print(f"Gaps measured: {total} in {runs_total} runs, at {built} boundaries built for one; "
+          f"{late} early pairings not measured, because an earlier result waited at the port")
+    if total:
+        print(f"{'Gap':>5} {'Count':>7} {'Share':>7}")
+        for gap in sorted(distribution):
+            print(f"{gap:>5} {distribution[gap]:>7} {100.0 * distribution[gap] / total:>6.1f}%")
+    if len(shifts) > 1 and worst:
+        print()
+        print("Largest gap of each boundary over the shifts")
+        for gap in sorted(worst):
+            print(f"{gap:>5} {worst[gap]:>7}")
+    for title, group in groups.items():
+        if not group:
+            continue
+        print()
+        print(f"By {title}")
+        for key in sorted(group):
+            counts = group[key]
+            print(f"  {key:<8} {sum(counts.values()):>5} gaps: "
+                  + ", ".join(f"{counts[gap]} of {gap}" for gap in sorted(counts)))
+    if largest:
+        largest.sort(key=lambda item: (-item[0], case_order(item[1]), item[2], item[3]))
+        print()
+        print("Largest gaps (the job of the result, its first footprints and the last ones before it)")
+        for gap, name, result, shift, row in largest[:args.show]:
+            print(f"  {gap} cycles, {name} result {result}, shift {shift}: " + ", ".join(
+                f"{key} {row[key]}" for key in FIELDS[1:] if key in row))
+    if failures:
+        print(f"GAP SWEEP FAIL: {failures} model runs failed, missed the bound of {args.bound} cycles or "
+              f"measured no gap")
+        return 1
+    print(f"GAP SWEEP PASS: largest gap {max(distribution)} cycles, bound {args.bound}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -573,6 +775,18 @@ def main():
     reader.add_argument("--cases", required=True)
     reader.add_argument("--runs", required=True)
     reader.add_argument("--show", type=int, default=5)
+    runner = commands.add_parser("model", help="run the throughput model on the same streams")
+    runner.add_argument("--generator", required=True,
+                        help="folder of the patched gen_cases.py, next to the model folder with throughput.py")
+    runner.add_argument("--seeds", type=int, required=True)
+    runner.add_argument("--first-seed", type=int, default=1)
+    runner.add_argument("--jobs", type=int, required=True)
+    runner.add_argument("--rule", default="1.2", help="the lanes' rule, as throughput.py --rule takes it")
+    runner.add_argument("--shifts", default="0",
+                        help="cycles by which every group of jobs starts later, one run each, as 0,1,2,3")
+    runner.add_argument("--bound", type=int, default=2, help="largest next-job gap that passes, in cycles")
+    runner.add_argument("--processes", type=int, default=1)
+    runner.add_argument("--show", type=int, default=5)
     args = parser.parse_args()
     if args.command == "write":
         if args.jobs < 10:
@@ -580,6 +794,10 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         write(args)
         return 0
+    if args.command == "model":
+        if args.jobs < 10:
+            parser.error("--jobs must be at least 10, so that each limit has two jobs")
+        return model_report(args)
     return report(args)
 
 
