@@ -67,15 +67,16 @@ proc map_cut { port index name } {
   map_port "${port}_n\[$index\]" $new
 }
 
-# Synthesis joined registers that are equal from reset on into one, such as the
-# subblock numbers of the four lanes' slots, which every lane loads alike. A
-# joined register serves each of its copies.
+# Lanes 1 to 3 have no subblock registers in the 1.1.1 netlist: synthesis
+# removed them as unread. This stage reads lane 0's in their place, which is
+# wrong, so the layout that it makes is not the 1.2 RTL (run gap-3). The stage
+# is to add subblock-0 flag registers to lanes 1 to 3 instead.
 proc joined_register { name kept } {
   global registers
   if { [dict exists $registers $name] } {
     return [dict get $registers $name]
   }
-  puts "ECO: $name is joined into $kept"
+  puts "ECO: $name is missing, $kept read in its place (wrong, see run gap-3)"
   return [register $kept]
 }
 

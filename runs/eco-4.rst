@@ -106,9 +106,11 @@ the lanes' ``request``, ``second`` and start pointers. Twelve ``slot_base``
 bits of the final netlist and the ``hold_sb`` registers of lanes 1 to 3 in the
 new synthesis have no partner, so the check could not pair the cones that
 read them. ``rtl`` found 9 differences on ``result_data[151]`` and up, all in
-cycle 0 of its random runs. Neither was analysed in this run, and no
-equivalence run of the project's own was made, so the layout is not shown
-equal to the 1.2 RTL. Both stand in ``signoff/pending``.
+cycle 0 of its random runs. Neither was analysed in this run. Run gap-3
+found the cause: lanes 1 to 3 have no subblock registers in the 1.1.1
+netlist, and the netlist stage read lane 0's in their place, so this layout
+is not the 1.2 RTL and must not be used. Both failures stand in
+``signoff/pending``.
 
 Not checked here
 ================
