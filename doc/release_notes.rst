@@ -12,7 +12,21 @@ Release 1.2 (in progress)
 =========================
 
 Release 1.2 fixes the next-job gap miss E10 by changing the lanes' fetch order
-(design review, M1 to M3). It is built on the layout of release 1.1.1.
+(design review, M1 to M3). It is built on the layout of release 1.1.1. It is
+not released, and nothing of it is signed off.
+
+* The order (C5) was chosen on the RTL in run gap-2, with every gap of the sweep
+  at 2 and the workload at 1.1.1's rate, 89.71%. From eaa61ac lanes 1 to 3
+  keep subblock-0 flags in place of subblock numbers, with the same behaviour
+  (run gap-3): sweep 4,247 gaps all at 2, bench, coverage and mutants passing.
+* The trial of its layout (run eco-4, at 476a3bb) failed ``equiv`` and ``rtl``.
+  Its netlist stage read lane 0's subblock numbers for lanes 1 to 3, which have
+  none in the 1.1.1 netlist, so that layout is not the 1.2 RTL and must not be
+  used (run gap-3). The committed hand-off views in ``views/`` come from that
+  trial build and are to be renewed with the corrected layout.
+* Open: the layout again, with nine new flag registers in lanes 1 to 3, one
+  more than the plan's one new scan flop on each of the eight ``clk`` chains;
+  then its sign-off, the record run and the release run.
 
 Release 1.1.1
 =============

@@ -15,13 +15,16 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 **Release 1.1.1 is the current release, signed off at commit d0d8098** (runs eco-3 and
 signoff-9). It is an ECO on the routed 1.0 layout that fixes the early-pairing fault of 1.1
 (E9) and the scan enable's hold at the reset synchronizer (E11). Release 1.0 (6b4ba67) stays
-buildable beside it, release 1.1 (6245bf7) must not be used, and 1.2 is in progress. The
-[release notes](doc/release_notes.rst) give each release with its commit and runs.
+buildable beside it, release 1.1 (6245bf7) must not be used, and 1.2 is in progress: its
+RTL keeps every next-job gap of the sweep at 2 (runs gap-2, gap-3), and its layout is open.
+The [release notes](doc/release_notes.rst) give each release with its commit and runs.
 
 ## Targets and measured results
 
 The figures come from run signoff-9, recorded at 3daa418 and committed in d0d8098, unless a
-row names another run. A later clean `make signoff` of d0d8098 gave the figures of signoff-9.
+row names another run. A clean `make signoff THREADS=8` of d0d8098, from an empty build folder
+with the lock beside the checkout, took 67 minutes, passed for `ame` and `ame-eco1` with every
+own check, and gave every figure of signoff-9.
 
 | Target | Specification | 1.1.1 (signoff-9) |
 |---|---|---|
@@ -61,13 +64,19 @@ Closed:
 - The ECO flow (`make eco-src`, `eco`, `eco-synth`, `final-checks-eco`) with
   `signoff/ame_eco1.toml`, shift-mode views at both corners, `make top-check`, and lockstep
   runs of the surviving mutants outside CI (`make lockstep`, `lockstep-eco`).
-- CI (`make ci`): the 1.0 bench, the 1.1.1 bench with coverage and the mutants, the 1.0 flow
-  through global placement, equivalence of the placed netlist with the RTL, the early
+- CI (`make ci`): the 1.2 bench with coverage and the mutants, the 1.0 flow through global
+  placement, equivalence of the placed netlist with the RTL, the early
   sign-off check, the floorplan check, the scan flush, the four-state check and the Vt mix.
 
 Open:
-- The next-job gap is 5 cycles, over its bound of 4, in 3 of the 4,151 gaps of the sweep
-  gap-1, all after a job at limit 0 (design review, E10). Release 1.2 is to fix it.
+- The next-job gap of 1.1.1 is 5 cycles, over its bound of 4, in 3 of the 4,151 gaps of the
+  sweep gap-1, all after a job at limit 0 (design review, E10). Release 1.2 fixes it on the
+  RTL (bound 2, every gap of the sweep at 2, rate 89.71%, run gap-3), not yet in a layout.
+- The 1.2 layout: the trial of run eco-4 failed `equiv` and `rtl` because its netlist stage
+  read lane 0's subblock numbers for lanes 1 to 3, which have none; it must not be used, and
+  `make signoff` still builds it and fails on `ame-eco2`. The corrected layout needs nine new
+  registers, one more than the plan's one new scan flop per `clk` chain (run gap-3). The
+  committed `views/` come from that trial build.
 - Lane 1's other-slot flag stuck at 0 survives and moves `fill_ready` and the ring's stall
   counts with equal results, so `make lockstep-eco` fails on it. Lane 2's second-choice mask
   bit is argued unreachable only.
@@ -85,19 +94,22 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing packages. On a clean
-clone of 3daa418 at 6 threads, beside a sign-off run, it passed in 26 minutes, 9 steps (the
-1.1.1 bench with coverage and the mutants 12 minutes, the early sign-off check 8).
+The test command is `make ci`, which `.ci/run` calls after installing packages: the 1.2
+bench with coverage and the mutants, the 1.0 flow through global placement, equivalence of the
+placed netlist, the early sign-off check, the floorplan check, the scan flush, the four-state
+check and the Vt mix. The 1.0 and 1.1.1 benches run in `make signoff` alone.
 
-`make signoff` builds the 1.0 layout, signs it off, applies the ECO and signs off `ame-eco1`
-(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Other targets are `make synth`,
+`make signoff` builds the 1.0 layout, the 1.1.1 ECO and the 1.2 ECO, and signs off `ame`,
+`ame-eco1` and `ame-eco2` with the own checks on each layout (`SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`); `make eco2` runs the 1.2 ECO alone from the saved 1.1.1 database. Other targets are `make synth`,
 `place`, `equiv`, `early`, `check-floorplan`, `bench`, `bench-eco`, `scan-flush`, `xprop`,
 `vt-mix`, `cts`, `route`, `finish` (the 1.0 layout), `eco-src` (the 1.1.1 sources), `eco`
 (the ECO on the 1.0 database), `eco-synth`, `views`, `clock-report`, `scan-enable-timing`,
 `timing-report`, `final-checks` and `final-checks-eco` (the own checks on each layout),
 `top-check`, `views-commit` and `readme-image`. Outside CI, `make lockstep` and
-`make lockstep-eco` run the surviving mutants beside the RTL and `make gap-sweep` the
-next-job gap sweep (about three minutes). The last two fail on listed misses (see Open). `THREADS` sets
+`make lockstep-eco` run the surviving mutants beside the RTL, `make gap-sweep` the
+next-job gap sweep on the 1.1.1 RTL (about three minutes) and `make gap-sweep-eco2` on the 1.2
+RTL, and `make bench-eco2` the 1.2 bench. The last two fail on listed misses (see Open). `THREADS` sets
 the thread count (4 by default). `build/` holds every result and is never committed.
 
 The project needs the `signoff` command, which is its sign-off, and OpenROAD-flow-scripts
@@ -108,13 +120,13 @@ listed in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `eco/` | RTL of release 1.0, one module per file, frozen at 12a6dad, and release 1.1.1 as patches (RTL, model, testbench, case generator, the unit SRAM model) |
+| `rtl/`, `eco/`, `eco2/` | RTL of release 1.0, one module per file, frozen at 12a6dad, release 1.1.1 as patches (RTL, model, testbench, case generator, the unit SRAM model), and release 1.2 as patches applied after them |
 | `model/`, `sim/` | reference model and throughput estimate, and models of the two SRAMs, which the kit ships as empty stubs |
 | `tb/`, `tests/` | testbench, its case generator, the generated cases, the planted faults and the mutants for lockstep runs |
 | `constraints/`, `flow/` | SDC for the `func` and `shift` modes, layout flow settings and hook scripts, and the ECO's stages (`eco*`) |
 | `scripts/` | own checks: floorplan, scan flush, four-state, Vt mix, clock report, scan enable timing, top check, lockstep, gap sweep, CI steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, [integration notes](doc/integration.rst), design review, verification, [release notes](doc/release_notes.rst) ([index](doc/index.rst)) |
-| `views/` | abstract, Liberty and register arrival files of the 1.1.1 layout that a top reads, copied from `make views` |
+| `views/` | abstract, Liberty and register arrival files that a top reads, copied from `make views` on the 1.2 trial layout of run eco-4 (to be renewed) |
 | `runs/` | [run table](runs/index.rst), records and the recorded sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
