@@ -97,7 +97,8 @@ Open:
 The test command is `make ci`, which `.ci/run` calls after installing packages: the 1.2
 bench with coverage and the mutants, the 1.0 flow through global placement, equivalence of the
 placed netlist, the early sign-off check, the floorplan check, the scan flush, the four-state
-check and the Vt mix. The 1.0 and 1.1.1 benches run in `make signoff` alone.
+check and the Vt mix. The 1.0 and 1.1.1 benches run in `make signoff` alone. On a clean clone of
+ee7fe0d at 8 threads, with an empty home folder, it passed in 12 minutes.
 
 `make signoff` builds the 1.0 layout, the 1.1.1 ECO and the 1.2 ECO, and signs off `ame`,
 `ame-eco1` and `ame-eco2` with the own checks on each layout (`SIGNOFF_ARGS=--record` renews
