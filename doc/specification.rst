@@ -228,6 +228,17 @@ registers, so it is the order of release 1.2. Each start pointer takes the
 base of the footprint that its slot holds in the next cycle, and with the
 current base instead the workload lost 23 cycles.
 
+Lane 0 tells a slot's first footprint by its subblock number, which it keeps
+for the unit buffers. Lanes 1 to 3 keep no subblock numbers and hold a
+subblock-0 flag for each slot instead. A footprint that comes straight from the
+search sets the flag when its subblock number is 0. One that waited in the skid
+register came in while both slots were full and enters the slot that a start
+frees, so the other slot holds the footprint taken just before it: the flag is
+set when that footprint is its candidate's last. Since every lane takes each
+candidate's footprints in order down to the last one, the flag equals the
+subblock-0 test. A probe compared the two in every cycle of the sweep and the
+bench and found no difference (run gap-4).
+
 Search
 ======
 

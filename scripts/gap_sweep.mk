@@ -49,3 +49,35 @@ $(GAP_SWEEP_LOGS)/%.status:
 	  $(CELL_MODELS) $(GAP_SWEEP_FILES) $(GAP_SWEEP_MODELS) > $(@D)/$*.log 2>&1 || status=$$?; \
 	echo "$$status $$((SECONDS - start))" > $@; \
 	echo "$* finished in $$((SECONDS - start)) s, exit status $$status"
+
+# Probe of the release 1.2 lanes, outside CI and sign-off: lanes 1 to 3 keep a
+# subblock-0 flag a slot where lane 0 keeps the subblock number, and a slot
+# loaded from the skid register takes its flag from the other slot's last
+# flag. The probe compares, in every cycle of the sweep's runs and the bench's
+# runs, each loaded slot's flag with the subblock number that the RTL still
+# keeps in simulation. FLAG_PROBE_BAD=1 plants a flag of 0 after the skid
+# register (order C6 of run gap-3), which the probe must see.
+FLAG_PROBE_DIR := build/eco2probe$(if $(FLAG_PROBE_BAD),-bad)
+FLAG_PROBE_TESTS := workload sizes limits framing core_reset ring fills turnaround random overlap \
+                    early_limits overlap_resets
+
+.PHONY: flag-probe
+flag-probe: eco2-src $(CELL_MODELS)/done
+	rm -rf $(FLAG_PROBE_DIR) build/gap_sweep-$(notdir $(FLAG_PROBE_DIR))
+	mkdir -p $(FLAG_PROBE_DIR)/bench
+	cp -r $(ECO2_DIR)/src $(FLAG_PROBE_DIR)/src
+	sed 's#$(ECO2_DIR)/#$(FLAG_PROBE_DIR)/#g' $(ECO2_DIR)/design.json > $(FLAG_PROBE_DIR)/design.json
+	patch --batch --no-backup-if-mismatch -p1 -d $(FLAG_PROBE_DIR)/src < tests/probes/first_flag.patch
+	$(if $(FLAG_PROBE_BAD),sed -i "s/hold_valid ? slot_last\[1 - first_slot\] :/hold_valid ? 1'b0 :/" \
+	  $(FLAG_PROBE_DIR)/src/rtl/ame_lane.v && grep -q "hold_valid ? 1'b0 :" $(FLAG_PROBE_DIR)/src/rtl/ame_lane.v)
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gap-sweep GAP_SWEEP_COPY=$(FLAG_PROBE_DIR) \
+	  GAP_SWEEP_COPY_TARGET= GAP_SWEEP_DIR=build/gap_sweep-$(notdir $(FLAG_PROBE_DIR))
+	for test in $(FLAG_PROBE_TESTS); do \
+	  printf '+test=%s\n+cases=%s\n' $$test $(FLAG_PROBE_DIR)/src/tests/cases > $(FLAG_PROBE_DIR)/bench/$$test.f; \
+	  SIM_THREADS=1 timeout $(GAP_SWEEP_TIMEOUT) $(SIM_CMD) ame_tb $(FLAG_PROBE_DIR)/bench/$$test.f $(CELL_MODELS) \
+	    $(shell python3 -c 'import json; design = json.load(open("$(ECO2_DIR)/design.json")); \
+	      print(" ".join(design["bench"]["files"] + design["files"]))' | sed 's#$(ECO2_DIR)/#$(FLAG_PROBE_DIR)/#g') \
+	    sim/fakeram7_64x256.v $(FLAG_PROBE_DIR)/src/sim/fakeram7_128x64.v > $(FLAG_PROBE_DIR)/bench/$$test.log 2>&1 & \
+	done; wait
+	python3 scripts/flag_probe.py $(if $(FLAG_PROBE_BAD),--expect-misses) \
+	  build/gap_sweep-$(notdir $(FLAG_PROBE_DIR))/runs/*.log $(FLAG_PROBE_DIR)/bench/*.log
