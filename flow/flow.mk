@@ -285,6 +285,7 @@ ECO_REPORTS      = $(abspath $(FLOW_WORK))/reports/asap7/ame/$(ECO_VARIANT)
 ECO_START        = $(FLOW_RESULTS)/6_final.odb
 ECO_NETLIST_TCL ?= $(FLOW_SCRIPTS)eco1_netlist.tcl
 ECO_LOGIC       ?= $(abspath build/eco1/layout/eco1_logic.v)
+ECO_PLACE_TCL   ?= $(FLOW_SCRIPTS)eco2_place.tcl
 ECO_REPAIR_TCL  ?= $(FLOW_SCRIPTS)eco3_repair.tcl
 ECO_ROUTE_TCL   ?= $(FLOW_SCRIPTS)eco4_route.tcl
 ECO_BASE_DEF    ?= $(FLOW_RESULTS)/6_final.def
@@ -329,12 +330,12 @@ $(ECO_RESULTS)/eco1_1_netlist.odb $(ECO_RESULTS)/eco1_1_netlist.txt &: $(ECO_RES
 
 # Placement and register hook-up
 $(ECO_RESULTS)/eco2_place.sha: $(addprefix $(ECO_RESULTS)/eco1_1_netlist,.odb .txt) \
-                               $(addprefix $(FLOW_SCRIPTS),eco2_place.tcl scan_lib.tcl) FORCE
+                               $(ECO_PLACE_TCL) $(FLOW_SCRIPTS)scan_lib.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(addprefix $(ECO_RESULTS)/,eco2_place.odb eco2_place.txt eco2_fillers.txt) &: $(ECO_RESULTS)/eco2_place.sha
 	rm -f $(ECO_RESULTS)/eco2_place.odb
-	$(call ECO_RUN,$(FLOW_SCRIPTS)eco2_place.tcl,eco2_place,$(FLOW_CORES))
+	$(call ECO_RUN,$(ECO_PLACE_TCL),eco2_place,$(FLOW_CORES))
 	test -s $(ECO_RESULTS)/eco2_place.odb
 
 # Timing repair on the touched paths, both modes at both corners
@@ -415,10 +416,10 @@ eco-report: $(addprefix $(ECO_REPORTS)/,eco5_figures.txt eco5_timing.txt eco5_la
 eco: $(ECO_RESULTS)/6_final.gds eco-report
 
 # Release 1.2: the same stages in the flow variant eco2, from the routed 1.1.1
-# layout, with netlist, repair and routing scripts of their own. Placement is
-# the first ECO's.
+# layout, with netlist, placement, repair and routing scripts of their own
 ECO2_ARGS = ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS)/6_final.odb ECO_BASE_DEF=$(ECO_RESULTS)/6_final.def \
-  ECO_NETLIST_TCL=$(FLOW_SCRIPTS)r12_netlist.tcl ECO_REPAIR_TCL=$(FLOW_SCRIPTS)r12_repair.tcl \
+  ECO_NETLIST_TCL=$(FLOW_SCRIPTS)r12_netlist.tcl ECO_PLACE_TCL=$(FLOW_SCRIPTS)r12_place.tcl \
+  ECO_REPAIR_TCL=$(FLOW_SCRIPTS)r12_repair.tcl \
   ECO_ROUTE_TCL=$(FLOW_SCRIPTS)r12_route.tcl \
   ECO_LOGIC=$(abspath build/eco2/layout/r12_logic.v)
 

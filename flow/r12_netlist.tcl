@@ -67,17 +67,120 @@ proc map_cut { port index name } {
   map_port "${port}_n\[$index\]" $new
 }
 
-# Lanes 1 to 3 have no subblock registers in the 1.1.1 netlist: synthesis
-# removed them as unread. This stage reads lane 0's in their place, which is
-# wrong, so the layout that it makes is not the 1.2 RTL (run gap-3). The stage
-# is to add subblock-0 flag registers to lanes 1 to 3 instead.
-proc joined_register { name kept } {
-  global registers
-  if { [dict exists $registers $name] } {
-    return [dict get $registers $name]
+# The gates' functions, read from the cell library, to find the slots' load
+# enables below
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Value of a cell's output for the given pin values (a dict of pin to 0 or 1),
+# from its function in the library
+proc cell_output { master pin values } {
+  set lib_pin [lindex [get_lib_pins */$master/$pin] 0]
+  if { $lib_pin == "" } {
+    error "ECO: no library pin $master/$pin"
   }
-  puts "ECO: $name is missing, $kept read in its place (wrong, see run gap-3)"
-  return [register $kept]
+  set function [get_property $lib_pin function]
+  if { ![regexp {^[A-Za-z0-9_()!*+^ ]+$} $function] } {
+    error "ECO: cannot read the function '$function' of $master/$pin"
+  }
+  set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $values &]}]
+  set expression [string map {* " && " + " || " ^ " ^ "} $expression]
+  return [expr [subst $expression] ? 1 : 0]
+}
+
+# Input pins of the cell that drives a register's D pin, as a dict of pin to net
+proc d_gate { name } {
+  set net [pin_net [register $name] D]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set gate [$iterm getInst]
+    }
+  }
+  if { $gate == "" } {
+    error "ECO: $name/D has no driving cell"
+  }
+  set pins [dict create]
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  return [list $gate $pins]
+}
+
+# A slot of lanes 1 to 3 loads its footprint's fields when the lane loads a
+# footprint into it, and so does its new subblock-0 flag. The enable is found
+# on the cell that drives the D pin of the slot's last-footprint register: of
+# its four inputs, one is that register's QN, one the loaded value, and two
+# nets select between them. The two select nets are those that the D cells of
+# at least two other registers of the slot (its idle flag and the first bits of
+# its fractions and tile offsets) share with it; the loaded value is the last
+# flag's own. The library function then tells which of the two holds the
+# register and which loads it: the holding value makes the output the
+# register's own state whatever the loaded value, and the other makes it
+# independent of the state.
+proc slot_enable { prefix slot } {
+  set last "$prefix.slot_last\[$slot\]"
+  lassign [d_gate $last] gate pins
+  set master [[$gate getMaster] getName]
+  set qn [pin_net [register $last] QN]
+  set shared [dict create]
+  foreach other [list "$prefix.slot_idle\[$slot\]" "$prefix.slot_fx\[$slot\]\[0\]" \
+                   "$prefix.slot_fy\[$slot\]\[0\]" "$prefix.slot_column\[$slot\]\[0\]" \
+                   "$prefix.slot_row\[$slot\]\[0\]"] {
+    foreach net [lsort -unique [dict values [lindex [d_gate $other] 1]]] {
+      dict incr shared [$net getName]
+    }
+  }
+  set state_pin ""
+  set selects {}
+  set data_pin ""
+  dict for {pin net} $pins {
+    set name [$net getName]
+    if { $net == $qn } {
+      set state_pin $pin
+    } elseif { [dict exists $shared $name] && [dict get $shared $name] >= 2 } {
+      lappend selects $pin
+    } else {
+      if { $data_pin != "" } {
+        error "ECO: $master [$gate getName] in front of $last has more than one data input"
+      }
+      set data_pin $pin
+    }
+  }
+  if { $state_pin == "" || [llength $selects] != 2 || $data_pin == "" } {
+    error "ECO: $master [$gate getName] in front of $last is not a load-or-hold cell"
+  }
+  lassign $selects first second
+  set hold ""
+  set load ""
+  foreach {a b} {1 0 0 1} {
+    set holds 1
+    set loads 1
+    foreach qn_value {0 1} {
+      foreach data_value {0 1} {
+        set out [cell_output $master Y [dict create $first $a $second $b $state_pin $qn_value $data_pin $data_value]]
+        if { $out != !$qn_value } {
+          set holds 0
+        }
+        set other [cell_output $master Y [dict create $first $a $second $b $state_pin [expr { !$qn_value }] $data_pin $data_value]]
+        if { $out != $other } {
+          set loads 0
+        }
+      }
+    }
+    if { $holds } {
+      set hold [expr { $a ? $first : $second }]
+    } elseif { $loads } {
+      set load [expr { $a ? $first : $second }]
+    }
+  }
+  if { $hold == "" || $load == "" || $hold == $load } {
+    error "ECO: the select pins $selects of $master [$gate getName] in front of $last neither hold nor load"
+  }
+  puts "ECO: $prefix slot $slot loads on [[dict get $pins $load] getName] and holds on [[dict get $pins $hold] getName] ([$gate getName] $master)"
+  return [list [dict get $pins $load] [dict get $pins $hold]]
 }
 
 # Ports of the logic
@@ -86,14 +189,50 @@ map_port core_rst_qn [pin_net [register u_reset.core_rst] QN]
 foreach bit {0 1} {
   map_port "first_lane_qn\[$bit\]" [pin_net [register "u_array.u_alloc.first_lane\[$bit\]"] QN]
 }
+for { set bit 0 } { $bit < 6 } { incr bit } {
+  map_port "fp_sb_qn\[$bit\]" [pin_net [register "u_search.fp_sb_q\[$bit\]"] QN]
+}
+
+# New registers, named as synthesis names them: the subblock-0 flags of lanes
+# 1 to 3, whose synthesized slot numbers 1.1.1 removed as unread
+set new_flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+proc new_flag { lane slot } {
+  global block new_flop_master report_lines
+  set name "u_array.u_lane$lane.g_first_flags.slot_first_q\\\[$slot\\\]\$_DFFE_PP_"
+  if { [$block findInst $name] != "NULL" } {
+    error "ECO: $name is in the start database already"
+  }
+  set flop [odb::dbInst_create $block $new_flop_master $name]
+  set qn_net [odb::dbNet_create $block "r12_lane${lane}_slot_first_q${slot}_qn"]
+  set d_net [odb::dbNet_create $block "r12_lane${lane}_slot_first_q${slot}_d"]
+  [$flop findITerm QN] connect $qn_net
+  [$flop findITerm D] connect $d_net
+  lappend report_lines "flop $name"
+  lappend report_lines "new $name SDFHx1_ASAP7_75t_L"
+  return [list $qn_net $d_net]
+}
+
 for { set lane 0 } { $lane < 4 } { incr lane } {
   set prefix u_array.u_lane$lane
+  if { $lane > 0 } {
+    map_port "hold_valid_qn\[[expr { $lane - 1 }]\]" [pin_net [register "$prefix.hold_valid"] QN]
+  }
   foreach slot {0 1} {
     set index [expr { 2 * $lane + $slot }]
     map_port "loaded_qn\[$index\]" [pin_net [register "$prefix.slot_loaded\[$slot\]"] QN]
-    for { set bit 0 } { $bit < 6 } { incr bit } {
-      set reg [joined_register "$prefix.slot_sb\[$slot\]\[$bit\]" "u_array.u_lane0.slot_sb\[$slot\]\[$bit\]"]
-      map_port "sb_qn\[[expr { 6 * $index + $bit }]\]" [pin_net $reg QN]
+    if { $lane == 0 } {
+      for { set bit 0 } { $bit < 6 } { incr bit } {
+        map_port "sb_qn\[[expr { 6 * $slot + $bit }]\]" [pin_net [register "$prefix.slot_sb\[$slot\]\[$bit\]"] QN]
+      }
+    } else {
+      set flag [expr { 2 * ($lane - 1) + $slot }]
+      lassign [new_flag $lane $slot] qn_net d_net
+      map_port "flag_qn\[$flag\]" $qn_net
+      map_port "flag_d\[$flag\]" $d_net
+      lassign [slot_enable $prefix $slot] load hold
+      map_port "load_en\[$flag\]" $load
+      map_port "load_en_n\[$flag\]" $hold
+      map_port "last_qn\[$flag\]" [pin_net [register "$prefix.slot_last\[$slot\]"] QN]
     }
     for { set bit 0 } { $bit < 8 } { incr bit } {
       map_port "base_d\[[expr { 8 * $index + $bit }]\]" [pin_net [register "$prefix.slot_base\[$slot\]\[$bit\]"] D]

@@ -37,7 +37,7 @@ signoff-9       3daa418    sign-off (p)    +27.1 (c)  0          +8.5    0      
 gap-2           c561e76    testbench (q)
 eco-4           476a3bb    sign-off (r)    +25.4 (c)  0          +8.5    0           0      283.2 x 219.0
 gap-3           eaa61ac    testbench (s)
-gap-4           (t)        testbench (t)
+gap-4           361988c    testbench (t)
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
@@ -66,7 +66,7 @@ into the lanes' choice registers on the routed 1.1.1 database. (r) is the trial 
 layout on a rebuilt 1.1.1 database with a trial sign-off of ``ame-eco2``, which failed ``equiv``
 and ``rtl``; its layout is not the 1.2 RTL (run gap-3). (s) found the cause of eco-4's failures
 and judged the lanes' subblock-0 flags on the sweep and the bench. (t) judged the six-flag form
-of the 1.2 RTL on the sweep, the bench and the flag probe, at the commit that brought it in.
+of the 1.2 RTL on the sweep, the bench and the flag probe.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,

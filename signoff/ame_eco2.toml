@@ -13,14 +13,20 @@ gds = "build/flow/results/asap7/ame/eco2/6_final.gds"
 
 # The 1.2 layout against the routed 1.1.1 layout. No cell of 1.1.1 moves, and
 # ports, pins, outline, the clock tree and every register's logic but the
-# rewritten ones stay as they were. The change needs new cells, so it is a
-# functional ECO and the base layers change.
+# rewritten ones stay as they were. The change needs new cells and six new
+# registers, so it is a functional ECO and the base layers change.
 [frozen]
 start = "build/flow/results/asap7/ame/eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["u_array.u_lane*.request[*", "u_array.u_lane*.from0*", "u_array.u_lane*.from1*"]
-reason = "each lane's first-choice bank register and start pointers take new logic at their D pins"
+except = [
+  "u_array.u_lane*.request[*", "u_array.u_lane*.from0*", "u_array.u_lane*.from1*",
+  "u_array.u_lane*.g_first_flags.slot_first_q*",
+  "u_array.u_lane1.read_valid", "u_array.u_lane1.slot_fy[1][1]", "u_search.best_first_x[4]",
+  "u_search.g_lane[1].u_affine.unit_d_hor_y[4]", "u_job.g_entry[1].g_cand[4].cand_q[0]",
+  "u_array.u_lane2.lower_h[32]",
+]
+reason = "each lane's first-choice bank register and start pointers take new logic at their D pins; lanes 1 to 3 gain subblock-0 flags (new registers on the clock leaves of their slots), each on a scan chain in front of one of the six registers named after them, whose scan input it now drives"
 
 [[macro]]
 name = "fakeram7_64x256"
