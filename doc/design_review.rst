@@ -291,7 +291,8 @@ Release 1.1.1
 Three more faults came up after release 1.1: E9 and E10 from a sweep of the
 next-job gap outside the sign-off runs (``make gap-sweep``), E11 from a new own
 check of the scan enable (``make scan-enable-timing``). Release 1.1.1 fixes E9
-and E11 on the ECO layout. E10 is open.
+and E11 on the ECO layout. E10 stays open in 1.1.1 and is fixed in release
+1.2 (run eco-5).
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,8 @@ and E11 on the ECO layout. E10 is open.
        while two jobs overlap and they hold the next job's first footprints,
        and the bound is 2 (see M1).
      - ``make gap-sweep`` (fails on three of its 48 runs, run gap-1); on the
-       1.2 RTL every gap is 2 (``make gap-sweep-eco2``, run gap-2)
+       1.2 RTL every gap is 2 (``make gap-sweep-eco2``, runs gap-2 and gap-4),
+       and the sweep is an own check of the 1.2 layout's sign-off (run eco-5)
    * - E11
      - ``scan_en`` reaches the first stage of the reset synchronizer without a
        buffer. Under its shift budget, changing no earlier than the mean
@@ -388,10 +390,12 @@ while two jobs overlap and the lanes hold the next job's first footprints
      - The allocator is not touched. The change sits at the D pins of the
        lanes' first-choice bank registers and start pointers, whose setup
        slack on the 1.1.1 layout is at least 45.7 and 47.1 ps at SS
-       (``make eco2-estimate``, run gap-2). Its 292 gates are more than the
-       spare gates within reach, so it is made as a functional ECO.
-     - Timing of the 1.2 layout at both corners, against the estimate (not
-       yet built)
+       (``make eco2-estimate``, run gap-2). Its 287 gates are more than the
+       spare gates within reach, and lanes 1 to 3 need six new flag
+       registers, so it is made as a functional ECO.
+     - Timing of the 1.2 layout at both corners: the worst changed path at SS
+       has +22.3 ps in the flow's report, and sign-off finds +28.7 ps of setup
+       at SS overall (run eco-5)
    * - M3
      - A metal-only script stops at the first input it moves, since the spare
        group's tie net is dont_touch and a pin cannot be taken off such a net.
@@ -399,5 +403,5 @@ while two jobs overlap and the lanes hold the next job's first footprints
      - The ECO scripts' spare-gate step already clears dont_touch on the tie
        net before it moves an input, as well as on the gate and the tie cell
        (from the first ECO of release 1.1).
-     - Run eco-3, whose ECO took 157 spare gates that way; the 1.2 ECO (not
-       yet built)
+     - Run eco-3, whose ECO took 157 spare gates that way, and run eco-5,
+       whose ECO took 34

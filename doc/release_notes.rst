@@ -3,30 +3,53 @@ Tenterden-AME release notes
 ===========================
 
 The engine is released as one flat hard macro, ``ame``. Release 1.0 is the
-layout built from the frozen RTL, and every later release is an ECO on its
-routed database, signed off as the configuration ``ame-eco1`` beside the 1.0
-configuration ``ame``. A release is named by the commit at which its own
+layout built from the frozen RTL. Release 1.1.1 is an ECO on its routed
+database, signed off as the configuration ``ame-eco1``, and release 1.2 an ECO
+on the routed 1.1.1 database, signed off as ``ame-eco2``; ``make signoff``
+rebuilds and signs off all three beside the 1.0 configuration ``ame``. A release is named by the commit at which its own
 sign-off passed, and its figures come from the runs named with it (Runs).
 
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
-Release 1.2 fixes the next-job gap miss E10 by changing the lanes' fetch order
-(design review, M1 to M3). It is built on the layout of release 1.1.1. It is
-not released, and nothing of it is signed off.
+Release 1.2 is the commit that records the figures of run signoff-10. Its layout is the ECO of run eco-5
+on the routed 1.1.1 database, and its figures are those of run signoff-10. The
+RTL is ``rtl/`` with ``eco/rtl.patch`` and then ``eco2/rtl.patch`` applied.
 
-* The order (C5) was chosen on the RTL in run gap-2, with every gap of the sweep
-  at 2 and the workload at 1.1.1's rate, 89.71%. From eaa61ac lanes 1 to 3
-  keep subblock-0 flags in place of subblock numbers, with the same behaviour
-  (run gap-3): sweep 4,247 gaps all at 2, bench, coverage and mutants passing.
-* The trial of its layout (run eco-4, at 476a3bb) failed ``equiv`` and ``rtl``.
-  Its netlist stage read lane 0's subblock numbers for lanes 1 to 3, which have
-  none in the 1.1.1 netlist, so that layout is not the 1.2 RTL and must not be
-  used (run gap-3). The committed hand-off views in ``views/`` come from that
-  trial build and are to be renewed with the corrected layout.
-* Open: the layout again, with nine new flag registers in lanes 1 to 3, one
-  more than the plan's one new scan flop on each of the eight ``clk`` chains;
-  then its sign-off, the record run and the release run.
+What it fixes
+-------------
+
+In 1.1.1 a lane that finished the current job's last footprint late met the
+other lanes in the same banks for the next job's first footprints, and the
+next-job gap reached 5 cycles against the bound of 4 in 3 of the 4,151 gaps of
+the sweep (design review, E10). Release 1.2 keeps the lanes apart while two jobs
+overlap and a slot holds a candidate's first footprint: each lane asks its first
+choice only in the bank of its index plus the allocator's count, modulo 4
+(specification, Fetch and allocation). The bound becomes 2 cycles (Next-job
+gap), and every gap of the sweep is 2. The workload keeps 1.1.1's rate of 89.71%.
+The ports are unchanged.
+
+How it was made
+---------------
+
+* The order (C5) was chosen on the RTL among six candidates in run gap-2.
+* A first trial layout (run eco-4, at 476a3bb) failed ``equiv`` and ``rtl``: its
+  netlist stage read lane 0's subblock numbers for lanes 1 to 3, which have
+  none in the 1.1.1 netlist (run gap-3). It must not be used.
+* Lanes 1 to 3 now keep a subblock-0 flag for each slot; a footprint that
+  waited in the skid register takes its flag from the other slot's last flag.
+  That needs six new registers, one on each of six of the eight ``clk`` chains,
+  within the plan's one new scan flop per chain (run gap-4). A probe compared
+  the flags with the subblock numbers in every cycle of the sweep and the bench
+  and found no difference (``make flag-probe``).
+* The ECO (run eco-5) is functional, like 1.1.1's: 296 logic cells added, six
+  of them registers, 34 spare gates taken into use, no cell of 1.1.1 moved,
+  removed or resized.
+
+Figures against 1.1.1 (signoff-9 and signoff-10): setup at SS +27.1 and +28.7
+ps, hold at FF +8.5 ps in both, power 89.1 and 89.2 mW, 102,263 and 102,559
+placed cells, next-job gap 3 and 2 cycles on the workload (5 and 2 at most in
+the sweep), rate 89.71% in both.
 
 Release 1.1.1
 =============

@@ -1164,3 +1164,14 @@ the 1.2 layout's sign-off) runs the 48 streams of 1.1.1 and the M1 case as a
 49th stream; every one of its gaps is 2 cycles (run gap-2 for the order's
 choice, and the own checks of each sign-off run of 1.2). On the 1.1.1 RTL the
 sweep still fails as in gap-1, and that miss stands in ``signoff/pending``.
+
+From 361988c lanes 1 to 3 keep a subblock-0 flag for each slot in place of the
+subblock numbers (run gap-4). In the sign-off of the 1.2 layout (run eco-5) the
+bench gave the same figures as above, coverage reached all 1,383 lines and 625
+branches of that RTL, and the mutants caught 29 of 30 and 17 of 20 with the
+same four survivors. ``make flag-probe``, outside the bench, compares each
+loaded slot's flag with the subblock number that the simulated RTL still keeps,
+in every cycle of the sweep's 49 streams and the bench's twelve runs: 14,115,618
+checks and no difference. With a flag of 0 planted after the skid register
+(``FLAG_PROBE_BAD=1``) it counts 185,292 differences: the probe sees that
+planted wrong flag.

@@ -38,6 +38,8 @@ gap-2           c561e76    testbench (q)
 eco-4           476a3bb    sign-off (r)    +25.4 (c)  0          +8.5    0           0      283.2 x 219.0
 gap-3           eaa61ac    testbench (s)
 gap-4           361988c    testbench (t)
+eco-5           67fb30b    sign-off (u)    +28.7 (c)  0          +8.5    0           0      283.2 x 219.0
+signoff-10      a8b6330    sign-off (v)    +28.7 (c)  0          +8.5    0           0      283.2 x 219.0
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
@@ -66,7 +68,10 @@ into the lanes' choice registers on the routed 1.1.1 database. (r) is the trial 
 layout on a rebuilt 1.1.1 database with a trial sign-off of ``ame-eco2``, which failed ``equiv``
 and ``rtl``; its layout is not the 1.2 RTL (run gap-3). (s) found the cause of eco-4's failures
 and judged the lanes' subblock-0 flags on the sweep and the bench. (t) judged the six-flag form
-of the 1.2 RTL on the sweep, the bench and the flag probe.
+of the 1.2 RTL on the sweep, the bench and the flag probe. (u) is the 1.2 ECO layout made again
+with six flag registers, with a sign-off of ``ame-eco2`` on its build that passed every check but
+``record``. (v) is the record run of release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone, all three configurations; the figures are those of the 1.2 layout.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
@@ -76,8 +81,10 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.r
 `eco-2 <eco-2.rst>`_ and `signoff-7 <signoff-7.rst>`_ (release 1.1),
 `signoff-8 <signoff-8.rst>`_, `eco-3 <eco-3.rst>`_ and `signoff-9 <signoff-9.rst>`_ (release 1.1.1),
 `gap-2 <gap-2.rst>`_ (release 1.2's fetch order), `eco-4 <eco-4.rst>`_ (the trial of the 1.2
-layout) `gap-3 <gap-3.rst>`_ (its diagnosis) and `gap-4 <gap-4.rst>`_ (the 1.2 RTL's six flags).
+layout) `gap-3 <gap-3.rst>`_ (its diagnosis), `gap-4 <gap-4.rst>`_ (the 1.2 RTL's six flags),
+`eco-5 <eco-5.rst>`_ and `signoff-10 <signoff-10.rst>`_ (release 1.2).
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff`` runs with
-``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-5 for ``ame``
-and of signoff-9 for ``ame-eco1``, and each later whole run is compared with it.
+``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-5 for ``ame``,
+of signoff-9 for ``ame-eco1`` and of signoff-10 for ``ame-eco2``, and each later whole run is
+compared with it.
