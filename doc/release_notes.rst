@@ -12,8 +12,9 @@ sign-off passed, and its figures come from the runs named with it (Runs).
 Release 1.2
 ===========
 
-Release 1.2 is the commit that records the figures of run signoff-10. Its layout is the ECO of run eco-5
-on the routed 1.1.1 database, and its figures are those of run signoff-10. The
+Release 1.2 is signed off at commit 990c1eb, which records the figures of run
+signoff-10, and its ``--release`` run of ``ame-eco2`` passed on the record run's
+build. Its layout is the ECO of run eco-5 on the routed 1.1.1 database. The
 RTL is ``rtl/`` with ``eco/rtl.patch`` and then ``eco2/rtl.patch`` applied.
 
 What it fixes

@@ -42,10 +42,20 @@ eco-5: setup +28.7 ps at SS, hold +8.5 ps at FF, 89.2 mW on the workload,
 91,103 synthesized cells, workload rate 89.71%, next-job gap 2, round
 turnaround 19, 596 conflict and 280 fill stall cycles in 15,970 cycles.
 
-The release of 1.2 is the commit that adds these figures to
-``runs/signoff.csv``.
+990c1eb adds these figures to ``runs/signoff.csv`` and is release 1.2.
 
 Release run
 ===========
 
-Recorded with its result in the release notes once it has run on this build.
+On the same build, checked out at 990c1eb, ``signoff run
+signoff/ame_eco2.toml --release -j 8`` took 34 minutes (21:05 to 21:39)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed, 801 s
+   PASS  gatesim      24 of 24 items passed, 1140 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ame-eco2: 32 passed; not applicable: antenna, levels
+
+A CI dry run of 990c1eb (``HOME=$(mktemp -d) bash .ci/run`` on a clean clone,
+8 threads) ran beside it and passed in 11 minutes (663 s).

@@ -12,7 +12,7 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 
 *Routed layout of release 1.0 (run signoff-5), to which release 1.1.1 adds 249 logic cells (run eco-3) and release 1.2 another 296 (run eco-5, [picture of the change](doc/images/ame_eco5_change.png)).*
 
-**Release 1.2 is the current release: the commit that records the figures of signoff-10** (runs eco-5 and
+**Release 1.2 is the current release, signed off at commit 990c1eb** (runs eco-5 and
 signoff-10). It is an ECO on the routed 1.1.1 layout that keeps every next-job gap at 2
 cycles (E10, the gap of 5 in 1.1.1's sweep). Releases 1.0 (6b4ba67) and 1.1.1 (d0d8098) stay
 buildable beside it, and release 1.1 (6245bf7) must not be used. The
@@ -20,7 +20,7 @@ buildable beside it, and release 1.1 (6245bf7) must not be used. The
 
 ## Targets and measured results
 
-The figures come from run signoff-10, recorded at a8b6330 and committed in the release commit, unless
+The figures come from run signoff-10, recorded at a8b6330 and committed in 990c1eb, unless
 a row names another run.
 
 | Target | Specification | 1.2 (signoff-10) |
@@ -43,7 +43,7 @@ a row names another run.
 | SRAM clock advance | about 60 ps ahead of the registers at SS | 50.7 to 63.5 ps at SS |
 | Power on the workload | | 89.2 mW (46.5 mW in the SRAMs, 10.3 mW in the clock network, 1.47 mW leakage) |
 | Frozen 1.1.1 database | only what the change needs | 296 logic cells added (6 registers), 0 removed, resized or moved, 657 nets rerouted, frozen check passed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame`, `ame-eco1` and `ame-eco2` in the record run, the `--release` run of `ame-eco2` on that build to follow |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame`, `ame-eco1` and `ame-eco2` in the record run, and with `--release` for `ame-eco2` at 990c1eb (32 passed, record 22 of 22) |
 
 The bench's figures of each run are in the test plan (Verification), and the figures of
 1.0 and 1.1.1 are in the release notes.
@@ -56,7 +56,7 @@ Closed:
   testbench, for 1.0 and, as patches in `eco/` and `eco2/`, for 1.1.1 and 1.2.
 - Release 1.0 at 6b4ba67 (signoff-5, signoff-6), release 1.1.1 at d0d8098 (eco-3, signoff-9),
   both rebuilt with the same figures by `make signoff`.
-- Release 1.2 (eco-5, signoff-10), with E10 fixed and every sign-off and own check
+- Release 1.2 at 990c1eb (eco-5, signoff-10), with E10 fixed and every sign-off and own check
   passing on the ECO layout, the gap sweep among them.
 - The ECO flows (`make eco`, `make eco2`) with `signoff/ame_eco1.toml` and
   `signoff/ame_eco2.toml`, shift-mode views at both corners, `make top-check`, lockstep runs
@@ -69,8 +69,8 @@ Closed:
 Open:
 - The next-job gap of 1.1.1 stays 5 cycles, over its bound of 4, in 3 of the 4,151 gaps of
   its sweep (`signoff/pending`); release 1.2 fixes it.
-- The `--release` run of `ame-eco2` and a clean `make signoff` of the release commit have not
-  been run yet.
+- A clean `make signoff` of 990c1eb, without `--record`, was started from a clean clone and has
+  not finished at this commit; its result is not yet recorded.
 - The 1.2 lanes' subblock-0 flags equal the subblock-0 test only while each lane takes every
   candidate's footprints in order; a probe found no difference in 14.1 million checks (run
   gap-4), but that is not proved for every input. The throughput model still states the rule
@@ -98,7 +98,7 @@ The test command is `make ci`, which `.ci/run` calls after installing packages: 
 bench with coverage and the mutants, the 1.0 flow through global placement, equivalence of the
 placed netlist, the early sign-off check, the floorplan check, the scan flush, the four-state
 check and the Vt mix. The 1.0 and 1.1.1 benches run in `make signoff` alone. On a clean clone of
-ee7fe0d at 8 threads, with an empty home folder, it passed in 12 minutes.
+990c1eb at 8 threads, with an empty home folder, it passed in 11 minutes (run signoff-10).
 
 `make signoff` builds the 1.0 layout, the 1.1.1 ECO and the 1.2 ECO, and signs off `ame`,
 `ame-eco1` and `ame-eco2` with the own checks on each layout (`SIGNOFF_ARGS=--record` renews
