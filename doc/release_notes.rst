@@ -14,7 +14,8 @@ Release 1.2
 
 Release 1.2 is signed off at commit 990c1eb, which records the figures of run
 signoff-10, and its ``--release`` run of ``ame-eco2`` passed on the record run's
-build. Its layout is the ECO of run eco-5 on the routed 1.1.1 database. The
+build. A clean ``make signoff`` of 990c1eb then passed for all three
+configurations with every own check (run signoff-10). Its layout is the ECO of run eco-5 on the routed 1.1.1 database. The
 RTL is ``rtl/`` with ``eco/rtl.patch`` and then ``eco2/rtl.patch`` applied.
 
 What it fixes

@@ -71,7 +71,8 @@ and judged the lanes' subblock-0 flags on the sweep and the bench. (t) judged th
 of the 1.2 RTL on the sweep, the bench and the flag probe. (u) is the 1.2 ECO layout made again
 with six flag registers, with a sign-off of ``ame-eco2`` on its build that passed every check but
 ``record``. (v) is the record run of release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a
-clean clone, all three configurations; the figures are those of the 1.2 layout.
+clean clone, all three configurations, with the release run of ``ame-eco2`` at 990c1eb and a clean
+``make signoff`` of 990c1eb; the figures are those of the 1.2 layout.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,

@@ -59,3 +59,20 @@ signoff/ame_eco2.toml --release -j 8`` took 34 minutes (21:05 to 21:39)::
 
 A CI dry run of 990c1eb (``HOME=$(mktemp -d) bash .ci/run`` on a clean clone,
 8 threads) ran beside it and passed in 11 minutes (663 s).
+
+Clean run of the release commit
+===============================
+
+``make signoff THREADS=8``, without ``--record``, from a clean clone of 990c1eb
+with an empty build folder under ``/var/cache`` and the lock beside the
+checkout, took 96 minutes (21:40 to 23:15) and ended with exit status 0::
+
+   ame        own checks 5 of 5 passed
+              SIGNOFF PASS ame: 30 passed (record 21 of 21); not applicable: frozen, antenna, rebuilt, levels
+   ame-eco1   own checks 6 of 6 passed
+              SIGNOFF PASS ame-eco1: 31 passed (record 22 of 22); not applicable: antenna, rebuilt, levels
+   ame-eco2   own checks 7 of 7 passed
+              SIGNOFF PASS ame-eco2: 32 passed (record 22 of 22); not applicable: antenna, levels
+
+Every figure of the three configurations lies within the record check's
+bounds of the committed ones.

@@ -43,7 +43,7 @@ a row names another run.
 | SRAM clock advance | about 60 ps ahead of the registers at SS | 50.7 to 63.5 ps at SS |
 | Power on the workload | | 89.2 mW (46.5 mW in the SRAMs, 10.3 mW in the clock network, 1.47 mW leakage) |
 | Frozen 1.1.1 database | only what the change needs | 296 logic cells added (6 registers), 0 removed, resized or moved, 657 nets rerouted, frozen check passed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame`, `ame-eco1` and `ame-eco2` in the record run, and with `--release` for `ame-eco2` at 990c1eb (32 passed, record 22 of 22) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame`, `ame-eco1` and `ame-eco2` in the record run, with `--release` for `ame-eco2` at 990c1eb (32 passed, record 22 of 22), and in a clean `make signoff` of 990c1eb (96 minutes, all three configurations) |
 
 The bench's figures of each run are in the test plan (Verification), and the figures of
 1.0 and 1.1.1 are in the release notes.
@@ -57,7 +57,7 @@ Closed:
 - Release 1.0 at 6b4ba67 (signoff-5, signoff-6), release 1.1.1 at d0d8098 (eco-3, signoff-9),
   both rebuilt with the same figures by `make signoff`.
 - Release 1.2 at 990c1eb (eco-5, signoff-10), with E10 fixed and every sign-off and own check
-  passing on the ECO layout, the gap sweep among them.
+  passing on the ECO layout, the gap sweep among them, also in a clean `make signoff` of 990c1eb.
 - The ECO flows (`make eco`, `make eco2`) with `signoff/ame_eco1.toml` and
   `signoff/ame_eco2.toml`, shift-mode views at both corners, `make top-check`, lockstep runs
   of the surviving mutants and the 1.2 flag probe outside CI (`make lockstep`,
@@ -69,8 +69,6 @@ Closed:
 Open:
 - The next-job gap of 1.1.1 stays 5 cycles, over its bound of 4, in 3 of the 4,151 gaps of
   its sweep (`signoff/pending`); release 1.2 fixes it.
-- A clean `make signoff` of 990c1eb, without `--record`, was started from a clean clone and has
-  not finished at this commit; its result is not yet recorded.
 - The 1.2 lanes' subblock-0 flags equal the subblock-0 test only while each lane takes every
   candidate's footprints in order; a probe found no difference in 14.1 million checks (run
   gap-4), but that is not proved for every input. The throughput model still states the rule
