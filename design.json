@@ -43,7 +43,10 @@
       "+test=ring",
       "+test=fills",
       "+test=turnaround",
-      "+test=random"
+      "+test=random",
+      "+test=overlap",
+      "+test=early_limits",
+      "+test=overlap_resets"
     ]
   },
   "spec": "doc/specification.rst",

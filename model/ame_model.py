@@ -600,6 +600,32 @@ def search(window, job, orig, round_limit=4, trace=None):
     return run_search(job, evaluate, round_limit, trace)
 
 
+# Job to job
+
+def last_phase(round_limit):
+    """Number of the phase that no decision can follow with a round: round 4, or the round at the limit."""
+    return min(round_limit, 4)
+
+
+def ends_in_last_phase(trace, round_limit):
+    """Whether a search trace ends in its last phase, after which the next job may pair early.
+
+    A four-parameter job that ends after round 1 or 3 ends by a decision that could have started
+    another round, so its final phase is not a last phase.
+    """
+    return max(entry[0] for entry in trace) == last_phase(round_limit)
+
+
+def pairs_early(job, unit_tag, unit_beats, unit_complete, results_waiting, config_valid=True):
+    """Whether the parked job pairs with the unit behind the head during a last phase.
+
+    Only a clean pairing is made early. Every other outcome of the pairing rule waits for the
+    current job's final decision, and so does a job while a result sits in either result slot.
+    """
+    return (unit_complete and pairing(job.tag, unit_tag) == "paired"
+            and unit_beats == (job.w // 4) * (job.h // 4) and results_waiting == 0 and config_valid)
+
+
 # Self-test
 
 def _check(condition, message, failures):
@@ -914,6 +940,50 @@ def _test_search_control(failures):
     _check(result.pack() == all_rejected_result(3).pack(), "all-rejected encoding", failures)
 
 
+def _test_job_to_job(failures):
+    job = Job(tag=3, x=0, y=0, w=16, h=16, six=False, lam=0, rect_x=0, rect_y=0, rect_w=16,
+              rect_h=32, pred=(0,) * 6, cands=[(0, 0, 0, 0, 11, 12), (8, 0, 0, 0, 21, 22)])
+    _check([last_phase(limit) for limit in range(8)] == [0, 1, 2, 3, 4, 4, 4, 4], "last phase by limit", failures)
+
+    # Four-parameter: round 4 and the round at the limit are last, rounds 1 and 3 otherwise are not
+    improves = _hand_search_cost((9, -2, 0, 3, 0, 0), (1, 1, 2, 1, 0, 0))
+    for limit, final, last in ((4, 4, True), (3, 3, True), (2, 2, True), (1, 1, True), (0, 0, True)):
+        trace = []
+        run_search(job, improves, limit, trace)
+        _check(max(entry[0] for entry in trace) == final and ends_in_last_phase(trace, limit) == last,
+               f"four-parameter search at limit {limit}", failures)
+    settled = _hand_search_cost((8, 0, 0, 0, 0, 0), (1, 1, 1, 1, 0, 0))
+    for limit, final, last in ((4, 3, False), (2, 1, False), (7, 3, False), (3, 3, True)):
+        trace = []
+        run_search(job, settled, limit, trace)
+        _check(max(entry[0] for entry in trace) == final and ends_in_last_phase(trace, limit) == last,
+               f"four-parameter search settled at round 1, limit {limit}", failures)
+
+    # Six-parameter: every round up to the limit runs, so the final phase is always last
+    job.six = True
+    for limit in range(8):
+        trace = []
+        run_search(job, settled, limit, trace)
+        _check(ends_in_last_phase(trace, limit), f"six-parameter search at limit {limit}", failures)
+
+    # All rejected ends after the start phase, which is last only at limit 0
+    trace = []
+    run_search(job, lambda cp: (True, COST_NONE, False), 0, trace)
+    _check(ends_in_last_phase(trace, 0), "all rejected at limit 0", failures)
+    trace = []
+    run_search(job, lambda cp: (True, COST_NONE, False), 2, trace)
+    _check(not ends_in_last_phase(trace, 2), "all rejected at limit 2", failures)
+
+    # Only a clean pairing is made early
+    _check(pairs_early(job, 3, 16, True, 0), "clean early pairing", failures)
+    _check(not pairs_early(job, 4, 16, True, 0), "job older is judged at the decision", failures)
+    _check(not pairs_early(job, 2, 16, True, 0), "unit older is judged at the decision", failures)
+    _check(not pairs_early(job, 3, 32, True, 0), "wrong length is judged at the decision", failures)
+    _check(not pairs_early(job, 3, 16, False, 0), "unit still arriving", failures)
+    _check(not pairs_early(job, 3, 16, True, 1), "result waiting at the port", failures)
+    _check(not pairs_early(job, 3, 16, True, 0, config_valid=False), "reload pending", failures)
+
+
 def _test_ramp_search(failures):
     # Horizontal ramp, original one sample to the right: translation (16, 0) matches exactly
     window = Window()
@@ -1010,6 +1080,7 @@ def selftest():
         ("rectangle", lambda: _test_rectangle(failures)),
         ("score", lambda: _test_score(failures, rng)),
         ("search control", lambda: _test_search_control(failures)),
+        ("job to job", lambda: _test_job_to_job(failures)),
         ("ramp search", lambda: _test_ramp_search(failures)),
         ("vvc cases", lambda: _test_vvc_cases(failures, os.path.normpath(cases))),
         ("speed", lambda: _test_speed(failures, rng)),

@@ -112,6 +112,10 @@ module ame #(
   wire [6:0]  unit_len;
   wire        unit_buf;
   wire        unit_release;
+  wire        next_unit_avail;
+  wire [7:0]  next_unit_tag;
+  wire [6:0]  next_unit_len;
+  wire        next_unit_buf;
   wire        cu_rd_en;
   wire        cu_rd_buf;
   wire [6:0]  cu_rd_addr;
@@ -132,6 +136,10 @@ module ame #(
     .unit_len     (unit_len),
     .unit_buf     (unit_buf),
     .unit_release (unit_release),
+    .next_avail   (next_unit_avail),
+    .next_tag     (next_unit_tag),
+    .next_len     (next_unit_len),
+    .next_buf     (next_unit_buf),
     .cu_rd_en     (cu_rd_en),
     .cu_rd_buf    (cu_rd_buf),
     .cu_rd_addr   (cu_rd_addr),
@@ -157,6 +165,7 @@ module ame #(
   wire                job_done;
   wire [2:0]          cand_count_inc;
   wire [7:0]          max_turnaround;
+  wire                overlap;
 
   ame_search #(
     .LANES (LANES)
@@ -186,6 +195,10 @@ module ame #(
     .unit_len        (unit_len),
     .unit_buf        (unit_buf),
     .unit_release    (unit_release),
+    .next_unit_avail (next_unit_avail),
+    .next_unit_tag   (next_unit_tag),
+    .next_unit_len   (next_unit_len),
+    .next_unit_buf   (next_unit_buf),
     .fp_valid        (fp_valid),
     .fp_idle         (fp_idle),
     .fp_last         (fp_last),
@@ -206,7 +219,8 @@ module ame #(
     .result_data     (result_data),
     .job_done        (job_done),
     .cand_count_inc  (cand_count_inc),
-    .max_turnaround  (max_turnaround)
+    .max_turnaround  (max_turnaround),
+    .overlap         (overlap)
   );
 
   // Lanes, window and fill
@@ -222,6 +236,7 @@ module ame #(
     .scan_en        (scan_en),
     .drain          (drain),
     .port_rst       (port_rst),
+    .fill_yield     (overlap),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_addr      (fill_addr),

@@ -34,7 +34,8 @@ module ame_alloc #(
 
   output reg                  tile_read,
   output reg                  conflict_stall,
-  output reg                  fill_stall
+  output reg                  fill_stall,
+  output wire [1:0]           order_count
 );
 
   // Lane k goes ahead of lane j when it comes first counting from first_lane
@@ -52,6 +53,8 @@ module ame_alloc #(
   reg [LANES*LANES-1:0] ahead;
   wire [2:0]            first_next = (rst || first_lane == LANES - 1) ? 3'd0 : first_lane + 3'd1;
   integer               row_lane, column_lane;
+
+  assign order_count = first_lane[1:0];
 
   always @(posedge clk) begin
     first_lane <= first_next;

@@ -9,6 +9,7 @@ module ame_array #(
   input  wire                 scan_en,
   input  wire                 drain,
   input  wire                 port_rst,
+  input  wire                 fill_yield,
 
   input  wire                 fill_valid,
   output wire                 fill_ready,
@@ -53,6 +54,7 @@ module ame_array #(
     .rst         (rst),
     .port_rst    (port_rst),
     .scan_en     (scan_en),
+    .yield       (fill_yield),
     .fill_valid  (fill_valid),
     .fill_ready  (fill_ready),
     .fill_addr   (fill_addr),
@@ -79,6 +81,8 @@ module ame_array #(
   wire [7:0]          write_enable;
   wire [7:0]          fill_select;
 
+  wire [1:0]          order_count;
+
   ame_alloc #(.LANES(LANES)) u_alloc (
     .clk            (clk),
     .rst            (rst),
@@ -100,7 +104,8 @@ module ame_array #(
     .read_addr      (read_addr),
     .tile_read      (tile_read),
     .conflict_stall (conflict_stall),
-    .fill_stall     (fill_stall)
+    .fill_stall     (fill_stall),
+    .order_count    (order_count)
   );
 
   // Banks and bank select
@@ -143,7 +148,7 @@ module ame_array #(
   // Lanes start in lock step
   wire start_next = &ready_next;
 
-  ame_lane u_lane0 (
+  ame_lane #(.LANE_INDEX(2'd0)) u_lane0 (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -166,6 +171,8 @@ module ame_array #(
     .tile_data    (tile_data[0 +: 256]),
     .ready_next   (ready_next[0]),
     .start_next   (start_next),
+    .order_count  (order_count),
+    .apart        (fill_yield),
     .cu_read      (cu_read[0]),
     .cu_word      (cu_word[0]),
     .cu_sb        (cu_sb[0 +: 6]),
@@ -177,7 +184,7 @@ module ame_array #(
     .satd         (satd[0 +: 21])
   );
 
-  ame_lane u_lane1 (
+  ame_lane #(.LANE_INDEX(2'd1)) u_lane1 (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -200,6 +207,8 @@ module ame_array #(
     .tile_data    (tile_data[256 +: 256]),
     .ready_next   (ready_next[1]),
     .start_next   (start_next),
+    .order_count  (order_count),
+    .apart        (fill_yield),
     .cu_read      (cu_read[1]),
     .cu_word      (cu_word[1]),
     .cu_sb        (cu_sb[6 +: 6]),
@@ -211,7 +220,7 @@ module ame_array #(
     .satd         (satd[21 +: 21])
   );
 
-  ame_lane u_lane2 (
+  ame_lane #(.LANE_INDEX(2'd2)) u_lane2 (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -234,6 +243,8 @@ module ame_array #(
     .tile_data    (tile_data[512 +: 256]),
     .ready_next   (ready_next[2]),
     .start_next   (start_next),
+    .order_count  (order_count),
+    .apart        (fill_yield),
     .cu_read      (cu_read[2]),
     .cu_word      (cu_word[2]),
     .cu_sb        (cu_sb[12 +: 6]),
@@ -245,7 +256,7 @@ module ame_array #(
     .satd         (satd[42 +: 21])
   );
 
-  ame_lane u_lane3 (
+  ame_lane #(.LANE_INDEX(2'd3)) u_lane3 (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -268,6 +279,8 @@ module ame_array #(
     .tile_data    (tile_data[768 +: 256]),
     .ready_next   (ready_next[3]),
     .start_next   (start_next),
+    .order_count  (order_count),
+    .apart        (fill_yield),
     .cu_read      (cu_read[3]),
     .cu_word      (cu_word[3]),
     .cu_sb        (cu_sb[18 +: 6]),

@@ -5,6 +5,8 @@
 // are written as two words, so the port takes a beat every other cycle. Units take
 // the buffers in turn and the head unit stays available until the search releases
 // it, so a buffer is written only after the unit read from it has been released.
+// The search also sees the unit behind the head, so that the next job can pair with
+// it while the head unit is still read.
 module ame_cu_store (
   input  wire         clk,
   input  wire         rst,
@@ -22,6 +24,11 @@ module ame_cu_store (
   output wire [6:0]   unit_len,
   output wire         unit_buf,
   input  wire         unit_release,
+
+  output wire         next_avail,
+  output wire [7:0]   next_tag,
+  output wire [6:0]   next_len,
+  output wire         next_buf,
 
   input  wire         cu_rd_en,
   input  wire         cu_rd_buf,
@@ -160,6 +167,13 @@ module ame_cu_store (
   assign unit_tag   = head_ptr ? tag1 : tag0;
   assign unit_len   = head_ptr ? len1 : len0;
   assign unit_buf   = head_ptr;
+
+  // Second view, the unit behind the head. Its buffer is full only once the unit is
+  // complete, so its length is final whenever next_avail is high.
+  assign next_avail = full[!head_ptr];
+  assign next_tag   = head_ptr ? tag0 : tag1;
+  assign next_len   = head_ptr ? len0 : len1;
+  assign next_buf   = !head_ptr;
 
   // Buffers
   wire [6:0]  write_addr = {beat_count[5:0], half};

@@ -4,11 +4,14 @@
 // Beats go straight from the pins into whichever entry is free, and the head entry
 // drives the write bus until its bank accepts it. Lane reads win a bank, but a head
 // refused once takes its bank on the next cycle, given as a registered bank mask.
+// While yield is high (the overlap of two jobs after an early pairing) the head is
+// never forced and writes only a bank that no lane asks for.
 module ame_fill (
   input  wire         clk,
   input  wire         rst,
   input  wire         port_rst,
   input  wire         scan_en,
+  input  wire         yield,
 
   input  wire         fill_valid,
   output reg          fill_ready,
@@ -53,7 +56,7 @@ module ame_fill (
       entry_valid <= valid_next;
       if (pop)
         head <= ~head;
-      write_force <= (entry_valid[head] & ~write_done) ? write_bank : 8'd0;
+      write_force <= (entry_valid[head] & ~write_done & ~yield) ? write_bank : 8'd0;
     end
   end
 

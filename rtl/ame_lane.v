@@ -6,7 +6,9 @@
 // slot of every lane is complete, the lanes copy it into their compute footprints together
 // and feed one prediction row a cycle for four cycles. The column transform accumulates
 // over the rows, and each subblock SATD adds into the candidate sum sent with satd_valid.
-module ame_lane (
+module ame_lane #(
+  parameter [1:0] LANE_INDEX = 2'd0
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
@@ -32,6 +34,8 @@ module ame_lane (
 
   output wire         ready_next,
   input  wire         start_next,
+  input  wire [1:0]   order_count,
+  input  wire         apart,
 
   output wire         cu_read,
   output wire         cu_word,
@@ -263,6 +267,66 @@ module ame_lane (
   // registers, and the grant picks one of the three results just before the flops.
   wire       new_wants = load_early & ~source_idle & (new_delay == 2'd0);
   wire [1:0] new_second_quadrant = two_columns ? 2'd1 : 2'd2;
+  // A footprint that takes the slot freed by a start asks, a cycle later, first for the
+  // quadrant whose bank is LANE_INDEX modulo 4 (of a two-tile footprint, the one of its two
+  // at or just before it). The lanes start together, so the four-tile footprints that they
+  // take at a start begin in four different banks.
+  wire [1:0] residue_quadrant = LANE_INDEX - new_bank[1:0];
+  wire [1:0] new_first_quadrant = two_columns ? residue_quadrant : {residue_quadrant[1], 1'b0};
+  wire       pop_load = load & ~free_slot;
+  wire [1:0] load_from0 = (pop_load && !target) ? new_first_quadrant : 2'd0;
+  wire [1:0] load_from1 = (pop_load && target) ? new_first_quadrant : 2'd0;
+  // While two jobs overlap and a slot holds the first footprint of a candidate, which
+  // there is the next job's, the lane keeps apart from the others. Its first choice is
+  // asked only in a bank whose number is LANE_INDEX plus the allocator's order count,
+  // modulo 4, in the cycle that it is asked, and each slot's search starts at that
+  // bank's quadrant. First choices of lanes then never meet in a bank, however late a
+  // lane took its footprint. A start pointer takes the base of the footprint that its
+  // slot holds in the next cycle.
+  //
+  // Only lane 0 keeps the subblock numbers of its slots, which address the unit
+  // buffers; the other lanes keep a flag for subblock 0 in their place. A footprint
+  // that comes straight from the search counts as first when its number is 0. One
+  // that waited in the skid register came in while both slots were full, and enters
+  // the slot freed by a start, so the other slot holds the footprint taken just
+  // before it: it counts as first when that one is its candidate's last.
+  wire [1:0]  slot_first;
+  generate
+    if (LANE_INDEX == 2'd0) begin : g_first_sb
+      assign slot_first = {slot_sb[1] == 6'd0, slot_sb[0] == 6'd0};
+    end else begin : g_first_flags
+      reg [1:0] slot_first_q;
+      always @(posedge clk) begin : store_first
+        integer first_slot;
+        for (first_slot = 0; first_slot < 2; first_slot = first_slot + 1)
+          if (load && target == first_slot)
+            slot_first_q[first_slot] <= hold_valid ? slot_last[1 - first_slot] : fp_sb == 6'd0;
+      end
+      assign slot_first = slot_first_q;
+    end
+  endgenerate
+
+  function [1:0] start_of;
+    input [7:0] base;
+    input [1:0] phase;
+    integer     bank;
+    reg   [1:0] quadrant;
+    begin
+      start_of = 2'd0;
+      for (bank = 0; bank < 8; bank = bank + 1) begin
+        quadrant = phase - bank;
+        if (base[bank])
+          start_of = start_of | quadrant;
+      end
+    end
+  endfunction
+
+  wire       keep_apart = apart & ((slot_loaded[0] & slot_first[0]) | (slot_loaded[1] & slot_first[1]));
+  wire [1:0] ask_phase = LANE_INDEX + order_count + 2'd1;
+  wire [7:0] ask_banks = keep_apart ? {2{4'd1 << ask_phase}} : 8'hff;
+  wire [1:0] start_from0 = start_of(base_next[7:0], ask_phase + 2'd1);
+  wire [1:0] start_from1 = start_of(base_next[15:8], ask_phase + 2'd1);
+
   wire [7:0] new_second_bank = rotate_bank(new_base, new_second_quadrant);
   wire [5:0] new_second_addr = new_addr[new_second_quadrant*6 +: 6];
 
@@ -374,7 +438,7 @@ module ame_lane (
     end else begin
       slot_loaded <= loaded_next;
       head <= head_after;
-      request <= choice[33:26];
+      request <= choice[33:26] & ask_banks;
       request_slot <= choice[19];
       request_quadrant <= choice[18:17];
       second <= choice[16:9];
@@ -382,8 +446,10 @@ module ame_lane (
       second_quadrant <= choice[1:0];
       request_mask <= choice[53:46];
       second_mask <= choice[45:38];
-      from0 <= choice[35:34];
-      from1 <= choice[37:36];
+      // The slot that a start frees is never asked in that cycle, so its pointer from the
+      // choice is 0 and the load's start quadrant can be ORed in
+      from0 <= keep_apart ? start_from0 : choice[35:34] | load_from0;
+      from1 <= keep_apart ? start_from1 : choice[37:36] | load_from1;
       for (state_slot = 0; state_slot < 2; state_slot = state_slot + 1) begin
         slot_pending[state_slot] <= pending_next[state_slot*4 +: 4];
         slot_delay[state_slot] <= delay_next[state_slot*2 +: 2];

@@ -6,7 +6,9 @@
 // the job's unit has paired. Each batch of four candidates is issued as one descriptor per
 // subblock and lane, then moves to the held slots while the lanes score it. After the last
 // batch of a phase the winner is compared, and in the next cycle either every lane steps it
-// for the next round or the job ends and its result is written.
+// for the next round or the job ends and its result is written. During a phase that no round
+// can follow, the next job may pair with the unit behind the head and start reading while the
+// current job is still decided; it then takes over the scored-job registers at that decision.
 module ame_search #(
   parameter LANES = 4
 ) (
@@ -38,6 +40,11 @@ module ame_search #(
   input  wire               unit_buf,
   output wire               unit_release,
 
+  input  wire               next_unit_avail,
+  input  wire [7:0]         next_unit_tag,
+  input  wire [6:0]         next_unit_len,
+  input  wire               next_unit_buf,
+
   output wire [LANES-1:0]   fp_valid,
   output wire [LANES-1:0]   fp_idle,
   output wire [LANES-1:0]   fp_last,
@@ -62,7 +69,10 @@ module ame_search #(
 
   output wire               job_done,
   output reg  [2:0]         cand_count_inc,
-  output reg  [7:0]         max_turnaround
+  output reg  [7:0]         max_turnaround,
+
+  // High from an early pairing until the decision that hands over: the fill yields
+  output wire               overlap
 );
 
   // Generating job
@@ -116,6 +126,8 @@ module ame_search #(
   reg         cur_holds_head;
   reg [2:0]   rounds_done;
   reg         round_improved;
+  reg         pair_open;
+  reg         early_paired;
 
   // Subblock walk
   reg [2:0]   walk_xs;
@@ -192,7 +204,9 @@ module ame_search #(
     endcase
   end
 
-  wire round_allowed = (next_round != 3'd0) & (next_round <= cur_limit) & valid_after;
+  // Once the next job has paired early, cur_limit is already that job's, so the phase is
+  // closed by the pairing instead
+  wire round_allowed = (next_round != 3'd0) & (next_round <= cur_limit) & valid_after & !early_paired;
 
   reg [2:0]  next_round_q;
 
@@ -265,8 +279,21 @@ module ame_search #(
     end
   end
 
+  // Early pairing, from the move of the last batch of a last phase until its decision. Only
+  // a clean pairing is taken early, with both result slots empty so that the two results
+  // queue in order; every other outcome waits for the decision as before. The parked job is
+  // the head job, since nothing pops while a job is scored.
+  // Not in the decision's own cycle: the decision hands over only to a job that had paired
+  // before it, and a pairing in that cycle would start a job that the decision ends unscored.
+  wire next_equal  = next_unit_avail & (next_unit_tag == head_tag);
+  wire next_len_ok = next_unit_len == unit_need;
+  wire pair_early  = pair_open & !finish_now & parked & head_valid & next_equal & next_len_ok
+                   & cfg_valid & !result_valid & !pend_valid & !port_rst;
+  wire handover    = finish_now & early_paired;
+  assign overlap   = early_paired;
+
   wire discard    = early_act & gen_spec;
-  wire start_pop  = commit & (head_count[2] == 1'b0);
+  wire start_pop  = (commit | pair_early) & (head_count[2] == 1'b0);
 
   // Descriptor flow
   wire [3:0] fp_accept = fp_full & ~{4{fp_hold}} & fp_ready;
@@ -304,6 +331,8 @@ module ame_search #(
 
   // Next state of the slot flags
   wire       next_gen_busy  = step_now | (!discard & (spec_load | (move ? !gen_last : gen_busy)));
+  // An early pairing leaves gen_spec out here. The paired job has formed only its first
+  // descriptor, so no move can fall due in that cycle.
   wire       next_gen_spec  = !commit & !step_now & !discard & (spec_load | gen_spec);
   wire       next_gen_last  = !step_now & (discard ? gen_last : spec_load ? !head_count[2] : move | gen_last);
   wire [2:0] next_gen_phase = step_now ? next_round_q : (spec_load & !discard) ? 3'd0 : gen_phase;
@@ -335,6 +364,27 @@ module ame_search #(
       move_lane  <= {4{move_due}};
       batch_swap <= swap_due;
       swap_lane  <= {4{swap_due}};
+    end
+  end
+
+  // The pairing window opens when the last batch of a phase that no round can follow moves
+  // to the held slots
+  wire last_phase = (gen_phase == 3'd4) | (gen_phase == cur_limit);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pair_open    <= 1'b0;
+      early_paired <= 1'b0;
+    end else begin
+      if (move & gen_last & last_phase)
+        pair_open <= 1'b1;
+      else if (pair_early | finish_now)
+        pair_open <= 1'b0;
+
+      if (pair_early)
+        early_paired <= 1'b1;
+      else if (finish_now)
+        early_paired <= 1'b0;
     end
   end
 
@@ -433,7 +483,7 @@ module ame_search #(
     .gen_load      (gen_load),
     .rate_due      (rate_due),
     .move          (move),
-    .clear         (!score_busy),
+    .clear         (!score_busy | handover),
     .satd_valid    (satd_valid),
     .satd          (satd),
     .held_lose     (held_reject | held_idle),
@@ -494,7 +544,8 @@ module ame_search #(
   end
 
   // The scored job follows the generating job until a commit, so the wide load does not
-  // wait for the pairing decision
+  // wait for the pairing decision. A job paired early is loaded at the decision that
+  // ends the job before it, when it is still the generating job.
   always @(posedge clk) begin
     if (rst) begin
       cur_tag    <= 8'd0;
@@ -510,9 +561,7 @@ module ame_search #(
       cur_rect_h <= 5'd0;
       cur_count  <= 3'd0;
       cur_pred   <= 108'd0;
-      cur_limit  <= 3'd4;
-      cur_buf    <= 1'b0;
-    end else if (!score_busy) begin
+    end else if (!score_busy | handover) begin
       cur_tag    <= gen_tag;
       cur_x      <= gen_x;
       cur_y      <= gen_y;
@@ -526,8 +575,20 @@ module ame_search #(
       cur_rect_h <= gen_rect_h;
       cur_count  <= gen_count;
       cur_pred   <= gen_pred;
-      cur_limit  <= cfg_round_limit;
-      cur_buf    <= unit_buf;
+    end
+  end
+
+  // The limit and unit buffer are taken at the pairing, early or not
+  always @(posedge clk) begin
+    if (rst) begin
+      cur_limit <= 3'd4;
+      cur_buf   <= 1'b0;
+    end else if (pair_early) begin
+      cur_limit <= cfg_round_limit;
+      cur_buf   <= next_unit_buf;
+    end else if (!score_busy) begin
+      cur_limit <= cfg_round_limit;
+      cur_buf   <= unit_buf;
     end
   end
 
@@ -570,10 +631,10 @@ module ame_search #(
         gen_last  <= 1'b1;
       end
 
-      if (commit)
+      if (commit | pair_early)
         gen_spec <= 1'b0;
 
-      if (commit)
+      if (commit | pair_early)
         cur_holds_head <= head_count[2];
       else if (batch_start)
         cur_holds_head <= 1'b0;
@@ -643,6 +704,9 @@ module ame_search #(
       if (commit)
         fp_hold <= 1'b0;
     end
+
+    if (pair_early)
+      fp_hold <= 1'b0;
   end
 
   always @(posedge clk) begin
@@ -658,7 +722,9 @@ module ame_search #(
         fp_idle_q <= gen_idle;
       end
 
-      if (commit)
+      if (pair_early)
+        fp_buf_q <= next_unit_buf;
+      else if (commit)
         fp_buf_q <= unit_buf;
       else if (walk_load & !gen_spec)
         fp_buf_q <= cur_buf;
@@ -754,7 +820,7 @@ module ame_search #(
         score_busy     <= 1'b1;
         rounds_done    <= 3'd0;
         round_improved <= 1'b0;
-      end else if (finish_now) begin
+      end else if (finish_now & !early_paired) begin
         score_busy <= 1'b0;
       end
 
@@ -765,6 +831,12 @@ module ame_search #(
 
       if (step_now & (held_phase != 3'd0))
         rounds_done <= rounds_done + 3'd1;
+
+      // The job paired early starts its own round count
+      if (handover) begin
+        rounds_done    <= 3'd0;
+        round_improved <= 1'b0;
+      end
     end
   end
 

@@ -7,7 +7,7 @@ module ame_tb;
   localparam int JOB_W = 224;
   localparam int ORIG_W = 224;
   localparam int FILL_W = 376;
-  localparam int RESULT_W = 376;
+  localparam int RESULT_W = 408;
   localparam int SCRIPT_W = 200;
 
   localparam int JOB_DEPTH = 4096;
@@ -18,6 +18,9 @@ module ame_tb;
 
   localparam int CHAIN_BITS = 132;
   localparam int TURNAROUND_LIMIT = 20;
+  localparam int NEXT_JOB_GAP_LIMIT = 2;
+  localparam int READS_SETTLE = 12;
+  localparam real RING_HALF_NS = 5.0;
   localparam int RING_SETTLE = 12;
   localparam int MAX_ERRORS = 8;
   localparam int IDLE_LIMIT = 40000;
@@ -43,6 +46,11 @@ module ame_tb;
   localparam logic [7:0] OP_RING_CAPTURE_SHIFT = 8'h11;
   localparam logic [7:0] OP_RING_CHECK = 8'h12;
   localparam logic [7:0] OP_WAIT_RESULT_VALID = 8'h13;
+  localparam logic [7:0] OP_WAIT_READS = 8'h14;
+  localparam logic [7:0] OP_RING_UPDATE_BEFORE = 8'h15;
+  localparam logic [7:0] OP_ALIGN = 8'h16;
+  localparam logic [7:0] OP_TURN_OPEN = 8'h17;
+  localparam logic [7:0] OP_TURN_CLOSE = 8'h18;
 
   // Core reset flags
   localparam int RESET_ON_EDGE = 1;
@@ -51,6 +59,8 @@ module ame_tb;
   localparam int RESET_RESULT_WAITING = 8;
   localparam int RESET_QUIET = 16;
   localparam int RESET_RING_UPDATE = 32;
+  localparam int RESET_OVERLAP = 64;
+  localparam int RESET_NEXT_READING = 128;
 
   // Fill entry kinds
   localparam logic [1:0] FILL_TILE = 2'd0;
@@ -137,7 +147,7 @@ module ame_tb;
   // The ring clock starts off the core clock's grid so that the two drift.
   initial begin
     #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
   end
 
   // Stimulus and expected results
@@ -221,6 +231,45 @@ module ame_tb;
   longint unsigned rate_start_cycle = 0;
   longint unsigned rate_end_cycle = 0;
   longint unsigned rate_work = 0;
+
+  // Unit buffer reads since the last core reset, in order, and the next-job gap. Each scored job
+  // reads its unit twice a subblock, so the reads of one job are known from its result.
+  typedef struct {
+    int unsigned cycle;
+    int unsigned buffer;
+  } unit_read_t;
+
+  unit_read_t read_log [$];
+  int unsigned reads_seen [2] = '{0, 0};
+  int unsigned unit_reads = 0;
+  int unsigned last_read [2] = '{0, 0};
+  int unsigned reset_fall = 0;
+  int unsigned job_taken_at [JOB_DEPTH] = '{default: 0};
+  int unsigned orig_taken_at [ORIG_DEPTH] = '{default: 0};
+  int unsigned result_taken_at [RESULT_DEPTH] = '{default: 0};
+  bit gap_due = 1'b0;
+  int unsigned gap_from = 0;
+  int unsigned gap_buffer = 0;
+  int gap_result = 0;
+  int gap_max = 0;
+  int gap_count = 0;
+  int gap_measured = -1;
+  int unsigned overlap_buffer = 0;
+  int unsigned overlap_fall = 0;
+
+  // Turns: the same traffic moved onto other lanes, banks and priority slots, whose fill beats,
+  // unit reads and stall counts must come out as in the first turn
+  bit turn_open = 1'b0;
+  int unsigned turn_anchor = 0;
+  int turn_conflict_base = 0;
+  int turn_fill_base = 0;
+  int turn_count = 0;
+  int turn_fills [$];
+  int turn_reads [$];
+  int first_turn_fills [$];
+  int first_turn_reads [$];
+  int first_turn_conflicts = 0;
+  int first_turn_fill_stalls = 0;
 
   // Ring readback
   bit ring_aligned = 1'b0;
@@ -386,17 +435,21 @@ module ame_tb;
       rate_start_cycle = cycle;
     end
     job_valid = 1'b0;
+    job_taken_at[job_ptr] = cycle;
     job_ptr = job_ptr + 1;
     job_gate_open = 1'b0;
   endtask
 
   task automatic take_orig();
     orig_valid = 1'b0;
+    orig_taken_at[orig_ptr] = cycle;
     orig_ptr = orig_ptr + 1;
     orig_gate_open = 1'b0;
   endtask
 
   task automatic take_fill();
+    if (turn_open)
+      turn_fills.push_back(int'(cycle - turn_anchor));
     fill_valid = 1'b0;
     fills_done = fills_done + 1;
     fills_since_reset = fills_since_reset + 1;
@@ -408,17 +461,115 @@ module ame_tb;
     end
   endtask
 
+  // The reads of a scored job come off the front of the log, all from one buffer. After a last
+  // phase, with the next job and its unit stored and no result at the port by the middle of the
+  // job's last batch, the gap to the next job's first read is measured.
+  task automatic account_reads(input logic [RESULT_W-1:0] entry, input int unsigned rounds, input bit second);
+    logic [RESULT_W-1:0] next;
+    int unsigned count;
+    int unsigned subblocks;
+    int unsigned expected;
+    int unsigned buffer;
+    int unsigned reference;
+    int unsigned finish;
+    bit mixed;
+    count = 32'(entry[335:328]);
+    subblocks = 32'(entry[343:336]);
+    expected = ((count + 3) / 4 + 2 * rounds) * subblocks * 2;
+    gap_due = 1'b0;
+    if (read_log.size() < int'(expected)) begin
+      error($sformatf("result %0d: its job read its unit %0d times, %0d expected", res_ptr, read_log.size(),
+                      expected));
+      read_log.delete();
+      return;
+    end
+    buffer = read_log[0].buffer;
+    mixed = 1'b0;
+    reference = read_log[0].cycle;
+    finish = read_log[0].cycle;
+    for (int i = 0; i < int'(expected); i++) begin
+      mixed |= read_log[0].buffer != buffer;
+      if (i == int'(expected - subblocks))
+        reference = read_log[0].cycle;
+      finish = read_log[0].cycle;
+      void'(read_log.pop_front());
+    end
+    if (mixed)
+      error($sformatf("result %0d: its job read both unit buffers", res_ptr));
+    if (!(second ? entry[322] : entry[321]) || res_ptr + 1 >= result_count)
+      return;
+    next = result_mem[res_ptr + 2];
+    if (!next[323])
+      return;
+    if (job_taken_at[int'(next[391:376])] <= reset_fall || job_taken_at[int'(next[391:376])] > reference)
+      return;
+    if (orig_taken_at[int'(next[407:392])] <= reset_fall || orig_taken_at[int'(next[407:392])] > reference)
+      return;
+    if (res_ptr > 0 && result_taken_at[res_ptr - 1] > reference)
+      return;
+    gap_due = 1'b1;
+    gap_from = finish;
+    gap_buffer = buffer;
+    gap_result = res_ptr + 1;
+  endtask
+
+  task automatic check_gap();
+    int gap;
+    if (!gap_due || read_log.size() == 0)
+      return;
+    gap_due = 1'b0;
+    gap = int'(read_log[0].cycle - gap_from);
+    if (read_log[0].buffer == gap_buffer)
+      error($sformatf("the job of result %0d read the unit buffer of the job before it", gap_result));
+    gap_count = gap_count + 1;
+    gap_measured = gap_result;
+    $display("next-job gap of %0d cycles before the job of result %0d", gap, gap_result);
+    if (gap > gap_max)
+      gap_max = gap;
+    if (gap > NEXT_JOB_GAP_LIMIT)
+      error($sformatf("next-job gap of %0d cycles before the job of result %0d, limit %0d", gap, gap_result,
+                      NEXT_JOB_GAP_LIMIT));
+  endtask
+
+  // Reads from the fall of a core reset until shortly after its release belong to the jobs that
+  // it drops.
+  task automatic take_reads();
+    int unsigned now;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      now = fakeram7_128x64_reads::count[buffer];
+      if (now == reads_seen[buffer])
+        continue;
+      reads_seen[buffer] = now;
+      last_read[buffer] = cycle;
+      if (reset_low == 0 && reset_high > READS_SETTLE) begin
+        read_log.push_back('{cycle, buffer});
+        unit_reads = unit_reads + 1;
+        if (turn_open)
+          turn_reads.push_back(int'(cycle - turn_anchor));
+      end
+    end
+  endtask
+
+  task automatic forget_reads();
+    read_log.delete();
+    unit_reads = 0;
+    gap_due = 1'b0;
+  endtask
+
   task automatic take_result(input logic [159:0] got);
     logic [RESULT_W-1:0] entry;
     int unsigned rounds;
     int unsigned count;
     int unsigned subblocks;
+    bit second;
     if (res_ptr >= result_count) begin
       error($sformatf("result with nothing expected: %s", decode(got)));
       return;
     end
     entry = result_mem[res_ptr + 1];
-    if (entry[320] && got === entry[319:160] && got !== entry[159:0])
+    second = entry[320] && got === entry[319:160] && got !== entry[159:0];
+    result_taken_at[res_ptr] = cycle;
+    if (second)
       $display("result %0d took its second allowed outcome", res_ptr);
     else if (entry[320])
       $display("result %0d took its first allowed outcome", res_ptr);
@@ -436,7 +587,11 @@ module ame_tb;
       scored_since_reset = scored_since_reset + count + 8 * rounds;
       if (rounds != 0)
         rounds_since_reset = 1'b1;
+      if (reset_low == 0)
+        account_reads(entry, rounds, second);
     end
+    if (entry[324] && gap_measured != res_ptr)
+      error($sformatf("no next-job gap measured before the job of result %0d, which is built for one", res_ptr));
     rate_end_cycle = cycle;
     results_since_reset = results_since_reset + 1;
     res_ptr = res_ptr + 1;
@@ -556,6 +711,7 @@ module ame_tb;
     fills_since_reset = 0;
     scored_since_reset = 0;
     rounds_since_reset = 1'b0;
+    forget_reads();
   endtask
 
   // Port rules
@@ -659,6 +815,11 @@ module ame_tb;
     end
     if (test_mode && (!rst_n || reset_high <= 6))
       bypass_span = 1'b1;
+    if (reset_low == 1) begin
+      reset_fall = cycle;
+      forget_reads();
+    end
+    take_reads();
 
     if (checking) begin
       check_outputs();
@@ -684,6 +845,7 @@ module ame_tb;
         note_transfer(3);
         take_result(result_seen);
       end
+      check_gap();
       if (first_access_due && reset_high == 8) begin
         check_first_access();
         first_access_due = 1'b0;
@@ -853,6 +1015,78 @@ module ame_tb;
     last_fill_stalls = int'(fill_stalls);
   endtask
 
+  function automatic int first_difference(input int got [$], input int want [$]);
+    for (int i = 0; i < got.size() && i < want.size(); i++)
+      if (got[i] != want[i])
+        return i;
+    return got.size() == want.size() ? -1 : (got.size() < want.size() ? got.size() : want.size());
+  endfunction
+
+  task automatic turn_start();
+    turn_open = 1'b1;
+    turn_anchor = cycle;
+    turn_conflict_base = last_conflict_stalls;
+    turn_fill_base = last_fill_stalls;
+    turn_fills.delete();
+    turn_reads.delete();
+  endtask
+
+  // The first turn of a group is the reference of the others. Offsets count from the turn's start.
+  task automatic turn_finish(input bit first);
+    int conflicts;
+    int fill_stalls;
+    int place;
+    turn_open = 1'b0;
+    conflicts = last_conflict_stalls - turn_conflict_base;
+    fill_stalls = last_fill_stalls - turn_fill_base;
+    $display("turn %0d: %0d fill beats, %0d unit reads, %0d conflict and %0d fill stalls", turn_count,
+             turn_fills.size(), turn_reads.size(), conflicts, fill_stalls);
+    if (turn_fills.size() == 0 || turn_reads.size() == 0)
+      error($sformatf("turn %0d took no fill beat or read no unit", turn_count));
+    if (first) begin
+      first_turn_fills = turn_fills;
+      first_turn_reads = turn_reads;
+      first_turn_conflicts = conflicts;
+      first_turn_fill_stalls = fill_stalls;
+    end else begin
+      if (conflicts != first_turn_conflicts || fill_stalls != first_turn_fill_stalls)
+        error($sformatf("turn %0d counted %0d conflict and %0d fill stalls, the first turn %0d and %0d", turn_count,
+                        conflicts, fill_stalls, first_turn_conflicts, first_turn_fill_stalls));
+      place = first_difference(turn_fills, first_turn_fills);
+      if (place >= 0)
+        error($sformatf("turn %0d took fill beat %0d of %0d at another cycle than the first turn (+%0d, +%0d)",
+                        turn_count, place, turn_fills.size(), place < turn_fills.size() ? turn_fills[place] : -1,
+                        place < first_turn_fills.size() ? first_turn_fills[place] : -1));
+      place = first_difference(turn_reads, first_turn_reads);
+      if (place >= 0)
+        error($sformatf("turn %0d made unit read %0d of %0d at another cycle than the first turn (+%0d, +%0d)",
+                        turn_count, place, turn_reads.size(), place < turn_reads.size() ? turn_reads[place] : -1,
+                        place < first_turn_reads.size() ? first_turn_reads[place] : -1));
+    end
+    turn_count = turn_count + 1;
+  endtask
+
+  // Raises ring_update at the first ring_clk edge that samples it no more than lead core cycles
+  // before the unit read numbered target is due, reads coming two cycles apart within a phase.
+  task automatic ring_update_before(input int unsigned target, input int lead);
+    logic seen;
+    real due;
+    ring_align();
+    forever begin
+      if (unit_reads >= target) begin
+        error($sformatf("unit read %0d came before the ring update meant for it", target));
+        return;
+      end
+      due = $realtime + 2.0 * real'(target - unit_reads) * period_ns;
+      if ($realtime + RING_HALF_NS >= due - real'(lead) * period_ns)
+        break;
+      ring_step(1'b0, 1'b0, 1'b0, 1'b0, seen);
+    end
+    $display("ring update sampled at %0.1f ns, unit read %0d due at about %0.1f ns", $realtime + RING_HALF_NS,
+             target, due);
+    ring_step(1'b0, 1'b0, 1'b1, 1'b0, seen);
+  endtask
+
   // With with_shift the host shifts ones in for gap cycles and goes on shifting through the reset.
   task automatic ring_reset(input int hold, input bit with_update, input bit with_capture, input int gap,
                             input bit with_shift);
@@ -912,6 +1146,10 @@ module ame_tb;
       error("traffic in flight when a quiet core reset falls");
     quiet_due = (flags & RESET_QUIET) != 0;
     release_on_edge = on_edge;
+    if ((flags & RESET_OVERLAP) != 0 && read_log.size() == 0)
+      error("no unit read before a core reset meant for the overlap of two jobs");
+    overlap_buffer = read_log.size() != 0 ? read_log[read_log.size() - 1].buffer : 0;
+    overlap_fall = cycle;
     rst_n = 1'b0;
 
     // A pulse shorter than the interface allows still resets the core once it passes the
@@ -929,6 +1167,18 @@ module ame_tb;
     end
 
     repeat (8) @(negedge clk);
+
+    // A reset meant for the overlap of two jobs falls while the current job still reads its
+    // unit, so that the core reset acts before that job's decision. Where flagged, the next job
+    // has read its own unit too before the core reset acted.
+    if ((flags & RESET_OVERLAP) != 0) begin
+      $display("core reset in the overlap: fell at cycle %0d, unit buffer %0d last read at %0d, the other at %0d",
+               overlap_fall, overlap_buffer, last_read[overlap_buffer], last_read[1 - overlap_buffer]);
+      if (last_read[overlap_buffer] <= overlap_fall)
+        error("the running job read its unit for the last time before the core reset fell");
+      if ((flags & RESET_NEXT_READING) != 0 && last_read[1 - overlap_buffer] <= last_read[overlap_buffer])
+        error("the next job read no unit before the core reset acted");
+    end
     resend_request = 1'b1;
     wait (!resend_request);
     repeat (hold - 8) @(negedge clk);
@@ -981,7 +1231,10 @@ module ame_tb;
   task automatic load_cases();
     string folder;
     string path;
-    folder = {"tests/cases/", test_name, "/"};
+    string cases;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    folder = {cases, "/", test_name, "/"};
     path = {folder, "script.hex"};
     if (!readable(path)) begin
       $display("ERROR: cannot read %s", path);
@@ -1018,11 +1271,18 @@ module ame_tb;
              job_count, orig_count, fill_count, result_count, script_count);
   endtask
 
-  task automatic finish_run(input bit check_rate, input int rate_floor);
+  task automatic finish_run(input bit check_rate, input int rate_floor, input bit check_gaps);
     real rate;
     finishing = 1'b1;
     if (res_ptr != result_count)
       error($sformatf("%0d results received, %0d expected", res_ptr, result_count));
+    if (read_log.size() != 0)
+      error($sformatf("%0d unit reads belong to no job", read_log.size()));
+    $display("next-job gaps measured: %0d, largest %0d cycles", gap_count, gap_max);
+    if (check_gaps && gap_count == 0)
+      error("no next-job gap measured in a run built for them");
+    if (gap_count != 0)
+      $display("FIGURE next_job_gap_cycles %0d", gap_max);
     if (check_rate) begin
       rate = 0.0;
       if (rate_end_cycle > rate_start_cycle)
@@ -1062,6 +1322,12 @@ module ame_tb;
     repeat (3) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (16) @(negedge clk);
+
+    // The unit buffers number themselves in initial blocks, which may run after this one
+    if (fakeram7_128x64_reads::instances != 2) begin
+      $display("ERROR: %0d unit buffers count their reads, 2 expected", fakeram7_128x64_reads::instances);
+      halt("BENCH FAIL");
+    end
     checking = 1'b1;
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -1073,7 +1339,8 @@ module ame_tb;
       b = int'(step[39:24]);
       c = int'(step[55:40]);
       if (op != OP_RING_LOAD && op != OP_RING_SHIFT && op != OP_RING_UPDATE && op != OP_RING_CAPTURE
-          && op != OP_RING_RESET && op != OP_WAIT_RING && op != OP_RING_CAPTURE_SHIFT && op != OP_RING_CHECK)
+          && op != OP_RING_RESET && op != OP_WAIT_RING && op != OP_RING_CAPTURE_SHIFT && op != OP_RING_CHECK
+          && op != OP_RING_UPDATE_BEFORE)
         ring_aligned = 1'b0;
       case (op)
         OP_END: begin
@@ -1081,7 +1348,7 @@ module ame_tb;
             @(negedge clk);
           repeat (4) @(negedge clk);
           ring_capture_check((b[1] ? 3 : 2) | (b[2] ? 64 : 0), c, 0, 0);
-          finish_run(b[0], a);
+          finish_run(b[0], a, b[3]);
         end
         OP_WAIT_RESULTS:
           while (res_ptr < a)
@@ -1134,6 +1401,26 @@ module ame_tb;
         OP_WAIT_RESULT_VALID:
           while (!result_valid)
             @(negedge clk);
+        OP_WAIT_READS:
+          while (unit_reads < 32'(a) + (32'(b) << 16))
+            @(negedge clk);
+        OP_RING_UPDATE_BEFORE:
+          ring_update_before(32'(a) + (32'(b) << 16), c);
+        // Sampled at a rising edge, where reset_high is steady, and left there, so that a mark
+        // that follows acts at the next falling edge
+        OP_ALIGN: begin
+          if (a <= 0 || b >= a) begin
+            $display("ERROR: alignment to cycle %0d of %0d", b, a);
+            halt("BENCH FAIL");
+          end
+          @(posedge clk);
+          while (reset_high % a != b)
+            @(posedge clk);
+        end
+        OP_TURN_OPEN:
+          turn_start();
+        OP_TURN_CLOSE:
+          turn_finish(a == 0);
         OP_WATCHDOG:
           watchdog_cycles = a * 1000;
         OP_BOTH_RESET:

@@ -22,7 +22,7 @@ VMIN = model.VECTOR_MIN
 JOB_WIDTH = 224
 ORIG_WIDTH = 224
 FILL_WIDTH = 376
-RESULT_WIDTH = 376
+RESULT_WIDTH = 408
 SCRIPT_WIDTH = 200
 
 # Script operations
@@ -46,6 +46,11 @@ OP_WAIT_ORIGS = 0x10
 OP_RING_CAPTURE_SHIFT = 0x11
 OP_RING_CHECK = 0x12
 OP_WAIT_RESULT_VALID = 0x13
+OP_WAIT_READS = 0x14
+OP_RING_UPDATE_BEFORE = 0x15
+OP_ALIGN = 0x16
+OP_TURN_OPEN = 0x17
+OP_TURN_CLOSE = 0x18
 
 # Capture checks
 CHECK_CONFIG = 1
@@ -60,8 +65,17 @@ RESET_FIRST_ACCESS = 4
 RESET_RESULT_WAITING = 8
 RESET_QUIET = 16
 RESET_RING_UPDATE = 32
+RESET_OVERLAP = 64
+RESET_NEXT_READING = 128
 
 RING_RESET_SHIFT = 4
+
+# The ring samples an update timed by OP_RING_UPDATE_BEFORE between this many and about one core
+# cycles before the current job's last unit read, and the core copies it a few cycles later. On
+# the RTL the next job took the old limit from updates sampled 14 or fewer cycles before that
+# read and the new one from 16 cycles before, so it had paired by then. The decision comes later
+# than the copy of an update sampled up to 3 cycles after the read.
+UPDATE_LEAD = 12
 
 # Chain after a ring reset: round_limit 4, everything else zero
 CHAIN_DEFAULT = 4
@@ -214,6 +228,7 @@ class Context:
     job: object
     alt_window: object = None
     alt_limit: int = None
+    gap: bool = False
 
     def __post_init__(self):
         self.tiles = rect_addresses(self.job)
@@ -224,6 +239,7 @@ class Unit:
     tag: int
     beats: list
     start: int
+    closed: bool = False
 
     @property
     def length(self):
@@ -247,6 +263,7 @@ class Case:
     notes: list = field(default_factory=list)
     lost_headers: set = field(default_factory=set)
     lost_units: set = field(default_factory=set)
+    reads: int = 0
 
     def __post_init__(self):
         self.rng = random.Random(self.seed)
@@ -321,7 +338,7 @@ class Case:
             if header and not lost:
                 self.contexts.append(context if index == 0 else None)
 
-    def send_job(self, job, gate=None, limit=None, alt_window=None, alt_limit=None, fill_gate=None):
+    def send_job(self, job, gate=None, limit=None, alt_window=None, alt_limit=None, fill_gate=None, gap=False):
         if fill_gate is None:
             fill_gate = self.fill_beats
         for beat in range(fill_gate, self.fill_beats):
@@ -331,7 +348,7 @@ class Case:
         gate = gate or Gate()
         gate.fills = max(gate.fills, fill_gate)
         context = Context(window=self.window.copy(), limit=self.limit if limit is None else limit,
-                          job=job, alt_window=alt_window, alt_limit=alt_limit)
+                          job=job, alt_window=alt_window, alt_limit=alt_limit, gap=gap)
         self.job_beats(job.beats(), gate, context)
         return self.results - 1
 
@@ -349,6 +366,17 @@ class Case:
         index = self.send_job(job, gate=gate, **options)
         self.send_unit(job.tag, model.encode_orig(orig, job.w, job.h), gate=unit_gate)
         return index
+
+    def expect_reads(self, job, orig, limit=None):
+        """Adds the unit reads of a job that pairs cleanly to those counted since the last core
+        reset, and returns the count at which its last read is due."""
+        result = model.search(self.window, job, orig, self.limit if limit is None else limit)
+        self.reads += unit_reads(job, result)
+        return self.reads
+
+    def queue_scored(self, job, orig, gate=None, unit_gate=None, limit=None, **options):
+        self.queue(job, orig, gate=gate, unit_gate=unit_gate, limit=limit, **options)
+        return self.expect_reads(job, orig, limit)
 
     # Script
 
@@ -377,9 +405,16 @@ class Case:
         else:
             self.step(OP_RING_CAPTURE, config, flags, other)
 
-    def end(self, rate_floor=None, config=None, stalls=False):
-        flags = (1 if rate_floor is not None else 0) | (2 if config is not None else 0) | (4 if stalls else 0)
+    def end(self, rate_floor=None, config=None, stalls=False, gaps=False):
+        flags = ((1 if rate_floor is not None else 0) | (2 if config is not None else 0) | (4 if stalls else 0)
+                 | (8 if gaps else 0))
         self.step(OP_END, int(round((rate_floor or 0) * 100)), flags, config or 0)
+
+    def wait_reads(self, count):
+        self.step(OP_WAIT_READS, count & 0xFFFF, count >> 16)
+
+    def align(self, period, phase):
+        self.step(OP_ALIGN, period, phase)
 
     # Expected results
 
@@ -404,17 +439,23 @@ class Case:
             elif current is not None:
                 current.beats.append(data)
             if last and current is not None:
+                current.closed = True
                 if current.start not in self.lost_units:
                     units.append(current)
                 current = None
         assert current is None, f"{self.name}: a unit is left open"
         pending = deque(units)
+        position = {id(unit): index for index, unit in enumerate(units)}
 
+        # A scored job may pair early behind the one before it when its unit directly follows that
+        # job's unit, closed by its own orig_last, and pairs cleanly. The bench judges the timing.
         entries = []
+        previous_unit = None
         for item, header, context in zip(items, headers, self.contexts):
             orig_start = pending[0].start if pending else len(self.origs)
             if isinstance(item, model.Result):
                 entries.append(self._entry(item, None, 0, 0, header, orig_start))
+                previous_unit = None
                 continue
             job = item
             if context is not None:
@@ -429,29 +470,49 @@ class Case:
                 if relation == "job_older":
                     entries.append(self._entry(model.unpaired_result(job.tag, job.six), None, 0, 0,
                                                header, unit.start))
+                    previous_unit = None
                     break
                 pending.popleft()
                 if unit.length != (job.w // 4) * (job.h // 4):
                     entries.append(self._entry(model.malformed_result(job.tag, job.six), None, 0, 0,
                                                header, unit.start))
+                    previous_unit = None
                     break
                 orig = model.decode_orig(unit.beats, job.w)
-                result = model.search(context.window, job, orig, context.limit)
+                trace = []
+                result = model.search(context.window, job, orig, context.limit, trace)
+                last = model.ends_in_last_phase(trace, context.limit)
                 alt = None
+                alt_last = False
                 if context.alt_window is not None or context.alt_limit is not None:
-                    alt = model.search(context.alt_window or context.window, job, orig,
-                                       context.limit if context.alt_limit is None else context.alt_limit)
+                    alt_limit = context.limit if context.alt_limit is None else context.alt_limit
+                    alt_trace = []
+                    alt = model.search(context.alt_window or context.window, job, orig, alt_limit, alt_trace)
+                    alt_last = model.ends_in_last_phase(alt_trace, alt_limit)
                     if alt.pack() == result.pack():
                         alt = None
+                        last = last and alt_last
                 subblocks = (job.w // 4) * (job.h // 4)
-                entries.append(self._entry(result, alt, len(job.cands), subblocks, header, unit.start))
+                entry = self._entry(result, alt, len(job.cands), subblocks, header, unit.start)
+                entry["last"] = (last, alt_last)
+                entry["job_end"] = header + len(job.cands) + 1
+                entry["orig_end"] = unit.start + len(unit.beats) - 1
+                entry["early"] = (previous_unit is not None and position[id(unit)] == position[id(previous_unit)] + 1
+                                  and model.pairs_early(job, unit.tag, unit.length, unit.closed, 0))
+                if context.gap:
+                    assert entry["early"] and entries and entries[-1]["last"][0], \
+                        f"{self.name}: job {job.tag} is flagged for a next-job gap that it cannot have"
+                entry["gap"] = context.gap
+                entries.append(entry)
+                previous_unit = unit
                 break
         return entries
 
     @staticmethod
     def _entry(result, alt, count, subblocks, job_start, orig_start):
         return {"result": result, "alt": alt, "count": count, "subblocks": subblocks,
-                "job_start": job_start, "orig_start": orig_start}
+                "job_start": job_start, "orig_start": orig_start, "last": (False, False),
+                "early": False, "gap": False, "job_end": 0, "orig_end": 0}
 
     # Output
 
@@ -482,6 +543,8 @@ class Case:
                 word |= entry["alt"].pack() << 160 | 1 << 320
             word |= entry["count"] << 328 | entry["subblocks"] << 336
             word |= entry["job_start"] << 344 | entry["orig_start"] << 360
+            word |= entry["last"][0] << 321 | entry["last"][1] << 322 | entry["early"] << 323 | entry["gap"] << 324
+            word |= entry["job_end"] << 376 | entry["orig_end"] << 392
             words.append(word)
         dump("result.hex", RESULT_WIDTH, words)
         dump("script.hex", SCRIPT_WIDTH, self.script)
@@ -508,6 +571,11 @@ def make_job(tag, x, y, w=16, h=16, six=False, lam=256, rect=(0, 0, 16, 32), pre
     rect_x, rect_y, rect_w, rect_h = rect
     return model.Job(tag=tag & 255, x=x, y=y, w=w, h=h, six=six, lam=lam, rect_x=rect_x, rect_y=rect_y,
                      rect_w=rect_w, rect_h=rect_h, pred=tuple(pred or (0,) * 6), cands=list(cands))
+
+
+def unit_reads(job, result):
+    """Unit buffer reads of a scored job, two for each subblock of every batch it scores."""
+    return ((len(job.cands) + 3) // 4 + 2 * result.rounds) * (job.w // 4) * (job.h // 4) * 2
 
 
 def random_affine(rng, spread):
@@ -648,7 +716,7 @@ def case_workload():
         # Next stripe: the two tile columns that job k+5 adds, once job k no longer reads them
         stripe = case.fill_pattern(picture, base + 16 + 2 * k, 0, 2, 32, gate=Gate(results=k + 1))
         stripe_end[k] = stripe[1]
-    case.end(rate_floor=85.0, stalls=True)
+    case.end(rate_floor=85.0, stalls=True, gaps=True)
     return case
 
 
@@ -1814,6 +1882,589 @@ def case_random():
     return case
 
 
+def translation_cands(case, job, count, spread=10):
+    cands = []
+    while len(cands) < count:
+        cp = translation(16 * case.rng.randrange(-spread, spread) + case.rng.randrange(16),
+                         16 * case.rng.randrange(-spread, spread) + case.rng.randrange(16))
+        if inside(case.window, job, cp):
+            cands.append(cp)
+    return cands
+
+
+def short_job(case, tag, x0, y0, rect, count=4, six=False):
+    """A job of one start batch for up to four candidates, which is all it scores at limit 0."""
+    rng = case.rng
+    job = make_job(tag, x0, y0, six=six, lam=256 + rng.randrange(256), rect=rect)
+    job.cands = translation_cands(case, job, count)
+    target = shifted(job.cands[rng.randrange(count)], tuple(rng.randrange(-6, 7) for _ in range(6)))
+    job.pred = target if six else target[:4] + (0, 0)
+    return job, predict(case.window, job, job.pred)
+
+
+@dataclass(frozen=True)
+class Boundary:
+    """A job at limit 0 and the job behind it, which pairs early: the rectangle, then the position,
+    model and candidates of each, and an optional fill burst (bank, beats, lead in unit reads before
+    the current job's last one, delay)."""
+    note: str
+    rect: tuple
+    current: tuple
+    following: tuple
+    fill: tuple = None
+
+
+# Next-job boundaries with a gap of 3 to 5 cycles in release 1.1.1. Only the footprints and the
+# fill matter to the gap, so the jobs keep their places and candidates in any window.
+GAP_BOUNDARIES = (
+    Boundary("first footprints four-tile from bank 0 at words 0, 1, 6 and 4, lanes 1 and 2 a cycle late "
+             "(design review, M1)", (0, 0, 16, 32),
+             (40, 40, False, (translation(228, -199), translation(-202, -445), translation(636, 436),
+                              translation(273, 201))),
+             (40, 40, False, (translation(-527, -640), translation(471, -636), translation(-302, -445),
+                              translation(-10, -487)))),
+    Boundary("gap sweep seed 11, result 50, eight fill beats into bank 1", (16, 29, 14, 32),
+             (200, 149, True, ((-337, 263, -339, 241, -360, 249), (-337, 503, -322, 486, -317, 488),
+                               translation(-371, 506), translation(-283, 496), translation(-55, 1182),
+                               translation(-781, -79), translation(-547, -38), translation(-851, 39))),
+             (135, 171, False, (translation(495, -266), translation(312, -463), translation(690, -304),
+                                translation(632, -178), translation(7, 524))),
+             fill=(1, 8, 3, 1)),
+    Boundary("gap sweep seed 2, result 93", (3, 5, 14, 32),
+             (93, 23, True, (translation(76, 902), translation(-180, 901), translation(-185, 846),
+                             translation(65, 705), translation(-667, 79), translation(-436, 1325),
+                             translation(-512, 13))),
+             (56, 121, True, ((-173, -1541, -158, -1547, -151, -1527), translation(-400, -1447),
+                              translation(-190, -1239), translation(127, -1310), translation(204, -551),
+                              translation(482, -603), translation(761, -711)))),
+    Boundary("gap sweep seed 47, result 71", (13, 4, 14, 32),
+             (156, 62, False, (translation(39, 60), translation(-102, -50), translation(-43, 280),
+                               translation(-192, 131), translation(-178, -533), translation(288, -623),
+                               translation(29, -567), translation(-430, -432))),
+             (196, 46, False, (translation(-187, 64), translation(-92, -180), translation(-325, -132),
+                               translation(-631, -92), translation(-532, 329), translation(-472, 213),
+                               translation(-359, -1), translation(-340, 359)))),
+)
+
+
+def boundary_job(tag, rect, spec):
+    x, y, six, cands = spec
+    job = make_job(tag, x, y, six=six, rect=rect, cands=list(cands))
+    job.pred = job.cands[0]
+    return job
+
+
+def turned(cands, lanes):
+    """Start candidates moved the given number of lanes on within their batches."""
+    out = list(cands)
+    for index, cp in enumerate(cands):
+        batch, lane = divmod(index, 4)
+        out[4 * batch + (lane + lanes) % 4] = cp
+    return out
+
+
+def case_overlap():
+    """Early pairing after a last phase, and every outcome that must wait for the final decision."""
+    case = Case("overlap", 20)
+    rng = case.rng
+    picture = Pattern(a1=7, b1=5, c1=60, a2=slope(-6), b2=8, c2=190, seed=41, noise=3)
+    case.step(OP_WATCHDOG, 300)
+    case.step(OP_PACING, 100, 100, 100)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+    rect = (1, 2, 14, 28)
+
+    def long_job(tag, six=False):
+        return four_round_job(case, tag, 40 + rng.randrange(40), 40 + rng.randrange(40), rect, six=six)
+
+    def unit_of(job, orig):
+        return model.encode_orig(orig, job.w, job.h)
+
+    # The next job's unit completing at every cycle around the current job's decision. The
+    # start phase is the last at limit 0, and round 1 at limit 1. The next job waits from the
+    # start, and its unit begins DELAY cycles after the current job's sixteenth read from the
+    # end, so that it completes before, in and after the cycle of the decision. The sweep comes
+    # first, where the count of reads that it waits for is exact, and its tags run up to 6 so
+    # that the jobs below follow them in order. It draws from a generator of its own, which
+    # leaves the jobs below as they were without it.
+    whole = (0, 0, 16, 32)
+    tag = 71
+    case.rng = random.Random(case.seed + 1000)
+    for limit in (0, 1):
+        case.ring_config(limit)
+        case.ring_update()
+        case.limit = limit
+        case.capture(CHECK_CONFIG | CHECK_IDLE, limit)
+        for delay in range(48):
+            case.step(OP_WAIT_RESULTS, case.results)
+            mark = case.mark()
+            if limit == 0:
+                current = make_job(tag, 40, 40, rect=whole)
+                current.cands = translation_cands(case, current, 8)
+                current.pred = current.cands[0]
+                current_orig = predict(case.window, current, current.pred)
+            else:
+                current, current_orig = four_round_job(case, tag, 40, 40, whole)
+            last = case.queue_scored(current, current_orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+            following = make_job(tag + 1, 56, 48, rect=whole)
+            following.cands = translation_cands(case, following, 4)
+            following.pred = following.cands[1]
+            following_orig = predict(case.window, following, following.pred)
+            case.send_job(following)
+            case.wait_reads(last - 16)
+            mark = case.mark()
+            case.send_unit(following.tag, model.encode_orig(following_orig, 16, 16),
+                           gate=Gate(marks=mark, delay=delay))
+            case.expect_reads(following, following_orig)
+            case.step(OP_WAIT_RESULTS, case.results)
+            tag += 2
+    case.rng = rng
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.ring_config(4)
+    case.ring_update()
+    case.limit = 4
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
+    limit_back = case.mark()
+
+    # Three jobs and units back to back through round 4. Job 8 pairs early with unit 8 while job 7
+    # runs round 4, and job 9 becomes the head job. At the decision of job 7 unit 8 is the head
+    # unit, read by job 8, and must not be judged against job 9 (d = 255).
+    for tags, six in (((7, 8, 9), False), ((10, 11, 12), True)):
+        for tag in tags:
+            job, orig = long_job(tag, six)
+            case.queue_scored(job, orig, gate=Gate(marks=limit_back))
+
+    # Short jobs at limit 0 with result_ready low. The first result waits in the result register
+    # through the second job's only phase, so the third job must not pair early: its result
+    # would overwrite the second one in the pending slot.
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.ring_config(0)
+    case.ring_update()
+    case.limit = 0
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 0)
+    case.step(OP_PACING, 100, 100, 0)
+    mark = case.mark()
+    for tag in range(20, 26):
+        job, orig = short_job(case, tag, 40 + rng.randrange(40), 40 + rng.randrange(40), rect)
+        first = tag == 20
+        case.queue_scored(job, orig, gate=Gate(marks=mark) if first else None,
+                          unit_gate=Gate(marks=mark) if first else None)
+    case.step(OP_WAIT_CYCLES, 900)
+    case.step(OP_PACING, 100, 100, 100)
+
+    # The same with result_ready high in one cycle of 50 at random, so that a result often still
+    # waits at the port when the next job's pairing window opens
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_PACING, 100, 100, 2)
+    for tag in range(26, 38):
+        job, orig = short_job(case, tag, 40 + rng.randrange(40), 40 + rng.randrange(40), rect,
+                              count=rng.choice((1, 3, 4, 4, 6, 8)), six=rng.random() < 0.3)
+        case.queue_scored(job, orig)
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_PACING, 100, 100, 100)
+    case.ring_config(4)
+    case.ring_update()
+    case.limit = 4
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
+
+    # result_ready falls during a last phase, after the next job has paired early, and stays
+    # low through both decisions. The two results fill both slots, and the third job waits for
+    # the pending slot.
+    tag = 40
+    mark = case.mark()
+    job, orig = long_job(tag)
+    last = case.queue_scored(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+    for k in range(1, 3):
+        job, orig = long_job(tag + k, six=k == 1)
+        case.queue_scored(job, orig)
+    case.wait_reads(last - 30)
+    case.step(OP_PACING, 100, 100, 0)
+    case.step(OP_WAIT_CYCLES, 1200)
+    case.step(OP_PACING, 100, 100, 100)
+    case.step(OP_WAIT_RESULTS, case.results)
+    tag += 3
+
+    # The next unit still arriving in the last phase, one beat every three cycles, completing
+    # before the pairing window, early and late inside it, and after the decision
+    for lead in (48, 28, 22, 16):
+        job, orig = long_job(tag)
+        last = case.queue_scored(job, orig)
+        job, orig = long_job(tag + 1)
+        case.send_job(job)
+        case.expect_reads(job, orig)
+        case.wait_reads(last - lead)
+        mark = case.mark()
+        beats = unit_of(job, orig)
+        for index, beat in enumerate(beats):
+            case.origs.append((beat, job.tag, index == 0, index == len(beats) - 1, Gate(marks=mark, delay=2)))
+        case.step(OP_WAIT_RESULTS, case.results)
+        tag += 2
+
+    # A 32-beat unit behind a 16x16 job: open at 16 beats through the whole pairing window, then
+    # closed after the decision, and once complete before the last phase. Either way the job is
+    # malformed and the unit is not scored. A 15-beat unit too.
+    for shape in ("open", "closed", "short"):
+        job, orig = long_job(tag)
+        ahead = case.results
+        case.queue_scored(job, orig)
+        victim, victim_orig = long_job(tag + 1)
+        case.send_job(victim)
+        beats = unit_of(victim, victim_orig)
+        if shape == "open":
+            case.send_unit(victim.tag, beats, last=False)
+            case.send_unit(victim.tag, beats, first=False, gate=Gate(results=ahead + 1))
+        elif shape == "closed":
+            case.send_unit(victim.tag, beats + beats)
+        else:
+            case.send_unit(victim.tag, beats[:15])
+        job, orig = long_job(tag + 2)
+        case.queue_scored(job, orig)
+        case.step(OP_WAIT_RESULTS, case.results)
+        tag += 3
+
+    # A last phase followed by a job whose unit comes only after the decision, by an older unit,
+    # by an older job and by a malformed job, each judged at the decision
+    job, orig = long_job(tag)
+    ahead = case.results
+    case.queue_scored(job, orig)
+    job, orig = long_job(tag + 1)
+    case.queue_scored(job, orig, unit_gate=Gate(results=ahead + 1))
+    case.step(OP_WAIT_RESULTS, case.results)
+    tag += 2
+
+    job, orig = long_job(tag)
+    case.queue_scored(job, orig)
+    job, orig = long_job(tag + 1)
+    case.send_job(job)
+    case.send_unit(tag - 2, unit_of(job, orig))
+    case.send_unit(job.tag, unit_of(job, orig))
+    case.expect_reads(job, orig)
+    case.step(OP_WAIT_RESULTS, case.results)
+    tag += 2
+
+    job, orig = long_job(tag)
+    case.queue_scored(job, orig)
+    older, _ = long_job(tag + 1)
+    case.send_job(older)
+    job, orig = long_job(tag + 2)
+    case.queue_scored(job, orig)
+    case.step(OP_WAIT_RESULTS, case.results)
+    tag += 3
+
+    job, orig = long_job(tag)
+    case.queue_scored(job, orig)
+    bad, bad_orig = long_job(tag + 1)
+    beats = bad.beats()
+    case.job_beats(beats[:3] + [(beats[3][0], True)] + beats[4:-1])
+    case.send_unit(bad.tag, unit_of(bad, bad_orig))
+    job, orig = long_job(tag + 2)
+    case.queue_scored(job, orig)
+    case.step(OP_WAIT_RESULTS, case.results)
+    tag += 3
+
+    # The next job's four start lanes want one bank in turn, with none to three fill beats into
+    # that bank as the last phase ends. Each refused fill holds the footprint back by a cycle.
+    rect = (0, 0, 12, 32)
+    for k in range(4):
+        job, orig = four_round_job(case, tag, 56, 24 + 8 * k, rect, six=True)
+        ahead = case.results
+        last = case.queue_scored(job, orig)
+        job = make_job(tag + 1, 56, 24 + 8 * k, six=True, lam=256, rect=rect)
+        base = translation(16 * 16 + rng.randrange(16), 16 * -4 + rng.randrange(16))
+        pair = [shifted(base, translation(-256 * i, 64 * i)) for i in range(4)]
+        job.cands = pair + translation_cands(case, job, 4)
+        job.pred = shifted(pair[k % 4], (6, -5, 7, 3, -6, 5))
+        assert all(inside(case.window, job, cp) for cp in job.cands)
+        bank = bank_of_first_footprint(job, pair[0])
+        assert {bank_of_first_footprint(job, cp) for cp in pair} == {bank}
+        case.queue_scored(job, predict(case.window, job, job.pred))
+        if k:
+            case.wait_reads(last - 4)
+            mark = case.mark()
+            column = 12 + (bank & 1)
+            case.fill_burst(((bank - column) % 8) // 2 << 4 | column, k, 64, gate=Gate(marks=mark, results=ahead))
+        case.step(OP_WAIT_RESULTS, case.results)
+        tag += 2
+
+    # Single jobs at limit 0 with fill bursts into one bank. Outside the overlap a refused fill
+    # is forced in the next cycle, so a lane loses its tile in that bank and may win its second
+    # choice, the first tile of the footprint behind its head. The bank is that of the tile
+    # below and right of the top-left tile of candidate 2's first footprint. Lane 2 scores
+    # candidate 2, the exact match, so a tile that it puts into the wrong quadrant changes the
+    # result.
+    case.ring_config(0)
+    case.ring_update()
+    case.limit = 0
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 0)
+    mark = case.mark()
+    for k in range(12):
+        job = make_job(tag, 8 + rng.randrange(48), 8 + rng.randrange(80), rect=rect)
+        while True:
+            job.cands = translation_cands(case, job, 3, spread=rng.choice((3, 6, 10)))
+            job.pred = job.cands[2]
+            orig = predict(case.window, job, job.pred)
+            if model.search(case.window, job, orig, 0).start_index == 2:
+                break
+        ahead = case.results
+        case.queue_scored(job, orig, gate=Gate(results=ahead, marks=mark), unit_gate=Gate(marks=mark))
+        header = len(case.jobs) - len(job.beats())
+        bank = (bank_of_first_footprint(job, job.cands[2]) + 3) % 8
+        column = 12 + (bank & 1)
+        for burst in range(12):
+            gate = Gate(jobs=header + 1, results=ahead, delay=rng.randrange(8)) if burst == 0 else None
+            case.fill_burst(((bank - column) % 8) // 2 << 4 | column, 8, 64, gate=gate)
+        tag += 1
+    case.step(OP_WAIT_RESULTS, case.results)
+
+    # Each boundary four times, started in each slot of the allocator's rotating priority, with
+    # the next job's gap required and held to the bound
+    for boundary in GAP_BOUNDARIES:
+        first = case.results
+        for slot in range(4):
+            case.step(OP_WAIT_RESULTS, case.results)
+            case.step(OP_WAIT_FILLS, case.fill_beats)
+            case.align(4, slot)
+            mark = case.mark()
+            current = boundary_job(tag, boundary.rect, boundary.current)
+            ahead = case.results
+            last = case.queue_scored(current, predict(case.window, current, current.pred), gate=Gate(marks=mark),
+                                     unit_gate=Gate(marks=mark))
+            following = boundary_job(tag + 1, boundary.rect, boundary.following)
+            case.queue_scored(following, predict(case.window, following, following.pred), gap=True)
+            if boundary.fill:
+                bank, beats, lead, delay = boundary.fill
+                column = (boundary.rect[0] - 2 + ((bank - boundary.rect[0]) & 1)) & 15
+                case.wait_reads(last - lead)
+                fill_mark = case.mark()
+                case.fill_burst(((bank - column) % 8) // 2 << 4 | column, beats, 64,
+                                gate=Gate(marks=fill_mark, results=ahead, delay=delay))
+            tag += 2
+        case.notes.append(f"results {first + 1}, {first + 3}, {first + 5} and {first + 7}: {boundary.note}")
+    case.step(OP_WAIT_RESULTS, case.results)
+
+    # One start phase turned onto each lane in turn: the candidates one lane on, the job and its
+    # fills one tile column (one bank) on, and the start one slot on in the rotating priority. The
+    # fetch rule treats every lane alike but for these, so each turn must take its fill beats and
+    # read its unit in the same cycles as the first, and count the same stalls.
+    # The turns draw from a generator of their own, whose seed gives traffic in which lane 1 takes
+    # a second choice from the slot behind after each of the three grant outcomes.
+    turn_rng = random.Random(2028)
+    base = translation(16 * 16 + turn_rng.randrange(16), 16 * -4 + turn_rng.randrange(16))
+    cands = [shifted(base, translation(-256 * i, 64 * i)) for i in range(4)]
+    cands += [translation(16 * turn_rng.randrange(-30, 8), 16 * turn_rng.randrange(-20, 40)) for _ in range(4)]
+    banks = [turn_rng.randrange(8) for _ in range(40)]
+    case.step(OP_WAIT_FILLS, case.fill_beats)
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 0)
+    for lanes in range(4):
+        case.align(4, lanes)
+        case.step(OP_TURN_OPEN)
+        mark = case.mark()
+        job = make_job(tag, 56 + 8 * lanes, 24, six=True, rect=(lanes, 0, 12, 32), cands=turned(cands, lanes))
+        job.pred = job.cands[0]
+        assert all(inside(case.window, job, cp) for cp in job.cands)
+        ahead = case.results
+        case.queue_scored(job, predict(case.window, job, shifted(job.cands[1], (6, -5, 7, 3, -6, 5))),
+                          gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+        header = len(case.jobs) - len(job.beats())
+        for burst, bank in enumerate(banks):
+            bank = (bank + lanes) % 8
+            column = (12 + lanes + ((bank - lanes) & 1)) & 15
+            gate = Gate(marks=mark, jobs=header + 1, results=ahead) if burst == 0 else None
+            case.fill_burst(((bank - column) % 8) // 2 << 4 | column, 8, 64, gate=gate)
+        case.step(OP_WAIT_RESULTS, case.results)
+        case.step(OP_WAIT_FILLS, case.fill_beats)
+        case.capture(CHECK_CONFIG | CHECK_IDLE, 0)
+        case.step(OP_TURN_CLOSE, 1 if lanes else 0)
+        tag += 1
+    case.notes.append(f"results {case.results - 4} to {case.results - 1}: one start phase turned onto each lane")
+    case.ring_config(4)
+    case.ring_update()
+    case.limit = 4
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 4)
+    case.end(config=4, gaps=True)
+    return case
+
+
+def job_with_rounds(case, tag, x0, y0, rect, rounds, six=False):
+    """A job whose search at the case's limit runs the given number of rounds from candidate 0."""
+    rng = case.rng
+    job = make_job(tag, x0, y0, six=six, lam=256, rect=rect)
+    while True:
+        target = shifted(translation(16 * rng.randrange(-10, 10) + rng.randrange(16),
+                                     16 * rng.randrange(-10, 10) + rng.randrange(16)),
+                         tuple(rng.randrange(-30, 31) for _ in range(6)))
+        if not six:
+            target = target[:4] + (0, 0)
+        if not inside(case.window, job, target):
+            continue
+        job.cands = [None] + translation_cands(case, job, 7)
+        job.pred = shifted(target, tuple(rng.randrange(-5, 6) for _ in range(6)))
+        try:
+            orig, _ = search_for(case, job, target, lambda r: r.rounds == rounds and r.start_index == 0,
+                                 attempts=60)
+        except AssertionError:
+            continue
+        return job, orig
+
+
+def case_early_limits():
+    """Every round_limit with both models, each last phase followed by a waiting job and unit."""
+    case = Case("early_limits", 21)
+    rng = case.rng
+    picture = Pattern(a1=5, b1=7, c1=140, a2=slope(-8), b2=4, c2=30, seed=43, noise=3)
+    case.step(OP_WATCHDOG, 300)
+    case.step(OP_PACING, 100, 100, 100)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+    rect = (1, 2, 14, 28)
+    tag = 100
+
+    def place():
+        return 40 + rng.randrange(40), 40 + rng.randrange(40)
+
+    # Chains of three jobs of each model under every limit. Limit 7 runs like 4, with round 4
+    # as the last phase.
+    for limit in (0, 1, 2, 3, 4, 7):
+        case.step(OP_WAIT_RESULTS, case.results)
+        case.ring_config(limit)
+        case.ring_update()
+        case.limit = limit
+        case.capture(CHECK_CONFIG | CHECK_IDLE, limit)
+        mark = case.mark()
+        for six in (False, True):
+            for k in range(3):
+                job, orig = four_round_job(case, tag, *place(), rect, six=six, limit=limit)
+                first = not six and k == 0
+                case.queue(job, orig, gate=Gate(marks=mark) if first else None,
+                           unit_gate=Gate(marks=mark) if first else None)
+                tag += 1
+
+        # A four-parameter job that a decision ends before its last phase: the next job waits
+        if limit in (2, 4):
+            job, orig = job_with_rounds(case, tag, *place(), rect, 1 if limit == 2 else 2)
+            case.queue(job, orig)
+            job, orig = four_round_job(case, tag + 1, *place(), rect, limit=limit)
+            case.queue(job, orig)
+            tag += 2
+
+        # All start candidates rejected: the start phase is last only at limit 0
+        if limit in (0, 2):
+            job = make_job(tag, *place(), six=limit == 2, rect=rect,
+                           cands=[translation(16 * 300, 16 * k) for k in range(5)])
+            case.queue(job, [0] * 256)
+            job, orig = four_round_job(case, tag + 1, *place(), rect, limit=limit)
+            case.queue(job, orig)
+            tag += 2
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.ring_config(4)
+    case.ring_update()
+    case.limit = 4
+    case.end(config=4, gaps=True)
+    return case
+
+
+def case_overlap_resets():
+    """A core reset, a ring reset and ring updates landing while two jobs overlap."""
+    case = Case("overlap_resets", 22)
+    rng = case.rng
+    picture = Pattern(a1=6, b1=4, c1=80, a2=slope(-5), b2=9, c2=210, seed=44, noise=3)
+    case.step(OP_WATCHDOG, 300)
+    case.step(OP_PACING, 100, 100, 100)
+    case.fill_pattern(picture, 0, 0, 16, 32)
+    left = (0, 0, 8, 32)
+    right = (8, 0, 8, 32)
+    tag = 150
+
+    def place(rect):
+        return 8 * rect[0] + 24 + rng.randrange(16), 30 + rng.randrange(60)
+
+    # Core resets while the next job has paired early and the current one is in round 4, the
+    # first as soon as the next job has read its unit and the second a cycle earlier. Both jobs
+    # are dropped and sent again, and a header, a unit and a fill beat offered while the ports
+    # are closed are taken at the first open edge. The fill writes a tile that only a later job
+    # reads.
+    for ahead, flags in ((2, RESET_NEXT_READING), (3, 0)):
+        mark = case.mark()
+        first = case.results
+        current, current_orig = four_round_job(case, tag, *place(left), left)
+        last = case.queue_scored(current, current_orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+        following, following_orig = four_round_job(case, tag + 1, *place(left), left)
+        case.queue(following, following_orig)
+        reader, _ = four_round_job(case, tag + 2, *place(right), right)
+        case.wait_reads(last - ahead)
+        mark = case.mark()
+        before = case.window.copy()
+        hot = sorted(footprint_addresses(reader, reader.cands[0]))
+        addr = hot[len(hot) // 2]
+        case.fill_tile(addr, rng.getrandbits(256), gate=Gate(marks=mark, results=first, delay=12))
+        case.step(OP_CORE_RESET, 30, RESET_FIRST_ACCESS | RESET_OVERLAP | flags)
+        case.reads = 0
+        case.expect_reads(current, current_orig)
+        case.expect_reads(following, following_orig)
+        orig = predict(case.window, reader, shifted(reader.cands[0], (3, -2, 1, 2, 0, 0)))
+        stale = case.window.copy()
+        stale.write_tile(addr, before.tiles[addr])
+        assert model.search(case.window, reader, orig, case.limit) != model.search(stale, reader, orig, case.limit)
+        case.queue_scored(reader, orig)
+        case.step(OP_WAIT_RESULTS, case.results)
+        case.notes.append(f"core reset between the early pairing of job {tag + 1} and the decision of job {tag}")
+        tag += 3
+
+    # A ring reset while the next job has paired early, with limit 2 in the core. The host shifts
+    # limit 3 in on the first ring_clk edge after it. Both jobs keep limit 2, and the jobs after
+    # the update run under 3.
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.ring_config(2)
+    case.ring_update()
+    case.limit = 2
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 2)
+    mark = case.mark()
+    job, orig = four_round_job(case, tag, *place(left), left, limit=2)
+    last = case.queue_scored(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+    job, orig = four_round_job(case, tag + 1, *place(left), left, limit=4)
+    assert model.search(case.window, job, orig, 2) != model.search(case.window, job, orig, 4)
+    case.queue_scored(job, orig)
+    case.wait_reads(last - 8)
+    case.step(OP_RING_RESET, 2)
+    case.step(OP_RING_LOAD, wide=3)
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_RING_CHECK, wide=3)
+    case.ring_update()
+    case.limit = 3
+    case.capture(CHECK_CONFIG | CHECK_IDLE, 3)
+    case.notes.append(f"ring reset between the early pairing of job {tag + 1} and the decision of job {tag}")
+    tag += 2
+
+    # Ring updates that the core copies between the next job's early pairing and the current
+    # job's decision, each followed by a capture on the first ring_clk edge after the update.
+    # The next job runs under the limit held at its pairing, the current job keeps its own, and
+    # the job after them pairs under the new one.
+    for old, new in ((3, 1), (1, 4), (2, 4)):
+        if old != case.limit:
+            case.ring_config(old)
+            case.ring_update()
+            case.limit = old
+        case.step(OP_WAIT_RESULTS, case.results)
+        case.capture(CHECK_CONFIG | CHECK_IDLE, old)
+        case.ring_config(new)
+        mark = case.mark()
+        job, orig = four_round_job(case, tag, *place(left), left, limit=old)
+        last = case.queue_scored(job, orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+        job, orig = four_round_job(case, tag + 1, *place(left), left, limit=4)
+        assert model.search(case.window, job, orig, old) != model.search(case.window, job, orig, new)
+        case.queue_scored(job, orig)
+        case.limit = new
+        job, orig = four_round_job(case, tag + 2, *place(left), left, limit=4)
+        assert model.search(case.window, job, orig, old) != model.search(case.window, job, orig, new)
+        case.queue_scored(job, orig)
+        case.step(OP_RING_UPDATE_BEFORE, last & 0xFFFF, last >> 16, UPDATE_LEAD)
+        case.capture(CHECK_CONFIG, new)
+        case.step(OP_WAIT_RESULTS, case.results)
+        case.notes.append(f"ring update from limit {old} to {new} between the early pairing of job {tag + 1} "
+                          f"and the decision of job {tag}")
+        tag += 3
+    case.end(config=case.limit, gaps=True)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
@@ -1824,6 +2475,9 @@ CASES = {
     "fills": case_fills,
     "turnaround": case_turnaround,
     "random": case_random,
+    "overlap": case_overlap,
+    "early_limits": case_early_limits,
+    "overlap_resets": case_overlap_resets,
 }
 
 
