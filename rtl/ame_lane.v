@@ -179,8 +179,8 @@ module ame_lane #(
   wire [23:0] new_addr = {tile_y1, tile_x1[3], tile_y1, tile_x0[3], tile_y0, tile_x1[3], tile_y0, tile_x0[3]};
 
   // A two-tile footprint that ends a candidate waits two cycles before it asks for
-  // tiles. This keeps the last read of a phase close to the compute that needs it,
-  // which shortens the round turnaround, and still leaves time for two refusals.
+  // tiles, so that the last read of a phase is not taken ahead of the compute that
+  // needs it, which would lengthen the round turnaround.
   wire [1:0]  new_delay = (source_last & ~source_idle & ~two_columns) ? 2'd2 : 2'd0;
 
   // Slot state after this cycle's grant and load. The grant arrives late in the cycle,
@@ -341,8 +341,16 @@ module ame_lane #(
   generate
     for (outcome = 0; outcome < 3; outcome = outcome + 1) begin : g_choice
       wire [7:0] kept = kept_choices[outcome*8 +: 8];
-      wire [1:0] wants = {kept[7:4] != 4'd0 && delay_left[3:2] == 2'd0,
-                          kept[3:0] != 4'd0 && delay_left[1:0] == 2'd0};
+
+      // A candidate's last footprint asks for nothing while the footprint ahead of it
+      // still has a tile outstanding. Otherwise refusals of the head could leave the
+      // phase's last read to the second-to-last subblock and add its compute to the
+      // round turnaround.
+      wire       head_outstanding = head ? kept[7:4] != 4'd0 : kept[3:0] != 4'd0;
+      wire [1:0] last_waits = {slot_last[1] & ~head, slot_last[0] & head} & {2{head_outstanding}};
+      wire       new_asks = new_wants & ~(source_last & head_outstanding);
+      wire [1:0] wants = {kept[7:4] != 4'd0 && delay_left[3:2] == 2'd0 && !last_waits[1],
+                          kept[3:0] != 4'd0 && delay_left[1:0] == 2'd0 && !last_waits[0]};
       wire       held_slot = wants[head] ? head : ~head;
       wire       held_wants = wants[0] | wants[1];
       wire       other_wants = held_slot ? wants[0] : wants[1];
@@ -359,11 +367,11 @@ module ame_lane #(
 
       // Selects
       wire       first_held = held_wants;
-      wire       first_new = ~held_wants & new_wants;
+      wire       first_new = ~held_wants & new_asks;
       wire       second_held = held_wants & held_has_second;
       wire       second_other = held_wants & ~held_has_second & other_wants;
-      wire       second_new_first = held_wants & ~held_has_second & ~other_wants & new_wants;
-      wire       second_new_next = ~held_wants & new_wants;
+      wire       second_new_first = held_wants & ~held_has_second & ~other_wants & new_asks;
+      wire       second_new_next = ~held_wants & new_asks;
       wire [7:0] first_select = !first_held ? 8'd0 :
                                 held_slot ? {held_first, 4'd0} : {4'd0, held_first};
       wire [7:0] second_select = second_held ? (held_slot ? {held_second, 4'd0} : {4'd0, held_second}) :
