@@ -20,8 +20,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci eco-src eco2-src \
-        bench-eco bench-eco2 eco-synth eco2-synth final-checks-eco final-checks-eco2 \
+.PHONY: all synth place equiv early check-floorplan bench scan-flush xprop vt-mix readme-image ci \
         final-checks signoff clean FORCE
 
 all: synth
@@ -92,9 +91,9 @@ FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
 check-floorplan: $(call after_place,$(FLOORPLAN_CHECK_DEF))
 	$(CHECK_FLOORPLAN_CMD)
 
-# Testbench on the frozen 1.0 RTL, with the lock and design.json
+# Testbench, with coverage and the mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Own checks beside sign-off
 include tools/sim.mk
@@ -143,22 +142,13 @@ xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 # on renamed copies of them), and LOCKSTEP_MUTANTS the patches in
 # tests/mutants. The probes that a patch names count the edges at which a signal
 # inside holds two different known values, to show that the mutant is reached.
-# make lockstep-eco runs the survivors of release 1.1 on its patched RTL.
 LOCKSTEP_DESIGN ?= design.json
 LOCKSTEP_ROOT ?= .
-LOCKSTEP_MUTANTS ?= lane2_head lane0_hold_idle search1_d_ver_y
+LOCKSTEP_MUTANTS ?= eco1_lane2_target_second eco1_lane1_other_wants eco1_lane2_head \
+                    eco1_lane0_hold_idle eco1_search1_d_ver_y
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_MODELS ?= $(SIM_MODELS)
 LOCKSTEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["top"])')
-
-ECO_LOCKSTEP_MUTANTS := eco1_lane2_target_second eco1_lane1_other_wants eco1_lane2_head \
-                        eco1_lane0_hold_idle eco1_search1_d_ver_y
-
-.PHONY: lockstep lockstep-eco
-lockstep-eco: eco-src
-	$(MAKE) lockstep LOCKSTEP_DESIGN=$(ECO_DIR)/design.json LOCKSTEP_DIR=build/lockstep-eco1 \
-	  LOCKSTEP_MODELS="sim/fakeram7_64x256.v $(ECO_DIR)/src/sim/fakeram7_128x64.v" \
-	  LOCKSTEP_MUTANTS="$(ECO_LOCKSTEP_MUTANTS)"
 
 .PHONY: lockstep
 lockstep: $(CELL_MODELS)/done
@@ -192,185 +182,38 @@ readme-image: layout-image final-image
 	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_placed.png doc/images/ame_placed.png
 	python3 scripts/shrink_image.py $(FLOW_WORK)/ame_final.png doc/images/ame_routed.png
 
-# Every CI step in turn, counted: the release 1.2 RTL's bench, coverage and
-# mutants, and the checks that guard the frozen 1.0 build. The 1.0 and 1.1.1
-# benches run in their sign-off runs (make signoff).
+# Every CI step in turn, counted
 ci:
-	scripts/run_steps.sh bench-eco2 place equiv early check-floorplan scan-flush xprop vt-mix
+	scripts/run_steps.sh bench place equiv early check-floorplan scan-flush xprop vt-mix
 
 # The own checks again on the final layout: scan flush and four-state
 # simulation on the final netlist, Vt mix, floorplan and pin sides on the final
-# DEF, and the clock report on the final database. The ECO layout's also time
-# the scan enable against its budget, which the 1.0 layout misses (make
-# scan-enable-timing on it fails).
+# DEF, the clock report on the final database, the scan enable against its
+# budget, and the next-job gap sweep on the RTL
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 final-checks: finish
 	SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) XPROP_STITCHED=1 VT_DEF=$(FINAL_DEF) \
 	FLOORPLAN_CHECK_DEF=$(FINAL_DEF) CLOCK_STAGE=6_final \
-	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report
+	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing gap-sweep
 
-# Whole layout of 1.0, the ECOs of 1.1.1 and 1.2, the hand-off views (the 1.2
-# layout's), and on each of the three layouts the own checks and sign-off. The
-# 1.2 layout's own checks include the next-job gap sweep. SIGNOFF_ARGS takes
-# --record for a run whose figures go to runs/signoff.csv.
+# Whole layout, the hand-off views, the own checks and sign-off. SIGNOFF_ARGS
+# takes --record for a run whose figures go to runs/signoff.csv. A miss in the
+# own checks does not stop the sign-off run, and fails the target after it.
 SIGNOFF_ARGS ?=
 
-# A miss in the own checks does not stop the sign-off runs, and fails the target
-# after them.
-signoff: finish eco eco2 eco-synth eco2-synth views
+signoff: finish views
 	status=0; $(MAKE) --no-print-directory final-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory final-checks-eco || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory final-checks-eco2 || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed"; fi; \
 	exit $$status
-
-# Release 1.1 sources: a copy of the frozen RTL, models, testbench and case
-# generator under build/eco1, with the patches in eco/ applied in name order.
-# The copy's design.json names the copy's files, and its cases are generated
-# by the copy's generator.
-ECO_DIR := build/eco1
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json $(RTL_FILES) $(shell find tb model sim -type f) tests/gen_cases.py \
-               tests/cases/vvc_subblock_vectors.txt
-
-$(ECO_DIR)/inputs.sha: $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src
-	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_DIR)/src
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_DIR)/src < $$patch || exit 1; \
-	done
-	python3 $(ECO_DIR)/src/tests/gen_cases.py --out $(ECO_DIR)/src/tests/cases
-	cp tests/cases/vvc_subblock_vectors.txt $(ECO_DIR)/src/tests/cases/
-	python3 scripts/eco_design.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $@
-
-eco-src: $(ECO_DIR)/design.json
-
-# Release 1.2 sources: the same inputs with the patches of eco/ and then those
-# of eco2/ applied, under build/eco2. make eco-src still gives the 1.1.1 copy.
-ECO2_DIR := build/eco2
-ECO2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco2/*.patch))
-
-$(ECO2_DIR)/inputs.sha: $(ECO_SOURCES) $(ECO2_PATCHES) scripts/eco_design.py FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO2_DIR)/design.json: $(ECO2_DIR)/inputs.sha
-	rm -rf $(ECO2_DIR)/src
-	mkdir -p $(ECO2_DIR)/src
-	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO2_DIR)/src
-	for patch in $(ECO2_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO2_DIR)/src < $$patch || exit 1; \
-	done
-	python3 $(ECO2_DIR)/src/tests/gen_cases.py --out $(ECO2_DIR)/src/tests/cases
-	cp tests/cases/vvc_subblock_vectors.txt $(ECO2_DIR)/src/tests/cases/
-	python3 scripts/eco_design.py $(ECO2_DIR)/src/design.json $(ECO2_DIR)/src $@
-
-eco2-src: $(ECO2_DIR)/design.json
-
-# Testbench on the release 1.1 RTL (the patched copy), with coverage and the
-# mutants
-ECO_SIGNOFF_CONFIG := signoff/ame_eco1.toml
-
-bench-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/bench-eco1
-
-# Testbench on the release 1.2 RTL, with coverage and the mutants
-ECO2_SIGNOFF_CONFIG := signoff/ame_eco2.toml
-
-bench-eco2: eco2-src
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/bench-eco2
-
-# The patched RTL synthesized as 1.0's was, for the ECO's equivalence check
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-
-$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DIR)/design.json $(FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO_RTL_FILES))
-
-$(ECO_SYNTH_DIR)/ame.v: $(ECO_SYNTH_DIR)/inputs.sha
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(ECO_SYNTH_DIR) $(FUNC_SDC) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-	@test -s $@
-
-eco-synth: $(ECO_SYNTH_DIR)/ame.v
-
-# The release 1.2 RTL synthesized the same way, for its ECO and equivalence check
-ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_DIR)/design.json"))["files"]))')
-ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
-
-$(ECO2_SYNTH_DIR)/inputs.sha: $(ECO2_DIR)/design.json $(FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(ECO2_RTL_FILES))
-
-$(ECO2_SYNTH_DIR)/ame.v: $(ECO2_SYNTH_DIR)/inputs.sha
-	rm -rf $(ECO2_SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(ECO2_SYNTH_DIR) $(FUNC_SDC) $(ECO2_RTL_FILES) 2>&1 | tee $(ECO2_SYNTH_DIR)/synth.log
-	@test -s $@
-
-eco2-synth: $(ECO2_SYNTH_DIR)/ame.v
-
-# The own checks on the ECO's final layout, with the patched RTL for the
-# four-state check
-ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
-ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
-
-final-checks-eco: eco eco-src
-	SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/scan-eco1 XPROP_NETLIST=$(ECO_FINAL_NETLIST) \
-	XPROP_STITCHED=1 XPROP_DIR=build/xprop-eco1 XPROP_RTL="$(ECO_RTL_FILES)" VT_DEF=$(ECO_FINAL_DEF) \
-	FLOORPLAN_CHECK_DEF=$(ECO_FINAL_DEF) CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_STAGE=6_final CLOCK_LOG=eco1_6_final \
-	SCAN_ENABLE_RESULTS=$(ECO_RESULTS) SCAN_ENABLE_LOG=eco1_6_final \
-	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing
-
-# The own checks on the release 1.2 layout, with its RTL for the four-state
-# check, and the next-job gap sweep on that RTL
-ECO2_FINAL_NETLIST = $(ECO2_RESULTS)/6_final.v
-ECO2_FINAL_DEF = $(ECO2_RESULTS)/6_final.def
-
-final-checks-eco2: eco2 eco2-src
-	SCAN_NETLIST=$(ECO2_FINAL_NETLIST) SCAN_DIR=build/scan-eco2 XPROP_NETLIST=$(ECO2_FINAL_NETLIST) \
-	XPROP_STITCHED=1 XPROP_DIR=build/xprop-eco2 XPROP_RTL="$(ECO2_RTL_FILES)" VT_DEF=$(ECO2_FINAL_DEF) \
-	FLOORPLAN_CHECK_DEF=$(ECO2_FINAL_DEF) CLOCK_RESULTS=$(ECO2_RESULTS) CLOCK_STAGE=6_final CLOCK_LOG=eco2_6_final \
-	SCAN_ENABLE_RESULTS=$(ECO2_RESULTS) SCAN_ENABLE_LOG=eco2_6_final \
-	  scripts/run_steps.sh scan-flush xprop vt-mix check-floorplan clock-report scan-enable-timing gap-sweep-eco2
-
-# Logic that the ECO adds to the 1.0 netlist, synthesized into the spare
-# cells' types for the layout's netlist stage
-ECO_LOGIC_NETLIST := $(abspath $(ECO_DIR)/layout/eco1_logic.v)
-
-$(ECO_DIR)/layout/inputs.sha: flow/eco1_logic.v tools/eco_logic.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_LOGIC_NETLIST): $(ECO_DIR)/layout/inputs.sha
-	$(ECO_LOGIC_CMD) $@ ame_eco1_logic flow/eco1_logic.v 2>&1 | tee $(ECO_DIR)/layout/eco1_logic.log
-	@test -s $@
-
-# Logic that the release 1.2 ECO adds, synthesized like the first ECO's
-R12_LOGIC_NETLIST := $(abspath build/eco2/layout/r12_logic.v)
-
-build/eco2/layout/inputs.sha: flow/r12_logic.v tools/eco_logic.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(R12_LOGIC_NETLIST): build/eco2/layout/inputs.sha
-	$(ECO_LOGIC_CMD) $@ ame_r12_logic flow/r12_logic.v 2>&1 | tee build/eco2/layout/r12_logic.log
-	@test -s $@
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/signoff build/scan build/xprop build/cell_models build/top_check \
-	  build/eco1 build/scan-eco1 build/xprop-eco1 build/lockstep build/lockstep-eco1 build/eco2 build/gap_sweep \
-	  build/gap_sweep-eco2 build/scan-eco2 build/xprop-eco2
+	  build/lockstep build/gap_sweep build/flag_probe build/flag_probe-bad
 
 FORCE:
 
-# Next-job gap sweep on the release 1.1 RTL, outside CI
+# Next-job gap sweep and the probe of the lanes' subblock-0 flags
 include scripts/gap_sweep.mk

@@ -268,6 +268,19 @@ if { $moved > 0 } {
   repair_timing_helper
 }
 
+# scan_en reaches the first stage of the reset synchronizer without a buffer.
+# Both modes hold scan_en, so repair never sees that pin, and under the port's
+# shift budget (min 0 at the mean register arrival) it missed hold by 35 ps at
+# SS and 11 ps at FF. Three BUFx2 in front of that pin alone add about 60 ps at
+# SS and 35 ps at FF.
+set hold_sink [[ord::get_db_block] findInst {u_reset.u_rst_sync.stage1$_DFF_P_}]
+set hold_at [$hold_sink getLocation]
+for { set stage 1 } { $stage <= 3 } { incr stage } {
+  insert_buffer -load_pins [get_pins {u_reset.u_rst_sync.stage1$_DFF_P_/SE}] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name scan_en_hold$stage -net_name scan_en_hold$stage \
+    -location [list [ord::dbu_to_microns [lindex $hold_at 0]] [ord::dbu_to_microns [lindex $hold_at 1]]]
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,9 +4,6 @@ FLOW_CONFIG    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
 FLOW_SCRIPTS   := $(dir $(FLOW_CONFIG))
 FLOW_WORK      ?= build/flow
 FLOW_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ame/base
-ECO_VARIANT     = eco1
-ECO_RESULTS     = $(abspath $(FLOW_WORK))/results/asap7/ame/$(ECO_VARIANT)
-ECO2_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ame/eco2
 FLOW_NETLIST   ?= build/synth/ame.v
 FLOW_SDC       ?= constraints/ame_func.sdc
 FLOW_SHIFT_SDC ?= constraints/ame_shift.sdc
@@ -43,8 +40,8 @@ $(FLOW_RESULTS):
 # The flow does not follow its own settings and hooks, so a change to any of
 # them starts it again from the first database
 FLOW_LATE_HOOKS = $(addprefix $(FLOW_SCRIPTS),cts_prepare.tcl cts_finish.tcl modes.tcl)
-# The ECOs' scripts start from the routed database and are left out by name,
-# since a pattern of filter-out takes only one wildcard.
+# The scripts of the 1.1.1 and 1.2 ECOs, which this flow no longer runs, are
+# left out by name, since a pattern of filter-out takes only one wildcard.
 FLOW_HOOKS = $(filter-out %/image.tcl %/route_check.tcl %/check_constraints.tcl %/views.tcl \
                %/timing_report.tcl $(wildcard $(FLOW_SCRIPTS)eco*.tcl $(FLOW_SCRIPTS)r12_*.tcl) \
                $(FLOW_LATE_HOOKS), \
@@ -120,6 +117,9 @@ route: cts
 finish: route
 	$(FLOW_LATE) finish
 
+# The final files, for the rules that read them
+$(addprefix $(FLOW_RESULTS)/6_final,.odb .def .v .gds .spef): | finish ;
+
 # Floorplan targets, on the floorplan and placed DEFs and the flow's settings
 CHECK_FLOORPLAN_CMD = CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def \
   CHECK_PLACED_DEF=$(abspath $(or $(FLOORPLAN_CHECK_DEF),$(FLOW_RESULTS)/3_place.def)) \
@@ -151,7 +151,7 @@ clock-report:
 	done; exit $$status
 
 # Scan enable against its shift budget at both corners, on the final database
-# of 1.0 or another layout's (SCAN_ENABLE_RESULTS)
+# or another layout's (SCAN_ENABLE_RESULTS)
 SCAN_ENABLE_RESULTS ?= $(FLOW_RESULTS)
 SCAN_ENABLE_LOG ?= 6_final
 
@@ -162,14 +162,6 @@ scan-enable-timing:
 	    $(call FLOW_RUN,$(abspath scripts/scan_enable_timing.tcl),$(SCAN_ENABLE_LOG)_scan_enable_$$corner) \
 	    || status=1; \
 	done; exit $$status
-
-# Slack into the lanes' choice registers of the routed 1.1.1 layout, and their
-# cones, ahead of the release 1.2 change (one corner a session)
-eco2-estimate: eco
-	for corner in slow fast; do \
-	  ESTIMATE_DB=$(ECO_RESULTS)/6_final.odb ESTIMATE_SDC=$(abspath $(FLOW_SDC)) ESTIMATE_CORNER=$$corner \
-	    $(call FLOW_RUN,$(FLOW_SCRIPTS)eco2_estimate.tcl,eco2_estimate_$$corner) || exit 1; \
-	done
 
 # Setup and hold in both modes at both corners (TIMING_STAGE=5_1_grt and so on)
 TIMING_STAGE ?= 6_final
@@ -185,11 +177,9 @@ timing-report:
 	  done; \
 	done
 
-# Hand-off views, of the final layout in VIEWS_RESULTS into VIEWS_DIR. From
-# release 1.2 that is its ECO's layout, which make views builds first; with
-# VIEWS_RESULTS set to the 1.0 or 1.1.1 results they are that layout's, and a
-# layout in any other folder is taken as it stands.
-VIEWS_RESULTS ?= $(ECO2_RESULTS)
+# Hand-off views, of the final layout in VIEWS_RESULTS into VIEWS_DIR. A
+# layout in another folder than the flow's is taken as it stands.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_DIR ?= $(FLOW_WORK)/views
 VIEW_LAYOUT = $(abspath $(VIEWS_RESULTS))
 FLOW_VIEWS = $(abspath $(VIEWS_DIR))
@@ -200,10 +190,8 @@ FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/ame,.gds .lef .v _func.sdc _shift.sd
 # Logs of views from another layout go beside them, not over this flow's
 VIEW_LOGS = $(if $(filter-out $(abspath $(FLOW_WORK))/views,$(FLOW_VIEWS)),LOG_DIR=$(FLOW_VIEWS)/logs)
 
-.PHONY: views final-image clock-report scan-enable-timing timing-report eco2-estimate views-commit top-check
-views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(if $(filter $(ECO_RESULTS),$(VIEW_LAYOUT)),eco) \
-       $(if $(filter $(ECO2_RESULTS),$(VIEW_LAYOUT)),eco2) \
-       $(FLOW_VIEW_FILES)
+.PHONY: views final-image clock-report scan-enable-timing timing-report views-commit top-check
+views: $(if $(filter $(FLOW_RESULTS),$(VIEW_LAYOUT)),finish) $(FLOW_VIEW_FILES)
 
 $(FLOW_VIEWS):
 	mkdir -p $@
@@ -273,156 +261,3 @@ top-check: $(addprefix $(TOP_CHECK_VIEWS)/,$(COMMITTED_VIEWS))
 	      $(call FLOW_RUN,$(abspath scripts/top_check.tcl),$${log}_$$corner) || status=1; \
 	  done; \
 	done; exit $$status
-
-# Functional ECO on the routed 1.0 layout
-#
-# Each stage is a script of its own, run by the router in the flow variant eco1,
-# and reads the database that the stage before it saved there. A stage runs
-# again only when the content of its inputs changes (the stamp of the top
-# Makefile). The netlist stage starts from the saved 1.0 database, which is
-# never written. ECO_ROUTE_CORES sets the threads of the routing stage alone.
-ECO_REPORTS      = $(abspath $(FLOW_WORK))/reports/asap7/ame/$(ECO_VARIANT)
-ECO_START        = $(FLOW_RESULTS)/6_final.odb
-ECO_NETLIST_TCL ?= $(FLOW_SCRIPTS)eco1_netlist.tcl
-ECO_LOGIC       ?= $(abspath build/eco1/layout/eco1_logic.v)
-ECO_PLACE_TCL   ?= $(FLOW_SCRIPTS)eco2_place.tcl
-ECO_REPAIR_TCL  ?= $(FLOW_SCRIPTS)eco3_repair.tcl
-ECO_ROUTE_TCL   ?= $(FLOW_SCRIPTS)eco4_route.tcl
-ECO_BASE_DEF    ?= $(FLOW_RESULTS)/6_final.def
-ECO_ROUTE_CORES ?= $(FLOW_CORES)
-
-# A gate of the new logic takes a spare cell only within this reach (um). At
-# 40 um the chains of far spares missed setup at SS by 20 ps; at 15 they met it.
-ECO_SPARE_REACH ?= 15
-
-ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(ECO_VARIANT) \
-  SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  CORNERS="slow fast" FLOW_FUNC_SDC=$(abspath $(FLOW_SDC)) FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
-  ECO_START_DB=$(ECO_START) ECO_LOGIC_NETLIST=$(ECO_LOGIC) ECO_RESULTS=$(ECO_RESULTS) \
-  ECO_SPARE_REACH=$(ECO_SPARE_REACH) $(FLOW_ARGS)
-
-# ECO_RUN script, log name, threads
-ECO_RUN = $(ECO_MAKE) NUM_CORES=$(3) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
-
-.PHONY: eco eco-report
-
-$(ECO_RESULTS):
-	mkdir -p $@
-
-# The ECO starts from the finished 1.0 layout
-$(ECO_START): finish
-
-# Netlist. Its settings go into a file that changes only with them, so that
-# the stamp follows them too.
-$(ECO_RESULTS)/eco1_settings.txt: FORCE | $(ECO_RESULTS)
-	echo "ECO_SPARE_REACH=$(ECO_SPARE_REACH)" > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_RESULTS)/eco1_1_netlist.sha: $(ECO_START) $(ECO_NETLIST_TCL) $(ECO_LOGIC) $(ECO_RESULTS)/eco1_settings.txt \
-                                   FORCE | $(ECO_RESULTS)
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_RESULTS)/eco1_1_netlist.odb $(ECO_RESULTS)/eco1_1_netlist.txt &: $(ECO_RESULTS)/eco1_1_netlist.sha
-	rm -f $(ECO_RESULTS)/eco1_1_netlist.odb $(ECO_RESULTS)/eco1_1_netlist.txt
-	$(call ECO_RUN,$(ECO_NETLIST_TCL),eco1_1_netlist,$(FLOW_CORES))
-	test -s $(ECO_RESULTS)/eco1_1_netlist.odb && test -s $(ECO_RESULTS)/eco1_1_netlist.txt
-
-# Placement and register hook-up
-$(ECO_RESULTS)/eco2_place.sha: $(addprefix $(ECO_RESULTS)/eco1_1_netlist,.odb .txt) \
-                               $(ECO_PLACE_TCL) $(FLOW_SCRIPTS)scan_lib.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(addprefix $(ECO_RESULTS)/,eco2_place.odb eco2_place.txt eco2_fillers.txt) &: $(ECO_RESULTS)/eco2_place.sha
-	rm -f $(ECO_RESULTS)/eco2_place.odb
-	$(call ECO_RUN,$(ECO_PLACE_TCL),eco2_place,$(FLOW_CORES))
-	test -s $(ECO_RESULTS)/eco2_place.odb
-
-# Timing repair on the touched paths, both modes at both corners
-$(ECO_RESULTS)/eco3_repair.sha: $(addprefix $(ECO_RESULTS)/,eco1_1_netlist.txt eco2_place.odb eco2_place.txt) \
-                                $(ECO_REPAIR_TCL) $(addprefix $(FLOW_SCRIPTS),eco_lib.tcl modes.tcl) \
-                                $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_RESULTS)/eco3_repair.odb $(ECO_RESULTS)/eco3_repair.txt &: $(ECO_RESULTS)/eco3_repair.sha
-	rm -f $(ECO_RESULTS)/eco3_repair.odb
-	$(call ECO_RUN,$(ECO_REPAIR_TCL),eco3_repair,$(FLOW_CORES))
-	test -s $(ECO_RESULTS)/eco3_repair.odb
-
-# Routing of the touched nets and fill, into the flow's last database
-$(ECO_RESULTS)/eco4_route.sha: $(addprefix $(ECO_RESULTS)/,eco1_1_netlist.txt eco2_place.txt eco2_fillers.txt \
-                                 eco3_repair.odb eco3_repair.txt) \
-                               $(ECO_ROUTE_TCL) $(addprefix $(FLOW_SCRIPTS),eco_lib.tcl) $(FLOW_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_RESULTS)/eco4_route.sha
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(call ECO_RUN,$(ECO_ROUTE_TCL),eco4_route,$(ECO_ROUTE_CORES))
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-
-# Final report and GDS by the flow's own steps
-$(ECO_RESULTS)/eco_final.sha: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(addprefix $(ECO_RESULTS)/6_final,.odb .def .v .spef .gds) &: $(ECO_RESULTS)/eco_final.sha
-	rm -f $(addprefix $(ECO_RESULTS)/6_final,.odb .def .v .spef .gds)
-	$(ECO_MAKE) NUM_CORES=$(FLOW_CORES) do-6_report do-gds
-	test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.gds
-
-# Reports: figures against the 1.0 layout (which fail if one of its cells moved
-# or changed size), setup and hold in both modes at both corners, and pictures
-# with the cells of the change highlighted
-ECO_RECORDS = $(addprefix $(ECO_RESULTS)/,eco1_1_netlist.txt eco2_place.txt eco3_repair.txt)
-ECO_LOGS    = $(abspath $(FLOW_WORK))/logs/asap7/ame/$(ECO_VARIANT)
-
-$(ECO_REPORTS)/eco5_report.sha: $(addprefix $(ECO_RESULTS)/6_final,.odb .def) $(ECO_BASE_DEF) \
-                                $(ECO_RECORDS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-                                $(addprefix $(FLOW_SCRIPTS),eco_figures.py eco_image.tcl eco_lib.tcl timing_report.tcl) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_REPORTS)/eco5_figures.txt: $(ECO_REPORTS)/eco5_report.sha
-	python3 $(FLOW_SCRIPTS)eco_figures.py $(ECO_BASE_DEF) $(ECO_RESULTS)/6_final.def | tee $@
-
-$(ECO_REPORTS)/eco5_timing.txt: $(ECO_REPORTS)/eco5_report.sha
-	for mode in func shift; do \
-	  sdc=$(abspath $(FLOW_SDC)); \
-	  if [ $$mode = shift ]; then sdc=$(abspath $(FLOW_SHIFT_SDC)); fi; \
-	  for corner in slow fast; do \
-	    TIMING_DB=$(ECO_RESULTS)/6_final.odb TIMING_SDC=$$sdc TIMING_CORNER=$$corner \
-	      $(call ECO_RUN,$(FLOW_SCRIPTS)timing_report.tcl,eco5_timing_$${mode}_$$corner,$(FLOW_CORES)); \
-	  done; \
-	done
-	printf '%-6s %-6s %10s %10s\n' mode corner setup_ps hold_ps > $@.new
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    log=$(ECO_LOGS)/eco5_timing_$${mode}_$$corner.log; \
-	    setup=$$(awk '/^worst slack max/ { print $$4 }' $$log); \
-	    hold=$$(awk '/^worst slack min/ { print $$4 }' $$log); \
-	    if [ -z "$$setup" ] || [ -z "$$hold" ]; then echo "No worst slack in $$log"; exit 1; fi; \
-	    printf '%-6s %-6s %10s %10s\n' $$mode $$corner $$setup $$hold >> $@.new; \
-	  done; \
-	done
-	mv $@.new $@
-	cat $@
-
-$(ECO_REPORTS)/eco5_layout.png $(ECO_REPORTS)/eco5_change.png &: $(ECO_REPORTS)/eco5_report.sha
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_RECORDS="$(ECO_RECORDS)" \
-	IMAGE_PNG=$(ECO_REPORTS)/eco5_layout.png IMAGE_ZOOM_PNG=$(ECO_REPORTS)/eco5_change.png \
-	  openroad -no_init -exit $(FLOW_SCRIPTS)eco_image.tcl
-	test -s $(ECO_REPORTS)/eco5_layout.png && test -s $(ECO_REPORTS)/eco5_change.png
-
-eco-report: $(addprefix $(ECO_REPORTS)/,eco5_figures.txt eco5_timing.txt eco5_layout.png eco5_change.png)
-
-eco: $(ECO_RESULTS)/6_final.gds eco-report
-
-# Release 1.2: the same stages in the flow variant eco2, from the routed 1.1.1
-# layout, with netlist, placement, repair and routing scripts of their own
-ECO2_ARGS = ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS)/6_final.odb ECO_BASE_DEF=$(ECO_RESULTS)/6_final.def \
-  ECO_NETLIST_TCL=$(FLOW_SCRIPTS)r12_netlist.tcl ECO_PLACE_TCL=$(FLOW_SCRIPTS)r12_place.tcl \
-  ECO_REPAIR_TCL=$(FLOW_SCRIPTS)r12_repair.tcl \
-  ECO_ROUTE_TCL=$(FLOW_SCRIPTS)r12_route.tcl \
-  ECO_LOGIC=$(abspath build/eco2/layout/r12_logic.v)
-
-.PHONY: eco2
-eco2: eco $(abspath build/eco2/layout/r12_logic.v)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco $(ECO2_ARGS)
