@@ -11,10 +11,10 @@ module ame_tb;
   localparam int SCRIPT_W = 200;
 
   localparam int JOB_DEPTH = 4096;
-  localparam int ORIG_DEPTH = 8192;
+  localparam int ORIG_DEPTH = 16384;
   localparam int FILL_DEPTH = 4096;
   localparam int RESULT_DEPTH = 1024;
-  localparam int SCRIPT_DEPTH = 1024;
+  localparam int SCRIPT_DEPTH = 2048;
 
   localparam int CHAIN_BITS = 132;
   localparam int TURNAROUND_LIMIT = 20;
@@ -51,6 +51,12 @@ module ame_tb;
   localparam logic [7:0] OP_ALIGN = 8'h16;
   localparam logic [7:0] OP_TURN_OPEN = 8'h17;
   localparam logic [7:0] OP_TURN_CLOSE = 8'h18;
+  localparam logic [7:0] OP_AT_EDGE = 8'h19;
+  localparam logic [7:0] OP_SWEEP_CAPTURE = 8'h1A;
+  localparam logic [7:0] OP_SWEEP_CLOSE = 8'h1B;
+
+  // Capture flags that the bench adds itself
+  localparam int CAPTURE_SWEEP = 256;
 
   // Core reset flags
   localparam int RESET_ON_EDGE = 1;
@@ -271,10 +277,41 @@ module ame_tb;
   int first_turn_conflicts = 0;
   int first_turn_fill_stalls = 0;
 
+  // Edges after the last core reset (edge 1 samples rst_n high) of its first header, first unit
+  // beat, first fill beat offered, fill beats taken and last result, -1 before each
+  int header_edge = -1;
+  int unit_edge = -1;
+  int fill_offer_edge = -1;
+  int fill_edges [$];
+  int result_edge = -1;
+
+  // Turnaround sweep: one job after each of many core resets, each run judged by a capture
+  int sweep_runs = 0;
+  int sweep_read = 0;
+  int sweep_misses = 0;
+  int sweep_max = -1;
+  int sweep_max_edge = 0;
+  int sweep_max_fill = 0;
+
+  // A sweep run's capture read out in the background, with what the run left behind
+  bit ring_reading = 1'b0;
+  int pending_run = 0;
+  int pending_flags = 0;
+  int pending_config = 0;
+  int pending_header = 0;
+  int pending_fill = 0;
+  int pending_result = 0;
+  string pending_taken = "";
+  int unsigned pending_results = 0;
+  int unsigned pending_fills = 0;
+  int unsigned pending_scored = 0;
+  bit pending_rounds = 1'b0;
+
   // Ring readback
   bit ring_aligned = 1'b0;
   logic [CHAIN_BITS-1:0] chain_read = '0;
   int turnaround_max = 0;
+  int captured_turnaround = 0;
   int captures = 0;
   int last_conflict_stalls = 0;
   int last_fill_stalls = 0;
@@ -435,6 +472,8 @@ module ame_tb;
       rate_start_cycle = cycle;
     end
     job_valid = 1'b0;
+    if (job_data[127:126] == 2'd0 && header_edge < 0 && reset_low == 0)
+      header_edge = reset_high;
     job_taken_at[job_ptr] = cycle;
     job_ptr = job_ptr + 1;
     job_gate_open = 1'b0;
@@ -442,6 +481,8 @@ module ame_tb;
 
   task automatic take_orig();
     orig_valid = 1'b0;
+    if (orig_first && unit_edge < 0 && reset_low == 0)
+      unit_edge = reset_high;
     orig_taken_at[orig_ptr] = cycle;
     orig_ptr = orig_ptr + 1;
     orig_gate_open = 1'b0;
@@ -451,6 +492,8 @@ module ame_tb;
     if (turn_open)
       turn_fills.push_back(int'(cycle - turn_anchor));
     fill_valid = 1'b0;
+    if (reset_low == 0)
+      fill_edges.push_back(reset_high);
     fills_done = fills_done + 1;
     fills_since_reset = fills_since_reset + 1;
     fill_beat = fill_beat + 1;
@@ -569,6 +612,8 @@ module ame_tb;
     entry = result_mem[res_ptr + 1];
     second = entry[320] && got === entry[319:160] && got !== entry[159:0];
     result_taken_at[res_ptr] = cycle;
+    if (reset_low == 0)
+      result_edge = reset_high;
     if (second)
       $display("result %0d took its second allowed outcome", res_ptr);
     else if (entry[320])
@@ -677,6 +722,8 @@ module ame_tb;
     if (!chance(fill_pct))
       return;
     fill_valid = 1'b1;
+    if (fill_offer_edge < 0 && reset_low == 0)
+      fill_offer_edge = reset_high + 1;
     fill_beat_content(entry, fill_beat, fills_done, fill_addr, fill_data);
   endtask
 
@@ -818,6 +865,11 @@ module ame_tb;
     if (reset_low == 1) begin
       reset_fall = cycle;
       forget_reads();
+      header_edge = -1;
+      unit_edge = -1;
+      fill_offer_edge = -1;
+      fill_edges.delete();
+      result_edge = -1;
     end
     take_reads();
 
@@ -897,6 +949,11 @@ module ame_tb;
   // one task can act on the very next rising edge after another.
 
   task automatic ring_align();
+    // A readout in the background holds the ring until its last shift, at a falling edge
+    if (ring_reading) begin
+      wait (!ring_reading);
+      ring_aligned = 1'b1;
+    end
     if (!ring_aligned)
       @(negedge ring_clk);
     ring_aligned = 1'b1;
@@ -947,13 +1004,6 @@ module ame_tb;
     int unsigned results_before;
     int unsigned fills_before;
     int unsigned scored_before;
-    int unsigned applied;
-    int unsigned jobs_done;
-    int unsigned scored;
-    int unsigned conflict_stalls;
-    int unsigned fill_stalls;
-    int unsigned fill_beats_seen;
-    int unsigned turnaround;
     logic [CHAIN_BITS-1:0] previous;
     logic seen;
 
@@ -974,6 +1024,24 @@ module ame_tb;
 
     ring_idle(RING_SETTLE);
     ring_rotate();
+    judge_capture(flags, config_value, config_other, results_before, fills_before, scored_before,
+                  results_since_reset, fills_since_reset, scored_since_reset, rounds_since_reset);
+  endtask
+
+  // The snapshot in chain_read against the bench's counts since the last core reset, taken before
+  // the capture and after it
+  task automatic judge_capture(input int flags, input int config_value, input int config_other,
+                               input int unsigned results_before, input int unsigned fills_before,
+                               input int unsigned scored_before, input int unsigned results_after,
+                               input int unsigned fills_after, input int unsigned scored_after,
+                               input bit rounds_run);
+    int unsigned applied;
+    int unsigned jobs_done;
+    int unsigned scored;
+    int unsigned conflict_stalls;
+    int unsigned fill_stalls;
+    int unsigned fill_beats_seen;
+    int unsigned turnaround;
 
     applied = 32'(chain_read[11:8]);
     jobs_done = 32'(chain_read[27:12]);
@@ -992,22 +1060,25 @@ module ame_tb;
     if (flags[0] && applied[2:0] != config_value[2:0] && !(flags[4] && applied[2:0] == config_other[2:0]))
       error($sformatf("applied round_limit %0d, expected %0d (or %0d when either is allowed)", applied[2:0],
                       config_value, config_other));
-    if (jobs_done < (results_before & 16'hFFFF) || jobs_done > (results_since_reset & 16'hFFFF))
-      error($sformatf("jobs done %0d, expected %0d to %0d", jobs_done, results_before, results_since_reset));
-    if (fill_beats_seen < (fills_before & 24'hFFFFFF) || fill_beats_seen > (fills_since_reset & 24'hFFFFFF))
+    if (jobs_done < (results_before & 16'hFFFF) || jobs_done > (results_after & 16'hFFFF))
+      error($sformatf("jobs done %0d, expected %0d to %0d", jobs_done, results_before, results_after));
+    if (fill_beats_seen < (fills_before & 24'hFFFFFF) || fill_beats_seen > (fills_after & 24'hFFFFFF))
       error($sformatf("fill beats accepted %0d, expected %0d to %0d", fill_beats_seen, fills_before,
-                      fills_since_reset));
-    if (flags[1] && scored != (scored_since_reset & 24'hFFFFFF))
-      error($sformatf("candidates scored %0d, expected %0d", scored, scored_since_reset));
+                      fills_after));
+    if (flags[1] && scored != (scored_after & 24'hFFFFFF))
+      error($sformatf("candidates scored %0d, expected %0d", scored, scored_after));
     if (!flags[1] && scored < (scored_before & 24'hFFFFFF))
       error($sformatf("candidates scored %0d, expected at least %0d", scored, scored_before));
     if (fill_stalls > fill_beats_seen)
       error($sformatf("%0d fill stall cycles for %0d fill beats", fill_stalls, fill_beats_seen));
     if (flags[6] && (conflict_stalls == 0 || fill_stalls == 0))
       error("no conflict or no fill stall counted in a run built to cause both");
-    if (turnaround > TURNAROUND_LIMIT)
+    // A sweep's capture is judged against the limit at the sweep's close, so that every run of
+    // the sweep is run and listed
+    if (turnaround > TURNAROUND_LIMIT && (flags & CAPTURE_SWEEP) == 0)
       error($sformatf("round turnaround %0d cycles, limit %0d", turnaround, TURNAROUND_LIMIT));
-    if (rounds_since_reset && turnaround == 0)
+    captured_turnaround = int'(turnaround);
+    if (rounds_run && turnaround == 0)
       error("round turnaround reads 0 after rounds have run");
     if (int'(turnaround) > turnaround_max)
       turnaround_max = int'(turnaround);
@@ -1064,6 +1135,84 @@ module ame_tb;
                         place < first_turn_reads.size() ? first_turn_reads[place] : -1));
     end
     turn_count = turn_count + 1;
+  endtask
+
+  // Turnaround sweep. Each run is one job after its own core reset, with the header and the unit's
+  // first beat on one edge after the reset and a fill stream offered from another. Edges count from
+  // the reset, edge 1 being the first that samples rst_n high. After the result a capture takes the
+  // ring's largest round turnaround, and the sweep's close judges it against the limit. The capture
+  // completes before the next run's core reset; the chain is then shifted out while that reset
+  // and the next job go on, which the interface allows, since a core reset leaves the ring alone.
+  task automatic sweep_capture(input int config_value, input int flags, input int header_at, input int fill_at);
+    logic seen;
+    if (header_edge != header_at || unit_edge != header_at)
+      error($sformatf("turnaround sweep run %0d: header taken at edge %0d and first unit beat at %0d, both due at %0d",
+                      sweep_runs, header_edge, unit_edge, header_at));
+    if (fill_offer_edge != fill_at)
+      error($sformatf("turnaround sweep run %0d: first fill beat offered at edge %0d, due at %0d", sweep_runs,
+                      fill_offer_edge, fill_at));
+    if (result_edge < 0)
+      error($sformatf("turnaround sweep run %0d: no result since the core reset", sweep_runs));
+
+    // Waits for the readout of the run before
+    ring_align();
+    pending_run = sweep_runs;
+    pending_flags = flags | CAPTURE_SWEEP;
+    pending_config = config_value;
+    pending_header = header_at;
+    pending_fill = fill_at;
+    pending_result = result_edge;
+    pending_taken = "";
+    foreach (fill_edges[i])
+      pending_taken = {pending_taken, $sformatf(" %0d", fill_edges[i])};
+    pending_results = results_since_reset;
+    pending_fills = fills_since_reset;
+    pending_scored = scored_since_reset;
+    pending_rounds = rounds_since_reset;
+    ring_step(1'b0, 1'b0, 1'b0, 1'b1, seen);
+    ring_idle(RING_SETTLE);
+    sweep_runs = sweep_runs + 1;
+    ring_reading = 1'b1;
+    fork
+      sweep_readout();
+    join_none
+  endtask
+
+  // Starts at the falling ring_clk edge after the capture's settling time, so that no edge with
+  // ring_shift low comes between and the status bits read are those of the settled capture. The
+  // engine was idle from the capture to the next core reset, so the counts before and after it
+  // are the same.
+  task automatic sweep_readout();
+    for (int i = 0; i < CHAIN_BITS; i++)
+      ring_step(1'b1, ring_out, 1'b0, 1'b0, chain_read[i]);
+    judge_capture(pending_flags, pending_config, 0, pending_results, pending_fills, pending_scored, pending_results,
+                  pending_fills, pending_scored, pending_rounds);
+    $display("turnaround sweep run %0d: header at edge %0d, fills offered from edge %0d and taken at edges%s, result at edge %0d, round turnaround %0d",
+             pending_run, pending_header, pending_fill, pending_taken, pending_result, captured_turnaround);
+    if (captured_turnaround > TURNAROUND_LIMIT) begin
+      sweep_misses = sweep_misses + 1;
+      $display("turnaround sweep run %0d misses the limit: %0d cycles with the header at edge %0d and fills from edge %0d",
+               pending_run, captured_turnaround, pending_header, pending_fill);
+    end
+    if (captured_turnaround > sweep_max) begin
+      sweep_max = captured_turnaround;
+      sweep_max_edge = pending_header;
+      sweep_max_fill = pending_fill;
+    end
+    sweep_read = sweep_read + 1;
+    ring_reading = 1'b0;
+  endtask
+
+  task automatic sweep_close(input int runs);
+    ring_align();
+    $display("turnaround sweep: %0d runs, largest round turnaround %0d cycles (first with the header at edge %0d and fills from edge %0d), %0d runs over the limit of %0d",
+             sweep_runs, sweep_max, sweep_max_edge, sweep_max_fill, sweep_misses, TURNAROUND_LIMIT);
+    if (sweep_runs != runs || sweep_read != runs)
+      error($sformatf("turnaround sweep ran %0d runs and read %0d captures, %0d expected", sweep_runs, sweep_read,
+                      runs));
+    if (sweep_misses != 0)
+      error($sformatf("round turnaround over %0d cycles in %0d of %0d sweep runs, largest %0d", TURNAROUND_LIMIT,
+                      sweep_misses, sweep_runs, sweep_max));
   endtask
 
   // Raises ring_update at the first ring_clk edge that samples it no more than lead core cycles
@@ -1340,7 +1489,7 @@ module ame_tb;
       c = int'(step[55:40]);
       if (op != OP_RING_LOAD && op != OP_RING_SHIFT && op != OP_RING_UPDATE && op != OP_RING_CAPTURE
           && op != OP_RING_RESET && op != OP_WAIT_RING && op != OP_RING_CAPTURE_SHIFT && op != OP_RING_CHECK
-          && op != OP_RING_UPDATE_BEFORE)
+          && op != OP_RING_UPDATE_BEFORE && op != OP_SWEEP_CAPTURE)
         ring_aligned = 1'b0;
       case (op)
         OP_END: begin
@@ -1421,6 +1570,19 @@ module ame_tb;
           turn_start();
         OP_TURN_CLOSE:
           turn_finish(a == 0);
+        // Left at the rising edge before the given edge after the last core reset, so that a mark
+        // that follows puts its beats on that edge
+        OP_AT_EDGE: begin
+          @(posedge clk);
+          while (rst_n && reset_high + 2 < a)
+            @(posedge clk);
+          if (!rst_n || reset_high + 2 != a)
+            error($sformatf("edge %0d after the core reset has passed (now %0d)", a, reset_high + 1));
+        end
+        OP_SWEEP_CAPTURE:
+          sweep_capture(a, b, c, int'(step[64 +: 16]));
+        OP_SWEEP_CLOSE:
+          sweep_close(a);
         OP_WATCHDOG:
           watchdog_cycles = a * 1000;
         OP_BOTH_RESET:
