@@ -51,11 +51,15 @@ OP_RING_UPDATE_BEFORE = 0x15
 OP_ALIGN = 0x16
 OP_TURN_OPEN = 0x17
 OP_TURN_CLOSE = 0x18
+OP_AT_EDGE = 0x19
+OP_SWEEP_CAPTURE = 0x1A
+OP_SWEEP_CLOSE = 0x1B
 
 # Capture checks
 CHECK_CONFIG = 1
 CHECK_IDLE = 2
 CHECK_CONFIG_EITHER = 16
+CHECK_STALLS = 64
 CAPTURE_WITH_UPDATE = 32
 CAPTURE_ROTATE = 128
 
@@ -1804,8 +1808,87 @@ def case_turnaround():
             addr = ((bank - column_x) % 8) // 2 << 4 | column_x
             gate = Gate(jobs=header + 1, results=k) if burst == 0 else Gate()
             case.fill_burst(addr, 8, 64, gate=gate)
-    case.end(config=4, stalls=True)
+
+    # The checks of the end step for the jobs above, before the sweep's core resets clear the
+    # counters. The sweep is part of this run because the sign-off's design check allows the bench
+    # twelve runs, and all twelve are taken.
+    case.step(OP_WAIT_RESULTS, case.results)
+    case.step(OP_WAIT_FILLS, case.fill_beats)
+    case.capture(CHECK_CONFIG | CHECK_IDLE | CHECK_STALLS, 4)
+    turnaround_sweep(case, 200)
+    case.end(config=1)
     return case
+
+
+# Round turnaround sweep (specification, Round turnaround). One 32x32 six-parameter job of eight
+# candidates at round_limit 1, whose only turnaround is the one from its start phase to round 1, runs
+# after each of 160 core resets. Eight fill beats outside its rectangle, one into each bank, are
+# offered back to back from each of the 40 cycles before the start phase's last tile read, and for
+# each of these the header and the unit's first beat come on each of four consecutive edges after the
+# reset, so on each value of the allocator's rotating priority count. Edges count from the reset (edge
+# 1 samples rst_n high), and cycles from edge 308, cycle 0. On the release 1.2 RTL, a copy of the bank
+# model that logged its reads (outside the bench) saw the first tile read 131 cycles after the header
+# on each of the four edges, and the start phase's last at cycle 664 (edge 972) on all four, so the
+# fill window stays where it is while the header moves.
+SWEEP_ORIGIN = 308
+SWEEP_HEADER_EDGES = range(SWEEP_ORIGIN, SWEEP_ORIGIN + 4)
+SWEEP_FILL_STARTS = range(624, 664)
+SWEEP_RESET_HOLD = 8
+SWEEP_FILL_ADDRESSES = (8, 23, 38, 53, 68, 91, 106, 121)
+SWEEP_RECT = (61, 25, 7, 32)
+SWEEP_CANDIDATES = ((98, -30, 90, -38, 104, -31), translation(-15, 227), translation(-21, 554), translation(9, 746),
+                    (119, 996, 117, 990, 114, 992), (15, -14, 7, -15, 26, -8), (-25, 286, -27, 289, -33, 289),
+                    (55, 535, 46, 538, 47, 525))
+# Cycles of one run from the core reset to the end of its capture (about 1,700 on the release 1.2 RTL),
+# with room to spare, for the watchdog
+SWEEP_RUN_CYCLES = 3000
+
+
+def sweep_job(tag):
+    return make_job(tag, 496, 108, w=32, h=32, six=True, lam=18, rect=SWEEP_RECT, pred=SWEEP_CANDIDATES[0],
+                    cands=SWEEP_CANDIDATES)
+
+
+def turnaround_sweep(case, watchdog):
+    """The sweep, after a run whose watchdog was set to the given thousands of cycles."""
+    picture = Pattern(a1=7, b1=3, c1=50, a2=slope(-5), b2=8, c2=220, seed=51, noise=3)
+    runs = len(SWEEP_HEADER_EDGES) * len(SWEEP_FILL_STARTS)
+    case.step(OP_WATCHDOG, watchdog + runs * SWEEP_RUN_CYCLES // 1000)
+
+    # The whole window from the picture, once the jobs before have finished. Tile columns 56 to 71
+    # and rows 25 to 56 hold the rectangle at the absolute tiles that the job reads.
+    x_first, y_first = 56, SWEEP_RECT[1]
+    case.fill_pattern(picture, x_first, y_first, 16, 32, gate=Gate(results=case.results))
+    case.step(OP_WAIT_FILLS, case.fill_beats)
+    job = sweep_job(0)
+    assert all(inside(case.window, job, cp) for cp in job.cands)
+    assert not rect_addresses(job) & set(SWEEP_FILL_ADDRESSES)
+    assert sorted(model.Window.bank_of(addr) for addr in SWEEP_FILL_ADDRESSES) == list(range(8))
+    orig = predict(case.window, job, job.pred)
+
+    # round_limit 1 in the ring's shadow, which each core reset's reload brings back
+    case.ring_config(1)
+    case.ring_update()
+    case.limit = 1
+    for start in SWEEP_FILL_STARTS:
+        fill_edge = SWEEP_ORIGIN + start
+        for edge in SWEEP_HEADER_EDGES:
+            case.step(OP_CORE_RESET, SWEEP_RESET_HOLD, RESET_QUIET)
+            case.step(OP_AT_EDGE, edge)
+            mark = case.mark()
+            case.queue(sweep_job(case.results & 255), orig, gate=Gate(marks=mark), unit_gate=Gate(marks=mark))
+            for beat, addr in enumerate(SWEEP_FILL_ADDRESSES):
+                tile_x = x_first + ((addr & 15) - x_first) % 16
+                tile_y = y_first + ((addr >> 4) - y_first) % 32
+                gate = Gate(marks=mark, delay=fill_edge - edge) if beat == 0 else None
+                case.fill_pattern(picture, tile_x, tile_y, 1, 1, gate=gate)
+            case.step(OP_WAIT_RESULTS, case.results)
+            case.step(OP_WAIT_FILLS, case.fill_beats)
+            case.step(OP_SWEEP_CAPTURE, 1, CHECK_CONFIG | CHECK_IDLE, edge, wide=fill_edge)
+    case.step(OP_SWEEP_CLOSE, runs)
+    case.notes.append(f"turnaround sweep: {runs} runs of one job after core resets, header on edges "
+                      f"{SWEEP_HEADER_EDGES.start} to {SWEEP_HEADER_EDGES.stop - 1}, fills from edges "
+                      f"{SWEEP_ORIGIN + SWEEP_FILL_STARTS.start} to {SWEEP_ORIGIN + SWEEP_FILL_STARTS.stop - 1}")
 
 
 def case_random():
