@@ -118,7 +118,8 @@ jobs done, fill beats          the snapshot lies between the bench's own counts 
 candidates scored              equals the sum over results of candidates plus 8 per round run, when the
                                capture is taken with no job in flight
 fill stall cycles              at most the fill beats accepted
-round turnaround               at most 20 cycles in every capture, and not 0 once a round has run
+round turnaround               at most 20 cycles in every capture, and not 0 once a round has run. The
+                               captures of the turnaround sweep are judged together at its end
 sustained rate                 at least 85% on the workload run
 watchdog                       a run fails after a set number of cycles, or after 40,000 cycles without a
                                transfer or a ring step
@@ -195,7 +196,9 @@ Run              What it drives                                                 
                  outside the rectangle, run through each job in the order of the banks that
                  every phase reads first. Then six 32x32 jobs, each started on an idle
                  engine, whose four start lanes hold translations 16 rows apart, so all four
-                 want the same banks at different words for the whole start phase.
+                 want the same banks at different words for the whole start phase. Then the
+                 round turnaround sweep: one job after each of 160 core resets, with fills
+                 into all eight banks at the end of its start phase (see below).
 ``random``       18 jobs of random size, model, count and lambda with some rejected            none
                  candidates, malformed and unpaired jobs, and refills between them. In 12 of
                  the 14 scored jobs lambda is chosen so that its lowest bit changes the
@@ -319,6 +322,59 @@ the bank stays and the word changes, and all four lanes want the same banks at
 different words through the whole start phase. Each job starts on an idle
 engine, with bursts of fills outside the rectangle. The results must not
 depend on the order of reads, and the bench checks them as usual.
+
+Round turnaround sweep
+----------------------
+
+The specification bounds the round turnaround at 20 cycles and says that fills
+cannot hold back the first read of a phase (section Round turnaround). The
+last part of ``turnaround`` holds that bound against fills timed at the end of
+a start phase. One job runs 160 times, each time after its own core reset: a
+32x32 six-parameter unit at (496, 108), lambda 18/256, a rectangle of 7 tile
+columns from column 61 and 32 rows from row 25, and eight start candidates with
+the predictor equal to the first. ``round_limit`` 1 is shifted in and updated
+once before the first reset, so each reset's reload brings it back and the
+job's only turnaround is the one from its start phase to round 1. The job's
+beats follow back to back, and its unit's 64 beats come one every other cycle.
+
+Edges count from the core reset, edge 1 being the first that samples ``rst_n``
+high. The header and the unit's first beat come on edge 308, 309, 310 or 311,
+so the job starts on each value of the allocator's rotating priority count.
+Eight fill beats outside the rectangle, one into each bank (``fill_addr`` 8,
+23, 38, 53, 68, 91, 106 and 121), are offered back to back from one of edges
+932 to 971. On the release 1.2 RTL the start phase's last tile read comes on
+edge 972 whichever edge the header takes, so the fills start in each of the 40
+cycles before it. Every pair of header edge and fill start runs once.
+
+A script step waits for the edge before the header's, and the bench checks
+that the header, the unit's first beat and the first fill beat came on the
+edges that the script gives, so the sweep cannot drift. After each result a
+capture takes the ring's snapshot. The capture completes before the next core
+reset, and the chain is shifted out while that reset and the next job go on,
+which the interface allows (a core reset leaves the ring alone) and which
+nearly halves the sweep's length. Each run's turnaround is printed with its edges. At
+the end the sweep prints its largest turnaround, and it fails the run through
+the bench's usual error if any run read more than 20 cycles or if fewer than
+160 captures were read. The run's ``FIGURE round_turnaround_cycles`` includes
+the sweep's captures.
+
+The sweep is part of ``turnaround`` rather than a run of its own because the
+sign-off command's design check allows the bench twelve runs, and all twelve
+are taken.
+
+On the release 1.2 RTL the sweep fails. 24 of its 160 runs read 21 cycles:
+those whose fills start on edges 938 to 940 and 946 to 948 (cycles 630 to 632
+and 638 to 640 after edge 308), with the header on each of the four edges. The
+other runs read 18 (112 runs) or 17 (24 runs), and all 160 results are
+correct. A copy of the bank model that logged its reads, outside the bench,
+showed the case with the header on edge 308. Without fills the first tile read
+came 131 cycles after the header, the start phase's last at 664 and round 1's
+first at 682, 18 cycles later. With fills offered from cycle 630, and taken at
+630, 631, 632, 634, 636, 638, 640 and 641, round 1's first read came at 685,
+21 cycles after the same last read. With the header on edges 309 to 311 the
+start phase's last read came 663, 662 and 661 cycles after it. The run takes
+3.3 s of CPU in the sign-off command's simulator, against 0.22 s without the
+sweep.
 
 Reset cases
 ===========

@@ -69,6 +69,10 @@ Closed:
 Open:
 - The next-job gap of 1.1.1 stays 5 cycles, over its bound of 4, in 3 of the 4,151 gaps of
   its sweep (`signoff/pending`); release 1.2 fixes it.
+- The round turnaround sweep of the bench's `turnaround` run reads 21 cycles, over the bound
+  of 20, in 24 of its 160 runs on the 1.2 RTL: those whose fills into all eight banks start 32
+  to 34 or 24 to 26 cycles before the start phase's last tile read (test plan, Round
+  turnaround sweep). That run fails until the RTL meets the bound.
 - The 1.2 lanes' subblock-0 flags equal the subblock-0 test only while each lane takes every
   candidate's footprints in order; a probe found no difference in 14.1 million checks (run
   gap-4), but that is not proved for every input. The throughput model still states the rule
