@@ -238,10 +238,10 @@ the core leaves reset at edge 3, the readies are high from edge 5 and edge 6
 can take the first transfer. A change close to an edge can add one edge.
 ``ring_rst_n`` is synchronous to ``ring_clk`` and timed like the other ring
 inputs. After a core reset the core reloads its configuration from the ring's
-shadow, which needs ``ring_clk`` to run and takes up to about six ``ring_clk``
-cycles. No scored job starts before that, and the host must read
-``update_busy`` low before it sends an update (interface specification, Update
-and capture).
+shadow, which needs ``ring_clk`` to run and takes at most the time given in the
+specification (section Core reset). No scored job starts before that, and the
+host must read ``update_busy`` low before it sends an update (interface
+specification, Update and capture).
 
 Either reset may also act alone. A core reset closes the ports, aborts the
 running job, empties the job and unit stores, clears the counters and reloads
@@ -407,10 +407,10 @@ The encoder must keep these rules. They are given in full in the interface
 specification.
 
 * Fill rule. Every fill into a job's rectangle must be accepted before the
-  job's header is sent, and the rectangle must then stay free of fills until
-  that job's result has transferred. This covers stored jobs as well as the
-  running one. Fills elsewhere may come at any time (interface specification,
-  Fill rule).
+  job's header is first offered (``job_valid`` high with the header), and the
+  rectangle must then stay free of fills until that job's result has
+  transferred. This covers stored jobs as well as the running one. Fills
+  elsewhere may come at any time (interface specification, Fill rule).
 * Pairing by tag. A job pairs with the unit that carries its tag. When the tags
   differ, the older side is dropped or returns an unpaired result, judged by
   ``(unit_tag - job_tag) mod 256``. The encoder must keep fewer than 128 jobs

@@ -361,12 +361,12 @@ unless a core reset discards the job.
      - the job ends malformed, and beats are dropped until the next header
 
 A job that ends malformed at the job port is not scored and does not wait
-for a unit. If the unit at the head of the unit store has its tag at that
-time, that unit is discarded with it. A unit with its tag that arrives later
-is older than the next job and is dropped by the tag rule below. The result
-has the malformed status and the header's tag and model bit. Malformed and
-unpaired results are returned only when no job is in flight, so they keep
-their place in job order.
+for a unit. If the unit at the head of the unit store has its tag when the
+job is judged, once no job is in flight, that unit is discarded with it. A
+unit with its tag that arrives after the judgement meets the tag rule below
+against the next job. The result has the malformed status and the header's
+tag and model bit. Malformed and unpaired results are returned only when no
+job is in flight, so they keep their place in job order.
 
 Original port
 =============
@@ -437,10 +437,11 @@ Fill rule
 ---------
 
 The encoder must follow one rule. Every fill into a job's rectangle must be
-accepted before the job's header is sent, and the rectangle then stays free of
-fills until that job's result has transferred. The rectangle covers tile
-columns ``(rect_x + i) mod 16`` for i from 0 to ``rect_w - 1`` and tile rows
-``(rect_y + j) mod 32`` for j from 0 to ``rect_h - 1``. Fills elsewhere are
+accepted before the job's header is first offered (``job_valid`` high with the
+header), and the rectangle then stays free of fills until that job's result has
+transferred. The rectangle covers tile columns ``(rect_x + i) mod 16`` for i
+from 0 to ``rect_w - 1`` and tile rows ``(rect_y + j) mod 32`` for j from 0 to
+``rect_h - 1``. Fills elsewhere are
 allowed at any time and do not change any result. A fill accepted before a
 job's header is in the window before that job reads it.
 
@@ -560,12 +561,16 @@ To read the counters, the host must:
 
 A snapshot that arrives while the host shifts is loaded at the next edge with
 ``ring_shift`` low, so a shift is never cut into, and ``capture_busy`` stays
-set until the load. ``ring_update`` and ``ring_capture``
-may be raised together, and the two operations then proceed independently.
-After a core reset the core reloads the ring's shadow through an update
-cycle, and ``ring_clk`` must run for any scored job to start. ``update_busy`` is set
-for that time and a ``ring_update`` is then ignored, so after a core reset the
-host must read ``update_busy`` low before it sends an update.
+set until the load. ``ring_update`` and ``ring_capture`` may be raised
+together, and the two operations then proceed independently, so the snapshot's
+applied configuration (bits [11:8]) is the old or the new one.
+
+After a core reset the core reloads the ring's shadow through an update cycle.
+``update_busy`` is set for that time and a ``ring_update`` is then ignored, so
+after a core reset the host must read ``update_busy`` low before it sends an
+update. ``ring_clk`` may stop between ring operations. The reload after a core
+reset, and with it the start of every scored job, then waits until it runs
+again.
 
 Resets at the ports
 ===================
@@ -668,6 +673,10 @@ Requests that meet
    * - A core reset during a ring update
      - The core reloads the shadow, which already holds the new value, so the
        core ends with the new configuration.
+   * - A ring update sampled during a core reset
+     - Taken or ignored, so the core ends with the new or the old
+       configuration. The host reads ``update_busy`` low after the reset and
+       sends the update again.
    * - A core reset during a ring capture
      - The capture completes with a snapshot taken before or after the reset,
        and which one is not specified.

@@ -317,8 +317,9 @@ start of scored jobs.
 Jobs that end without scoring follow three rules.
 
 * A malformed job does not wait for its unit. If the head unit carries its
-  tag, that unit is released with it. A unit with that tag that arrives later
-  is older than the next job, and the pairing rule drops it.
+  tag when the job is judged, once no job is in flight and the pending result
+  slot is empty, that unit is released with it. A unit with that tag that
+  arrives after the judgement meets the pairing rule against the next job.
 * Malformed and unpaired results are issued only when no job is in flight, so
   results leave in job order.
 * Neither kind needs a valid configuration, so both can return their results
@@ -816,11 +817,22 @@ A core reset aborts the running job, empties the job store and the unit store,
 clears the counters, returns the staging register to its default, and keeps
 the window. It then asks the ring to reload the configuration. The ring starts
 an update cycle with its current shadow, and no scored job starts until the
-core has taken that reload. The reload needs ``ring_clk`` to run. It completes
-within about six ``ring_clk`` cycles after the reset ends (up to about 68
-``clk`` cycles at the ``func`` clocks), because a reload cycle that began
-during a long reset may first have to finish its handshake. A core reset does
-not touch the core's half of the ring handshakes (see Ring reset).
+core has taken that reload. A core reset does not touch the core's half of the
+ring handshakes (see Ring reset).
+
+The reload takes longest when the core copied the shadow at the edge at which
+it leaves reset, because the staging register is still in reset at that edge
+and the copy is lost. The ring must then see the acknowledge and drop its
+request, the core must see the request fall and drop its acknowledge, and the
+ring must see the acknowledge fall and raise the request again before the core
+copies the shadow. Each of these four crossings passes a two-flop synchronizer
+and one register behind it, so it takes three edges of the receiving clock, or
+four when the first edge comes too close to the change to sample it. With
+``ring_clk`` running, the core therefore takes the reload at most 8
+``ring_clk`` edges and 8 ``clk`` edges after the edge at which it leaves reset
+(edge 1 under Leaving reset above), and a scored job can start at the next
+``clk`` edge. At the ``func`` clocks that is at most
+8 x 10 ns + 9 x 0.889 ns = 88.0 ns, or 99 ``clk`` cycles.
 
 Every reset is synchronous, the synchronizer input aside, because the kit's
 scan flip-flops (SDFH, SDFL) have no reset pin. With ``test_mode`` at 1 the
