@@ -300,7 +300,7 @@ proc next_scan_flop { net } {
   }
   foreach iterm [$net getITerms] {
     set master_name [[[$iterm getInst] getMaster] getName]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master_name] } {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINVDC)} $master_name] } {
       set out [[$iterm getInst] findITerm Y]
       if { $out != "NULL" && [$out getNet] != "NULL" } {
         set found [next_scan_flop [$out getNet]]
@@ -320,7 +320,7 @@ proc reaches_port { net } {
   }
   foreach iterm [$net getITerms] {
     set master_name [[[$iterm getInst] getMaster] getName]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master_name] } {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINVDC)} $master_name] } {
       set out [[$iterm getInst] findITerm Y]
       if { $out != "NULL" && [$out getNet] != "NULL" } {
         set port [reaches_port [$out getNet]]

@@ -100,7 +100,8 @@ foreach port $ports {
 }
 
 # SI pins and scan outputs that a net reaches through buffers and inverters,
-# each with the number of inverters on the way
+# each with the number of inverters on the way. Timing repair also buffers
+# shift paths with clock inverters (CKINVDC).
 proc scan_sinks { net inverted depth } {
   global load master pin_net scan_out
   set found {}
@@ -114,8 +115,8 @@ proc scan_sinks { net inverted depth } {
     lassign $entry inst pin
     if { $pin == "SI" } {
       lappend found [list flop $inst $inverted]
-    } elseif { $pin == "A" && [regexp {^(BUF|HB|INV)} $master($inst)] && [info exists pin_net($inst,Y)] } {
-      set through [expr { $inverted + [string match INV* $master($inst)] }]
+    } elseif { $pin == "A" && [regexp {^(BUF|HB|INV|CKINVDC)} $master($inst)] && [info exists pin_net($inst,Y)] } {
+      set through [expr { $inverted + [regexp {^(INV|CKINVDC)} $master($inst)] }]
       lappend found {*}[scan_sinks $pin_net($inst,Y) $through [expr { $depth + 1 }]]
     }
   }
