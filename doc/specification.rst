@@ -139,7 +139,11 @@ Each lane holds three footprints: the one being computed, a complete one, and
 one being assembled. Its fetcher therefore runs a full subblock ahead and the
 spare read cycles of two-tile footprints absorb conflicts. Any outstanding
 tile of the footprint being assembled may be fetched next, so the order of
-reads is free.
+reads is free. The end of a candidate is the exception. Its last footprint
+asks for no tile while the footprint ahead of it in the lane still has one
+outstanding, neither as a first nor as a second choice, and a two-tile last
+footprint also waits two cycles after it is loaded. Both keep the phase's
+last read next to the compute that needs it (section Round turnaround).
 
 From release 1.1 a footprint that takes the fetch slot freed by a start asks
 first, from the next cycle on, for its tile in the bank whose number modulo 4
@@ -470,19 +474,45 @@ Cycle  Step
 0      last tile read of the phase (SRAM clock edge)
 1      bank select into the lane tile register
 2      shift into the 5x5 footprint
-3-10   four rows through bilinear, difference and row transform, then columns
-11     absolute sum and accumulate, the cost is final
-12     five-way comparison of four lanes and the incumbent
-13     round decision, neighbour control points and parameters
-14     bandwidth fallback test and first subblock vector
-15     footprint to tile list, bank request register
-16     first tile read of the next phase
+3-11   four rows through bilinear, difference and row transform, then columns
+12     absolute sum and accumulate, the cost is final
+13     five-way comparison of four lanes and the incumbent
+14     round decision, neighbour control points and parameters
+15     bandwidth fallback test and first subblock vector
+16     footprint to tile list, bank request register
+17     first tile read of the next phase
 =====  =========================================================================
 
-This leaves four cycles of margin. A fetcher that ran ahead would add its head start
-to the figure, so the last footprint of a phase is fetched no earlier than it
-is needed. Every footprint spans at least two banks and a fill blocks one bank
-a cycle, so fills cannot hold back the first read of a phase.
+The table is the shortest case, in which the phase's last read belongs to its
+last subblock and that subblock starts as soon as its footprint is complete.
+The next phase's first read always follows the last subblock's start by the
+same number of cycles, so the turnaround grows by the cycles that the start
+comes later. Two rules of the lanes bound them (section Fetch and allocation):
+
+* A candidate's last footprint asks for no tile while the footprint ahead of
+  it in its lane still has a tile outstanding. In every lane its reads come
+  after those of the footprint ahead, and the last of them at least two cycles
+  after, so the phase's last read is always a tile of a last footprint,
+  however often the allocator or a fill refuses a lane.
+* A two-tile last footprint waits two cycles after it is loaded before it
+  asks, so that its reads do not run ahead of the compute. A four-tile one
+  needs four reads and does not run ahead.
+
+The last subblock starts (cycle 2 of the table) when its footprint is complete
+in every lane and the second-to-last subblock has had its four compute cycles.
+Counted as in the table, the second-to-last subblock starts no later than the
+phase's last read. If it waited for its own tiles, it starts two cycles after
+its last read, which by the first rule is at least two cycles before the
+phase's last read. If it waited for the compute, it starts four cycles after
+the subblock before it, whose start freed the slots that the last footprints
+were loaded into, and by the second rule no last footprint completes sooner
+than four cycles after that start. The last subblock therefore starts at most
+four cycles after the phase's last read, two cycles later than in the table,
+and the round turnaround is at most 19 cycles, within the bound of 20. The
+argument rests only on the lanes' order, so it holds for every phase, unit
+size and model. Fills cannot hold back the next phase's first read either,
+because every footprint spans at least two banks and a fill blocks one bank a
+cycle.
 
 Job to job
 ----------

@@ -29,6 +29,7 @@ RULES = {
     "c3": "c2 while two jobs overlap, else 1.1.1",
     "c3s": "1.1.1, and while two jobs overlap the first choice is masked to the banks of index + order count",
     "1.2": "c3s only while a slot also holds the first footprint of a candidate",
+    "1.3": "1.2, and a candidate's last footprint asks for nothing while the footprint ahead has a tile outstanding",
 }
 NEVER = math.inf
 
@@ -380,6 +381,9 @@ class Lane:
         left = [delay[0] - 1 if delay[0] else 0, delay[1] - 1 if delay[1] else 0]
         wants = [kept[0] != 0 and left[0] == 0, kept[1] != 0 and left[1] == 0]
         head = self.head
+        head_outstanding = rule == "1.3" and kept[head] != 0
+        if head_outstanding and self.loaded[head ^ 1] and self.slot[head ^ 1][1].last:
+            wants[head ^ 1] = False
         held = head if wants[head] else head ^ 1
         other = held ^ 1
         held_wants = wants[0] or wants[1]
@@ -388,6 +392,8 @@ class Lane:
         target = self.target
         new = source[0] if source is not None else None
         new_wants = self.free and new is not None and not new.idle and new.delay == 0
+        if head_outstanding and new_wants and source[1].last:
+            new_wants = False
         new_next = 1 if new is not None and new.wide else 2
         start_from = self.start_from
         lead, following = PICKS[kept[held]][start_from[held]]
@@ -457,7 +463,7 @@ class Lane:
             loaded_next[target] = True
         bases = [slots[0][0].base if slots[0] else 0, slots[1][0].base if slots[1] else 0]
         masked = steered = apart and rule == "c3s"
-        if apart and rule == "1.2":
+        if apart and rule in ("1.2", "1.3"):
             # Only while a slot holds a candidate's first footprint, which in the overlap is the next job's
             masked = steered = any(loaded[slot] and self.slot[slot][1].subblock == 0 for slot in (0, 1))
         if rule in ("c1", "c2") or (apart and rule == "c3") or steered:
@@ -584,7 +590,7 @@ class Engine:
     leave the port when a random ready allows it. order is the allocator's order count at cycle 0, and
     a job that waits starts group_pause cycles after the last result before it has left."""
 
-    def __init__(self, jobs, fills=None, rule="1.2", shared_banks=True, result_ready=100, seed=1, order=0,
+    def __init__(self, jobs, fills=None, rule="1.3", shared_banks=True, result_ready=100, seed=1, order=0,
                  group_pause=GROUP_PAUSE, limit_cycles=10_000_000):
         if rule not in RULES:
             raise ValueError(f"unknown rule {rule}")
@@ -986,7 +992,7 @@ def main():
                         help="percent of cycles with result_ready high")
     parser.add_argument("--release", choices=("1.0", "1.1"), default="1.1")
     rules = "; ".join(f"{name}, {text}" for name, text in RULES.items())
-    parser.add_argument("--rule", choices=RULES, default="1.2", help=f"the lanes' choice of tiles: {rules}")
+    parser.add_argument("--rule", choices=RULES, default="1.3", help=f"the lanes' choice of tiles: {rules}")
     args = parser.parse_args()
 
     workload = build_workload(args.jobs, args.seed, args.six_share, args.settled_share, args.limit, args.release)

@@ -781,7 +781,7 @@ def main():
     runner.add_argument("--seeds", type=int, required=True)
     runner.add_argument("--first-seed", type=int, default=1)
     runner.add_argument("--jobs", type=int, required=True)
-    runner.add_argument("--rule", default="1.2", help="the lanes' rule, as throughput.py --rule takes it")
+    runner.add_argument("--rule", default="1.3", help="the lanes' rule, as throughput.py --rule takes it")
     runner.add_argument("--shifts", default="0",
                         help="cycles by which every group of jobs starts later, one run each, as 0,1,2,3")
     runner.add_argument("--bound", type=int, default=2, help="largest next-job gap that passes, in cycles")
