@@ -16,8 +16,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# Floorplan
-export CORE_UTILIZATION_TARGET = 46
+# Floorplan. 46.25% keeps the outline of the earlier releases for the current
+# netlist; at 46% its die came to 62,361 um2, over the limit of 62,100.
+export CORE_UTILIZATION_TARGET = 46.25
 export CORE_ASPECT_TARGET      = 1.3
 export CORE_ASPECT_LEAST       = 1.25
 export DIE_MARGIN              = 2.16

@@ -232,6 +232,17 @@ foreach entry $ends {
 }
 puts "Scan chains: [scan_sweep] buffers of the old shift paths removed"
 
+# Repair rebuilds cones of logic, and took fill_valid's first inverter into an
+# AND2, which left the port meeting logic with nothing between. The nets of the
+# data inputs are held as placement left them. scan_en takes buffers below, and
+# the clocks and test_mode are the tree's and case analysis's.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getIoType] != "INPUT" || [lsearch -exact {clk ring_clk scan_en test_mode} [$bterm getName]] >= 0 } {
+    continue
+  }
+  [$bterm getNet] setDoNotTouch 1
+}
+
 # scan_en and test_mode are held by case analysis in both modes, so repair
 # leaves the slew of their nets alone, while sign-off checks it in every mode
 # (signoff-2: 25 SE pins up to 0.56 ns at SS against 0.32). Their nets are

@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off clk"
 
+# The RTL's clock gates are the RVT ICG, which repair may not size. The fill
+# buffer's gates take fill_valid straight from the port, and with their 63 ps
+# of enable setup at SS that path ended 9 ps short in a trial. The LVT cell has
+# the same pins and a shorter setup, and goes in before the tree is built
+# around it.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "Clock tree: $gates clock gates taken to ICGx1_ASAP7_75t_L"
+
 # Root of the clk tree at the die's centre, so that the branches to the bank
 # columns and to the south edge are of about equal length. The pin is on the
 # south edge, and the tree builder buffers the wire up to the root.
