@@ -405,3 +405,35 @@ while two jobs overlap and the lanes hold the next job's first footprints
        (from the first ECO of release 1.1).
      - Run eco-3, whose ECO took 157 spare gates that way, and run eco-5,
        whose ECO took 34
+
+Release 1.3
+===========
+
+A trace of the 1.2 RTL found E12. Release 1.3 fixes it in the RTL and is a new
+layout of the whole design rather than an ECO (run turn-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E12
+     - The round turnaround reads 21 cycles, over the bound of 20, on legal
+       input. Lane 0 still needs one tile of subblock 62 while lanes 1 to 3,
+       each first in the rotating order in its cycle, take its bank three
+       cycles running. Meanwhile lane 0's second choices read both tiles of
+       subblock 63. The phase's last read is then subblock 62's, whose four
+       compute cycles fall inside the turnaround. The two-cycle wait of a
+       two-tile last footprint covered two refusals only, and a four-tile last
+       footprint had none.
+     - serious
+     - A candidate's last footprint asks for no tile while the footprint ahead
+       of it in the lane still has one outstanding, so the phase's last read
+       is always a tile of a last footprint. The bound becomes 19 cycles
+       (specification, Round turnaround).
+     - The round turnaround sweep of ``test=turnaround`` (160 runs, 24 of
+       them at 21 on the 1.2 RTL, at most 19 with the fix)

@@ -996,7 +996,7 @@ bank, ``fakeram7_64x256``           33.25 x 46.8     macro abstract
 unit buffer, ``fakeram7_128x64``    16.72 x 21.6     macro abstract
 bank column                         33.25 x 189.36   four banks at a 47.52 um pitch
 channel at each bank face           30 wide          wires crossing the face, below
-core                                278.91 x 214.65  area at 46% and 1.3:1, below
+core                                278.91 x 214.65  area at 46.25% and 1.3:1, below
 die                                 283.23 x 218.97  core and a 2.16 um margin
 ==================================  ===============  =======================================
 
@@ -1006,25 +1006,26 @@ sits on the placement grid with its pins on M4 tracks. The bank pitch is then
 47.52 um and the column 189.36 um.
 
 The outline follows from the area. Utilization counts the cells and macros of
-the netlist over the core, and it starts at 46%. The flops become scan flops
+the netlist over the core, and it starts at 46.25%, which keeps the outline of
+the earlier releases for the current netlist. The flops become scan flops
 after the floorplan, so each one is counted at the area of its scan twin. For
-a one-drive flop that is 0.3645 instead of 0.2916 um^2, and the 16,899
-registers add ``16,899 x 0.0729 = 1,231.9 um^2``, which brings the cells to
-14,367.6 um^2. The macros take ``8 x 1,556.1 + 2 x 361.2 = 13,171.1 um^2``,
-so together 27,538.7 um^2 and a core of ``27,538.7 / 0.46 = 59,867 um^2``.
+a one-drive flop that is 0.3645 instead of 0.2916 um^2. The cells then come to
+14,517.7 um^2 and the macros take ``8 x 1,556.1 + 2 x 361.2 = 13,171.1 um^2``,
+so together 27,688.8 um^2 and a core of ``27,688.8 / 0.4625 = 59,868 um^2``.
 At 1.3:1 that is 214.60 um high, rounded up to 795 rows of 0.27 um, or
-214.65 um. The width is ``59,867 / 214.65 = 278.90 um``, rounded up to 5,165
-sites of 0.054 um, or 278.91 um, and the aspect ratio is 1.299. The die adds
-2.16 um on each side, which must be a whole number of bank steps, and comes to
-283.23 x 218.97 um. Each further 1,000 um^2 of cells adds about 4 um of height
-and 5 um of width.
+214.65 um. The width is ``59,868 / 214.65 = 278.91 um``, which is 5,165 sites
+of 0.054 um, and the aspect ratio is 1.299. The die adds 2.16 um on each side,
+which must be a whole number of bank steps, and comes to 283.23 x 218.97 um,
+or 62,019 um^2. At 46% the same netlist would need a die of 62,361 um^2, over
+the limit of 62,100. Each further 1,000 um^2 of cells adds about 4 um of
+height and 5 um of width.
 
 The bank column, at 189.36 um, leaves 25.29 um of the core height. It is
 centred on whole bank steps, so 10.80 um stay free below it and 14.49 um
 above.
 
 The layout flow computes the outline by the same rule. It takes the core area
-from the cell and macro area at 46%, with each flop at its scan twin's area,
+from the cell and macro area at 46.25%, with each flop at its scan twin's area,
 the height from 1.3:1 but never less than the bank column, rounded up to whole
 rows, and the width from the area, rounded up to whole sites. It warns if the
 result is narrower than 1.25:1. The column would only set the height below

@@ -326,8 +326,9 @@ depend on the order of reads, and the bench checks them as usual.
 Round turnaround sweep
 ----------------------
 
-The specification bounds the round turnaround at 20 cycles and says that fills
-cannot hold back the first read of a phase (section Round turnaround). The
+The specification bounds the round turnaround at 20 cycles, and derives 19
+from the lanes' order whatever the allocator and the fills refuse (section
+Round turnaround). The
 last part of ``turnaround`` holds that bound against fills timed at the end of
 a start phase. One job runs 160 times, each time after its own core reset: a
 32x32 six-parameter unit at (496, 108), lambda 18/256, a rectangle of 7 tile
@@ -342,9 +343,9 @@ high. The header and the unit's first beat come on edge 308, 309, 310 or 311,
 so the job starts on each value of the allocator's rotating priority count.
 Eight fill beats outside the rectangle, one into each bank (``fill_addr`` 8,
 23, 38, 53, 68, 91, 106 and 121), are offered back to back from one of edges
-932 to 971. On the release 1.2 RTL the start phase's last tile read comes on
-edge 972 whichever edge the header takes, so the fills start in each of the 40
-cycles before it. Every pair of header edge and fill start runs once.
+932 to 971. Without fills, the start phase's last tile read came on edge 972
+on the release 1.2 RTL whichever edge the header took, so the fills start in
+each of the 40 cycles before it. Every pair of header edge and fill start runs once.
 
 A script step waits for the edge before the header's, and the bench checks
 that the header, the unit's first beat and the first fill beat came on the
@@ -362,19 +363,15 @@ The sweep is part of ``turnaround`` rather than a run of its own because the
 sign-off command's design check allows the bench twelve runs, and all twelve
 are taken.
 
-On the release 1.2 RTL the sweep fails. 24 of its 160 runs read 21 cycles:
+On the release 1.2 RTL the sweep failed. 24 of its 160 runs read 21 cycles:
 those whose fills start on edges 938 to 940 and 946 to 948 (cycles 630 to 632
-and 638 to 640 after edge 308), with the header on each of the four edges. The
-other runs read 18 (112 runs) or 17 (24 runs), and all 160 results are
-correct. A copy of the bank model that logged its reads, outside the bench,
-showed the case with the header on edge 308. Without fills the first tile read
-came 131 cycles after the header, the start phase's last at 664 and round 1's
-first at 682, 18 cycles later. With fills offered from cycle 630, and taken at
-630, 631, 632, 634, 636, 638, 640 and 641, round 1's first read came at 685,
-21 cycles after the same last read. With the header on edges 309 to 311 the
-start phase's last read came 663, 662 and 661 cycles after it. The run takes
-3.3 s of CPU in the sign-off command's simulator, against 0.22 s without the
-sweep.
+and 638 to 640 after edge 308), with the header on each of the four edges
+(design review, E12). With the header on edge 308 and no fills, the first tile
+read comes 131 cycles after the header, the start phase's last at 664 and
+round 1's first at 682. On the release 1.3 RTL every run passes: 24 runs read
+17 cycles, 112 read 18 and 24 read 19, the bound that the specification
+derives, and all 160 results are correct (run turn-1). The run takes 3.3 s of
+CPU in the sign-off command's simulator, against 0.22 s without the sweep.
 
 Reset cases
 ===========
