@@ -144,8 +144,7 @@ xprop: $(XPROP_NETLIST) $(CELL_MODELS)/done
 # inside holds two different known values, to show that the mutant is reached.
 LOCKSTEP_DESIGN ?= design.json
 LOCKSTEP_ROOT ?= .
-LOCKSTEP_MUTANTS ?= eco1_lane2_target_second eco1_lane1_other_wants eco1_lane2_head \
-                    eco1_lane0_hold_idle eco1_search1_d_ver_y
+LOCKSTEP_MUTANTS ?= eco1_lane2_target_second eco1_lane2_head eco1_lane0_hold_idle eco1_search1_d_ver_y
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_MODELS ?= $(SIM_MODELS)
 LOCKSTEP_BENCH = $(shell python3 -c 'import json; print(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["top"])')

@@ -1030,7 +1030,7 @@ the height from 1.3:1 but never less than the bank column, rounded up to whole
 rows, and the width from the area, rounded up to whole sites. It warns if the
 result is narrower than 1.25:1. The column would only set the height below
 about 8,300 um^2 of cells. The floorplan stage then adds tie cells and a
-first timing repair, and the floorplan check measures 46.1% with the scan
+first timing repair, and the floorplan check measures 46.3% with the scan
 flops in place.
 
 Placement

@@ -1228,3 +1228,27 @@ in every cycle of the sweep's 49 streams and the bench's twelve runs: 14,115,618
 checks and no difference. With a flag of 0 planted after the skid register
 (``FLAG_PROBE_BAD=1``) it counts 185,292 differences: the probe sees that
 planted wrong flag.
+
+Release 1.3
+===========
+
+From release 1.3 the sources in ``rtl/``, ``tb/``, ``model/``, ``sim/`` and
+``tests/`` are the release's own, with the patches of 1.1.1 and 1.2 folded in.
+``make bench`` runs the sign-off command's function checks on them with
+coverage and the mutants, and ``make gap-sweep``, ``make lockstep`` and ``make
+flag-probe`` run on them too. The targets named above that build patched copies
+(``make eco-src``, ``bench-eco``, ``bench-eco2``, ``gap-sweep-eco2``,
+``lockstep-eco``) are those of commit 40d0ff5.
+
+Results of 1.3
+--------------
+
+``make bench``: all twelve runs pass, the round turnaround sweep among them
+(section Round turnaround sweep, run turn-1), with the figures of 1.2 on the
+workload: a rate of 89.71%, a next-job gap of 2 in every run, a round
+turnaround of 19, 596 conflict and 280 fill stall cycles. Coverage reached
+every line and branch. The mutant check caught 29 of 30 and 17 of 20, with the
+four survivors of 1.2. ``make lockstep`` runs those four beside the RTL, and all
+outputs stayed equal over 1,284,756 ``clk`` and 114,324 ``ring_clk`` edges of
+the twelve runs for each. The next-job gap sweep, an own check of the sign-off,
+measured every one of its 4,247 gaps at 2 cycles (run route-2).
