@@ -5,9 +5,55 @@ Tenterden-AME release notes
 The engine is released as one flat hard macro, ``ame``. Release 1.0 is the
 layout built from the frozen RTL. Release 1.1.1 is an ECO on its routed
 database, signed off as the configuration ``ame-eco1``, and release 1.2 an ECO
-on the routed 1.1.1 database, signed off as ``ame-eco2``; ``make signoff``
-rebuilds and signs off all three beside the 1.0 configuration ``ame``. A release is named by the commit at which its own
-sign-off passed, and its figures come from the runs named with it (Runs).
+on the routed 1.1.1 database, signed off as ``ame-eco2``. Release 1.3 is a new
+layout of the whole RTL, signed off as ``ame``. At commit 40d0ff5 ``make
+signoff`` rebuilds and signs off 1.0, 1.1.1 and 1.2; from release 1.3 it builds
+and signs off the current layout alone. A release is named by the commit at
+which its own sign-off passed, and its figures come from the runs named with it
+(Runs).
+
+Release 1.3
+===========
+
+Release 1.3 is signed off by run signoff-11, a record run from a clean clone of
+1f49257, whose figures are committed with these notes. Its RTL is ``rtl/``, into which the patches of 1.1.1 and 1.2 are
+folded, and its layout comes from the flow in ``flow/`` (run route-2).
+
+What it fixes
+-------------
+
+On the 1.2 RTL the round turnaround reached 21 cycles, over the bound of 20, in
+a start phase whose lanes were pushed out of step by fill beats outside the
+rectangle: one lane's second-to-last footprint was refused three cycles
+running while its second choices read the last footprint, and the second-to-last
+subblock's compute then fell inside the turnaround (design review, E12). In 1.3
+a candidate's last footprint asks for no tile while the footprint ahead of it in
+the lane still has one outstanding, so the phase's last read always belongs to a
+last footprint, and the turnaround is at most 19 cycles (specification, Round
+turnaround). The bench's ``turnaround`` run gained a sweep of the case, 160
+runs, which fails on the 1.2 RTL (run turn-1). The rate, the next-job gap and
+every other figure of the workload are those of 1.2.
+
+The layout
+----------
+
+The change is in the fetch logic of all four lanes, on the paths to the banks'
+address pins, so the whole RTL was laid out again rather than changed by a third
+ECO. The flow is that of 1.0 with four changes (run route-2): the starting
+utilization is 46.25%, which keeps the outline of the earlier releases for the
+larger netlist; the clock gates are the LVT cell; the data inputs' nets are held
+from the post-tree repair on; and the three ``scan_en`` buffers that the 1.1.1
+ECO added in front of the reset synchronizer (E11) are now put in by the flow.
+The scan traces of the own checks follow clock inverters, which repair now uses
+on shift paths.
+
+Changes at the ports
+--------------------
+
+No port, pin or pin order changed, and the abstract keeps the outline and every
+pin; it loses only the RVT implant layers. The Liberty views and register
+arrival files are those of the new layout (``views/``). The round turnaround
+can be one compute slot shorter than in 1.2 where 1.2 missed its bound.
 
 Release 1.2
 ===========
@@ -15,8 +61,9 @@ Release 1.2
 Release 1.2 is signed off at commit 990c1eb, which records the figures of run
 signoff-10, and its ``--release`` run of ``ame-eco2`` passed on the record run's
 build. A clean ``make signoff`` of 990c1eb then passed for all three
-configurations with every own check (run signoff-10). Its layout is the ECO of run eco-5 on the routed 1.1.1 database. The
-RTL is ``rtl/`` with ``eco/rtl.patch`` and then ``eco2/rtl.patch`` applied.
+configurations with every own check (run signoff-10). Its layout is the ECO of
+run eco-5 on the routed 1.1.1 database. The RTL is ``rtl/`` of 40d0ff5 with
+``eco/rtl.patch`` and then ``eco2/rtl.patch`` applied.
 
 What it fixes
 -------------
@@ -58,7 +105,7 @@ Release 1.1.1
 
 Release 1.1.1 is signed off at commit d0d8098. Its layout is the ECO of run
 eco-3 on the routed 1.0 database, and its figures are those of run signoff-9.
-The RTL is ``rtl/`` with ``eco/rtl.patch`` applied.
+The RTL is ``rtl/`` of 40d0ff5 with ``eco/rtl.patch`` applied.
 
 What it fixes
 -------------

@@ -672,7 +672,8 @@ footprints.
 The sweep of 48 streams of early-paired jobs under every ``round_limit``, both
 models and all unit sizes (``make gap-sweep``), with the worked case of
 design review M1 among its streams, measured every gap at 2 cycles on the
-release 1.2 RTL (run gap-2). It is an own check of the release 1.2 sign-off.
+release 1.2 RTL (run gap-2) and on the release 1.3 RTL (run route-2). It is
+an own check of the sign-off.
 
 Release 1.1.1 behaviour
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,6 +40,9 @@ gap-3           eaa61ac    testbench (s)
 gap-4           361988c    testbench (t)
 eco-5           67fb30b    sign-off (u)    +28.7 (c)  0          +8.5    0           0      283.2 x 219.0
 signoff-10      a8b6330    sign-off (v)    +28.7 (c)  0          +8.5    0           0      283.2 x 219.0
+turn-1          78ca6af    testbench (w)
+route-2         2b6c24b    GDS (x)         +13.6      0                  0           0      283.2 x 219.0
+signoff-11      1f49257    sign-off (y)    +23.8 (c)  0          +9.7    0           0      283.2 x 219.0
 ==============  =========  ==============  =========  =========  ======  ==========  =====  ==================
 
 Notes: (a) is the synthesis estimate before any repair, with wires by fan-out. (b) is
@@ -72,7 +75,11 @@ of the 1.2 RTL on the sweep, the bench and the flag probe. (u) is the 1.2 ECO la
 with six flag registers, with a sign-off of ``ame-eco2`` on its build that passed every check but
 ``record``. (v) is the record run of release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a
 clean clone, all three configurations, with the release run of ``ame-eco2`` at 990c1eb and a clean
-``make signoff`` of 990c1eb; the figures are those of the 1.2 layout.
+``make signoff`` of 990c1eb; the figures are those of the 1.2 layout. (w) is the bench with the
+round turnaround sweep on the 1.2 RTL and on the 1.3 RTL. (x) is the last of four builds of the
+new 1.3 layout, by the flow's own report; the first was signed off as well and failed three
+checks. (y) is the record run of release 1.3, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone, the ``ame`` configuration alone, with its release run.
 
 Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.rst>`_, `route-1 <route-1.rst>`_, `signoff-1 <signoff-1.rst>`_, `cts-1 <cts-1.rst>`_,
 `signoff-2 <signoff-2.rst>`_, `signoff-3 <signoff-3.rst>`_, `bench-1 <bench-1.rst>`_,
@@ -83,9 +90,10 @@ Records: `place-1 <place-1.rst>`_, `place-2 <place-2.rst>`_, `place-3 <place-3.r
 `signoff-8 <signoff-8.rst>`_, `eco-3 <eco-3.rst>`_ and `signoff-9 <signoff-9.rst>`_ (release 1.1.1),
 `gap-2 <gap-2.rst>`_ (release 1.2's fetch order), `eco-4 <eco-4.rst>`_ (the trial of the 1.2
 layout) `gap-3 <gap-3.rst>`_ (its diagnosis), `gap-4 <gap-4.rst>`_ (the 1.2 RTL's six flags),
-`eco-5 <eco-5.rst>`_ and `signoff-10 <signoff-10.rst>`_ (release 1.2).
+`eco-5 <eco-5.rst>`_ and `signoff-10 <signoff-10.rst>`_ (release 1.2), `turn-1 <turn-1.rst>`_,
+`route-2 <route-2.rst>`_ and `signoff-11 <signoff-11.rst>`_ (release 1.3).
 
 ``signoff.csv`` is written by the sign-off command when ``make signoff`` runs with
-``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-5 for ``ame``,
-of signoff-9 for ``ame-eco1`` and of signoff-10 for ``ame-eco2``, and each later whole run is
-compared with it.
+``SIGNOFF_ARGS=--record``; the committed file holds the figures of signoff-11 for ``ame``
+(release 1.3), and those of signoff-9 for ``ame-eco1`` and of signoff-10 for ``ame-eco2``, which
+the configurations of 40d0ff5 compare with. Each later whole run of ``ame`` is compared with it.

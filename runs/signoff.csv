@@ -1,23 +1,24 @@
 name,figure,value
-ame,bench_conflict_stall_cycles,778
-ame,bench_cycles,16239
-ame,bench_fill_stall_cycles,254
+ame,bench_conflict_stall_cycles,596
+ame,bench_cycles,15970
+ame,bench_fill_stall_cycles,280
+ame,bench_next_job_gap_cycles,2
 ame,bench_round_turnaround_cycles,19
-ame,bench_sustained_rate_pct,88
-ame,cell_area_um2,15448.5
+ame,bench_sustained_rate_pct,89.71
+ame,cell_area_um2,15508.3
 ame,core_area_um2,59868
 ame,die_area_um2,62018.9
 ame,die_aspect,1.29346
 ame,excepted_endpoints,536
 ame,exceptions,14
-ame,hold_slack_ns,0.008519
+ame,hold_slack_ns,0.009718
 ame,max_delays_ns,15.889
 ame,period_ns,0.889
-ame,power_mw,88.7996
-ame,setup_slack_ns,0.027924
-ame,synth_cells,91062
-ame,timed_endpoints,71401
-ame,wire_length_um,1.18092e+06
+ame,power_mw,88.0911
+ame,setup_slack_ns,0.023756
+ame,synth_cells,92558
+ame,timed_endpoints,71433
+ame,wire_length_um,1.17834e+06
 ame-eco1,bench_conflict_stall_cycles,612
 ame-eco1,bench_cycles,15970
 ame-eco1,bench_fill_stall_cycles,281
