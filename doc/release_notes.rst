@@ -15,8 +15,9 @@ which its own sign-off passed, and its figures come from the runs named with it
 Release 1.3
 ===========
 
-Release 1.3 is signed off by run signoff-11, a record run from a clean clone of
-1f49257, whose figures are committed with these notes. Its RTL is ``rtl/``, into which the patches of 1.1.1 and 1.2 are
+Release 1.3 is signed off at commit a133c36, which records the figures of run
+signoff-11 (a record run from a clean clone of 1f49257), and its ``--release``
+run passed on the record run's build. Its RTL is ``rtl/``, into which the patches of 1.1.1 and 1.2 are
 folded, and its layout comes from the flow in ``flow/`` (run route-2).
 
 What it fixes

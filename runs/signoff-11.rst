@@ -53,5 +53,13 @@ FF, the SRAM clocks lead the registers by 51.5 to 67.1 ps at SS, and every one
 of the 4,247 gaps of the sweep was 2 cycles. The recorded figures are in
 ``runs/signoff.csv``.
 
-A CI dry run of 0a0bb22 (``.ci/run`` with an empty home folder, 8 threads)
-passed in 14 minutes beside this run.
+Commit a133c36 adds these figures and is release 1.3. On the same build,
+checked out at a133c36, ``signoff run signoff/ame.toml --release -j 8`` took
+31 minutes::
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS ame: 31 passed; not applicable: frozen, antenna, levels
+
+CI dry runs (``.ci/run`` with an empty home folder, 8 threads) passed on clean
+clones of 0a0bb22, in 14 minutes, and of a133c36, in 10 minutes, each beside a
+sign-off run.

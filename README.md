@@ -12,7 +12,7 @@ module `ame`, in ASAP7 at 889 ps (1.125 GHz) at the slow corner, with eight
 
 *Routed layout of release 1.3 (runs route-2 and signoff-11).*
 
-**Release 1.3 is the current release, signed off in run signoff-11** (runs turn-1,
+**Release 1.3 is the current release, signed off at commit a133c36** (runs turn-1,
 route-2 and signoff-11). It keeps the round turnaround within its bound whatever the
 allocator and the fills refuse (design review E12, 21 cycles on 1.2), and it is a new
 layout of the whole RTL, with the outline and pins of the earlier releases. Releases 1.0
@@ -24,7 +24,7 @@ give each release with its commit and runs.
 
 ## Targets and measured results
 
-The figures come from run signoff-11, recorded at 1f49257 and committed with this README,
+The figures come from run signoff-11, recorded at 1f49257 and committed in a133c36,
 unless a row names another run.
 
 | Target | Specification | 1.3 (signoff-11) |
@@ -35,18 +35,18 @@ unless a row names another run.
 | Spare cells | groups of small gates for a metal-only change, about 1% of the cells | 154 groups, 1,078 gates |
 | Die area, aspect | at most 62,100 um2, 1.25 to 1.35 | 62,019 um2, 1.293 (the outline of 1.0 to 1.2) |
 | Pin edges, routing layers | fill north, job, original and result west, ring and scan south, signals M1 to M7 | met (floorplan check, 0 router violations, routing, DRC and LVS passed) |
-| Vt mix | SLVT at most 28% of cells | 4.74% of 103,182 cells (the clock gates and all other cells LVT) |
+| Vt mix | SLVT at most 28% of cells | 4.74% of 103,182 cells, no RVT cell |
 | Static IR drop | 3% per rail | 1.01% on the worse rail |
 | Scan | nine chains, eight on `clk` within one flop, one on `ring_clk` | 7 x 2,095 and 1 x 2,096 flops on `clk`, 146 on `ring_clk`, flush passed on the final netlist |
 | Scan enable against its shift budget | no negative slack (own check) | hold +38.5 ps at SS, +21.4 ps at FF, setup +872 ps |
-| Round turnaround | at most 20 cycles | 19 in every run (the derived bound), also over the 160 runs of the turnaround sweep |
+| Round turnaround | at most 20 cycles | largest 19 in every bench run and over the 160 runs of the turnaround sweep, the bound the specification derives |
 | Sustained rate, fill included | at least 85% of the conflict-free rate (goal from 1.2: at least 89.7%) | 89.71% |
 | Next-job gap after a last phase | at most 2 cycles (specification, Next-job gap) | 2 in every run, and in all 4,247 gaps of the sweep (own check) |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 29 of 30, 17 of 20 |
 | Clock skew, latency | own bar of 30 ps over every register of `clk` | own report 18.0 ps at SS, 16.1 ps at FF, sign-off 19.2 ps skew, 284 ps latency at SS, port skew 9.3 ps |
 | SRAM clock advance | about 60 ps ahead of the registers at SS | 51.5 to 67.1 ps at SS |
 | Power on the workload | | 88.1 mW (46.5 mW in the SRAMs, 9.2 mW in the clock network, 1.44 mW leakage) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame` in the record run (30 passed, own checks 7 of 7) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame` in the record run (30 passed, own checks 7 of 7), and with `--release` at a133c36 (31 passed, record 22 of 22) |
 
 The bench's figures of each run are in the test plan (Verification), and the figures of
 1.0, 1.1.1 and 1.2 are in the release notes.
@@ -57,7 +57,7 @@ Closed:
 - Specification, interface, integration notes, design review (E1 to E12, M1 to M3) and test
   plan in `doc/`, the reference model, and the RTL at LANES = 4 with a self-checking
   testbench.
-- Release 1.3 (turn-1, route-2, signoff-11): E12 fixed, the round turnaround
+- Release 1.3 at a133c36 (turn-1, route-2, signoff-11): E12 fixed, the round turnaround
   sweep in the bench (it fails on the 1.2 RTL), and every sign-off and own check passing on
   the new layout, the scan enable's budget (E11) and the gap sweep among them.
 - Releases 1.0 at 6b4ba67, 1.1.1 at d0d8098 and 1.2 at 990c1eb, signed off and rebuilt
@@ -93,7 +93,7 @@ Open:
 The test command is `make ci`, which `.ci/run` calls after installing packages: the
 bench with coverage and the mutants, the flow through global placement, equivalence of
 the placed netlist, the early sign-off check, the floorplan check, the scan flush, the
-four-state check and the Vt mix. On a clean clone of 0a0bb22 at 8 threads, with an empty home folder, it passed in 14 minutes beside a sign-off run (run signoff-11).
+four-state check and the Vt mix. On a clean clone of a133c36 at 8 threads, with an empty home folder, it passed in 10 minutes beside a sign-off run (run signoff-11).
 
 `make signoff` builds the layout and the hand-off views, runs the own checks on the final
 layout (scan chains and flush, four-state check, Vt mix, floorplan, clock report, scan
