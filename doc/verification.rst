@@ -1251,4 +1251,7 @@ every line and branch. The mutant check caught 29 of 30 and 17 of 20, with the
 four survivors of 1.2. ``make lockstep`` runs those four beside the RTL, and all
 outputs stayed equal over 1,284,756 ``clk`` and 114,324 ``ring_clk`` edges of
 the twelve runs for each. The next-job gap sweep, an own check of the sign-off,
-measured every one of its 4,247 gaps at 2 cycles (run route-2).
+measured every one of its 4,247 gaps at 2 cycles (run route-2). ``make
+flag-probe`` on the 1.3 RTL made 15,119,034 checks of the lanes' subblock-0
+flags in the sweep's 49 streams and the bench's twelve runs and found no
+difference, and with the planted wrong flag it counted 193,452.

@@ -70,9 +70,9 @@ Open:
 - The round turnaround's bound of 19 cycles is derived in the specification and met in
   every run and in the sweep, but it is not proved for every input.
 - Lanes 1 to 3 keep a subblock-0 flag for each slot, which equals the subblock-0 test only
-  while each lane takes every candidate's footprints in order; a probe of the 1.2 RTL
-  found no difference in 14.1 million checks (run gap-4), but that is not proved for every
-  input. The throughput model still states that rule with subblock numbers.
+  while each lane takes every candidate's footprints in order; `make flag-probe` found no
+  difference in 15.1 million checks on the 1.3 RTL (193,452 with a planted wrong flag), but
+  that is not proved for every input. The throughput model still states that rule with subblock numbers.
 - Lane 1's other-slot flag stuck at 0 survives and moves `fill_ready` and the ring's stall
   counts with equal results, so `make lockstep` fails on it. Lane 2's second-choice mask
   bit is argued unreachable only.
