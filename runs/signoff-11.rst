@@ -63,3 +63,7 @@ checked out at a133c36, ``signoff run signoff/ame.toml --release -j 8`` took
 CI dry runs (``.ci/run`` with an empty home folder, 8 threads) passed on clean
 clones of 0a0bb22, in 14 minutes, and of a133c36, in 10 minutes, each beside a
 sign-off run.
+
+A clean ``make signoff THREADS=8`` of 68ca192 from a fresh clone and an empty
+build folder then ran uninterrupted in 33 minutes: the same layout, own checks
+7 of 7, and ``SIGNOFF PASS ame: 31 passed`` with the record (22 of 22).

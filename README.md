@@ -46,7 +46,7 @@ unless a row names another run.
 | Clock skew, latency | own bar of 30 ps over every register of `clk` | own report 18.0 ps at SS, 16.1 ps at FF, sign-off 19.2 ps skew, 284 ps latency at SS, port skew 9.3 ps |
 | SRAM clock advance | about 60 ps ahead of the registers at SS | 51.5 to 67.1 ps at SS |
 | Power on the workload | | 88.1 mW (46.5 mW in the SRAMs, 9.2 mW in the clock network, 1.44 mW leakage) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame` in the record run (30 passed, own checks 7 of 7), and with `--release` at a133c36 (31 passed, record 22 of 22) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS for `ame` in the record run (30 passed, own checks 7 of 7), with `--release` at a133c36 (31 passed, record 22 of 22), and in a clean `make signoff` of 68ca192 (33 minutes) |
 
 The bench's figures of each run are in the test plan (Verification), and the figures of
 1.0, 1.1.1 and 1.2 are in the release notes.
