@@ -360,13 +360,14 @@ unless a core reset discards the job.
    * - No ``job_last`` on the last expected candidate
      - the job ends malformed, and beats are dropped until the next header
 
-A job that ends malformed at the job port is not scored and does not wait
-for a unit. If the unit at the head of the unit store has its tag when the
-job is judged, once no job is in flight, that unit is discarded with it. A
-unit with its tag that arrives after the judgement meets the tag rule below
-against the next job. The result has the malformed status and the header's
-tag and model bit. Malformed and unpaired results are returned only when no
-job is in flight, so they keep their place in job order.
+A job that ends malformed at the job port is not scored and does not wait for
+a unit. If the unit at the head of the unit store has its tag when the job is
+judged, once no job is in flight and no result waits behind the result port,
+that unit is discarded with it. A unit with its tag that arrives after the
+judgement meets the tag rule below against the next job. The result has the
+malformed status and the header's tag and model bit. Malformed and unpaired
+results are returned only when no job is in flight, so they keep their place
+in job order.
 
 Original port
 =============
